@@ -1,0 +1,26 @@
+# Partition sde_part: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 52000                  # ceiling: twice the planned 26,000
+
+[limits]
+ir_drop_pct = 1.0              # partition share of the 2.5% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+[power]
+macro_mw.fakeram_256x128 = 4.0

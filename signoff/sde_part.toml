@@ -1,0 +1,25 @@
+include = "signoff/sde_part.limits.toml"
+design = "designs/sde_part.json"
+
+[files]
+synth = "build/sde_part/synth.v"
+odb = "build/sde_part/final.odb"
+gds = "build/sde_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/sde_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/sde_part.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties the chain outputs low"

@@ -1,0 +1,137 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# One thread count everywhere, so that runs repeat.
+THREADS := 4
+OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
+YOSYS := yosys -q
+TIMED = /usr/bin/time -f '$@ %e s %M kB' -a -o $(BUILD_ROOT)/runtimes.txt
+
+BUILD_ROOT := build
+PART := sde_part
+PART_BUILD := $(BUILD_ROOT)/$(PART)
+TOP := sde
+TOP_BUILD := $(BUILD_ROOT)/$(TOP)
+
+.PHONY: all FORCE
+all: place-$(PART)
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and settings. It is rewritten
+# only when they change, so a stage reruns on a change of content and never
+# on a touched date alone.
+define refresh_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# The modules that the last elaboration read name the RTL files to hash.
+rtl_files = $(sort rtl/sde_pkg.sv $(wildcard $(if $(wildcard $(1)/modules.txt),$(shell sed -n 's/^  \([A-Za-z0-9_]*\).*/rtl\/\1.sv/p' $(1)/modules.txt),rtl/*.sv)))
+
+# SYNTHESIS SETTINGS
+SEQ_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+GZ_LIBS := $(foreach vt,LVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,asap7sc7p5t_$(group).lib))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x28.lib
+CLOCK_PS := 909
+
+$(PART_BUILD)/lib/%.lib: $(LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@
+
+SYNTH_SETTINGS = $(CLOCK_PS) $(SEQ_LIBS) $(GZ_LIBS) $(MACRO_LIBS)
+SYNTH_ENV = OUT=$(@D) CLOCK_PS=$(CLOCK_PS) SEQ_LIBS="$(SEQ_LIBS)" \
+	SYNTH_LIBS="$(SEQ_LIBS) $(addprefix $(PART_BUILD)/lib/,$(GZ_LIBS))" MACRO_LIBS="$(MACRO_LIBS)"
+
+# PARTITION
+$(PART_BUILD)/synth.stamp: FORCE
+	$(call refresh_stamp,$(call rtl_files,$(PART_BUILD)) flow/common/synth.tcl,$(SYNTH_SETTINGS) sde_lane)
+
+$(PART_BUILD)/synth.v: KEEP_MODULES := sde_lane$$*
+$(PART_BUILD)/synth.v: STUBS :=
+$(PART_BUILD)/synth.v: $(PART_BUILD)/synth.stamp $(addprefix $(PART_BUILD)/lib/,$(GZ_LIBS))
+	$(TIMED) env $(SYNTH_ENV) TOP=$(PART) RTL_FILES="rtl/sde_pkg.sv rtl/$(PART).sv" KEEP_MODULES='$(KEEP_MODULES)' STUBS='$(STUBS)' \
+	  $(YOSYS) -c flow/common/synth.tcl -l $(@D)/synth.log
+
+$(PART_BUILD)/scan.stamp: $(PART_BUILD)/synth.v FORCE
+	$(call refresh_stamp,$(PART_BUILD)/synth.v flow/common/scan.tcl flow/common/kit.tcl)
+
+$(PART_BUILD)/scan.odb: $(PART_BUILD)/scan.stamp
+	$(TIMED) env BUILD=$(@D) TOP=$(PART) $(OPENROAD) -log $(@D)/scan.log flow/common/scan.tcl
+
+COMMON_TCL := flow/common/kit.tcl flow/common/rules.tcl
+
+$(PART_BUILD)/floorplan.stamp: $(PART_BUILD)/scan.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/scan.v flow/$(PART)/floorplan.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+
+$(PART_BUILD)/floorplan.odb: $(PART_BUILD)/floorplan.stamp
+	$(TIMED) env BUILD=$(@D) $(OPENROAD) -log $(@D)/floorplan.log flow/$(PART)/floorplan.tcl
+
+$(PART_BUILD)/pdn.stamp: $(PART_BUILD)/floorplan.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/floorplan.stamp flow/$(PART)/pdn.tcl $(COMMON_TCL))
+
+$(PART_BUILD)/pdn.odb: $(PART_BUILD)/pdn.stamp
+	$(TIMED) env BUILD=$(@D) $(OPENROAD) -log $(@D)/pdn.log flow/$(PART)/pdn.tcl
+
+$(PART_BUILD)/place.stamp: $(PART_BUILD)/pdn.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/pdn.stamp flow/$(PART)/place.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+
+$(PART_BUILD)/place.odb: $(PART_BUILD)/place.stamp
+	$(TIMED) env BUILD=$(@D) $(OPENROAD) -log $(@D)/place.log flow/$(PART)/place.tcl
+
+$(PART_BUILD)/abstract.stamp: $(PART_BUILD)/place.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/place.stamp flow/$(PART)/abstract.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+
+ABSTRACT_CORNERS := SS FF TT
+
+$(PART_BUILD)/$(PART).lef: $(PART_BUILD)/abstract.stamp
+	$(TIMED) env BUILD=$(@D) VIEW=lef $(OPENROAD) -log $(@D)/abstract_lef.log flow/$(PART)/abstract.tcl
+
+# One session a corner, so that each view keeps its own clock to output.
+$(PART_BUILD)/$(PART)_%.lib: $(PART_BUILD)/abstract.stamp
+	$(TIMED) env BUILD=$(@D) VIEW=lib CORNER=$* $(OPENROAD) -log $(@D)/abstract_$*.log flow/$(PART)/abstract.tcl
+
+.PHONY: synth-$(PART) floorplan-$(PART) pdn-$(PART) place-$(PART) abstract-$(PART) check-$(PART) early-$(PART) picture-$(PART)
+synth-$(PART): $(PART_BUILD)/scan.odb
+floorplan-$(PART): $(PART_BUILD)/floorplan.odb
+pdn-$(PART): $(PART_BUILD)/pdn.odb
+place-$(PART): $(PART_BUILD)/place.odb
+abstract-$(PART): $(PART_BUILD)/$(PART).lef $(foreach corner,$(ABSTRACT_CORNERS),$(PART_BUILD)/$(PART)_$(corner).lib)
+
+# CHECKS
+check-$(PART): $(PART_BUILD)/place.odb
+	python3 flow/checks/vt_share.py $(PART_BUILD)/scan.v
+	openroad -python -exit -no_splash flow/checks/floorplan_check.py -- $(PART_BUILD)/place.odb flow/$(PART)/targets.json
+
+early-$(PART): $(PART_BUILD)/place.odb
+	signoff run signoff/$(PART).toml --early $(PART_BUILD)/place.odb
+
+picture-$(PART): $(PART_BUILD)/place.odb
+	env BUILD=$(PART_BUILD) STAGE=place $(OPENROAD) -log $(PART_BUILD)/picture.log flow/common/picture.tcl
+	klayout -b -r flow/common/picture.py -rd def_file=$(PART_BUILD)/place.def -rd png_file=$(PART_BUILD)/place.png
+	cp $(PART_BUILD)/place.png runs/$(PART)_place.png
+
+# TOP SYNTHESIS
+# The partition is a black box here. It is hardened once and placed four times.
+$(TOP_BUILD)/synth.stamp: FORCE
+	$(call refresh_stamp,$(call rtl_files,$(TOP_BUILD)) flow/common/synth.tcl $(PART_BUILD)/$(PART).stub.v,$(SYNTH_SETTINGS))
+
+$(TOP_BUILD)/synth.v: KEEP_MODULES :=
+$(TOP_BUILD)/synth.v: STUBS := $(PART_BUILD)/$(PART).stub.v
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp $(PART_BUILD)/synth.v $(addprefix $(PART_BUILD)/lib/,$(GZ_LIBS))
+	$(TIMED) env $(SYNTH_ENV) TOP=$(TOP) RTL_FILES="$(filter-out rtl/$(PART).sv,$(wildcard rtl/*.sv))" KEEP_MODULES='$(KEEP_MODULES)' STUBS='$(STUBS)' \
+	  $(YOSYS) -c flow/common/synth.tcl -l $(@D)/synth.log
+
+.PHONY: synth-$(TOP)
+synth-$(TOP): $(TOP_BUILD)/synth.v
+
+# The top's physical stages live beside the partition's.
+-include flow/sde.mk
+
+.PHONY: clean-$(PART)
+clean-$(PART):
+	rm -rf $(PART_BUILD)

@@ -1,0 +1,79 @@
+source [file dirname [info script]]/../common/kit.tcl
+source $::flow/common/rules.tcl
+
+set view $::env(VIEW)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+read_db $::build/place.odb
+read_kit_libs $corner
+read_rc
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+
+# LEF VIEW
+# The top routes over a partition only on M7 and on the reserved M6 tracks.
+# M1 to M5 are blocked whole, and M6 everywhere except the reserved tracks
+# and the supply pins.
+if {$view eq "lef"} {
+  set m6 [$tech findLayer M6]
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  foreach name {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+
+  set supply_tracks {}
+  foreach name {VDD VSS} {
+    foreach pin [[$block findBTerm $name] getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend supply_tracks [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  set dbu [$block getDefUnits]
+  set pitch [expr {round($::m6_pitch * $dbu)}]
+  set offset [expr {round($::m6_offset * $dbu)}]
+  set half_width [expr {[$m6 getWidth] / 2}]
+  set phase [reserved_phase [expr {[$die yMax] / double($dbu)}]]
+  set bands {}
+  for {set track [expr {$phase + 1}]} {$offset + ($track + 3) * $pitch < [$die yMax]} {incr track $::m6_period} {
+    set low [expr {$offset + $track * $pitch}]
+    if {$low in $supply_tracks} {
+      continue
+    }
+    set high [expr {$low + 3 * $pitch}]
+    odb::dbObstruction_create $block $m6 [$die xMin] [expr {$low - $half_width}] [$die xMax] [expr {$high + $half_width}]
+    lappend bands [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
+      [expr {($low - $half_width) / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {($high + $half_width) / double($dbu)}]]
+  }
+  write_abstract_lef $::build/sde_part.lef
+
+  # The writer merges the M6 bands into one rectangle over the reserved
+  # tracks, so its M6 obstruction is replaced by the bands themselves.
+  set handle [open $::build/sde_part.lef]
+  set text [read $handle]
+  close $handle
+  set split [string first "  OBS" $text]
+  set tail [string range $text $split end]
+  if {![regsub {LAYER M6 ;\n(\s*RECT[^\n]*\n)+} $tail "LAYER M6 ;\n[join $bands \n]\n" tail]} {
+    error "no M6 obstruction in the abstract"
+  }
+  set handle [open $::build/sde_part.lef w]
+  puts -nonewline $handle "[string range $text 0 [expr {$split - 1}]]$tail"
+  close $handle
+  exit
+}
+
+# TIMING MODEL
+# Written without driving cells on the inputs, because the model would
+# otherwise carry the driver's delay into every arc. Clocks are ideal and
+# wires estimated from placement until the partition is routed.
+read_sdc $::flow/sdc/sde_part.func.sdc
+set_drive 0 [all_inputs]
+estimate_parasitics -placement
+write_timing_model -library_name sde_part_$corner -cell_name sde_part $::build/sde_part_$corner.lib

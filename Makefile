@@ -104,6 +104,9 @@ abstract-$(PART): $(PART_BUILD)/$(PART).lef $(foreach corner,$(ABSTRACT_CORNERS)
 
 # CHECKS
 check-$(PART): $(PART_BUILD)/place.odb
+	for mode in func shift; do \
+	  env BUILD=$(PART_BUILD) STAGE=place MODE=$$mode SDC=flow/sdc/$(PART).$$mode.sdc $(OPENROAD) flow/checks/gate.tcl | grep '^gate:' || exit 1; \
+	done
 	python3 flow/checks/vt_share.py $(PART_BUILD)/scan.v
 	openroad -python -exit -no_splash flow/checks/floorplan_check.py -- $(PART_BUILD)/place.odb flow/$(PART)/targets.json
 
@@ -135,3 +138,8 @@ synth-$(TOP): $(TOP_BUILD)/synth.v
 .PHONY: clean-$(PART)
 clean-$(PART):
 	rm -rf $(PART_BUILD)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	python3 flow/ci.py

@@ -51,9 +51,14 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=smoke"
+   "+test=workload +seed=1",
+   "+test=kernels +seed=1",
+   "+test=commit +seed=1",
+   "+test=stream_reset +seed=1",
+   "+test=resets +seed=1"
   ],
-  "instance": "dut.u_part0"
+  "instance": "dut.u_part0",
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/sde_model.py",

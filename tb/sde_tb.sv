@@ -1,0 +1,1628 @@
+module sde_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // FRAME AND ARITHMETIC CONSTANTS
+  localparam int FRAME_BEATS = 38400;
+  localparam int OUTPUT_BEATS = 1536;
+  localparam int WIDTH = 320;
+  localparam int ROWS = 48;
+  localparam int COLUMNS = 64;
+  localparam int TAPS = 16;
+  localparam longint SCALE = 41943;
+  localparam int PASS_BUDGET = 14000;
+
+  localparam int PATTERN_RANDOM = 0;
+  localparam int PATTERN_SMALL = 1;
+  localparam int PATTERN_EXTREME = 2;
+
+  // REGISTER MAP
+  localparam logic [15:0] CTRL = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0001;
+  localparam logic [15:0] ACTIVE = 16'h0002;
+  localparam logic [15:0] CYCLES = 16'h0003;
+  localparam logic [15:0] COEF = 16'h0040;
+
+  localparam logic [31:0] ENABLE = 32'h0000_0001;
+  localparam logic [31:0] COMMIT = 32'h0000_0002;
+  localparam logic [31:0] BUSY = 32'h0000_0001;
+  localparam logic [31:0] COMMIT_PENDING = 32'h0000_0002;
+  localparam logic [31:0] EARLY_SOF = 32'h0000_0100;
+  localparam logic [31:0] ORPHAN = 32'h0000_0200;
+  localparam logic [31:0] LOCKED_WRITE = 32'h0000_0400;
+  localparam logic [31:0] BAD_PASSES = 32'h0000_0800;
+  localparam logic [31:0] COLLISION = 32'h0000_1000;
+
+  // MINIMUM RESET WIDTHS (ns)
+  localparam realtime CORE_RESET_NS = 20.0;
+  localparam realtime STREAM_RESET_NS = 12.0;
+  localparam realtime REG_RESET_NS = 40.0;
+
+  localparam int MAX_ERRORS = 20;
+  localparam int VERSIONS = 256;
+  localparam int CASE_WORDS = 3 + 64 + OUTPUT_BEATS;
+
+  // DUT
+  logic clk_core = 1'b0;
+  logic clk_stream = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_stream_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic in_sof = 1'b0;
+  logic [63:0] in_data = '0;
+  logic in_ready;
+  logic out_valid;
+  logic out_sof;
+  logic out_eof;
+  logic [63:0] out_data;
+  logic out_ready = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic done;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [9:0] scan_in = '0;
+  logic [9:0] scan_out;
+
+  sde dut (
+    .clk_core    (clk_core),
+    .clk_stream  (clk_stream),
+    .clk_reg     (clk_reg),
+    .rst_core_n  (rst_core_n),
+    .rst_stream_n(rst_stream_n),
+    .rst_reg_n   (rst_reg_n),
+    .in_valid    (in_valid),
+    .in_sof      (in_sof),
+    .in_data     (in_data),
+    .in_ready    (in_ready),
+    .out_valid   (out_valid),
+    .out_sof     (out_sof),
+    .out_eof     (out_eof),
+    .out_data    (out_data),
+    .out_ready   (out_ready),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .done        (done),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int unsigned seed = 1;
+  realtime core_period = 0.909;
+  realtime stream_period = 1.6667;
+  realtime reg_period = 10.0;
+  bit clocks_on = 1'b0;
+  bit armed = 1'b0;
+  int errors = 0;
+
+  // CLOCKS
+  initial begin
+    wait (clocks_on);
+    #(0.05 + 0.4 * core_period * (seed % 7) / 7.0);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(0.11 + stream_period * (seed % 5) / 5.0);
+    forever #(stream_period / 2.0) clk_stream = ~clk_stream;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(0.23 + reg_period * (seed % 3) / 3.0);
+    forever #(reg_period / 2.0) clk_reg = ~clk_reg;
+  end
+
+  longint core_cycles = 0;
+  always @(posedge clk_core) core_cycles <= core_cycles + 1;
+
+  // RANDOM NUMBERS
+  logic [63:0] rng = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic logic [31:0] rand32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[31:0] ^ rng[63:32];
+  endfunction
+
+  function automatic int below(int limit);
+    return int'(rand32() % 32'(limit));
+  endfunction
+
+  function automatic realtime phase(realtime period);
+    return period * real'(below(1000)) / 1000.0;
+  endfunction
+
+  // ERRORS
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  always @(errors) begin
+    if (errors >= MAX_ERRORS) begin
+      $display("stopping after %0d errors", errors);
+      finish_run();
+    end
+  end
+
+  // PIXEL SOURCE
+  // Same formula as the Python reference model, so a frame needs no file.
+  function automatic logic [31:0] mix32(logic [31:0] value);
+    logic [31:0] v;
+    v = value;
+    v = v ^ (v >> 16);
+    v = v * 32'h7FEB_352D;
+    v = v ^ (v >> 15);
+    v = v * 32'h846C_A68B;
+    v = v ^ (v >> 16);
+    return v;
+  endfunction
+
+  function automatic logic [31:0] pixel_word(logic [31:0] frame_seed, int pattern, int x, int y);
+    logic [31:0] base;
+    logic [31:0] word;
+    logic [15:0] low;
+    logic [15:0] high;
+    base = frame_seed * 32'h9E37_79B9;
+    if (pattern == PATTERN_EXTREME) begin
+      word = mix32(base + 32'((y / 30) * 8 + x / 40));
+      low = word[0] ? 16'h8000 : 16'h7FFF;
+      high = word[1] ? 16'h8000 : 16'h7FFF;
+      return {high, low};
+    end
+    word = mix32(base + 32'(y * 512 + x));
+    if (pattern == PATTERN_SMALL) begin
+      low = 16'($signed(word[15:0]) >>> 4);
+      high = 16'($signed(word[31:16]) >>> 4);
+      return {high, low};
+    end
+    return word;
+  endfunction
+
+  function automatic logic [63:0] frame_beat(logic [31:0] frame_seed, int pattern, int index);
+    int y;
+    int x;
+    y = index / (WIDTH / 2);
+    x = 2 * (index % (WIDTH / 2));
+    return {pixel_word(frame_seed, pattern, x + 1, y), pixel_word(frame_seed, pattern, x, y)};
+  endfunction
+
+  // KERNEL VERSIONS
+  // Version 0 is the working set after core reset. Every commit makes a new one.
+  logic [15:0] version_coef[VERSIONS][64];
+  int version_passes[VERSIONS];
+  realtime version_ack[VERSIONS];
+  int version_count = 1;
+  int applied_version = 0;
+  int pending_version = -1;
+  bit commit_unknown = 1'b0;
+
+  logic [15:0] shadow_coef[64];
+  int shadow_passes = 4;
+  bit enable_bit = 1'b0;
+  logic [31:0] sticky_expected = '0;
+
+  function automatic int new_version(int passes, realtime ack_time);
+    int v;
+    v = version_count;
+    if (v >= VERSIONS) begin
+      fail("bench ran out of kernel versions");
+      return VERSIONS - 1;
+    end
+    for (int i = 0; i < 64; i++) begin
+      version_coef[v][i] = shadow_coef[i];
+    end
+    version_passes[v] = passes;
+    version_ack[v] = ack_time;
+    version_count++;
+    return v;
+  endfunction
+
+  // SCOREBOARD
+  // Loop bounds are variables so that Verilator does not unroll the plane loops.
+  int plane_rows = ROWS;
+  int plane_columns = COLUMNS;
+  int tap_count = TAPS;
+  longint plane_m[2][ROWS][COLUMNS];
+  longint plane_r[2][ROWS][COLUMNS];
+  longint plane_s[2][ROWS][COLUMNS];
+  longint plane_t[2][2][ROWS][COLUMNS];
+  logic [15:0] model_coef[64];
+  logic [63:0] expected_beats[2][OUTPUT_BEATS];
+
+  function automatic longint saturate(longint value, int bits);
+    longint high;
+    longint low;
+    high = (longint'(1) <<< (bits - 1)) - 1;
+    low = -(longint'(1) <<< (bits - 1));
+    if (value > high) return high;
+    if (value < low) return low;
+    return value;
+  endfunction
+
+  function automatic longint tap(int filter, int index);
+    return longint'($signed(model_coef[filter * TAPS + index]));
+  endfunction
+
+  function automatic longint round_stage(longint acc);
+    if (acc >= (longint'(1) <<< 31) || acc < -(longint'(1) <<< 31)) begin
+      fail("scoreboard accumulator leaves 32 bits: kernel outside the tap-sum bound");
+    end
+    return saturate((acc + 256) >>> 9, 21);
+  endfunction
+
+  function automatic longint residual(int component, int row, int column);
+    if (column < 0 || column >= COLUMNS) return 0;
+    return plane_r[component][row][column];
+  endfunction
+
+  function automatic longint row_result(int component, int filter, int row, int column);
+    if (row < 0 || row >= ROWS) return 0;
+    return plane_t[component][filter][row][column];
+  endfunction
+
+  task automatic decimate(logic [31:0] frame_seed, int pattern);
+    logic [31:0] word;
+    for (int component = 0; component < 2; component++) begin
+      for (int row = 0; row < plane_rows; row++) begin
+        for (int column = 0; column < plane_columns; column++) begin
+          plane_m[component][row][column] = 0;
+        end
+      end
+    end
+    for (int y = 0; y < plane_rows * 5; y++) begin
+      for (int x = 0; x < plane_columns * 5; x++) begin
+        word = pixel_word(frame_seed, pattern, x, y);
+        plane_m[0][y / 5][x / 5] += longint'($signed(word[15:0]));
+        plane_m[1][y / 5][x / 5] += longint'($signed(word[31:16]));
+      end
+    end
+  endtask
+
+  task automatic model_pass(int component);
+    longint acc;
+    longint pre;
+
+    // row stage
+    for (int filter = 0; filter < 2; filter++) begin
+      for (int row = 0; row < plane_rows; row++) begin
+        for (int column = 0; column < plane_columns; column++) begin
+          acc = 0;
+          for (int i = 0; i < tap_count; i++) begin
+            pre = residual(component, row, column - i);
+            if (i > 0) pre += residual(component, row, column + i);
+            acc += (pre * tap(filter, i)) >>> 6;
+          end
+          plane_t[component][filter][row][column] = round_stage(acc);
+        end
+      end
+    end
+
+    // column stage, one accumulator over both filters
+    for (int row = 0; row < plane_rows; row++) begin
+      for (int column = 0; column < plane_columns; column++) begin
+        acc = 0;
+        for (int filter = 0; filter < 2; filter++) begin
+          for (int i = 0; i < tap_count; i++) begin
+            pre = row_result(component, filter, row - i, column);
+            if (i > 0) pre += row_result(component, filter, row + i, column);
+            acc += (pre * tap(2 + filter, i)) >>> 6;
+          end
+        end
+        plane_s[component][row][column] = round_stage(acc);
+      end
+    end
+
+    // residual
+    for (int row = 0; row < plane_rows; row++) begin
+      for (int column = 0; column < plane_columns; column++) begin
+        plane_r[component][row][column] = saturate(plane_m[component][row][column] - plane_s[component][row][column], 21);
+      end
+    end
+  endtask
+
+  function automatic logic [15:0] scaled(longint value);
+    return 16'(saturate((value * SCALE + (longint'(1) <<< 19)) >>> 20, 16));
+  endfunction
+
+  task automatic model_frame(int slot, logic [31:0] frame_seed, int pattern, int version);
+    for (int i = 0; i < 64; i++) begin
+      model_coef[i] = version_coef[version][i];
+    end
+    decimate(frame_seed, pattern);
+    for (int component = 0; component < 2; component++) begin
+      for (int row = 0; row < plane_rows; row++) begin
+        for (int column = 0; column < plane_columns; column++) begin
+          plane_r[component][row][column] = plane_m[component][row][column];
+          plane_s[component][row][column] = 0;
+        end
+      end
+      for (int pass = 0; pass < version_passes[version]; pass++) begin
+        model_pass(component);
+      end
+    end
+    for (int row = 0; row < plane_rows; row++) begin
+      for (int beat = 0; beat < plane_columns / 2; beat++) begin
+        expected_beats[slot][row * (COLUMNS / 2) + beat] = {
+          scaled(plane_s[1][row][2 * beat + 1]), scaled(plane_s[0][row][2 * beat + 1]),
+          scaled(plane_s[1][row][2 * beat]), scaled(plane_s[0][row][2 * beat])};
+      end
+    end
+  endtask
+
+  // CASE FILES
+  // Kernel, frame and expected beats written by tests/cases/make_cases.py.
+  logic [63:0] case_workload[CASE_WORDS];
+  logic [63:0] case_edges[CASE_WORDS];
+  logic [63:0] case_saturate[CASE_WORDS];
+
+  localparam int CASE_WORKLOAD = 0;
+  localparam int CASE_EDGES = 1;
+  localparam int CASE_SATURATE = 2;
+
+  function automatic logic [63:0] case_word(int index, int position);
+    case (index)
+      CASE_WORKLOAD: return case_workload[position];
+      CASE_EDGES: return case_edges[position];
+      default: return case_saturate[position];
+    endcase
+  endfunction
+
+  function automatic logic [31:0] case_seed(int index);
+    return case_word(index, 0)[31:0];
+  endfunction
+
+  function automatic int case_pattern(int index);
+    return int'(case_word(index, 1));
+  endfunction
+
+  function automatic int case_passes(int index);
+    return int'(case_word(index, 2));
+  endfunction
+
+  task automatic case_kernel(input int index, output logic [15:0] coef[64]);
+    for (int i = 0; i < 64; i++) begin
+      coef[i] = case_word(index, 3 + i)[15:0];
+    end
+  endtask
+
+  function automatic logic [63:0] case_beat(int index, int beat);
+    return case_word(index, 3 + 64 + beat);
+  endfunction
+
+  // The scoreboard must reproduce the reference model's beats before it judges the design.
+  task automatic check_case(int index);
+    logic [15:0] saved[64];
+    int v;
+    int bad;
+    if (case_passes(index) < 2 || case_passes(index) > 6 || case_pattern(index) > 2) begin
+      fail($sformatf("case %0d: file missing or unreadable", index));
+      return;
+    end
+    for (int i = 0; i < 64; i++) begin
+      saved[i] = shadow_coef[i];
+      shadow_coef[i] = case_word(index, 3 + i)[15:0];
+    end
+    v = new_version(case_passes(index), 0.0);
+    model_frame(0, case_seed(index), case_pattern(index), v);
+    bad = 0;
+    for (int b = 0; b < OUTPUT_BEATS; b++) begin
+      if (expected_beats[0][b] !== case_beat(index, b)) bad++;
+    end
+    if (bad != 0) begin
+      fail($sformatf("case %0d: scoreboard differs from the reference model in %0d beats", index, bad));
+    end else begin
+      $display("case %0d: scoreboard matches the reference model, %0d beats", index, OUTPUT_BEATS);
+    end
+    for (int i = 0; i < 64; i++) begin
+      shadow_coef[i] = saved[i];
+    end
+  endtask
+
+  // FRAME RECORDS
+  typedef struct {
+    int id;
+    logic [31:0] seed;
+    int pattern;
+    int case_index;
+    realtime last_in_time;
+    longint last_in_cycle;
+  } frame_t;
+
+  frame_t expect_queue[$];
+  int frames_in = 0;
+  int frames_out = 0;
+  int frame_count_slack = 0;
+  int frame_count_offset = 0;
+  int eof_count = 0;
+  realtime last_progress = 0.0;
+
+  // STREAM INPUT DRIVER
+  bit stream_abort = 1'b0;
+  int in_stall_pct = 0;
+  logic [31:0] drive_seed = '0;
+  int drive_pattern = 0;
+  int drive_case = -1;
+  realtime last_beat_time = 0.0;
+
+  // Inputs change only at falling edges, where the model is evaluated anyway, and
+  // a beat counts as taken when valid and in_ready are both high there. One
+  // process drives the port, so its body exists once after Verilator inlines tasks.
+  int stream_posted = 0;
+  int stream_served = 0;
+  int stream_first = 0;
+  int stream_count = 0;
+  int stream_index = 0;
+  bit stream_sof = 1'b0;
+  bit stream_hold = 1'b0;
+
+  always @(negedge clk_stream) begin
+    if (stream_posted != stream_served && !stream_abort) begin
+      if (!stream_hold) begin
+        if (in_stall_pct > 0 && below(100) < in_stall_pct) begin
+          in_valid = 1'b0;
+        end else begin
+          in_valid = 1'b1;
+          in_sof = stream_sof && stream_index == stream_first;
+          in_data = frame_beat(drive_seed, drive_pattern, stream_index);
+        end
+      end
+      stream_hold = in_valid && !in_ready;
+      if (in_valid && in_ready) begin
+        input_beat();
+        stream_index++;
+        if (stream_index == stream_first + stream_count) stream_served = stream_posted;
+      end
+    end else begin
+      in_valid = 1'b0;
+      in_sof = 1'b0;
+      stream_hold = 1'b0;
+      stream_served = stream_posted;
+    end
+  end
+
+  task automatic drive_beats(input logic [31:0] frame_seed, input int pattern, input int case_index,
+                             input int first, input int count, input bit with_sof);
+    drive_seed = frame_seed;
+    drive_pattern = pattern;
+    drive_case = case_index;
+    stream_first = first;
+    stream_count = count;
+    stream_sof = with_sof;
+    stream_index = first;
+    stream_hold = 1'b0;
+    stream_posted++;
+    wait (stream_served == stream_posted);
+  endtask
+
+  task automatic send_frame(logic [31:0] frame_seed, int pattern, int case_index);
+    drive_beats(frame_seed, pattern, case_index, 0, FRAME_BEATS, 1'b1);
+  endtask
+
+  // Beats with no in_sof, index chosen away from any frame start.
+  task automatic send_orphans(int count);
+    drive_beats(32'hDEAD_0000 + 32'(count), PATTERN_RANDOM, -1, 1000, count, 1'b0);
+  endtask
+
+  // STREAM INPUT MONITOR
+  bit in_open = 1'b0;
+  int in_count = 0;
+  frame_t in_frame;
+
+  task automatic input_beat();
+    if (armed && rst_stream_n && rst_core_n) begin
+      last_progress = $realtime;
+      last_beat_time = $realtime;
+      if (in_sof) begin
+        if (in_open) sticky_expected |= EARLY_SOF;
+        in_open = 1'b1;
+        in_count = 0;
+        in_frame.id = frames_in;
+        in_frame.seed = drive_seed;
+        in_frame.pattern = drive_pattern;
+        in_frame.case_index = drive_case;
+      end else if (!in_open) begin
+        sticky_expected |= ORPHAN;
+      end
+      if (in_open) begin
+        in_count++;
+        if (in_count == FRAME_BEATS) begin
+          in_frame.last_in_time = $realtime;
+          in_frame.last_in_cycle = core_cycles;
+          expect_queue.push_back(in_frame);
+          frames_in++;
+          in_open = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // OUTPUT MONITOR
+  int out_stall_pct = 0;
+  bit out_hold = 1'b0;
+  bit out_open = 1'b0;
+  bit out_lost = 1'b0;
+  frame_t out_frame;
+  int out_index = 0;
+  int out_candidates = 0;
+  int out_version[2];
+  bit out_match[2];
+  int out_bad[2];
+  int out_first_bad[2];
+  logic [63:0] out_first_got[2];
+  bit out_case_match = 1'b0;
+  int last_frame_version = 0;
+  longint last_iteration = 0;
+  longint max_iteration = 0;
+  bit out_was_stalled = 1'b0;
+  logic [63:0] held_data = '0;
+  logic held_sof = 1'b0;
+  logic held_eof = 1'b0;
+
+  task automatic open_output_frame();
+    if (!out_sof) begin
+      fail($sformatf("output beat without out_sof where a frame should start (data %016x)", out_data));
+      out_lost = 1'b1;
+      return;
+    end
+    if (expect_queue.size() == 0) begin
+      fail("output frame with no frame loaded since the last reset");
+      out_lost = 1'b1;
+      return;
+    end
+    out_frame = expect_queue.pop_front();
+    out_open = 1'b1;
+    out_lost = 1'b0;
+    out_index = 0;
+
+    // A commit acknowledged before the last input beat must apply to this frame.
+    if (pending_version < 0) begin
+      out_candidates = 1;
+      out_version[0] = applied_version;
+    end else if (version_ack[pending_version] < out_frame.last_in_time) begin
+      out_candidates = 1;
+      out_version[0] = pending_version;
+      applied_version = pending_version;
+      pending_version = -1;
+    end else begin
+      out_candidates = 2;
+      out_version[0] = applied_version;
+      out_version[1] = pending_version;
+    end
+    for (int c = 0; c < out_candidates; c++) begin
+      model_frame(c, out_frame.seed, out_frame.pattern, out_version[c]);
+      out_match[c] = 1'b1;
+      out_bad[c] = 0;
+      out_first_bad[c] = -1;
+    end
+    out_case_match = 1'b1;
+  endtask
+
+  task automatic close_output_frame();
+    int used;
+    used = -1;
+    for (int c = out_candidates - 1; c >= 0; c--) begin
+      if (out_match[c] && used < 0) used = c;
+    end
+    if (used < 0) begin
+      for (int c = 0; c < out_candidates; c++) begin
+        fail($sformatf("frame %0d, kernel version %0d: %0d beats differ, first beat %0d (row %0d, columns %0d-%0d): got %016x expected %016x",
+                       out_frame.id, out_version[c], out_bad[c], out_first_bad[c], out_first_bad[c] / 32,
+                       2 * (out_first_bad[c] % 32), 2 * (out_first_bad[c] % 32) + 1, out_first_got[c],
+                       expected_beats[c][out_first_bad[c]]));
+      end
+    end else begin
+      last_frame_version = out_version[used];
+      if (out_version[used] == pending_version) begin
+        applied_version = pending_version;
+        pending_version = -1;
+      end
+    end
+    if (out_frame.case_index >= 0) begin
+      if (!out_case_match) begin
+        fail($sformatf("frame %0d differs from the stored expected beats of case %0d", out_frame.id, out_frame.case_index));
+      end else begin
+        $display("frame %0d: bit exact against case %0d", out_frame.id, out_frame.case_index);
+      end
+    end
+    $display("frame %0d checked: kernel version %0d, passes %0d, %0d core cycles from last input beat to first output beat",
+             out_frame.id, last_frame_version, version_passes[last_frame_version], last_iteration);
+    frames_out++;
+    out_open = 1'b0;
+  endtask
+
+  task automatic output_beat();
+    if (out_index == 0) begin
+      last_iteration = core_cycles - out_frame.last_in_cycle;
+      if (last_iteration > max_iteration) max_iteration = last_iteration;
+    end
+    if (out_sof !== (out_index == 0) || out_eof !== (out_index == OUTPUT_BEATS - 1)) begin
+      fail($sformatf("frame %0d beat %0d: out_sof %b out_eof %b", out_frame.id, out_index, out_sof, out_eof));
+    end
+    for (int c = 0; c < out_candidates; c++) begin
+      if (out_data !== expected_beats[c][out_index]) begin
+        if (out_first_bad[c] < 0) begin
+          out_first_bad[c] = out_index;
+          out_first_got[c] = out_data;
+        end
+        out_bad[c]++;
+        out_match[c] = 1'b0;
+      end
+    end
+    if (out_frame.case_index >= 0 && out_data !== case_beat(out_frame.case_index, out_index)) begin
+      out_case_match = 1'b0;
+    end
+    out_index++;
+    if (out_index == OUTPUT_BEATS) close_output_frame();
+  endtask
+
+  always @(negedge clk_stream) begin
+    out_ready = !out_hold && (out_stall_pct == 0 || below(100) >= out_stall_pct);
+    if (armed) begin
+      if (out_was_stalled && rst_stream_n && rst_core_n) begin
+        if (!out_valid) begin
+          fail("out_valid dropped while out_ready was low");
+        end else if (out_data !== held_data || out_sof !== held_sof || out_eof !== held_eof) begin
+          fail("output beat changed while out_ready was low");
+        end
+      end
+      out_was_stalled = out_valid && !out_ready && rst_stream_n && rst_core_n;
+      held_data = out_data;
+      held_sof = out_sof;
+      held_eof = out_eof;
+
+      if (rst_stream_n && rst_core_n && out_valid) begin
+        if (out_ready) last_progress = $realtime;
+        if (out_ready && out_eof) eof_count++;
+        if (!out_open && (!out_lost || out_sof)) begin
+          out_lost = 1'b0;
+          open_output_frame();
+        end
+        if (out_open && out_ready) output_beat();
+      end
+    end
+  end
+
+  // PORT RULES
+  int stream_reset_samples = 0;
+  int reg_reset_samples = 0;
+  logic reg_req_seen = 1'b0;
+
+  always @(posedge clk_reg) reg_req_seen = reg_req;
+  logic done_seen = 1'b0;
+
+  always @(negedge clk_stream) begin
+    if (!rst_stream_n || !rst_core_n) begin
+      stream_reset_samples++;
+    end else begin
+      stream_reset_samples = 0;
+    end
+    if (armed && stream_reset_samples >= 3) begin
+      if (in_ready) fail("in_ready high while the stream side is in reset");
+      if (out_valid) fail("out_valid high while the stream side is in reset");
+    end
+  end
+
+  always @(negedge clk_reg) begin
+    if (!rst_reg_n) begin
+      reg_reset_samples++;
+    end else begin
+      reg_reset_samples = 0;
+    end
+    if (armed) begin
+      if (reg_reset_samples >= 3 && reg_ack) fail("reg_ack high during register reset");
+      if (reg_reset_samples >= 3 && done) fail("done high during register reset");
+      if (reg_ack && !reg_req_seen) fail("reg_ack high with reg_req low at the last clk_reg edge");
+    end
+  end
+
+  // DONE PULSES
+  int done_count = 0;
+  int done_wait = 0;
+  int done_hold = 0;
+
+  always @(negedge clk_reg) begin
+    if (armed) begin
+      if (!rst_reg_n) begin
+        done_hold = 12;
+      end else if (done_hold > 0) begin
+        done_hold--;
+        if (done_hold == 0) done_count = eof_count;
+      end
+      if (done && done_seen) fail("done high for more than one clk_reg cycle");
+      if (done && !done_seen && done_hold == 0) begin
+        done_count++;
+        if (done_count > eof_count) fail("done pulse with no frame finished");
+      end
+      if (done_hold == 0 && eof_count > done_count) begin
+        done_wait++;
+        if (done_wait > 5) begin
+          fail("no done pulse within 5 clk_reg cycles of out_eof");
+          done_count = eof_count;
+        end
+      end else begin
+        done_wait = 0;
+      end
+    end
+    done_seen = done;
+  end
+
+  // WATCHDOG
+  realtime watchdog_ns = 3000000.0;
+
+  initial begin
+    wait (armed);
+    forever begin
+      #(1000.0);
+      if ($realtime - last_progress > 400000.0) begin
+        fail("no transfer on any port for 400 us");
+        finish_run();
+      end
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("run longer than %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    end
+  end
+
+  // REGISTER PORT DRIVER
+  bit reg_lock = 1'b0;
+  bit reg_abort = 1'b0;
+  realtime last_req_time = 0.0;
+  realtime last_ack_time = 0.0;
+
+  bit reg_posted_write = 1'b0;
+  logic [15:0] reg_posted_addr = '0;
+  logic [31:0] reg_posted_data = '0;
+  logic [31:0] reg_result = '0;
+  bit reg_result_acked = 1'b0;
+  int reg_posted = 0;
+  int reg_served = 0;
+
+  // One process runs the handshake, changing its outputs at falling edges like
+  // the stream driver.
+  initial begin
+    int cycles;
+    forever begin
+      wait (reg_posted != reg_served);
+      reg_result_acked = 1'b0;
+      reg_result = '0;
+      @(negedge clk_reg);
+      reg_write = reg_posted_write;
+      reg_addr = reg_posted_addr;
+      reg_wdata = reg_posted_data;
+      reg_req = 1'b1;
+      last_req_time = $realtime;
+      cycles = 0;
+      forever begin
+        @(negedge clk_reg);
+        if (reg_abort) break;
+        if (reg_ack) begin
+          reg_result_acked = 1'b1;
+          reg_result = reg_rdata;
+          last_ack_time = $realtime;
+          last_progress = $realtime;
+          break;
+        end
+        cycles++;
+        if (cycles > 200) begin
+          fail($sformatf("no reg_ack within 200 clk_reg cycles (address %04x)", reg_posted_addr));
+          break;
+        end
+      end
+      reg_req = 1'b0;
+      if (reg_result_acked) begin
+        cycles = 0;
+        forever begin
+          @(negedge clk_reg);
+          if (!reg_ack || reg_abort) break;
+          cycles++;
+          if (cycles > 200) begin
+            fail("reg_ack stays high after reg_req fell");
+            break;
+          end
+        end
+      end
+      reg_served = reg_posted;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit acked);
+    while (reg_lock) @(posedge clk_reg);
+    reg_lock = 1'b1;
+    reg_posted_write = write;
+    reg_posted_addr = addr;
+    reg_posted_data = wdata;
+    reg_posted++;
+    wait (reg_served == reg_posted);
+    rdata = reg_result;
+    acked = reg_result_acked;
+    reg_lock = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    bit acked;
+    reg_access(1'b0, addr, '0, data, acked);
+    if (!acked && !reg_abort) fail($sformatf("read of %04x not acknowledged", addr));
+  endtask
+
+  task automatic reg_write_raw(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit acked;
+    reg_access(1'b1, addr, data, unused, acked);
+    if (!acked && !reg_abort) fail($sformatf("write of %04x not acknowledged", addr));
+  endtask
+
+  task automatic expect_reg(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: register %04x reads %08x, expected %08x under mask %08x", what, addr, data, value, mask));
+    end
+  endtask
+
+  // Shadow writes follow the register rules, so the bench knows the shadow set.
+  task automatic write_coef(int index, logic [15:0] value);
+    reg_write_raw(COEF + 16'(index), {16'h0000, value});
+    if (pending_version >= 0) begin
+      sticky_expected |= LOCKED_WRITE;
+    end else begin
+      shadow_coef[index] = value;
+    end
+  endtask
+
+  task automatic write_ctrl(bit enable, bit commit, int passes);
+    reg_write_raw(CTRL, 32'(passes & 7) << 4 | (commit ? COMMIT : 32'h0) | (enable ? ENABLE : 32'h0));
+    if (pending_version >= 0) begin
+      sticky_expected |= LOCKED_WRITE;
+    end else if (passes >= 2 && passes <= 6) begin
+      shadow_passes = passes;
+    end else begin
+      sticky_expected |= BAD_PASSES;
+    end
+    enable_bit = enable;
+    if (commit && pending_version < 0) begin
+      pending_version = new_version(shadow_passes, last_ack_time);
+    end
+  endtask
+
+  task automatic program_kernel(input logic [15:0] coef[64]);
+    if (pending_version >= 0) fail("bench error: kernel written while a commit is pending");
+    for (int i = 0; i < 64; i++) begin
+      if (coef[i] !== shadow_coef[i]) write_coef(i, coef[i]);
+    end
+  endtask
+
+  task automatic clear_sticky(logic [31:0] bits);
+    reg_write_raw(STATUS, bits);
+    sticky_expected &= ~bits;
+  endtask
+
+  // A stream reset during passes may have used up a pending commit.
+  task automatic resync_commit();
+    logic [31:0] status;
+    if (commit_unknown) begin
+      reg_read(STATUS, status);
+      if (pending_version >= 0 && !status[1]) begin
+        applied_version = pending_version;
+        pending_version = -1;
+      end
+      commit_unknown = 1'b0;
+    end
+  endtask
+
+  task automatic check_registers(string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int count;
+    resync_commit();
+    expect_reg(CTRL, 32'hFFFF_FFFF,
+               32'(shadow_passes) << 4 | (pending_version >= 0 ? COMMIT : 32'h0) | (enable_bit ? ENABLE : 32'h0),
+               {what, ", CTRL"});
+    reg_read(STATUS, data);
+    expected = (pending_version >= 0 ? COMMIT_PENDING : 32'h0) | sticky_expected;
+    mask = 32'h0000_FFFF;
+    if (stream_posted != stream_served || in_open || out_open || expect_queue.size() != 0) mask &= ~BUSY;
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: STATUS reads %08x, expected %08x under mask %08x", what, data, expected, mask));
+    end
+    // FRAME_COUNT may lead by one while the last beats of a frame wait in the output FIFO
+    count = int'(data[31:16]);
+    expected = 32'(frames_out + frame_count_offset) & 32'hFFFF;
+    if (count < int'(expected) || count > int'(expected) + frame_count_slack + (out_open ? 1 : 0)) begin
+      fail($sformatf("%s: FRAME_COUNT %0d, expected %0d", what, count, expected));
+    end
+    if (frame_count_slack != 0 && !out_open) begin
+      frame_count_offset += count - int'(expected);
+      frame_count_slack = 0;
+    end
+    expect_reg(ACTIVE, 32'hFFFF_FFFF, 32'(version_passes[applied_version]), {what, ", ACTIVE"});
+  endtask
+
+
+  task automatic check_coefficients(string what);
+    logic [31:0] data;
+    for (int i = 0; i < 64; i++) begin
+      reg_read(COEF + 16'(i), data);
+      if (data !== {16'h0000, shadow_coef[i]}) begin
+        fail($sformatf("%s: COEF[%0d] reads %08x, expected %04x", what, i, data, shadow_coef[i]));
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic drop_traffic();
+    stream_abort = 1'b1;
+    expect_queue.delete();
+    if (out_open) frame_count_slack = 1;
+    if (pending_version >= 0 && (out_open || frames_in > frames_out)) commit_unknown = 1'b1;
+    in_open = 1'b0;
+    out_open = 1'b0;
+    out_lost = 1'b0;
+    frames_in = frames_out;
+  endtask
+
+  task automatic core_reset_model();
+    drop_traffic();
+    for (int i = 0; i < 64; i++) begin
+      shadow_coef[i] = '0;
+    end
+    shadow_passes = 4;
+    applied_version = new_version(4, 0.0);
+    pending_version = -1;
+    commit_unknown = 1'b0;
+    enable_bit = 1'b0;
+    sticky_expected = '0;
+    frames_out = 0;
+    frames_in = 0;
+    frame_count_slack = 0;
+    frame_count_offset = 0;
+  endtask
+
+  task automatic reset_core(realtime width);
+    rst_core_n = 1'b0;
+    core_reset_model();
+    #(width);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic reset_stream(realtime width);
+    rst_stream_n = 1'b0;
+    drop_traffic();
+    #(width);
+    rst_stream_n = 1'b1;
+  endtask
+
+  task automatic reset_reg(realtime width);
+    rst_reg_n = 1'b0;
+    reg_abort = 1'b1;
+    #(width);
+    rst_reg_n = 1'b1;
+    reg_abort = 1'b0;
+  endtask
+
+  // After a stream-side reset the stream input starts again from in_sof.
+  task automatic resume_stream();
+    stream_abort = 1'b0;
+  endtask
+
+  // Every reset at its minimum width, in random order with random gaps.
+  task automatic reset_all();
+    realtime gap[3];
+    for (int i = 0; i < 3; i++) gap[i] = phase(10.0);
+    fork
+      begin
+        #(gap[0]);
+        reset_core(CORE_RESET_NS);
+      end
+      begin
+        #(gap[1]);
+        reset_stream(STREAM_RESET_NS);
+      end
+      begin
+        #(gap[2]);
+        reset_reg(REG_RESET_NS);
+      end
+    join
+  endtask
+
+  // WAITS
+  task automatic wait_outputs();
+    while ((expect_queue.size() != 0 || out_open) && errors < MAX_ERRORS) @(negedge clk_stream);
+    repeat (20) @(negedge clk_reg);
+  endtask
+
+  task automatic wait_output_beats(int count);
+    while (!(out_open && out_index >= count)) @(negedge clk_stream);
+  endtask
+
+  task automatic wait_frames_in(int count);
+    while (frames_in < count) @(negedge clk_stream);
+  endtask
+
+  task automatic wait_input_beats(int count);
+    while (!(in_open && in_count >= count)) @(negedge clk_stream);
+  endtask
+
+  // KERNELS
+  task automatic random_kernel(output logic [15:0] coef[64], input int budget_low, input bit signs, input bit decaying);
+    int weight[TAPS];
+    int total;
+    int budget;
+    int value;
+    for (int filter = 0; filter < 4; filter++) begin
+      budget = budget_low + below(32769 - budget_low);
+      total = 0;
+      for (int i = 0; i < TAPS; i++) begin
+        weight[i] = 1 + below(1000);
+        if (decaying) weight[i] = weight[i] * (TAPS - i) / TAPS + 1;
+        total += (i == 0) ? weight[i] : 2 * weight[i];
+      end
+      for (int i = 0; i < TAPS; i++) begin
+        value = weight[i] * budget / total;
+        if (signs && below(2) == 1) value = -value;
+        coef[filter * TAPS + i] = 16'(value);
+      end
+    end
+  endtask
+
+  task automatic centre_kernel(output logic [15:0] coef[64]);
+    for (int i = 0; i < 64; i++) coef[i] = '0;
+    coef[0 * TAPS] = 16'd16384;
+    coef[1 * TAPS] = -16'sd12000;
+    coef[2 * TAPS] = 16'd16384;
+    coef[3 * TAPS] = 16'd6000;
+  endtask
+
+  // Start a frame from the first stream cycle after a reset.
+  task automatic restart_stream(logic [31:0] frame_seed, int pattern);
+    resume_stream();
+    send_frame(frame_seed, pattern, -1);
+  endtask
+
+  // Shadow kernel and pass count, committed, input enabled
+  task automatic setup(input logic [15:0] coef[64], input int passes);
+    program_kernel(coef);
+    write_ctrl(1'b1, 1'b1, passes);
+  endtask
+
+  // TESTS
+  realtime start_estimate = 40.0;
+  longint cycles_per_pass = 11500;
+
+  task automatic check_cycles(int passes);
+    logic [31:0] data;
+    reg_read(CYCLES, data);
+    $display("CYCLES register %0d at %0d passes", data, passes);
+    if (data == 0 || data > 32'(PASS_BUDGET * passes)) begin
+      fail($sformatf("CYCLES %0d outside 1..%0d for %0d passes", data, PASS_BUDGET * passes, passes));
+    end else begin
+      cycles_per_pass = longint'(data) / longint'(passes);
+    end
+  endtask
+
+  // Time from the last input beat to a fraction of the passes of a frame.
+  function automatic realtime into_passes(real fraction, int passes);
+    return start_estimate + fraction * real'(cycles_per_pass * passes) * core_period;
+  endfunction
+
+  // Waits for an output beat to cross, then for a number of core cycles and a random phase.
+  task automatic after_output_beat(int beats, int cycles);
+    wait_output_beats(beats);
+    @(negedge clk_stream);
+    while (!(out_valid && out_ready)) @(negedge clk_stream);
+    #(real'(cycles) * core_period + phase(core_period));
+  endtask
+
+  // Commit written around the start event of the frame now loading, then shadow
+  // writes that race it. A write before the start is locked, one after it lands.
+  // The offset counts from the last input beat, predicted from a stall-free load.
+  task automatic commit_race(input realtime offset, input int passes);
+    logic [15:0] coef[64];
+    logic [15:0] previous[6];
+    logic [15:0] written[6];
+    logic [31:0] data;
+    int index[6];
+    int target;
+    int version;
+    realtime commit_time;
+    int locked;
+    bit landed;
+    bit order_ok;
+
+    target = frames_in + 1;
+    if (pending_version >= 0) fail("bench error: commit race with a commit pending");
+    random_kernel(coef, 16000, 1'b1, 1'b1);
+    program_kernel(coef);
+    for (int j = 0; j < 6; j++) begin
+      index[j] = 8 * j + below(8);
+      previous[j] = shadow_coef[index[j]];
+      written[j] = previous[j] ^ 16'h0155;
+    end
+
+    wait_input_beats(FRAME_BEATS - 400);
+    #(400.0 * stream_period + offset);
+    write_ctrl(1'b1, 1'b1, passes);
+    version = pending_version;
+    commit_time = last_req_time;
+    for (int j = 0; j < 6; j++) begin
+      reg_write_raw(COEF + 16'(index[j]), {16'h0000, written[j]});
+    end
+    wait_frames_in(target);
+    commit_time -= expect_queue[expect_queue.size() - 1].last_in_time;
+    wait_outputs();
+
+    // resolve the race from what the frame used and what the shadow holds
+    locked = 0;
+    order_ok = 1'b1;
+    for (int j = 0; j < 6; j++) begin
+      reg_read(COEF + 16'(index[j]), data);
+      landed = data[15:0] == written[j];
+      if (!landed && data[15:0] != previous[j]) fail($sformatf("COEF[%0d] reads %04x after a racing write", index[j], data[15:0]));
+      if (!landed) begin
+        if (locked != j) order_ok = 1'b0;
+        locked++;
+      end
+      shadow_coef[index[j]] = data[15:0];
+    end
+    if (!order_ok) fail("shadow writes landed out of order around the start event");
+    if (last_frame_version == version) begin
+      $display("commit request %0.1f ns after the last input beat: applied to that frame, %0d of 6 later writes locked", commit_time, locked);
+      if (locked > 0) sticky_expected |= LOCKED_WRITE;
+    end else begin
+      $display("commit request %0.1f ns after the last input beat: left for the next frame, %0d of 6 later writes locked", commit_time, locked);
+      if (locked != 6) fail("a shadow write landed while the commit was still pending");
+      sticky_expected |= LOCKED_WRITE;
+    end
+    check_registers("after a commit race");
+    clear_sticky(LOCKED_WRITE);
+  endtask
+
+  // The first frame also finds the start event from the moment COMMIT_PENDING
+  // clears, and a commit races the start of the second.
+  task automatic test_workload();
+    logic [15:0] coef[64];
+    logic [31:0] data;
+    realtime poll_time;
+    check_case(CASE_WORKLOAD);
+    case_kernel(CASE_WORKLOAD, coef);
+    setup(coef, case_passes(CASE_WORKLOAD));
+    fork
+      begin
+        send_frame(case_seed(CASE_WORKLOAD), case_pattern(CASE_WORKLOAD), CASE_WORKLOAD);
+        send_frame(seed * 3 + 1, PATTERN_RANDOM, -1);
+      end
+      begin
+        wait_frames_in(1);
+        poll_time = $realtime;
+        data = COMMIT_PENDING;
+        while (data[1] && $realtime - last_beat_time < 20000.0) begin
+          poll_time = last_req_time;
+          reg_read(STATUS, data);
+        end
+        if (data[1]) fail("COMMIT_PENDING still set 20 us after a frame loaded");
+        start_estimate = (poll_time + last_ack_time) / 2.0 - expect_queue[0].last_in_time;
+        $display("start event about %0.1f ns after the last input beat", start_estimate);
+        applied_version = pending_version;
+        pending_version = -1;
+        wait_input_beats(FRAME_BEATS / 2);
+        reg_read(STATUS, data);
+        if (!data[0]) fail("STATUS.BUSY low while a frame is loading");
+        commit_race(start_estimate - 20.0 - phase(40.0), 4);
+      end
+    join
+    wait_outputs();
+    check_cycles(4);
+    check_registers("after workload");
+    $display("FIGURE iteration_cycles %0d", max_iteration);
+  endtask
+
+  // Outer taps bit exact, then centre taps only, on stalled streams, with
+  // out_ready held low from the middle of the first readout over the whole
+  // load of the second frame.
+  task automatic test_kernels();
+    logic [15:0] coef[64];
+    check_case(CASE_EDGES);
+    case_kernel(CASE_EDGES, coef);
+    setup(coef, case_passes(CASE_EDGES));
+    check_coefficients("outer-tap kernel");
+
+    // unmapped addresses
+    reg_write_raw(16'h0004, 32'hFFFF_FFFF);
+    reg_write_raw(16'h003F, 32'hFFFF_FFFF);
+    reg_write_raw(16'h0080, 32'hFFFF_FFFF);
+    expect_reg(16'h0004, 32'hFFFF_FFFF, 32'h0, "unmapped 0004");
+    expect_reg(16'hFFFF, 32'hFFFF_FFFF, 32'h0, "unmapped FFFF");
+
+    in_stall_pct = 10;
+    out_stall_pct = 25;
+    fork
+      begin
+        send_frame(case_seed(CASE_EDGES), case_pattern(CASE_EDGES), CASE_EDGES);
+        send_frame(seed * 7 + 1, PATTERN_RANDOM, -1);
+      end
+      begin
+        wait_output_beats(1);
+        centre_kernel(coef);
+        program_kernel(coef);
+        write_ctrl(1'b1, 1'b1, 2);
+      end
+      begin
+        wait_frames_in(1);
+        wait_output_beats(OUTPUT_BEATS / 2);
+        out_hold = 1'b1;
+        wait_frames_in(2);
+        #(3000.0);
+        out_hold = 1'b0;
+      end
+    join
+    wait_outputs();
+    in_stall_pct = 0;
+    out_stall_pct = 0;
+    check_coefficients("after kernels");
+    check_registers("after kernels");
+  endtask
+
+  // ENABLE low for a while during a load, a commit racing the start of that
+  // frame against the reset kernel, then shadow writes while a commit waits
+  // with no frame.
+  task automatic test_commit();
+    logic [15:0] coef[64];
+    write_ctrl(1'b1, 1'b0, 2);
+    fork
+      send_frame(seed * 17 + 1, PATTERN_RANDOM, -1);
+      begin
+        wait_input_beats(5000 + below(20000));
+        write_ctrl(1'b0, 1'b0, 2);
+        #(2000.0 + phase(1000.0));
+        write_ctrl(1'b1, 1'b0, 2);
+        commit_race(start_estimate - 100.0 - phase(200.0), 3);
+      end
+    join
+    wait_outputs();
+
+    if (pending_version < 0) begin
+      random_kernel(coef, 20000, 1'b1, 1'b1);
+      program_kernel(coef);
+      write_ctrl(1'b0, 1'b1, 2);
+    end
+    write_coef(5, 16'h1234);
+    write_coef(63, 16'h8001);
+    write_ctrl(1'b1, 1'b0, 5);
+    check_registers("after locked writes");
+    check_coefficients("after locked writes");
+    clear_sticky(LOCKED_WRITE);
+    check_registers("after clearing LOCKED_WRITE");
+  endtask
+
+  // A stream reset during load, in pass 1, and during readout at a cycle of the
+  // output FIFO crossing, then a clean frame and a stream reset at rest.
+  task automatic test_stream_reset();
+    logic [15:0] coef[64];
+    int count;
+
+    random_kernel(coef, 20000, 1'b1, 1'b1);
+    setup(coef, 2);
+    fork
+      send_frame(seed * 19 + 1, PATTERN_EXTREME, -1);
+      begin
+        wait_input_beats(500 + below(1500));
+        #(phase(stream_period));
+        reset_stream(STREAM_RESET_NS);
+      end
+    join
+
+    // a beat and a register access in the first cycle after release
+    fork
+      restart_stream(seed * 19 + 2, PATTERN_RANDOM);
+      check_registers("first access after a stream reset");
+    join
+    #(into_passes(0.25, 2) + phase(20.0));
+    reset_stream(STREAM_RESET_NS);
+    resync_commit();
+
+    resume_stream();
+    send_frame(seed * 19 + 3, PATTERN_SMALL, -1);
+    after_output_beat(200 + below(1000), int'(seed % 6));
+    reset_stream(STREAM_RESET_NS);
+    check_registers("after a stream reset in readout");
+
+    resume_stream();
+    fork
+      send_frame(seed * 19 + 4, PATTERN_RANDOM, -1);
+      commit_race(start_estimate - 20.0 - phase(20.0), 3);
+    join
+    wait_outputs();
+
+    // one frame read out, so the done toggle is high: a stream reset must not pulse done
+    if (eof_count % 2 != 1) fail("bench error: expected an odd number of frames");
+    count = done_count;
+    reset_stream(STREAM_RESET_NS);
+    repeat (20) @(negedge clk_reg);
+    if (done_count != count) fail("done pulse after a stream reset");
+    check_registers("after stream resets");
+    check_coefficients("after stream resets");
+  endtask
+
+  task automatic reset_during_write(int reset_kind, int cycle);
+    int index;
+    int other;
+    logic [15:0] previous;
+    logic [15:0] value;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit acked;
+
+    if (pending_version >= 0) fail("bench error: write sweep with a commit pending");
+    index = below(64);
+    other = (index + 1 + below(63)) % 64;
+    previous = shadow_coef[index];
+    value = 16'(rand32());
+    fork
+      reg_access(1'b1, COEF + 16'(index), {16'h0000, value}, unused, acked);
+      begin
+        @(negedge clk_reg);
+        #(real'(cycle) * reg_period + phase(reg_period));
+        case (reset_kind)
+          0: reset_reg(REG_RESET_NS);
+          1: reset_core(CORE_RESET_NS);
+          default: reset_stream(STREAM_RESET_NS);
+        endcase
+      end
+    join
+    reg_read(COEF + 16'(index), data);
+    case (reset_kind)
+      0: begin
+        if (data[15:0] != previous && data[15:0] != value) begin
+          fail($sformatf("COEF[%0d] reads %04x after a register reset in cycle %0d of its write", index, data[15:0], cycle));
+        end
+        if (acked && data[15:0] != value) fail("acknowledged write lost");
+      end
+      1: begin
+        if (data[15:0] != 16'h0 && data[15:0] != value) begin
+          fail($sformatf("COEF[%0d] reads %04x after a core reset in cycle %0d of its write", index, data[15:0], cycle));
+        end
+        if (!acked) fail("write not acknowledged across a core reset");
+      end
+      default: begin
+        if (!acked) fail("write not acknowledged across a stream reset");
+        if (data[15:0] != value) fail("write lost across a stream reset");
+      end
+    endcase
+    shadow_coef[index] = data[15:0];
+    expect_reg(COEF + 16'(other), 32'hFFFF_FFFF, {16'h0000, shadow_coef[other]}, "other coefficient");
+  endtask
+
+  // A core reset during readout at a cycle of the output FIFO crossing and
+  // during load, every reset in each cycle of a register write and of the input
+  // FIFO crossing, all resets together, framing errors, then six passes on
+  // saturating input with register resets during load, passes and readout.
+  task automatic test_resets();
+    logic [15:0] coef[64];
+    logic [31:0] data;
+    int kind;
+
+    random_kernel(coef, 20000, 1'b1, 1'b1);
+    setup(coef, 2);
+    send_frame(seed * 23 + 1, PATTERN_RANDOM, -1);
+    after_output_beat(300 + below(900), int'((seed + 3) % 6));
+    reset_core(CORE_RESET_NS);
+
+    // registers at reset values in the first access, a beat in the first cycle
+    fork
+      restart_stream(seed * 23 + 2, PATTERN_EXTREME);
+      begin
+        check_registers("first access after a core reset");
+        check_coefficients("after a core reset");
+        setup(coef, 2);
+        wait_input_beats(1000 + below(2000));
+        #(phase(stream_period));
+        reset_core(CORE_RESET_NS);
+      end
+    join
+    repeat (50) @(negedge clk_stream);
+    check_registers("after a core reset during load");
+
+    // each reset in each cycle of a register write
+    program_kernel(coef);
+    for (int cycle = 0; cycle < 10; cycle++) begin
+      reset_during_write(0, cycle);
+      reset_during_write(2, cycle);
+    end
+    check_coefficients("after register and stream resets during writes");
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      reset_during_write(1, cycle);
+    end
+    check_coefficients("after core resets during writes");
+    check_registers("after resets during writes");
+
+    // stream and core reset in each core cycle after a beat enters the input FIFO
+    write_ctrl(1'b1, 1'b0, 2);
+    for (int step = 0; step < 16; step++) begin
+      kind = step % 2;
+      resume_stream();
+      fork
+        drive_beats(seed * 31 + 32'(step), PATTERN_RANDOM, -1, 0, 40, 1'b1);
+        begin
+          wait_input_beats(20);
+          #(real'(step / 2) * core_period + phase(core_period));
+          if (kind == 0) begin
+            reset_stream(STREAM_RESET_NS);
+          end else begin
+            reset_core(CORE_RESET_NS);
+          end
+        end
+      join
+      if (kind == 1) write_ctrl(1'b1, 1'b0, 2);
+    end
+    check_registers("after resets across the input FIFO");
+
+    // all resets together, at rest with a commit pending and sticky bits set
+    program_kernel(coef);
+    write_ctrl(1'b1, 1'b1, 2);
+    resume_stream();
+    send_orphans(10);
+    write_ctrl(1'b1, 1'b0, 7);
+    #(phase(100.0));
+    reset_all();
+    fork
+      begin
+        check_registers("first access after all resets");
+        write_ctrl(1'b1, 1'b0, 4);
+      end
+      begin
+        resume_stream();
+        drive_beats(seed * 37 + 1, PATTERN_RANDOM, -1, 0, 1000 + below(1000), 1'b1);
+      end
+    join
+
+    // all resets together during load
+    program_kernel(coef);
+    write_ctrl(1'b1, 1'b1, 2);
+    fork
+      drive_beats(seed * 37 + 2, PATTERN_RANDOM, -1, 0, 20000, 1'b1);
+      begin
+        wait_input_beats(300 + below(1500));
+        reset_all();
+      end
+    join
+    check_registers("after all resets during load");
+
+    // pass count range, beats before in_sof, frames cut by in_sof
+    check_case(CASE_SATURATE);
+    case_kernel(CASE_SATURATE, coef);
+    program_kernel(coef);
+    write_ctrl(1'b1, 1'b0, 0);
+    write_ctrl(1'b1, 1'b0, 7);
+    check_registers("after PASSES 0 and 7");
+    clear_sticky(BAD_PASSES);
+    write_ctrl(1'b1, 1'b1, case_passes(CASE_SATURATE));
+    resume_stream();
+    in_stall_pct = 10;
+    send_orphans(30);
+    drive_beats(seed * 41 + 1, PATTERN_EXTREME, -1, 0, 1, 1'b1);
+    drive_beats(seed * 41 + 2, PATTERN_RANDOM, -1, 0, 805, 1'b1);
+
+    // the clean frame, with register resets that must not disturb it
+    fork
+      send_frame(case_seed(CASE_SATURATE), case_pattern(CASE_SATURATE), CASE_SATURATE);
+      begin
+        wait_input_beats(10000 + below(20000));
+        #(phase(reg_period));
+        reset_reg(REG_RESET_NS);
+        reg_read(STATUS, data);
+        if (!data[0]) fail("STATUS.BUSY low while a frame is loading");
+        wait_frames_in(1);
+        #(into_passes(0.5, 6) + phase(reg_period));
+        reset_reg(REG_RESET_NS);
+        reg_read(CTRL, data);
+        wait_output_beats(500 + below(500));
+        reset_reg(REG_RESET_NS);
+        reg_read(ACTIVE, data);
+      end
+    join
+    in_stall_pct = 0;
+    wait_outputs();
+    check_cycles(6);
+    check_registers("after framing errors and six passes");
+    check_coefficients("after register resets in traffic");
+    clear_sticky(EARLY_SOF | ORPHAN);
+    send_orphans(5);
+    #(200.0);
+    check_registers("after beats following a whole frame");
+  endtask
+
+  // RUN
+  initial begin
+    realtime period;
+    if ($value$plusargs("test=%s", test_name)) begin end
+    if ($value$plusargs("seed=%d", seed)) begin end
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    if ($value$plusargs("stream_ns=%f", period)) stream_period = period;
+    if ($value$plusargs("reg_ns=%f", period)) reg_period = period;
+    rng = rng ^ {32'(seed) * 32'h9E37_79B9, 32'(seed)};
+    void'(rand32());
+    for (int i = 0; i < 64; i++) begin
+      shadow_coef[i] = '0;
+      version_coef[0][i] = '0;
+    end
+    version_passes[0] = 4;
+    version_ack[0] = 0.0;
+    $readmemh("tests/cases/workload.hex", case_workload);
+    $readmemh("tests/cases/edges.hex", case_edges);
+    $readmemh("tests/cases/saturate.hex", case_saturate);
+    $display("test %s, seed %0d, periods core %0.4f stream %0.4f reg %0.4f ns",
+             test_name, seed, core_period, stream_period, reg_period);
+
+    // power-up reset, every pin low, released in random order
+    clocks_on = 1'b1;
+    #(60.0);
+    fork
+      begin
+        #(phase(20.0));
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(phase(20.0));
+        rst_stream_n = 1'b1;
+      end
+      begin
+        #(phase(20.0));
+        rst_reg_n = 1'b1;
+      end
+    join
+    repeat (4) @(posedge clk_reg);
+    armed = 1'b1;
+    last_progress = $realtime;
+    check_registers("after power-up reset");
+
+    case (test_name)
+      "workload": test_workload();
+      "kernels": test_kernels();
+      "commit": test_commit();
+      "stream_reset": test_stream_reset();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    final_checks();
+    $display("simulated %0.1f us, %0d core cycles", $realtime / 1000.0, core_cycles);
+    finish_run();
+  end
+
+  task automatic final_checks();
+    logic [31:0] data;
+    reg_read(STATUS, data);
+    if ((data & COLLISION) != 0) fail("STATUS.COLLISION set");
+    if (errors == 0 && frames_in != frames_out) fail("frames loaded but never read out");
+  endtask
+
+endmodule

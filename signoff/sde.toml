@@ -27,7 +27,7 @@ model = ["tb/models/fakeram7_64x28.sv"]
 name = "sde_part"
 lef = "build/sde_part/sde_part.lef"
 gds = "build/sde_part/final.gds"
-lib = { slow = "build/sde_part/sde_part_slow.lib", fast = "build/sde_part/sde_part_fast.lib", typical = "build/sde_part/sde_part_typical.lib" }
+lib = { slow = "build/sde_part/sde_part_SS.lib", fast = "build/sde_part/sde_part_FF.lib", typical = "build/sde_part/sde_part_TT.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -18,6 +18,11 @@ sdc = ["flow/sdc/sde_part.shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The decimator's column-sum memory sits in the top's RTL that the bench runs.
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

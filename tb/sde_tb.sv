@@ -1585,20 +1585,12 @@ module sde_tb;
     // power-up reset, every pin low, released in random order
     clocks_on = 1'b1;
     #(60.0);
-    fork
-      begin
-        #(phase(20.0));
-        rst_core_n = 1'b1;
-      end
-      begin
-        #(phase(20.0));
-        rst_stream_n = 1'b1;
-      end
-      begin
-        #(phase(20.0));
-        rst_reg_n = 1'b1;
-      end
-    join
+    // Scheduled releases, not a fork: the sign-off tool's split of this
+    // initial block loses a fork's join state in the generated C++.
+    rst_core_n <= #(phase(20.0)) 1'b1;
+    rst_stream_n <= #(phase(20.0)) 1'b1;
+    rst_reg_n <= #(phase(20.0)) 1'b1;
+    #(20.0);
     repeat (4) @(posedge clk_reg);
     armed = 1'b1;
     last_progress = $realtime;

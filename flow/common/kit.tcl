@@ -21,6 +21,7 @@ proc kit_libs {corner} {
     }
   }
   lappend files $lib_dir/fakeram_256x128.lib
+  lappend files $lib_dir/fakeram7_64x28.lib
   return $files
 }
 
@@ -30,6 +31,12 @@ proc read_kit_lefs {} {
     read_lef $::platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
   read_lef $::platform/lef/fakeram_256x128.lef
+  read_lef $::platform/lef/fakeram7_64x28.lef
+
+  # The top reads the partition's abstract beside the kit's macros.
+  if {[info exists ::env(PART_LEF)]} {
+    read_lef $::env(PART_LEF)
+  }
 }
 
 proc read_kit_libs {{corner SS}} {

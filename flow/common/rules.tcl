@@ -4,8 +4,8 @@ set ::clock_trunk_layers M5-M6
 
 # Clock nets above the leaf level stay on M5 and M6. The tree builder
 # estimates its wires on M5 and the router takes the same range for clocks.
-proc set_clock_trunk_layers {} {
-  set_wire_rc -clock -layer M5
+proc set_clock_trunk_layers {{rc_layer M5}} {
+  set_wire_rc -clock -layer $rc_layer
   set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
 }
 

@@ -78,7 +78,8 @@ module sde_lane import sde_pkg::*; (
   logic                     pre_clk;
   logic signed [PRE_W-1:0]  pre_i;
   logic signed [PRE_W-1:0]  pre_q;
-  logic        [COEF_W-1:0] coef_q;
+  logic        [COEF_W-1:0] coef_for_i;
+  logic        [COEF_W-1:0] coef_for_q;
   logic signed [PRE_W-1:0]  mirror_i;
   logic signed [PRE_W-1:0]  mirror_q;
 
@@ -96,7 +97,14 @@ module sde_lane import sde_pkg::*; (
   always_ff @(posedge pre_clk) begin
     pre_i <= PRE_W'($signed(left[SAMPLE_W-1:0])) + mirror_i;
     pre_q <= PRE_W'($signed(left[FIELD_W-1:SAMPLE_W])) + mirror_q;
-    coef_q <= coef;
+  end
+
+  // Each component's multipliers get their own coefficient copy, because
+  // every bit drives the Booth selects of a whole partial product row.
+  (* keep *)
+  always_ff @(posedge pre_clk) begin
+    coef_for_i <= coef;
+    coef_for_q <= coef;
   end
 
   // PARTIAL PRODUCTS
@@ -105,11 +113,15 @@ module sde_lane import sde_pkg::*; (
   logic signed [PART_W-1:0] low_q;
   logic signed [PART_W-1:0] high_i;
   logic signed [PART_W-1:0] high_q;
-  logic signed [8:0]        coef_low;
-  logic signed [7:0]        coef_high;
+  logic signed [8:0]        coef_low_i;
+  logic signed [8:0]        coef_low_q;
+  logic signed [7:0]        coef_high_i;
+  logic signed [7:0]        coef_high_q;
 
-  assign coef_low = $signed({1'b0, coef_q[7:0]});
-  assign coef_high = $signed(coef_q[15:8]);
+  assign coef_low_i = $signed({1'b0, coef_for_i[7:0]});
+  assign coef_low_q = $signed({1'b0, coef_for_q[7:0]});
+  assign coef_high_i = $signed(coef_for_i[15:8]);
+  assign coef_high_q = $signed(coef_for_q[15:8]);
 
   sde_clock_gate u_mul_gate (
     .clk     (clk),
@@ -119,10 +131,10 @@ module sde_lane import sde_pkg::*; (
   );
 
   always_ff @(posedge mul_clk) begin
-    low_i <= PART_W'(pre_i * coef_low);
-    low_q <= PART_W'(pre_q * coef_low);
-    high_i <= PART_W'(pre_i * coef_high);
-    high_q <= PART_W'(pre_q * coef_high);
+    low_i <= PART_W'(pre_i * coef_low_i);
+    low_q <= PART_W'(pre_q * coef_low_q);
+    high_i <= PART_W'(pre_i * coef_high_i);
+    high_q <= PART_W'(pre_q * coef_high_q);
   end
 
   // FINAL ADD

@@ -20,26 +20,32 @@ module sde_xbar import sde_pkg::*; (
   localparam int REQUEST_STAGES = 2;
   localparam int RETURN_STAGES = 2;
 
+  // Bits 127:126 of a word are always zero, so the stages carry three fields.
+  localparam int DATA_W = 3 * FIELD_W;
+
   // REQUEST WIRE STAGES
   logic [REQUEST_STAGES:1][PARTS-1:0]              stage_valid;
   logic [REQUEST_STAGES:1][PARTS-1:0]              stage_write;
   logic [REQUEST_STAGES:1][PARTS-1:0][BANK_W-1:0]  stage_bank;
   logic [REQUEST_STAGES:1][PARTS-1:0][BANK_AW-1:0] stage_addr;
-  logic [REQUEST_STAGES:1][PARTS-1:0][WORD_W-1:0]  stage_wdata;
+  logic [REQUEST_STAGES:1][PARTS-1:0][DATA_W-1:0]  stage_wdata;
 
   for (genvar s = 1; s <= REQUEST_STAGES; s++) begin : g_request_stage
     logic [PARTS-1:0]              prior_valid;
     logic [PARTS-1:0]              prior_write;
     logic [PARTS-1:0][BANK_W-1:0]  prior_bank;
     logic [PARTS-1:0][BANK_AW-1:0] prior_addr;
-    logic [PARTS-1:0][WORD_W-1:0]  prior_wdata;
+    logic [PARTS-1:0][DATA_W-1:0]  prior_wdata;
 
     if (s == 1) begin : g_port
       assign prior_valid = req_valid;
       assign prior_write = req_write;
       assign prior_bank = req_bank;
       assign prior_addr = req_addr;
-      assign prior_wdata = req_wdata;
+
+      for (genvar p = 0; p < PARTS; p++) begin : g_data
+        assign prior_wdata[p] = req_wdata[p][DATA_W-1:0];
+      end
     end else begin : g_wire
       assign prior_valid = stage_valid[s-1];
       assign prior_write = stage_write[s-1];
@@ -117,7 +123,7 @@ module sde_xbar import sde_pkg::*; (
   logic [BANKS-1:0]              bank_valid;
   logic [BANKS-1:0]              bank_write;
   logic [BANKS-1:0][BANK_AW-1:0] bank_addr;
-  logic [BANKS-1:0][WORD_W-1:0]  bank_wdata;
+  logic [BANKS-1:0][DATA_W-1:0]  bank_wdata;
   logic [BANKS-1:0][WORD_W-1:0]  bank_rdata;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -125,13 +131,13 @@ module sde_xbar import sde_pkg::*; (
     logic                          hit;
     logic [PARTS-1:0]              write_term;
     logic [PARTS-1:0][BANK_AW-1:0] addr_term;
-    logic [PARTS-1:0][WORD_W-1:0]  wdata_term;
+    logic [PARTS-1:0][DATA_W-1:0]  wdata_term;
 
     // 4:1 request mux, one-hot select
     for (genvar p = 0; p < PARTS; p++) begin : g_term
       assign write_term[p] = grant[p][b] & stage_write[REQUEST_STAGES][p];
       assign addr_term[p] = {BANK_AW{grant[p][b]}} & stage_addr[REQUEST_STAGES][p];
-      assign wdata_term[p] = {WORD_W{grant[p][b]}} & stage_wdata[REQUEST_STAGES][p];
+      assign wdata_term[p] = {DATA_W{grant[p][b]}} & stage_wdata[REQUEST_STAGES][p];
     end
 
     assign hit = grant[0][b] | grant[1][b] | grant[2][b] | grant[3][b];
@@ -164,7 +170,7 @@ module sde_xbar import sde_pkg::*; (
     .ce    (bank_valid[0]),
     .we    (bank_write[0]),
     .addr  (bank_addr[0]),
-    .wdata (bank_wdata[0]),
+    .wdata ({2'b00, bank_wdata[0]}),
     .rdata (bank_rdata[0])
   );
 
@@ -173,7 +179,7 @@ module sde_xbar import sde_pkg::*; (
     .ce    (bank_valid[1]),
     .we    (bank_write[1]),
     .addr  (bank_addr[1]),
-    .wdata (bank_wdata[1]),
+    .wdata ({2'b00, bank_wdata[1]}),
     .rdata (bank_rdata[1])
   );
 
@@ -182,7 +188,7 @@ module sde_xbar import sde_pkg::*; (
     .ce    (bank_valid[2]),
     .we    (bank_write[2]),
     .addr  (bank_addr[2]),
-    .wdata (bank_wdata[2]),
+    .wdata ({2'b00, bank_wdata[2]}),
     .rdata (bank_rdata[2])
   );
 
@@ -191,7 +197,7 @@ module sde_xbar import sde_pkg::*; (
     .ce    (bank_valid[3]),
     .we    (bank_write[3]),
     .addr  (bank_addr[3]),
-    .wdata (bank_wdata[3]),
+    .wdata ({2'b00, bank_wdata[3]}),
     .rdata (bank_rdata[3])
   );
 
@@ -200,7 +206,7 @@ module sde_xbar import sde_pkg::*; (
     .ce    (bank_valid[4]),
     .we    (bank_write[4]),
     .addr  (bank_addr[4]),
-    .wdata (bank_wdata[4]),
+    .wdata ({2'b00, bank_wdata[4]}),
     .rdata (bank_rdata[4])
   );
 
@@ -209,7 +215,7 @@ module sde_xbar import sde_pkg::*; (
     .ce    (bank_valid[5]),
     .we    (bank_write[5]),
     .addr  (bank_addr[5]),
-    .wdata (bank_wdata[5]),
+    .wdata ({2'b00, bank_wdata[5]}),
     .rdata (bank_rdata[5])
   );
 
@@ -218,7 +224,7 @@ module sde_xbar import sde_pkg::*; (
     .ce    (bank_valid[6]),
     .we    (bank_write[6]),
     .addr  (bank_addr[6]),
-    .wdata (bank_wdata[6]),
+    .wdata ({2'b00, bank_wdata[6]}),
     .rdata (bank_rdata[6])
   );
 
@@ -227,7 +233,7 @@ module sde_xbar import sde_pkg::*; (
     .ce    (bank_valid[7]),
     .we    (bank_write[7]),
     .addr  (bank_addr[7]),
-    .wdata (bank_wdata[7]),
+    .wdata ({2'b00, bank_wdata[7]}),
     .rdata (bank_rdata[7])
   );
 
@@ -261,7 +267,7 @@ module sde_xbar import sde_pkg::*; (
 
   // RETURN MUX AND WIRE STAGES
   logic [RETURN_STAGES:0][PARTS-1:0]             return_valid;
-  logic [RETURN_STAGES:0][PARTS-1:0][WORD_W-1:0] return_data;
+  logic [RETURN_STAGES:0][PARTS-1:0][DATA_W-1:0] return_data;
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
@@ -282,7 +288,7 @@ module sde_xbar import sde_pkg::*; (
     );
 
     always_ff @(posedge select_clk) begin
-      return_data[0][p] <= bank_rdata[ready_bank[p]];
+      return_data[0][p] <= bank_rdata[ready_bank[p]][DATA_W-1:0];
     end
 
     for (genvar s = 1; s <= RETURN_STAGES; s++) begin : g_stage
@@ -301,7 +307,9 @@ module sde_xbar import sde_pkg::*; (
     end
   end
 
-  assign rdata = return_data[RETURN_STAGES];
+  for (genvar p = 0; p < PARTS; p++) begin : g_rdata
+    assign rdata[p] = {2'b00, return_data[RETURN_STAGES][p]};
+  end
   assign rvalid = return_valid[RETURN_STAGES];
 
 endmodule

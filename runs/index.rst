@@ -9,4 +9,8 @@ Placement-stage timing uses ideal clocks and placement parasitics.
 Run    Level       Stage     WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells      Record
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 P1     sde_part    place     -290       -126       not run   not run   not    53,634     part_place_1.rst
+P2     sde_part    place     -70.7      -8.7       not run   not run   not    61,160     part_place_2.rst
+P3     sde_part    place     -3.1       -0.01      not run   not run   not    61,298     part_place_2.rst
+P4     sde_part    place     -41.1      -1.1       not run   not run   not    54,521     part_place_2.rst
+P5     sde_part    place     -37.3      -0.50      not run   not run   not    55,137     part_place_2.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================

@@ -31,6 +31,9 @@ if {[string trim $::env(STUBS)] eq ""} {
 read_slang --keep-hierarchy --top $top {*}$search {*}[split [string trim $::env(RTL_FILES)]]
 hierarchy -check -top $top
 
+# Assertions are for simulation only and would reach the netlist as cells.
+chformal -remove
+
 # Record the modules read, so that make hashes only their files.
 tee -q -o $out/modules.txt ls
 
@@ -40,12 +43,11 @@ tee -q -o $out/modules.txt ls
 foreach module [split [string trim $::env(KEEP_MODULES)]] {
   setattr -mod -set keep_hierarchy 1 "$module"
 }
-# Adders get a Kogge-Stone carry tree and multipliers Booth encoding,
-# because the default ripple carry is several hundred ps too slow for the
-# 32-bit accumulate loop at SS.
+# Multipliers get Booth encoding, and adders keep the stock Brent-Kung
+# carry tree. The generic ABC pass is left out: its rewriting turns the
+# carry trees into ripple chains, several hundred ps too slow at SS.
 synth -top $top -flatten -booth -run :fine
-techmap -map +/techmap.v -map +/choices/kogge-stone.v
-synth -top $top -run fine:
+synth -top $top -noabc -run fine:
 opt_clean -purge
 
 # FLOPS
@@ -74,11 +76,26 @@ set constr [open $constr_file w]
 puts $constr "set_driving_cell BUFx2_ASAP7_75t_R"
 puts $constr "set_load 3.9"
 close $constr
+# The mapping script keeps the structure that synthesis built. The stock
+# script's choice computation (dch) and resynthesis gave ripple carries again
+# whatever the delay target, and without buffering and sizing the Booth
+# select lines come out unbuffered.
 # ABC sees only the logic between flops, without wires and with light
-# loads, and reads about half of the placed delay at SS. Its target is
-# therefore half the period. At the full period it met its own estimate with
-# ripple carries and recovered area, which left adders 250 ps short.
-abc -D [expr {$::env(CLOCK_PS) / 2}] -constr $constr_file {*}$abc_args
+# loads, so its target is half the period.
+set target [expr {$::env(CLOCK_PS) / 2}]
+set script_file $out/abc.script
+set script [open $script_file w]
+puts $script "strash"
+puts $script "&get -n"
+puts $script "&nf -D $target"
+puts $script "&put"
+puts $script "topo"
+puts $script "stime -c"
+puts $script "buffer -c"
+puts $script "upsize -c"
+puts $script "dnsize -c"
+close $script
+abc -script $script_file -constr $constr_file {*}$abc_args
 
 # CLEAN UP
 setundef -zero

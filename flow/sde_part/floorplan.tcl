@@ -54,11 +54,15 @@ set keepout_area [expr {$sram_row_width * $sram_row_height}]
 # and rows read the same in a copy mirrored about x. The width lands on
 # 0.216 + 0.432 j um, which does the same for M5 in a copy mirrored about y.
 set utilization 0.54
+# Placement adds repair and port buffers and upsizes cells, so the outline is
+# sized for the placed cell area. The factor is placed padded area less taps
+# over the synthesized figure, from placement run 3 (8,652 over 8,202 um2).
+set placement_growth 1.055
 set aspect [expr {135.0 / 117.0}]
 set margin 0.54
 set tap_distance 25
 set tap_area_per_um2 [expr {[$tap_master getWidth] / double($dbu) / $tap_distance}]
-set free_area [expr {$cell_area / ($utilization - $tap_area_per_um2)}]
+set free_area [expr {$cell_area * $placement_growth / ($utilization - $tap_area_per_um2)}]
 set core_area [expr {$free_area + $keepout_area}]
 
 set height_target [expr {sqrt($core_area * $aspect) + 2 * $margin}]

@@ -1,6 +1,8 @@
 source [file dirname [info script]]/../common/kit.tcl
 source $::flow/common/rules.tcl
 
+set_thread_count 4
+
 load_stage pdn
 read_sdc $::flow/sdc/sde_part.func.sdc
 
@@ -25,10 +27,19 @@ repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 repair_design
 
+# TIMING REPAIR
+# repair_design fixes slew and load only. Setup is repaired here on placed
+# wires, ahead of legalization, with a margin for the wire growth that
+# legalization and routing bring.
+repair_timing -setup -setup_margin 20 -repair_tns 100
+
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
 optimize_mirroring
+
+# Buffers from the repair steps join the supply nets here.
+global_connect
 
 save_stage place
 

@@ -221,8 +221,8 @@ the sequencer. Inside the partition, local cycle c is the port cycle plus 2
    * - Command or port
      - Timing
    * - Tap command
-     - pre-add c+1, partial products c+2, final add c+3, accumulate c+4,
-       result capture c+5
+     - pre-add c+1, Booth rows reduced to sum and carry vectors c+2,
+       carry-propagate add c+3, accumulate c+4, result capture c+5
    * - Row window fill (R read)
      - R read in c, word in the window chains at the end of c+1
    * - Column request
@@ -362,8 +362,8 @@ The pass and four-pass figures were measured in the pass-engine simulation
 passes), and the formula matches it exactly at every LANES. A simulation of
 the whole top at LANES = 5 read 45,970 in CYCLES at four passes and took
 46,009 core cycles from the last input beat to the first output beat. The
-``iteration_cycles`` figure of the testbench's workload run, which counts the
-same interval, is not yet entered.
+testbench's workload run counts the same interval and reports 46,009 as
+``iteration_cycles``.
 
 5. Crossbar
 ===========

@@ -14,7 +14,56 @@ module sde_lane import sde_pkg::*; (
   output logic [FIELD_W-1:0] result
 );
 
-  localparam int PART_W = PRE_W + 8;
+  localparam int PROD_W = PRE_W + COEF_W;
+  localparam int DIGITS = COEF_W / 2;
+
+  // BOOTH MULTIPLY
+  // Row j is radix-4 digit j times the operand, sign-extended and shifted by
+  // 2j. A negative digit takes the inverted row, and its +1 goes to a
+  // correction row.
+  function automatic logic [1:0][PROD_W-1:0] carry_save_product(input logic signed [PRE_W-1:0] operand,
+                                                                input logic [COEF_W-1:0] coefficient);
+    logic [DIGITS:0][PROD_W-1:0] row;
+    logic signed [PRE_W:0]       magnitude;
+    logic [2:0]                  window;
+    logic                        one;
+    logic                        two;
+    logic [1:0][PROD_W-1:0]      level1_a;
+    logic [1:0][PROD_W-1:0]      level1_b;
+    logic [1:0][PROD_W-1:0]      level1_c;
+    logic [1:0][PROD_W-1:0]      level2_a;
+    logic [1:0][PROD_W-1:0]      level2_b;
+    logic [1:0][PROD_W-1:0]      level3;
+
+    row[DIGITS] = '0;
+    for (int j = 0; j < DIGITS; j++) begin
+      window = {coefficient[2*j+1], coefficient[2*j], (j == 0) ? 1'b0 : coefficient[2*j-1]};
+      one = window[1] ^ window[0];
+      two = (window == 3'b100) || (window == 3'b011);
+      magnitude = one ? (PRE_W+1)'(operand) : (two ? {operand, 1'b0} : '0);
+      row[j] = PROD_W'($signed(window[2] ? ~magnitude : magnitude)) << (2 * j);
+      row[DIGITS][2*j] = window[2];
+    end
+
+    // Nine rows reach two in four levels of 3:2 adders.
+    level1_a = add_3_2(row[0], row[1], row[2]);
+    level1_b = add_3_2(row[3], row[4], row[5]);
+    level1_c = add_3_2(row[6], row[7], row[8]);
+    level2_a = add_3_2(level1_a[0], level1_a[1], level1_b[0]);
+    level2_b = add_3_2(level1_b[1], level1_c[0], level1_c[1]);
+    level3 = add_3_2(level2_a[0], level2_a[1], level2_b[0]);
+    return add_3_2(level3[0], level3[1], level2_b[1]);
+  endfunction
+
+  // 3:2 adder returning {carry, sum}
+  function automatic logic [1:0][PROD_W-1:0] add_3_2(input logic [PROD_W-1:0] a,
+                                                     input logic [PROD_W-1:0] b,
+                                                     input logic [PROD_W-1:0] c);
+    logic [1:0][PROD_W-1:0] vectors;
+    vectors[0] = a ^ b ^ c;
+    vectors[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return vectors;
+  endfunction
 
   // LOCAL CONTROL COPY
   // Kept apart from the other lanes' copies so that every lane drives its own
@@ -108,20 +157,13 @@ module sde_lane import sde_pkg::*; (
   end
 
   // PARTIAL PRODUCTS
+  // Radix-4 Booth rows of the 16-bit coefficient, reduced to a sum and a
+  // carry vector. The carry-propagate add is left to the next stage.
   logic                     mul_clk;
-  logic signed [PART_W-1:0] low_i;
-  logic signed [PART_W-1:0] low_q;
-  logic signed [PART_W-1:0] high_i;
-  logic signed [PART_W-1:0] high_q;
-  logic signed [8:0]        coef_low_i;
-  logic signed [8:0]        coef_low_q;
-  logic signed [7:0]        coef_high_i;
-  logic signed [7:0]        coef_high_q;
-
-  assign coef_low_i = $signed({1'b0, coef_for_i[7:0]});
-  assign coef_low_q = $signed({1'b0, coef_for_q[7:0]});
-  assign coef_high_i = $signed(coef_for_i[15:8]);
-  assign coef_high_q = $signed(coef_for_q[15:8]);
+  logic        [PROD_W-1:0] sum_i;
+  logic        [PROD_W-1:0] sum_q;
+  logic        [PROD_W-1:0] carry_i;
+  logic        [PROD_W-1:0] carry_q;
 
   sde_clock_gate u_mul_gate (
     .clk     (clk),
@@ -131,23 +173,16 @@ module sde_lane import sde_pkg::*; (
   );
 
   always_ff @(posedge mul_clk) begin
-    low_i <= PART_W'(pre_i * coef_low_i);
-    low_q <= PART_W'(pre_q * coef_low_q);
-    high_i <= PART_W'(pre_i * coef_high_i);
-    high_q <= PART_W'(pre_q * coef_high_q);
+    {carry_i, sum_i} <= carry_save_product(pre_i, coef_for_i);
+    {carry_q, sum_q} <= carry_save_product(pre_q, coef_for_q);
   end
 
   // FINAL ADD
-  // The product is pre * coef >>> 6. Its low eight bits come from the low
-  // partial product alone, so the adder is only 30 bits wide.
-  logic                    add_clk;
-  logic signed [ACC_W-1:0] product_i;
-  logic signed [ACC_W-1:0] product_q;
-  logic signed [PART_W-1:0] upper_i;
-  logic signed [PART_W-1:0] upper_q;
-
-  assign upper_i = high_i + PART_W'($signed(low_i[PART_W-1:8]));
-  assign upper_q = high_q + PART_W'($signed(low_q[PART_W-1:8]));
+  // The product is pre * coef >>> 6, so the low six bits of the sum only
+  // carry into it.
+  logic                     add_clk;
+  logic signed [ACC_W-1:0]  product_i;
+  logic signed [ACC_W-1:0]  product_q;
 
   sde_clock_gate u_add_gate (
     .clk     (clk),
@@ -157,8 +192,8 @@ module sde_lane import sde_pkg::*; (
   );
 
   always_ff @(posedge add_clk) begin
-    product_i <= {upper_i, low_i[7:6]};
-    product_q <= {upper_q, low_q[7:6]};
+    product_i <= ACC_W'((sum_i + carry_i) >> 6);
+    product_q <= ACC_W'((sum_q + carry_q) >> 6);
   end
 
   // ACCUMULATE

@@ -75,10 +75,21 @@ package sde_pkg;
   endfunction
 
   // (acc + 2^8) >>> 9, saturated to a sample
+  // The limits are compared on acc itself, beside the rounding add, so
+  // that the saturation select does not wait for the add's carry.
+  localparam logic signed [ACC_W-1:0] ROUND_HIGH = ACC_W'(2 ** (SAMPLE_W + 8) - 256);
+  localparam logic signed [ACC_W-1:0] ROUND_LOW = -ACC_W'(2 ** (SAMPLE_W + 8) + 256);
+
   function automatic logic [SAMPLE_W-1:0] round_acc(input logic signed [ACC_W-1:0] acc);
-    logic signed [WIDE_W-1:0] sum;
-    sum = WIDE_W'(acc) + WIDE_W'(256);
-    return sat_sample(sum >>> 9);
+    logic [SAMPLE_W+8:0] sum;
+    sum = acc[SAMPLE_W+8:0] + (SAMPLE_W+9)'(256);
+    if (acc >= ROUND_HIGH) begin
+      return SAMPLE_MAX[SAMPLE_W-1:0];
+    end
+    if (acc < ROUND_LOW) begin
+      return SAMPLE_MIN[SAMPLE_W-1:0];
+    end
+    return sum[SAMPLE_W+8:9];
   endfunction
 
   function automatic logic [SAMPLE_W-1:0] sub_sample(input logic signed [SAMPLE_W-1:0] minuend,

@@ -13,4 +13,6 @@ P2     sde_part    place     -70.7      -8.7       not run   not run   not    61
 P3     sde_part    place     -3.1       -0.01      not run   not run   not    61,298     part_place_2.rst
 P4     sde_part    place     -41.1      -1.1       not run   not run   not    54,521     part_place_2.rst
 P5     sde_part    place     -37.3      -0.50      not run   not run   not    55,137     part_place_2.rst
+P6     sde_part    place     +19.9      0          not run   not run   not    49,142     part_place_3.rst
+P7     sde_part    place     +40.7      0          not run   not run   not    49,172     part_place_3.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================

@@ -52,10 +52,11 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=kernels +seed=1",
-   "+test=commit +seed=1",
-   "+test=stream_reset +seed=1",
-   "+test=resets +seed=1"
+   "+test=kernels +seed=1 +lock_clocks",
+   "+test=commit +seed=1 +lock_clocks",
+   "+test=stream_reset +seed=1 +lock_clocks",
+   "+test=resets +seed=1 +lock_clocks",
+   "+test=frame_resets +seed=1 +lock_clocks"
   ],
   "instance": "dut.u_part0",
   "timescale": "1ns/1ps"

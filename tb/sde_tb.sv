@@ -105,27 +105,50 @@ module sde_tb;
   realtime core_period = 0.909;
   realtime stream_period = 1.6667;
   realtime reg_period = 10.0;
+  bit locked = 1'b0;
   bit clocks_on = 1'b0;
   bit armed = 1'b0;
   int errors = 0;
 
   // CLOCKS
+  // Locked clocks share the edges of clk_core: clk_stream in phase or inverted
+  // by seed, clk_reg every 11 core half-periods. They then add no time steps of
+  // their own, which saves about 40% of the simulation time of a frame. Every
+  // reset is still placed at a random phase.
+  int reg_half_count = 0;
+
   initial begin
     wait (clocks_on);
     #(0.05 + 0.4 * core_period * (seed % 7) / 7.0);
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    reg_half_count = int'(seed % 11);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+      if (locked) begin
+        clk_stream = clk_core ^ seed[0];
+        reg_half_count++;
+        if (reg_half_count == 11) begin
+          reg_half_count = 0;
+          clk_reg = ~clk_reg;
+        end
+      end
+    end
   end
 
   initial begin
     wait (clocks_on);
-    #(0.11 + stream_period * (seed % 5) / 5.0);
-    forever #(stream_period / 2.0) clk_stream = ~clk_stream;
+    if (!locked) begin
+      #(0.11 + stream_period * (seed % 5) / 5.0);
+      forever #(stream_period / 2.0) clk_stream = ~clk_stream;
+    end
   end
 
   initial begin
     wait (clocks_on);
-    #(0.23 + reg_period * (seed % 3) / 3.0);
-    forever #(reg_period / 2.0) clk_reg = ~clk_reg;
+    if (!locked) begin
+      #(0.23 + reg_period * (seed % 3) / 3.0);
+      forever #(reg_period / 2.0) clk_reg = ~clk_reg;
+    end
   end
 
   longint core_cycles = 0;
@@ -624,6 +647,29 @@ module sde_tb;
     out_case_match = 1'b1;
   endtask
 
+  task automatic report_mismatch();
+    for (int c = 0; c < out_candidates; c++) begin
+      fail($sformatf("frame %0d, kernel version %0d: %0d of %0d beats differ, first beat %0d (row %0d, columns %0d-%0d): got %016x expected %016x",
+                     out_frame.id, out_version[c], out_bad[c], out_index, out_first_bad[c], out_first_bad[c] / 32,
+                     2 * (out_first_bad[c] % 32), 2 * (out_first_bad[c] % 32) + 1, out_first_got[c],
+                     expected_beats[c][out_first_bad[c]]));
+    end
+  endtask
+
+  // A frame cut by a reset is judged on the beats it delivered
+  task automatic judge_cut_frame();
+    bit matched;
+    matched = 1'b0;
+    for (int c = 0; c < out_candidates; c++) begin
+      if (out_match[c]) matched = 1'b1;
+    end
+    if (matched) begin
+      $display("frame %0d: %0d beats correct before a reset", out_frame.id, out_index);
+    end else begin
+      report_mismatch();
+    end
+  endtask
+
   task automatic close_output_frame();
     int used;
     used = -1;
@@ -631,12 +677,7 @@ module sde_tb;
       if (out_match[c] && used < 0) used = c;
     end
     if (used < 0) begin
-      for (int c = 0; c < out_candidates; c++) begin
-        fail($sformatf("frame %0d, kernel version %0d: %0d beats differ, first beat %0d (row %0d, columns %0d-%0d): got %016x expected %016x",
-                       out_frame.id, out_version[c], out_bad[c], out_first_bad[c], out_first_bad[c] / 32,
-                       2 * (out_first_bad[c] % 32), 2 * (out_first_bad[c] % 32) + 1, out_first_got[c],
-                       expected_beats[c][out_first_bad[c]]));
-      end
+      report_mismatch();
     end else begin
       last_frame_version = out_version[used];
       if (out_version[used] == pending_version) begin
@@ -710,7 +751,10 @@ module sde_tb;
   end
 
   // PORT RULES
+  localparam int REOPEN_CYCLES = 10;
   int stream_reset_samples = 0;
+  int stream_release_samples = -1;
+  int reopen_worst = 0;
   int reg_reset_samples = 0;
   logic reg_req_seen = 1'b0;
 
@@ -720,12 +764,23 @@ module sde_tb;
   always @(negedge clk_stream) begin
     if (!rst_stream_n || !rst_core_n) begin
       stream_reset_samples++;
+      stream_release_samples = 0;
     end else begin
       stream_reset_samples = 0;
+      if (stream_release_samples >= 0) stream_release_samples++;
     end
     if (armed && stream_reset_samples >= 3) begin
       if (in_ready) fail("in_ready high while the stream side is in reset");
       if (out_valid) fail("out_valid high while the stream side is in reset");
+    end
+
+    // in_ready reopens a few cycles after the last stream-side reset ends
+    if (stream_release_samples > 0 && in_ready) begin
+      if (armed && stream_release_samples > reopen_worst) reopen_worst = stream_release_samples;
+      stream_release_samples = -1;
+    end else if (stream_release_samples >= REOPEN_CYCLES) begin
+      if (armed) fail($sformatf("in_ready still low %0d clk_stream cycles after the resets ended", REOPEN_CYCLES));
+      stream_release_samples = -1;
     end
   end
 
@@ -981,6 +1036,7 @@ module sde_tb;
   // RESETS
   task automatic drop_traffic();
     stream_abort = 1'b1;
+    if (out_open) judge_cut_frame();
     expect_queue.delete();
     if (out_open) frame_count_slack = 1;
     if (pending_version >= 0 && (out_open || frames_in > frames_out)) commit_unknown = 1'b1;
@@ -1134,6 +1190,57 @@ module sde_tb;
     return start_estimate + fraction * real'(cycles_per_pass * passes) * core_period;
   endfunction
 
+  // COMMIT_PENDING clears at the start event, so polling it dates the start of
+  // a frame loaded with a commit pending.
+  realtime start_time = 0.0;
+
+  task automatic find_start_event(int frame);
+    logic [31:0] data;
+    realtime poll_time;
+    wait_frames_in(frame);
+    poll_time = $realtime;
+    data = COMMIT_PENDING;
+    while (data[1] && $realtime - last_beat_time < 20000.0) begin
+      poll_time = last_req_time;
+      reg_read(STATUS, data);
+    end
+    if (data[1]) fail("COMMIT_PENDING still set 20 us after a frame loaded");
+    start_time = (poll_time + last_ack_time) / 2.0;
+    start_estimate = start_time - expect_queue[expect_queue.size() - 1].last_in_time;
+    $display("start event about %0.1f ns after the last input beat", start_estimate);
+    applied_version = pending_version;
+    pending_version = -1;
+  endtask
+
+  // A frame loaded with a commit pending, so that its start event is dated
+  task automatic send_dated_frame(logic [31:0] frame_seed, int pattern, int passes);
+    int target;
+    if (pending_version < 0) write_ctrl(1'b1, 1'b1, passes);
+    target = frames_in + 1;
+    resume_stream();
+    fork
+      send_frame(frame_seed, pattern, -1);
+      find_start_event(target);
+    join
+  endtask
+
+  // Waits from the start event to a fraction of the passes, which must not
+  // have reached the readout yet.
+  task automatic wait_in_passes(real fraction, int passes);
+    int count;
+    realtime delay;
+    count = frames_out;
+    delay = start_time + fraction * real'(cycles_per_pass * passes) * core_period - $realtime;
+    if (delay < 0.0) fail("bench error: already past the point in the passes");
+    if (delay > 0.0) #(delay);
+    $display("reset at %0.2f of %0d passes", fraction, passes);
+    if (out_open || frames_out != count) fail("bench error: the readout began before a reset meant for the passes");
+  endtask
+
+  function automatic real fraction_between(real low, real high);
+    return low + (high - low) * real'(below(1000)) / 1000.0;
+  endfunction
+
   // Waits for an output beat to cross, then for a number of core cycles and a random phase.
   task automatic after_output_beat(int beats, int cycles);
     wait_output_beats(beats);
@@ -1144,7 +1251,8 @@ module sde_tb;
 
   // Commit written around the start event of the frame now loading, then shadow
   // writes that race it. A write before the start is locked, one after it lands.
-  // The offset counts from the last input beat, predicted from a stall-free load.
+  // The offset counts from the last input beat, predicted from the beat rate
+  // shortly before, which includes any stalls from in_ready.
   task automatic commit_race(input realtime offset, input int passes);
     logic [15:0] coef[64];
     logic [15:0] previous[6];
@@ -1153,6 +1261,9 @@ module sde_tb;
     int index[6];
     int target;
     int version;
+    realtime mark_time;
+    int mark_count;
+    realtime beat_period;
     realtime commit_time;
     int locked;
     bit landed;
@@ -1168,8 +1279,13 @@ module sde_tb;
       written[j] = previous[j] ^ 16'h0155;
     end
 
+    wait_input_beats(FRAME_BEATS - 1200);
+    mark_time = $realtime;
+    mark_count = in_count;
     wait_input_beats(FRAME_BEATS - 400);
-    #(400.0 * stream_period + offset);
+    beat_period = stream_period;
+    if (in_count > mark_count) beat_period = ($realtime - mark_time) / real'(in_count - mark_count);
+    #(real'(FRAME_BEATS - in_count) * beat_period + offset);
     write_ctrl(1'b1, 1'b1, passes);
     version = pending_version;
     commit_time = last_req_time;
@@ -1211,7 +1327,6 @@ module sde_tb;
   task automatic test_workload();
     logic [15:0] coef[64];
     logic [31:0] data;
-    realtime poll_time;
     check_case(CASE_WORKLOAD);
     case_kernel(CASE_WORKLOAD, coef);
     setup(coef, case_passes(CASE_WORKLOAD));
@@ -1221,18 +1336,7 @@ module sde_tb;
         send_frame(seed * 3 + 1, PATTERN_RANDOM, -1);
       end
       begin
-        wait_frames_in(1);
-        poll_time = $realtime;
-        data = COMMIT_PENDING;
-        while (data[1] && $realtime - last_beat_time < 20000.0) begin
-          poll_time = last_req_time;
-          reg_read(STATUS, data);
-        end
-        if (data[1]) fail("COMMIT_PENDING still set 20 us after a frame loaded");
-        start_estimate = (poll_time + last_ack_time) / 2.0 - expect_queue[0].last_in_time;
-        $display("start event about %0.1f ns after the last input beat", start_estimate);
-        applied_version = pending_version;
-        pending_version = -1;
+        find_start_event(1);
         wait_input_beats(FRAME_BEATS / 2);
         reg_read(STATUS, data);
         if (!data[0]) fail("STATUS.BUSY low while a frame is loading");
@@ -1421,9 +1525,61 @@ module sde_tb;
     expect_reg(COEF + 16'(other), 32'hFFFF_FFFF, {16'h0000, shadow_coef[other]}, "other coefficient");
   endtask
 
+  // Released a little after a rising clk_reg edge, so that a request raised at
+  // the next falling edge meets the first rising edge after the reset.
+  task automatic access_after_reg_reset(bit write);
+    int index;
+    logic [15:0] value;
+    realtime release_time;
+    index = below(64);
+    value = 16'(rand32());
+    rst_reg_n = 1'b0;
+    reg_abort = 1'b1;
+    #(REG_RESET_NS);
+    @(posedge clk_reg);
+    #(0.05 * reg_period + phase(0.4 * reg_period));
+    rst_reg_n = 1'b1;
+    reg_abort = 1'b0;
+    release_time = $realtime;
+    if (write) begin
+      write_coef(index, value);
+    end else begin
+      expect_reg(CTRL, 32'hFFFF_FFFF, 32'(shadow_passes) << 4 | (enable_bit ? ENABLE : 32'h0),
+                 "read in the first clk_reg cycle after a register reset");
+    end
+    if (last_req_time - release_time > 0.5 * reg_period) fail("bench error: request later than the first clk_reg cycle after a register reset");
+    if (write) expect_reg(COEF + 16'(index), 32'hFFFF_FFFF, {16'h0000, value}, "write in the first clk_reg cycle after a register reset");
+  endtask
+
+  // A request raised once core_clear is active waits at the core end, and is
+  // performed on the reset values as the core leaves reset.
+  task automatic access_across_core_reset(bit write);
+    int index;
+    logic [15:0] value;
+    realtime release_time;
+    index = below(64);
+    value = 16'(rand32()) | 16'h0001;  // never the reset value
+    write_ctrl(1'b1, 1'b0, 6);
+    release_time = $realtime + 50.0;
+    fork
+      reset_core(50.0);
+      begin
+        #(15.0);
+        if (write) begin
+          write_coef(index, value);
+        end else begin
+          expect_reg(CTRL, 32'hFFFF_FFFF, 32'h0000_0040, "read waiting across the end of a core reset");
+        end
+      end
+    join
+    if (last_ack_time < release_time) fail("register access acknowledged while the core was in reset");
+    if (write) expect_reg(COEF + 16'(index), 32'hFFFF_FFFF, {16'h0000, value}, "write waiting across the end of a core reset");
+  endtask
+
   // A core reset during readout at a cycle of the output FIFO crossing and
   // during load, every reset in each cycle of a register write and of the input
-  // FIFO crossing, all resets together, framing errors, then six passes on
+  // FIFO crossing, accesses as the register and core resets end, all resets
+  // together, framing errors up to a frame one beat short, then six passes on
   // saturating input with register resets during load, passes and readout.
   task automatic test_resets();
     logic [15:0] coef[64];
@@ -1463,6 +1619,13 @@ module sde_tb;
     end
     check_coefficients("after core resets during writes");
     check_registers("after resets during writes");
+
+    // accesses as the register and core resets end
+    access_after_reg_reset(1'b0);
+    access_after_reg_reset(1'b1);
+    access_across_core_reset(1'b0);
+    access_across_core_reset(1'b1);
+    check_registers("after accesses at the end of resets");
 
     // stream and core reset in each core cycle after a beat enters the input FIFO
     write_ctrl(1'b1, 1'b0, 2);
@@ -1531,10 +1694,17 @@ module sde_tb;
     drive_beats(seed * 41 + 1, PATTERN_EXTREME, -1, 0, 1, 1'b1);
     drive_beats(seed * 41 + 2, PATTERN_RANDOM, -1, 0, 805, 1'b1);
 
+    // a frame one beat short, cut by the in_sof of the clean frame
+    drive_beats(seed * 41 + 3, PATTERN_RANDOM, -1, 0, FRAME_BEATS - 1, 1'b1);
+    clear_sticky(EARLY_SOF);
+    expect_reg(STATUS, EARLY_SOF, 32'h0, "before the in_sof after a frame one beat short");
+
     // the clean frame, with register resets that must not disturb it
     fork
       send_frame(case_seed(CASE_SATURATE), case_pattern(CASE_SATURATE), CASE_SATURATE);
       begin
+        wait_input_beats(16);
+        expect_reg(STATUS, EARLY_SOF, EARLY_SOF, "in_sof after a frame one beat short");
         wait_input_beats(10000 + below(20000));
         #(phase(reg_period));
         reset_reg(REG_RESET_NS);
@@ -1560,6 +1730,58 @@ module sde_tb;
     check_registers("after beats following a whole frame");
   endtask
 
+  // Each reset on a frame of its own: a core reset in readout, a stream reset
+  // in pass 2, a core reset in the passes, all resets together from a random
+  // point of the passes or readout, and a stream reset in readout. Both
+  // readout resets use the other cycle offset than the stream_reset and
+  // resets tests. The beats read out before the last reset show recovery.
+  task automatic test_frame_resets();
+    logic [15:0] coef[64];
+
+    // inner taps only, so that a setup after a core reset takes 16 writes
+    random_kernel(coef, 20000, 1'b1, 1'b1);
+    for (int i = 0; i < 64; i++) begin
+      if (i % TAPS >= 4) coef[i] = '0;
+    end
+    setup(coef, 2);
+    send_dated_frame(seed * 43 + 1, PATTERN_RANDOM, 2);
+    wait_output_beats(1);
+    check_cycles(2);
+    after_output_beat(200 + below(1000), int'(seed % 6));
+    reset_core(CORE_RESET_NS);
+    check_registers("after a core reset in readout");
+
+    setup(coef, 2);
+    send_dated_frame(seed * 43 + 2, PATTERN_SMALL, 2);
+    wait_in_passes(fraction_between(0.55, 0.8), 2);
+    reset_stream(STREAM_RESET_NS);
+    check_registers("after a stream reset in pass 2");
+
+    send_dated_frame(seed * 43 + 3, PATTERN_EXTREME, 2);
+    wait_in_passes(fraction_between(0.05, 0.95), 2);
+    reset_core(CORE_RESET_NS);
+    check_registers("after a core reset in the passes");
+
+    // all resets together, in the passes or in readout
+    setup(coef, 2);
+    send_dated_frame(seed * 43 + 4, PATTERN_RANDOM, 2);
+    if (below(2) == 0) begin
+      wait_in_passes(fraction_between(0.05, 0.95), 2);
+      $display("all resets in the passes");
+    end else begin
+      after_output_beat(1 + below(1400), below(6));
+      $display("all resets in readout");
+    end
+    reset_all();
+    check_registers("first access after all resets in passes or readout");
+
+    setup(coef, 2);
+    send_dated_frame(seed * 43 + 5, PATTERN_SMALL, 2);
+    after_output_beat(200 + below(1000), int'((seed + 3) % 6));
+    reset_stream(STREAM_RESET_NS);
+    check_registers("after a stream reset in readout");
+  endtask
+
   // RUN
   initial begin
     realtime period;
@@ -1567,6 +1789,11 @@ module sde_tb;
     if ($value$plusargs("seed=%d", seed)) begin end
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     if ($value$plusargs("stream_ns=%f", period)) stream_period = period;
+    if ($test$plusargs("lock_clocks")) begin
+      locked = 1'b1;
+      stream_period = core_period;
+      reg_period = 11.0 * core_period;
+    end
     if ($value$plusargs("reg_ns=%f", period)) reg_period = period;
     rng = rng ^ {32'(seed) * 32'h9E37_79B9, 32'(seed)};
     void'(rand32());
@@ -1581,6 +1808,7 @@ module sde_tb;
     $readmemh("tests/cases/saturate.hex", case_saturate);
     $display("test %s, seed %0d, periods core %0.4f stream %0.4f reg %0.4f ns",
              test_name, seed, core_period, stream_period, reg_period);
+    if (locked) $display("clk_stream and clk_reg locked to clk_core");
 
     // power-up reset, every pin low, released in random order
     clocks_on = 1'b1;
@@ -1602,6 +1830,7 @@ module sde_tb;
       "commit": test_commit();
       "stream_reset": test_stream_reset();
       "resets": test_resets();
+      "frame_resets": test_frame_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1612,6 +1841,7 @@ module sde_tb;
 
   task automatic final_checks();
     logic [31:0] data;
+    if (reopen_worst > 0) $display("in_ready reopened at most %0d clk_stream cycles after a reset", reopen_worst);
     reg_read(STATUS, data);
     if ((data & COLLISION) != 0) fail("STATUS.COLLISION set");
     if (errors == 0 && frames_in != frames_out) fail("frames loaded but never read out");

@@ -22,8 +22,9 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 
 # LAYERS
-# Cell outlines, macros, M5 and M6 (straps and reserved tracks) and pins.
-colours = {"OUTLINE": 0x4060a0, "M4": 0xc0a000, "M5": 0x40a040, "M6": 0xc04040}
+# Cell outlines, macros and the M4 pins. The supply straps and reserved
+# tracks would cover everything else.
+colours = {"OUTLINE": 0x4060a0, "M4": 0xc0a000}
 layout = view.active_cellview().layout()
 view.clear_layers()
 for info in layout.layer_infos():

@@ -72,10 +72,12 @@ Interface, section 8.
 
 - The source must tolerate ``in_ready`` low for long stretches. After the last
   beat of a frame the block takes no input until the passes of that frame have
-  ended. Four passes take 45,970 core cycles (41.8 us), and the limit is
-  56,000 (50.9 us). A frame takes 64.0 us to load at one beat per cycle, so a
-  gapless source waits about 42 us per frame, and the frame period is about
-  106 us.
+  ended. Four passes take 45,970 core cycles (41.8 us) in the pass-engine
+  simulation of run P7, and the limit is 56,000 (50.9 us). The bench run
+  ``+test=workload`` measures 46,009 core cycles from the last input beat to
+  the first output beat. A frame takes 64.0 us to load at one beat per
+  cycle, so a gapless source waits about 42 us per frame, and the frame
+  period is about 106 us.
 - The consumer must accept ``out_valid`` dropping within a frame, and should
   resynchronize on ``out_sof``. A frame cut short by a reset ends without
   ``out_eof``.
@@ -86,10 +88,12 @@ Interface, section 8.
 
 The outline is an L with width to height 1.6:1, notched at the northeast
 corner by 35% of the width and 45% of the height for the CSI-2 receiver and
-its PHY control. The first cut from the planned partition size is about
+its PHY control. The first cut from the planned partition size was about
 461 x 288 um. The floorplan script sizes the outline from the synthesized
-partition, which is well above its estimate (Specification, section 12), and
-a trial floorplan is about 340 um high. The outline is fixed at RTL freeze.
+partition, which is well above its estimate (Specification, section 12).
+The trial floorplan, which has no run record yet, is 544.488 x 340.32 um
+with the notch at x > 353.916 um and y > 187.11 um (Specification, section
+10.2). The outline is fixed at RTL freeze.
 
 - South edge: ``clk_core``, ``clk_stream``, ``rst_core_n``, ``rst_stream_n``,
   the frame input, the scatter output and the test pins.

@@ -118,8 +118,8 @@ Framing errors are handled as follows, and each sets a sticky STATUS bit.
 ``in_ready`` is low for long stretches. The input FIFO holds 8 beats, and the
 core takes no beat from it while ENABLE is 0, nor from the last beat of a
 frame until the passes of that frame have ended (45,970 core cycles at
-four passes). ``in_ready`` is also low while the input FIFO is in reset
-(section 8).
+four passes in the pass-engine simulation of run P7). ``in_ready`` is also
+low while the input FIFO is in reset (section 8).
 
 4. Scatter output
 =================
@@ -215,8 +215,9 @@ read 0.
 
 CYCLES (0x0003): the core cycles from the sequencer's start pulse to its
 finish pulse in the last completed iteration (reset 0). With P passes it reads
-P x pass + 6, where pass is given in Specification, section 4.6, which is
-45,970 at LANES = 5 and four passes. It holds its value while the next
+P x pass + 6, where pass is given in Specification, section 4.6. At
+LANES = 5 and four passes that is 45,970, the figure measured in the
+pass-engine simulation of run P7. It holds its value while the next
 iteration runs.
 
 COEF[i] (0x0040 + i): bits 15:0 are shadow coefficient i in Q1.15, with

@@ -16,7 +16,7 @@ applies the row filters inside four partitions, writes the row results to
 eight shared banks at the top, and reads them back through a crossbar for the
 column filters.
 
-The design has two levels, closed on ASAP7 at 1.1 GHz. The partition
+The design has two levels and is built for ASAP7 at 1.1 GHz. The partition
 ``sde_part`` is hardened once and placed four times (``u_part0`` to
 ``u_part3``). The top ``sde`` holds the stream and register interfaces, the
 decimator, the sequencer with the kernel registers, and the crossbar with its
@@ -48,17 +48,17 @@ M, R, S and T are in the units of a sum of 25 pixels. The output divides by 25
 to return to the units of an input pixel, which are the units that the ISP
 subtracts in.
 
-Frame timing at the nominal clocks, derived from the rates and the cycle
-counts of section 4.6:
+Frame timing at the nominal clocks follows from the rates and the measured
+cycle counts:
 
-==========================================  ================================
-Step                                        Time
-==========================================  ================================
-Load, 38,400 beats at one per clk_stream    64.0 us
-Four passes, 45,970 clk_core (LANES = 5)    41.8 us (limit 56,000, 50.9 us)
-Readout, 1,536 beats, 3,524 clk_core        3.2 us, overlapped with the next load
-Frame period with a gapless source          about 106 us
-==========================================  ================================
+==========================================  ==================================  ===========================================
+Step                                        Time                                Source of the cycle count
+==========================================  ==================================  ===========================================
+Load, 38,400 beats at one per clk_stream    64.0 us                             the frame size
+Four passes, 45,970 clk_core (LANES = 5)    41.8 us (limit 56,000, 50.9 us)     pass-engine simulation of run P7
+Readout, 1,536 beats, 3,524 clk_core        3.2 us, overlapped with next load   top-level simulation, no run record
+Frame period with a gapless source          about 106 us                        sum of the above
+==========================================  ==================================  ===========================================
 
 2. Arithmetic
 =============
@@ -202,9 +202,10 @@ sequencer selects it through two 8:1 register stages. The command layout
 (CMD_W = 37) is the packed structure ``cmd_t`` of the package.
 
 LANES = 5 is built. Of the accepted values 5 to 8 it is the one nearest the
-26,000-cell estimate at first synthesis of the partition (41,012 cells, or
-38,868 with Booth multipliers, against 46,021 at LANES = 6). The partition
-stays well above its estimate, and nothing was added or removed to reach a
+26,000-cell estimate in the first synthesis of the partition, which was run
+before the placement runs and has no run record (41,012 cells, or 38,868 with
+Booth multipliers, against 46,021 at LANES = 6). The partition stays well
+above its estimate (section 12), and nothing was added or removed to reach a
 size. LANES is set only in the package, and neither ``sde_seq`` nor
 ``sde_part`` is overridden.
 
@@ -359,11 +360,17 @@ write-back tail.
 
 The pass and four-pass figures were measured in the pass-engine simulation
 (sequencer, command pipe, crossbar and four partitions, cases with 2 to 6
-passes), and the formula matches it exactly at every LANES. A simulation of
-the whole top at LANES = 5 read 45,970 in CYCLES at four passes and took
-46,009 core cycles from the last input beat to the first output beat. The
-testbench's workload run counts the same interval and reports 46,009 as
-``iteration_cycles``.
+passes), and the formula matches it exactly at every LANES. The carry-save
+lane of runs P6 and P7 keeps the pipeline depth. With the lane of run P7 the
+simulation again gave 45,970 cycles for four passes at LANES = 5 and 34,982
+at LANES = 6. The figures for LANES 7 and 8 come from the earlier lane and
+were not measured again.
+
+CYCLES counts from the start pulse to the finish pulse, so it reads 45,970
+at four passes. The bench run ``+test=workload`` measures the frame from its
+last input beat to its first output beat and reports 46,009 core cycles as
+``iteration_cycles``. That interval also counts the cycles before the start
+event and after the finish pulse.
 
 5. Crossbar
 ===========
@@ -604,8 +611,9 @@ There are two modes, ``func`` and ``shift``.
 =============
 
 The floorplan scripts derive every size below from the synthesized netlist
-and the rules in this section. The figures given here use the planned cell
-area and are first cut.
+and the rules in this section. We give the first cut from the planned cell
+area next to the figures of the partition's placement run P7. The top
+figures come from a trial floorplan that has no run record yet.
 
 10.1 Partition outline and utilization
 --------------------------------------
@@ -621,8 +629,13 @@ the core area less the SRAMs and their halos. The target is 54%
   6,894 um2.
 - M sits west, then S, then R nearest the logic, because R feeds the operand
   window in every cycle of a row stage.
+- Placement adds repair buffers, the ``scan_en`` tree and port buffers and
+  upsizes cells. The padded cell area is therefore multiplied by a growth
+  allowance of 1.055 before the outline is sized. The allowance is the
+  placed padded area (taps excluded) over the synthesized figure in run P4,
+  8,652 over 8,202 um2.
 - Tap cells (0.108 um every 25 um of row) take 0.43% of the free area, so
-  the free area is the padded cell area over 0.54 - 0.0043.
+  the free area is the grown padded cell area over 0.54 - 0.0043.
 - The height keeps the plan's aspect of 135 to 117 and is rounded to
   4.32 + 8.64j um. The width is the core area over the core height, rounded
   up to 0.216 + 0.432j um. A 0.54 um margin surrounds the core.
@@ -634,26 +647,38 @@ the core area less the SRAMs and their halos. The target is 54%
    :header-rows: 1
 
    * - Item
-     - First cut
-   * - Padded cell area, 26,000 cells
+     - First cut (plan)
+     - Run P7
+   * - Cells after synthesis
+     - 26,000
+     - 46,701
+   * - Padded cell area
      - 4,500 um2
-   * - Free area, 4,500 / 0.5357
-     - 8,400 um2
+     - 7,849 um2
+   * - Free area, padded area x growth / 0.5357
+     - 8,400 um2 (no growth)
+     - 15,458 um2
    * - SRAM row with channels and halo
+     - 6,894 um2
      - 6,894 um2
    * - Core area
      - 15,294 um2
+     - 22,358 um2
    * - Partition outline
      - 116.4 x 133.9 um
+     - 141.912 x 159.840 um
+   * - Utilization after placement
+     -
+     - 52.3% (49,172 cells)
 
-A trial run of the partition flow on a LANES = 6 netlist (47,038 cells,
-7,922 um2 padded) gave an outline of 138.0 x 159.8 um, with 54.0%
-utilization at the floorplan by construction and 58.3% after placement.
+The floorplan check accepts 52% to 56%, and run P7 passes it. The first
+placement, run P1, had no growth allowance and placed at 58.3%. Run P7
+needed no setup repair, so its growth was smaller than the allowance, which
+was measured while repair still had work to do.
 
-**Open: utilization after placement.** Placement adds buffers, the
-``scan_en`` tree and port buffers, about 9% of cell area, which takes the
-trial above the 54% target. Either the outline is sized from the synthesized
-area times that growth, or 54% is held at the floorplan only.
+**Open: growth allowance.** The allowance should be measured again on run
+P7 before the outline is frozen. At 1.055 the partition places at the low
+end of the accepted band.
 
 10.2 Top outline
 ----------------
@@ -667,8 +692,28 @@ corner by 35% of the width and 45% of the height (Requirements, section 5).
 - The width is 1.6 times the height. The notch starts at 0.65 of the width
   and 0.55 of the height, snapped to sites and rows.
 - With the first-cut partition, the outline is about 461 x 288 um with the
-  notch above x = 299 um and y = 158 um, about 112,000 um2. A trial
-  floorplan with the first synthesized partition is about 340 um high.
+  notch above x = 299 um and y = 158 um, about 112,000 um2.
+
+The trial floorplan of the top was made with the outline of run P1
+(138.024 x 159.840 um). It gives a die of 544.488 x 340.32 um, with the
+notch at x > 353.916 um and y > 187.11 um. The height is 2 x 159.84 um of
+partitions, a 10.08 um channel and the 10.56 um lift of the south copies
+(section 10.3).
+
+========  ===========  ======================  ==============================
+Copy      Orientation  Origin (um)             Position
+========  ===========  ======================  ==============================
+u_part0   R0           (0, 10.56)              southwest
+u_part1   R0           (0, 180.48)             northwest
+u_part2   R0           (148.032, 180.48)       north of the hub
+u_part3   MY           (406.464, 10.56)        east arm, east edge at 544.488
+========  ===========  ======================  ==============================
+
+The outline of run P7 has the same height and is 3.888 um wider. The die
+height, and with it the width, does not change, but the x origins of
+``u_part2`` and ``u_part3`` must be computed again from the abstract of run
+P7. The wider copies still fit by arithmetic, since ``u_part2`` then ends
+near x = 294 um, west of the notch.
 
 10.3 Placement
 --------------
@@ -679,8 +724,8 @@ corner by 35% of the width and 45% of the height (Requirements, section 5).
   or a channel. No port side may lie on the west, north or east die edge.
   With the port corner at the southeast, ``u_part1`` and ``u_part2`` are
   unmirrored, ``u_part0`` is unmirrored and ``u_part3`` mirrored about y.
-  These two have a port side facing south, so they stand one 10 um channel
-  above the south edge.
+  These two have a port side facing south, so they stand 10.56 um above
+  the south edge, the nearest track-aligned position above a 10 um channel.
 - No copy is mirrored about x. Such a copy cannot keep both its M6 tracks
   (top edge at 0.032 mod 0.064 um) and the M4 tracks of its east pins (top
   edge at 0.024 mod 0.048 um) on the top's grid.
@@ -821,7 +866,9 @@ the kit's.
 The partition's ``ir`` check feeds it over its M6 pins, and the top's check
 stops at those pins, so the drop along the M6 groups between M7 straps is in
 neither figure. We carry it in the top's share. The real figures come from
-the ``ir`` check at the workload's power.
+the ``ir`` check at the workload's power, which has not been run at either
+level. The SRAM powers above are assumptions, and the kit's SRAM models are
+typical only, so every IR figure is an estimate.
 
 11. Timing budgets
 ==================
@@ -845,15 +892,26 @@ Core skew is limited to 100 ps across both levels.
   give 40% of the period (364 ps) to the top side of each port, and the rest
   to the partition side.
 - A lane's accumulate loop is one 32-bit add behind a clear mux in one cycle
-  (Requirements, section 8). The multiplier is split over two stages.
+  (Requirements, section 8). The multiply takes two stages. The first
+  reduces a radix-4 Booth multiply to sum and carry vectors, and the second
+  does one 38-bit carry-propagate add.
 - SLVT cells are at most 35% of each level's cells.
 
-**Open: lane timing.** Placement of the trial partition netlist (LANES = 6)
-at SS with ideal clocks gave WNS -290 ps. The worst stages are the partial
-products, the accumulate loop, the pre-add and the rounding of the lane
-output into the result buffer, and synthesis still maps the adders as ripple
-carry. The accumulate loop must stay one cycle, so the fix is in synthesis
-for that stage and in the RTL for the others.
+Run P7 places the partition at WNS +40.7 ps and TNS 0 (SS, ideal clocks,
+placement parasitics). The worst lane stages are the multiply at +95.7 ps,
+the accumulate at +103.4 ps and the final add at +248.6 ps. The worst path
+of the partition starts at the M plane's read data and ends in
+R = sat(M - S), so this figure rests on the typical-only SRAM model and is
+an estimate.
+
+**Open: partition margin.** The +40.7 ps of run P7 is all the margin left
+for the clock tree and routing. Hold has not been analysed at either
+corner. The next step on the worst path is to decide the overflow of the
+subtract from its operands, beside the subtract.
+
+**Open: top timing.** The top's placed timing is not yet measured. Paths
+into and out of the copies need a partition model from the clock-tree stage,
+or one with an ideal clock, before they mean anything.
 
 12. Size
 ========
@@ -863,28 +921,38 @@ for that stage and in the RTL for the others.
 
    * - Level
      - Cells (plan)
-     - Cells, first synthesis
+     - Ceiling
+     - Cells now
      - SRAMs
    * - Partition, each
      - 26,000
-     - 41,012 at LANES = 5 (38,868 with Booth multipliers)
+     - 52,000
+     - 46,701 synthesized, 49,172 placed (run P7)
      - 3 (256x128)
    * - Top, own logic
      - 18,000
-     - not yet entered
+     - 36,000
+     - about 43,000 synthesized, placement not yet measured
      - 8 (256x128), 2 (64x28)
    * - Whole design
      - 122,000
-     - not yet entered
+     -
+     - about 230,000 synthesized
      - 22
 
-The first-synthesis figures come from a flattened Yosys run of the partition
-with the SRAMs as black boxes, before scan insertion. At LANES = 6 the
-partition was 46,021 cells, of which each lane takes about 4,600 (two 22x16
-multipliers) and the 36-entry operand window about 15,300. No LANES from 5 to
-8 comes near 26,000.
+The ceilings are twice the plan. The whole-design figure is four partitions
+of run P7 plus the top. The top figure comes from a synthesis with the
+mapping script of runs P2 to P7 (43,148 cells) and has no run record.
 
-**Open: partition size.** The partition is about 1.6 times its estimate, and
-its synthesized area is 6,429 um2 before padding, against the 4,500 um2 of
-padded cells planned in section 10.1. The floorplan script sizes the outline
-from the netlist, so the partition and the top outline grow accordingly.
+At LANES = 6 the first synthesis gave 46,021 partition cells, of which each
+lane takes about 4,600 (two 22x16 multipliers) and the 36-entry operand
+window about 15,300. No LANES from 5 to 8 comes near 26,000.
+
+**Open: partition size.** The partition is about 1.8 times its estimate. Its
+padded cell area in run P7 is 7,849 um2 against the 4,500 um2 planned in
+section 10.1. The floorplan script sizes the outline from the netlist, so
+the partition and the top outline grow accordingly.
+
+**Open: top size.** The top is above its 36,000-cell ceiling and about 2.4
+times its 18,000-cell estimate. The delay mapping of runs P2 to P7 costs it
+about 4,600 cells, and the top may not need it everywhere.

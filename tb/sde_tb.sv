@@ -11,6 +11,8 @@ module sde_tb;
   localparam int TAPS = 16;
   localparam longint SCALE = 41943;
   localparam int PASS_BUDGET = 14000;
+  localparam int LANES = 5;
+  localparam int PASS_CYCLES = 384 * ((COLUMNS + LANES - 1) / LANES) + 2048 * ((12 + LANES - 1) / LANES) + 69 * LANES + 10;
 
   localparam int PATTERN_RANDOM = 0;
   localparam int PATTERN_SMALL = 1;
@@ -479,6 +481,26 @@ module sde_tb;
   } frame_t;
 
   frame_t expect_queue[$];
+
+  // Values that CYCLES may hold. It changes only when passes end, so more than
+  // one value is kept only where a reset leaves open whether they ended.
+  int cycles_choices[$] = '{0};
+
+  function automatic int iteration_cycles(int passes);
+    return passes * PASS_CYCLES + 6;
+  endfunction
+
+  function automatic void allow_cycles(int passes);
+    foreach (cycles_choices[i]) begin
+      if (cycles_choices[i] == iteration_cycles(passes)) return;
+    end
+    cycles_choices.push_back(iteration_cycles(passes));
+  endfunction
+
+  function automatic void passes_ended(int passes);
+    cycles_choices.delete();
+    cycles_choices.push_back(iteration_cycles(passes));
+  endfunction
   int frames_in = 0;
   int frames_out = 0;
   int frame_count_slack = 0;
@@ -638,6 +660,8 @@ module sde_tb;
       out_version[0] = applied_version;
       out_version[1] = pending_version;
     end
+    passes_ended(version_passes[out_version[0]]);
+    if (out_candidates > 1) allow_cycles(version_passes[out_version[1]]);
     for (int c = 0; c < out_candidates; c++) begin
       model_frame(c, out_frame.seed, out_frame.pattern, out_version[c]);
       out_match[c] = 1'b1;
@@ -680,6 +704,7 @@ module sde_tb;
       report_mismatch();
     end else begin
       last_frame_version = out_version[used];
+      passes_ended(version_passes[out_version[used]]);
       if (out_version[used] == pending_version) begin
         applied_version = pending_version;
         pending_version = -1;
@@ -922,10 +947,36 @@ module sde_tb;
     reg_lock = 1'b0;
   endtask
 
+  // Rules for every read: reserved bits 0, pass counts in range and COLLISION
+  // clear, since no schedule lets two partitions meet on one bank.
+  function automatic void check_read(logic [15:0] addr, logic [31:0] data);
+    case (addr)
+      CTRL: begin
+        if ((data & 32'hFFFF_FF8C) != 0) fail($sformatf("CTRL reads %08x: reserved bits set", data));
+        if (data[6:4] < 3'd2 || data[6:4] > 3'd6) fail($sformatf("CTRL.PASSES reads %0d", data[6:4]));
+      end
+      STATUS: begin
+        if ((data & 32'h0000_E0FC) != 0) fail($sformatf("STATUS reads %08x: reserved bits set", data));
+        if ((data & COLLISION) != 0) fail("STATUS.COLLISION set");
+      end
+      ACTIVE: begin
+        if (data[31:3] != 0 || data[2:0] < 3'd2 || data[2:0] > 3'd6) fail($sformatf("ACTIVE reads %08x", data));
+      end
+      CYCLES: begin
+        if (data > 32'(6 * PASS_BUDGET)) fail($sformatf("CYCLES reads %0d, above six passes", data));
+      end
+      default: begin
+        if (addr[15:6] == 10'h001 && data[31:16] != 0) fail($sformatf("COEF[%0d] reads %08x: bits 31:16 set", addr[5:0], data));
+        if (addr > CYCLES && addr[15:6] != 10'h001 && data != 0) fail($sformatf("unmapped %04x reads %08x", addr, data));
+      end
+    endcase
+  endfunction
+
   task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
     bit acked;
     reg_access(1'b0, addr, '0, data, acked);
     if (!acked && !reg_abort) fail($sformatf("read of %04x not acknowledged", addr));
+    if (acked) check_read(addr, data);
   endtask
 
   task automatic reg_write_raw(input logic [15:0] addr, input logic [31:0] data);
@@ -1020,6 +1071,7 @@ module sde_tb;
       frame_count_slack = 0;
     end
     expect_reg(ACTIVE, 32'hFFFF_FFFF, 32'(version_passes[applied_version]), {what, ", ACTIVE"});
+    if (expect_queue.size() == 0) expect_cycles(what);
   endtask
 
 
@@ -1037,6 +1089,10 @@ module sde_tb;
   task automatic drop_traffic();
     stream_abort = 1'b1;
     if (out_open) judge_cut_frame();
+    if (expect_queue.size() != 0) begin
+      allow_cycles(version_passes[applied_version]);
+      if (pending_version >= 0) allow_cycles(version_passes[pending_version]);
+    end
     expect_queue.delete();
     if (out_open) frame_count_slack = 1;
     if (pending_version >= 0 && (out_open || frames_in > frames_out)) commit_unknown = 1'b1;
@@ -1061,6 +1117,8 @@ module sde_tb;
     frames_in = 0;
     frame_count_slack = 0;
     frame_count_offset = 0;
+    cycles_choices.delete();
+    cycles_choices.push_back(0);
   endtask
 
   task automatic reset_core(realtime width);
@@ -1183,6 +1241,27 @@ module sde_tb;
     end else begin
       cycles_per_pass = longint'(data) / longint'(passes);
     end
+    if (data != 32'(iteration_cycles(passes))) begin
+      fail($sformatf("CYCLES %0d after %0d passes, expected %0d", data, passes, iteration_cycles(passes)));
+    end
+  endtask
+
+  // Read only while no loaded frame but the one just started can end its passes
+  task automatic expect_cycles(string what);
+    logic [31:0] data;
+    string text;
+    if (expect_queue.size() > 1) fail($sformatf("bench error: CYCLES checked %s with two frames loaded", what));
+    reg_read(CYCLES, data);
+    foreach (cycles_choices[i]) begin
+      if (data == 32'(cycles_choices[i])) begin
+        cycles_choices.delete();
+        cycles_choices.push_back(int'(data));
+        return;
+      end
+    end
+    text = "";
+    foreach (cycles_choices[i]) text = {text, $sformatf(" %0d", cycles_choices[i])};
+    fail($sformatf("%s: CYCLES reads %0d, expected one of%s", what, data, text));
   endtask
 
   // Time from the last input beat to a fraction of the passes of a frame.
@@ -1203,6 +1282,7 @@ module sde_tb;
     while (data[1] && $realtime - last_beat_time < 20000.0) begin
       poll_time = last_req_time;
       reg_read(STATUS, data);
+      if (!data[0]) fail("STATUS.BUSY low with a frame loaded and not yet read out");
     end
     if (data[1]) fail("COMMIT_PENDING still set 20 us after a frame loaded");
     start_time = (poll_time + last_ack_time) / 2.0;
@@ -1210,6 +1290,7 @@ module sde_tb;
     $display("start event about %0.1f ns after the last input beat", start_estimate);
     applied_version = pending_version;
     pending_version = -1;
+    expect_cycles("first read after a start event");
   endtask
 
   // A frame loaded with a commit pending, so that its start event is dated
@@ -1292,6 +1373,7 @@ module sde_tb;
     for (int j = 0; j < 6; j++) begin
       reg_write_raw(COEF + 16'(index[j]), {16'h0000, written[j]});
     end
+    expect_cycles("after writes racing a start event");
     wait_frames_in(target);
     commit_time -= expect_queue[expect_queue.size() - 1].last_in_time;
     wait_outputs();
@@ -1710,13 +1792,20 @@ module sde_tb;
         reset_reg(REG_RESET_NS);
         reg_read(STATUS, data);
         if (!data[0]) fail("STATUS.BUSY low while a frame is loading");
+        if ((data & 32'h0000_FFFE) != (COMMIT_PENDING | sticky_expected)) begin
+          fail($sformatf("STATUS reads %08x during a load after a register reset, expected %08x", data, COMMIT_PENDING | sticky_expected | BUSY));
+        end
         wait_frames_in(1);
         #(into_passes(0.5, 6) + phase(reg_period));
         reset_reg(REG_RESET_NS);
         reg_read(CTRL, data);
+        if ((data & ~COMMIT) != (32'(shadow_passes) << 4 | ENABLE)) fail($sformatf("CTRL reads %08x in the passes after a register reset", data));
+        expect_cycles("in the passes after a register reset");
         wait_output_beats(500 + below(500));
         reset_reg(REG_RESET_NS);
         reg_read(ACTIVE, data);
+        if (out_candidates == 1 && data != 32'(version_passes[out_version[0]])) fail($sformatf("ACTIVE reads %08x in the readout of a six-pass frame", data));
+        expect_cycles("in the readout after a register reset");
       end
     join
     in_stall_pct = 0;

@@ -140,6 +140,7 @@ module sde import sde_pkg::*; (
   );
 
   // INPUT FIFO
+  logic        stream_ready;
   logic        in_fifo_valid;
   logic        in_fifo_ready;
   logic [64:0] in_fifo_data;
@@ -149,7 +150,7 @@ module sde import sde_pkg::*; (
     .wr_flush (stream_flush),
     .wr_stop  (1'b0),
     .wr_valid (in_valid),
-    .wr_ready (in_ready),
+    .wr_ready (stream_ready),
     .wr_data  ({in_sof, in_data}),
     .wr_level (),
     .rd_clk   (clk_core),
@@ -213,6 +214,8 @@ module sde import sde_pkg::*; (
   );
 
   // REGISTER PORT
+  logic        port_ack;
+  logic [31:0] port_rdata;
   logic        req_level;
   logic        hold_write;
   logic [15:0] hold_addr;
@@ -227,8 +230,8 @@ module sde import sde_pkg::*; (
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
     .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
+    .reg_ack    (port_ack),
+    .reg_rdata  (port_rdata),
     .req_level  (req_level),
     .hold_write (hold_write),
     .hold_addr  (hold_addr),
@@ -333,6 +336,7 @@ module sde import sde_pkg::*; (
   logic                         out_fifo_valid;
   logic [65:0]                  out_fifo_data;
   logic [3:0]                   out_fifo_level;
+  logic                         stream_valid;
   logic [65:0]                  out_word;
 
   sde_output u_output (
@@ -363,24 +367,34 @@ module sde import sde_pkg::*; (
     .rd_clk   (clk_stream_int),
     .rd_flush (stream_flush),
     .rd_stop  (1'b0),
-    .rd_valid (out_valid),
+    .rd_valid (stream_valid),
     .rd_ready (out_ready),
     .rd_data  (out_word)
   );
 
-  assign out_data = out_word[63:0];
-  assign out_sof = out_word[64];
-  assign out_eof = out_word[65];
-
   // DONE PULSE
+  logic frame_pulse;
+
   sde_done u_done (
     .clk_stream   (clk_stream_int),
     .stream_rst   (done_rst_stream),
-    .eof_accepted (out_valid & out_ready & out_eof),
+    .eof_accepted (stream_valid & out_ready & out_word[65]),
     .clk_reg      (clk_reg_int),
     .reg_rst      (reg_rst),
-    .done         (done)
+    .done         (frame_pulse)
   );
+
+  // OUTPUTS IN SHIFT
+  // Functional outputs are held low while scan_en is set, so the shifting
+  // chains never reach the board and every such output is constant in shift.
+  assign in_ready = stream_ready & ~scan_en;
+  assign out_valid = stream_valid & ~scan_en;
+  assign out_data = out_word[63:0] & {64{~scan_en}};
+  assign out_sof = out_word[64] & ~scan_en;
+  assign out_eof = out_word[65] & ~scan_en;
+  assign reg_ack = port_ack & ~scan_en;
+  assign reg_rdata = port_rdata & {32{~scan_en}};
+  assign done = frame_pulse & ~scan_en;
 
   // PARTITION PORT STAGES
   // ld_ and rd_ cross the die to each partition, so each partition gets its

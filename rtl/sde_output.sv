@@ -18,7 +18,8 @@ module sde_output import sde_pkg::*; (
 );
 
   localparam int FIFO_DEPTH = 8;
-  localparam int TAG_STAGES = RD_LATENCY + 2;
+  localparam int TAG_STAGES = RD_LATENCY + 3;
+  localparam int RETURN_STAGE = TAG_STAGES - 2;   // tag in step with rd_data
   localparam logic signed [37:0] ROUND = 38'sd524288;
 
   typedef struct packed {
@@ -56,7 +57,8 @@ module sde_output import sde_pkg::*; (
   beat_tag_t          tag_sample;
   beat_tag_t          tag_product;
   beat_tag_t          tag_total;
-  logic [127:0]       word;
+  logic [3:0][2:0]    return_select;   // one-hot field of the returning word, per partition
+  logic [3:0][41:0]   return_field;
   logic [41:0]        field;
   logic signed [20:0] sample_i;
   logic signed [20:0] sample_q;
@@ -147,7 +149,8 @@ module sde_output import sde_pkg::*; (
   end
 
   // TAG PIPELINE
-  // Tags follow the reads with the fixed partition latency plus the top register stage.
+  // Tags follow the reads with the fixed partition latency, the top register
+  // stage and the return stage.
   always_ff @(posedge clk_core) begin
     if (rst) begin
       for (int s = 0; s < TAG_STAGES; s++) begin
@@ -172,9 +175,28 @@ module sde_output import sde_pkg::*; (
     end
   end
 
-  // RETURN SELECT
-  assign word = rd_data[tags[TAG_STAGES-1].part];
-  assign field = word[42*tags[TAG_STAGES-1].lane +: 42];
+  // RETURN STAGE PER PARTITION
+  // Each partition's word is reduced to the addressed field in a register of
+  // its own, placed by its copy, so no select crosses the hub in the cycle
+  // the data returns. Only the partition being read has a select bit set, so
+  // the four fields merge by OR one cycle later.
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < 4; p++) begin
+      for (int l = 0; l < 3; l++) begin
+        return_select[p][l] <= tag_valid[RETURN_STAGE-1] & (tags[RETURN_STAGE-1].part == 2'(p)) & (tags[RETURN_STAGE-1].lane == 2'(l));
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < 4; p++) begin
+      return_field[p] <= ({42{return_select[p][0]}} & rd_data[p][41:0])
+                       | ({42{return_select[p][1]}} & rd_data[p][83:42])
+                       | ({42{return_select[p][2]}} & rd_data[p][125:84]);
+    end
+  end
+
+  assign field = return_field[0] | return_field[1] | return_field[2] | return_field[3];
 
   always_ff @(posedge clk_core) begin
     sample_i <= field[20:0];
@@ -247,8 +269,8 @@ module sde_output import sde_pkg::*; (
 
   // CHECKS
   always_ff @(posedge clk_core) begin
-    if (!rst && tag_valid[TAG_STAGES-1]) begin
-      assert (rd_data_valid[tags[TAG_STAGES-1].part]);
+    if (!rst && tag_valid[RETURN_STAGE]) begin
+      assert (rd_data_valid[tags[RETURN_STAGE].part]);
     end
   end
 

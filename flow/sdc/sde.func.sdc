@@ -20,6 +20,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan enable is held low.
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the scan inputs are tied low on the board.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # PORT ELECTRICALS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -49,38 +51,58 @@ set_output_delay {*}$reg_clock -max 5000 [get_ports {reg_ack reg_rdata[*] done}]
 set_output_delay {*}$reg_clock -min 0 [get_ports {reg_ack reg_rdata[*] done}]
 
 # CLOCK CROSSINGS
-# The three clocks are asynchronous. Every crossing goes through a two-flop
-# synchronizer, a Gray-coded FIFO pointer or held handshake data, so each is
-# bounded to 900 ps, within one core period, and has no hold check.
-# stream FIFO write side into the core
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_stream] -to [get_clocks clk_core]
-# stream FIFO write side into the core
-set_false_path -hold -from [get_clocks clk_stream] -to [get_clocks clk_core]
-# output FIFO and core reset bridge into the stream side
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_stream]
-# output FIFO and core reset bridge into the stream side
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_stream]
-# register request level and held address and data into the core
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# register request level and held address and data into the core
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# acknowledge level and held read data back to the register port
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# acknowledge level and held read data back to the register port
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# done toggle into the register side
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_stream] -to [get_clocks clk_reg]
-# done toggle into the register side
-set_false_path -hold -from [get_clocks clk_stream] -to [get_clocks clk_reg]
-# register reset bridge into the stream side
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_stream]
-# register reset bridge into the stream side
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_stream]
+# The three clocks are asynchronous. A crossing ends either in the first flop
+# of a two-flop synchronizer or in a register that reads a FIFO entry or a
+# held handshake field only after a synchronized pointer or level covers it.
+# Each is bounded to 900 ps, within one core period, and has no hold check.
+
+# input FIFO entries into the core head register
+set_max_delay 900 -ignore_clock_latency -from [get_cells u_in_fifo.storage*] -to [get_clocks clk_core]
+set_false_path -hold -from [get_cells u_in_fifo.storage*] -to [get_clocks clk_core]
+
+# input FIFO write pointer into the core synchronizer
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_stream] -to [get_cells u_in_fifo.u_wr_ptr_sync.meta*]
+set_false_path -hold -from [get_clocks clk_stream] -to [get_cells u_in_fifo.u_wr_ptr_sync.meta*]
+
+# input FIFO read pointer into the stream synchronizer
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_in_fifo.u_rd_ptr_sync.meta*]
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_in_fifo.u_rd_ptr_sync.meta*]
+
+# output FIFO entries into the stream head register
+set_max_delay 900 -ignore_clock_latency -from [get_cells u_out_fifo.storage*] -to [get_clocks clk_stream]
+set_false_path -hold -from [get_cells u_out_fifo.storage*] -to [get_clocks clk_stream]
+
+# output FIFO write pointer into the stream synchronizer
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_out_fifo.u_wr_ptr_sync.meta*]
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_out_fifo.u_wr_ptr_sync.meta*]
+
+# output FIFO read pointer into the core synchronizer
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_stream] -to [get_cells u_out_fifo.u_rd_ptr_sync.meta*]
+set_false_path -hold -from [get_clocks clk_stream] -to [get_cells u_out_fifo.u_rd_ptr_sync.meta*]
+
+# register request level into the core synchronizer
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_cells u_regfile.u_req_sync.meta*]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_cells u_regfile.u_req_sync.meta*]
+
+# held address, data and write flag, captured behind the synchronized request
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_cells {u_regfile.access_write* u_regfile.access_addr* u_regfile.access_wdata*}]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_cells {u_regfile.access_write* u_regfile.access_addr* u_regfile.access_wdata*}]
+
+# acknowledge level into the register synchronizer
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_regs.u_ack_sync.meta*]
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_regs.u_ack_sync.meta*]
+
+# held read data, captured behind the synchronized acknowledge
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells port_rdata*]
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells port_rdata*]
+
+# done toggle into the register synchronizer
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_stream] -to [get_cells u_done.u_toggle_sync.meta*]
+set_false_path -hold -from [get_clocks clk_stream] -to [get_cells u_done.u_toggle_sync.meta*]
 
 # ASYNCHRONOUS RESETS
 # Each reset pin only clears the first two flops of its synchronizers, which
 # release on a clock edge of their own. The pin is bounded like a crossing
 # and has no removal check against any clock.
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_core_n rst_stream_n rst_reg_n}]
-# reset pins are asynchronous to every clock
 set_false_path -hold -from [get_ports {rst_core_n rst_stream_n rst_reg_n}]

@@ -19,6 +19,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the tester holds the functional inputs low.
+set_case_analysis 0 [get_ports {in_valid in_sof in_data[*] out_ready reg_req reg_write reg_addr[*] reg_wdata[*]}]
 
 # PORT ELECTRICALS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -34,6 +36,3 @@ set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
-# functional outputs, driven by flops that shift on clk_core
-set_output_delay {*}$core_clock -max 2000 [get_ports {in_ready out_valid out_sof out_eof out_data[*] reg_ack reg_rdata[*] done}]
-set_output_delay {*}$core_clock -min 0 [get_ports {in_ready out_valid out_sof out_eof out_data[*] reg_ack reg_rdata[*] done}]

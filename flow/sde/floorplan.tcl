@@ -169,6 +169,60 @@ foreach index {0 1 2 3} {
   puts "u_part$index [dict get $orientation $index] at ([microns [set part${index}_x]], [microns [set part${index}_y]])"
 }
 
+# SEQUENCER STRIP
+# The sequencer and the kernel registers are fenced into the strip between
+# u_part2 and the notch. The fence reaches over the notch to the die's east
+# and north edges, because the global placer counts every stretch without
+# rows as fixed area inside each fence, and a fence over the strip alone
+# would hold more fixed area than its own. No row lies in the notch, so no
+# cell is placed there. Besides the named registers, the fence takes every
+# cell whose outputs load only fence members.
+set strip_x0 [snap [expr {$part2_x + $part_width + [dbu 1.0]}] $site_width up]
+set strip_y0 [snap $part2_y $row_height up]
+set region [odb::dbRegion_create $block sequencer_strip]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $strip_x0 $strip_y0 $die_width $die_height
+set group [odb::dbGroup_create $region sequencer_strip]
+
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_seq[./]|u_regfile[./]|coef\[|seq_cmd_)} [$inst getName]]} {
+    dict set members [$inst getName] 1
+  }
+}
+set added [dict size $members]
+while {$added} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $members [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inward 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      set inward [expr {[llength [$net getBTerms]] == 0}]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+          set inward 0
+        }
+      }
+      if {!$inward} {
+        break
+      }
+    }
+    if {$inward} {
+      dict set members [$inst getName] 1
+      incr added
+    }
+  }
+}
+foreach name [dict keys $members] {
+  $group addInst [$block findInst $name]
+}
+puts "Sequencer strip from ([microns $strip_x0], [microns $strip_y0]) um to the notch, [dict size $members] cells"
+
 # HUB
 set hub_left [expr {$part0_x + $part_width}]
 set hub_right $part3_x

@@ -6,6 +6,10 @@ read_liberty $::env(PART_LIB)
 read_sdc $::flow/sdc/sde.func.sdc
 set_cell_padding
 
+# Scan flops are never added by repair, but may be sized up in place where
+# one drives a wide select.
+unset_dont_use {SDFHx2_ASAP7* SDFHx3_ASAP7* SDFHx4_ASAP7*}
+
 # ROUTING LAYERS
 # The top routes signals on M2 to M7 and clock trunks on M6 and M7, whose
 # RC the tree builder estimates on M6. The router takes the same setting in
@@ -23,22 +27,59 @@ remove_buffers
 global_placement -timing_driven -density 0.6
 
 # ELECTRICAL REPAIR
-# scan_en and test_mode are held constant in the functional SDC, and the
-# resizer skips constant nets, so scan_en would reach every scan flop
-# unbuffered. Their case analysis is lifted while ports and nets are
-# repaired.
+# scan_en, test_mode and scan_in are held constant in the functional SDC,
+# and the resizer skips constant nets, so scan_en would reach every scan flop
+# unbuffered and scan_in the far copies. Their case analysis is lifted while
+# ports and nets are repaired. The slew margin covers the wire changes of
+# legalization.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
+set held_ports [get_ports {scan_en test_mode scan_in[*]}]
+unset_case_analysis $held_ports
 buffer_ports
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15
+set_case_analysis 0 $held_ports
+
+# SEQUENCER STRIP
+# The fence steers global placement only. The legalizer stops on it
+# (DPL-0017 on a member, with no member left in the notch), so the fence is
+# dropped once its members are in place and legalization moves them only
+# locally. The
+# fence also spans the notch, which has no rows, so members that global
+# placement left there first move west into the strip.
+source $::flow/sde/geometry.tcl
+set block [ord::get_db_block]
+set region [$block findRegion sequencer_strip]
+set strip [lindex [$region getBoundaries] 0]
+set notch_x [lindex [lsort -unique -integer [lmap corner [die_corners] {lindex $corner 0}]] end-1]
+set notch_y [lindex [lsort -unique -integer [lmap corner [die_corners] {lindex $corner 1}]] end-1]
+set row_height [dbu 0.27]
+set moved 0
+foreach group [$region getGroups] {
+  foreach inst [$group getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $notch_x && [$box yMax] > $notch_y - $row_height} {
+      $inst setLocation [expr {$notch_x - [$box getDX] - [dbu 0.054]}] [expr {max([$box yMin], [$strip yMin])}]
+      incr moved
+    }
+  }
+  odb::dbGroup_destroy $group
+}
+odb::dbRegion_destroy $region
+puts "$moved fence members moved out of the notch"
 
 # LEGALIZATION
+# Legalization and mirroring lengthen a few wires, so the nets are repaired
+# once more and the new buffers legalized.
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+unset_case_analysis $held_ports
+repair_design -slew_margin 15
+set_case_analysis 0 $held_ports
 detailed_placement
 check_placement -verbose
-optimize_mirroring
 
 save_stage place
 

@@ -70,10 +70,39 @@ if {$view eq "lef"} {
 }
 
 # TIMING MODEL
-# Written without driving cells on the inputs, because the model would
-# otherwise carry the driver's delay into every arc. Clocks are ideal and
-# wires estimated from placement until the partition is routed.
-read_sdc $::flow/sdc/sde_part.func.sdc
-set_drive 0 [all_inputs]
+# The constraints are set here rather than read from the partition's SDC,
+# because a driving cell on the clock port would be counted into every arc.
+# The derates stay in the model: the top derates the copies' delay arcs but
+# not their setup and hold arcs.
+create_clock -name clk_core -period 909 [get_ports clk_core]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Functional mode: the test pins are held low at the top
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan enable is held low at the top
+set_case_analysis 0 [get_ports scan_en]
+
 estimate_parasitics -placement
 write_timing_model -library_name sde_part_$corner -cell_name sde_part $::build/sde_part_$corner.lib
+
+# The partition has no clock tree yet, so its clock net is one wire from the
+# port to about 10,000 sinks and the writer's clock tree path arcs hold that
+# wire's delay, which a top with ideal clocks subtracts from every arc. The
+# arcs are dropped to keep the copies ideal like the top. Once the partition
+# has a tree, the model is written from that database with propagated clocks
+# and these arcs stay, for a top whose clocks are propagated too.
+set handle [open $::build/sde_part_$corner.lib]
+set text [read $handle]
+close $handle
+set tree_path {\n *timing\(\) \{\n *timing_sense : positive_unate;\n *timing_type : (min|max)_clock_tree_path;\n( *cell_(rise|fall)\(scalar\) \{\n *values\([^)]*\);\n *\}\n)+ *\}}
+if {[regsub -all $tree_path $text "" text] != 2 || [string first clock_tree_path $text] >= 0} {
+  error "clock tree path arcs not found as expected in the model"
+}
+set handle [open $::build/sde_part_$corner.lib w]
+puts -nonewline $handle $text
+close $handle

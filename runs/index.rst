@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Timing is at SS (0.63 V,
 100 C) with 5% OCV and 30 ps setup uncertainty, on the functional SDC.
-Placement-stage timing uses ideal clocks and placement parasitics.
+Placement-stage timing uses ideal clocks and placement parasitics. Cells
+are standard cells without taps. "not run" marks a figure of a later stage.
 
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 Run    Level       Stage     WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Cells      Record
@@ -15,4 +16,8 @@ P4     sde_part    place     -41.1      -1.1       not run   not run   not    54
 P5     sde_part    place     -37.3      -0.50      not run   not run   not    55,137     part_place_2.rst
 P6     sde_part    place     +19.9      0          not run   not run   not    49,142     part_place_3.rst
 P7     sde_part    place     +40.7      0          not run   not run   not    49,172     part_place_3.rst
+T1     sde         place     -836.5     -535       artifact  not run   not    41,390     top_place_1.rst
+T2     sde         place     +3.1       0          +30.7     not run   not    44,239     top_place_1.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
+
+M1, mutants at both levels: ``mutants_1.rst``.

@@ -93,7 +93,11 @@ Port               Dir    Width  Clock                Budget
 ``scan_in[2p+1:2p]`` and ``scan_out[2p+1:2p]`` are the two chains of
 partition p, and bit pair 9:8 holds the top's own two chains. In shift mode
 ``test_mode`` and ``scan_en`` are 1, ``clk_core`` runs at 200 MHz and drives
-every domain. In functional mode both are 0.
+every domain. In functional mode both are 0. While ``scan_en`` is 1, every
+functional output (``in_ready``, ``out_valid``, ``out_sof``, ``out_eof``,
+``out_data``, ``reg_ack``, ``reg_rdata`` and ``done``) is held at 0, so the
+tester sees constants on them during shift, and the functional inputs must
+be held low.
 
 3. Frame input
 ==============

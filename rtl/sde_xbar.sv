@@ -242,7 +242,12 @@ module sde_xbar import sde_pkg::*; (
   logic [PARTS-1:0]             read_issued;
   logic [PARTS-1:0][BANK_W-1:0] read_bank;
   logic [PARTS-1:0]             read_ready;
-  logic [PARTS-1:0][BANK_W-1:0] ready_bank;
+
+  // One copy of the return select for each 42-bit field, because a single
+  // select flop driving all 126 bits of the 8:1 mux left the return path
+  // without margin at placement.
+  (* keep *)
+  logic [PARTS-1:0][2:0][BANK_W-1:0] field_bank;
 
   logic [PARTS-1:0]             read_grant;
 
@@ -262,7 +267,11 @@ module sde_xbar import sde_pkg::*; (
 
   always_ff @(posedge clk_core) begin
     read_bank <= stage_bank[REQUEST_STAGES];
-    ready_bank <= read_bank;
+    for (int p = 0; p < PARTS; p++) begin
+      for (int f = 0; f < 3; f++) begin
+        field_bank[p][f] <= read_bank[p];
+      end
+    end
   end
 
   // RETURN MUX AND WIRE STAGES
@@ -288,7 +297,9 @@ module sde_xbar import sde_pkg::*; (
     );
 
     always_ff @(posedge select_clk) begin
-      return_data[0][p] <= bank_rdata[ready_bank[p]][DATA_W-1:0];
+      for (int f = 0; f < 3; f++) begin
+        return_data[0][p][f*FIELD_W +: FIELD_W] <= bank_rdata[field_bank[p][f]][f*FIELD_W +: FIELD_W];
+      end
     end
 
     for (genvar s = 1; s <= RETURN_STAGES; s++) begin : g_stage

@@ -18,6 +18,7 @@ P6     sde_part    place     +19.9      0          not run   not run   not    49
 P7     sde_part    place     +40.7      0          not run   not run   not    49,172     part_place_3.rst
 T1     sde         place     -836.5     -535       artifact  not run   not    41,390     top_place_1.rst
 T2     sde         place     +3.1       0          +30.7     not run   not    44,239     top_place_1.rst
+T3     sde         place     +11.3      0          +30.6     not run   not    43,723     top_place_2.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 M1, mutants at both levels: ``mutants_1.rst``.

@@ -15,7 +15,7 @@ This is the trial netlist: full-size RTL, bench, constraints, and both levels
 through placement. Nothing is signed off yet, and the RTL is not frozen.
 Clock trees, scan stitching, routing, GDS and the whole `signoff run` come
 next. Partition figures are from run P7 (commit 1f5e84e), top figures from
-run T2 (commit 797028c), bench figures from the bench at commit f7c641f;
+run T3 (the commit that adds its record; the picture is from run T2), bench figures from the bench at commit f7c641f;
 the run records are in `runs/`. Timing at placement uses ideal clocks and
 placement parasitics, and paths through the SRAMs rest on their
 typical-only timing views, so those figures are estimates.
@@ -23,13 +23,13 @@ typical-only timing views, so those figures are estimates.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +40.7 ps, TNS 0 (placed) | P7 | met at placement |
-| Top setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +3.1 ps, TNS 0 (placed) | T2 | met at placement, no margin |
-| Hold at SS and FF | >= 0 | top +30.7 ps at SS; FF not run | T2 | open |
+| Top setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +11.3 ps, TNS 0 (placed) | T3 | met at placement, little margin |
+| Hold at SS and FF | >= 0 | top +30.6 ps at SS; FF not run | T3 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles); CYCLES register 45,970 | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54% | 52.3% | P7 | open (growth allowance to re-measure) |
 | Partition size | about 26,000 cells | 46,701 synthesized, 49,172 placed | P7 | far above the estimate |
-| Top size | about 18,000 cells, 36,000 ceiling | 42,636 synthesized, 44,239 placed | T2 | above the ceiling |
+| Top size | about 18,000 cells, 36,000 ceiling | 42,636 synthesized (T2), 43,723 placed (T3) | T2, T3 | above the ceiling |
 | SLVT share | <= 35% per level | 0% (partition), no SLVT library loaded | P7 | met at placement |
 | Channels between partitions | <= 12 um | 10.08 and 10.01 um | T2 floorplan | met |
 | Core clock skew across levels | <= 100 ps | not measured, no clock tree | | open |
@@ -89,8 +89,9 @@ off. Items that are not met yet stand in `signoff/pending` and
   (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells at 5,
   46,021 at 6, 51,469 at 7 at first synthesis). Nothing was padded or cut.
   The outline grew from the first cut of 448 x 280 um to 544.5 x 340.3 um.
-- The top's crossbar return select has no timing margin (worst slack moved
-  between -86.6 and +3.1 ps over four runs).
+- The top has little timing margin: +11.3 ps in run T3, on the crossbar's
+  request mux (the bank select of each request drives the 4:1 mux of all
+  126 bits).
 - Partition utilization placed at 52.3% against 54%.
 - The bench's six runs take 38.5 to 39.1 s against the 40 s budget, and
   only the workload run has asynchronous clock edges; the others lock the

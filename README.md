@@ -93,7 +93,7 @@ off. Items that are not met yet stand in `signoff/pending` and
   request mux (the bank select of each request drives the 4:1 mux of all
   126 bits).
 - Partition utilization placed at 52.3% against 54%.
-- The bench's six runs take 38.5 to 39.1 s against the 40 s budget, and
+- The bench's six runs take 38.5 to 45 s against the 40 s budget, and
   only the workload run has asynchronous clock edges; the others lock the
   stream and register clocks to core edges. The output FIFO sees each reset
   at two cycle offsets only, and a register reset is not swept over a FIFO

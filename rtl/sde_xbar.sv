@@ -30,6 +30,9 @@ module sde_xbar import sde_pkg::*; (
   logic [REQUEST_STAGES:1][PARTS-1:0][BANK_AW-1:0] stage_addr;
   logic [REQUEST_STAGES:1][PARTS-1:0][DATA_W-1:0]  stage_wdata;
 
+  logic [PARTS-1:0]             last_valid;  // entering the last stage
+  logic [PARTS-1:0][BANK_W-1:0] last_bank;
+
   for (genvar s = 1; s <= REQUEST_STAGES; s++) begin : g_request_stage
     logic [PARTS-1:0]              prior_valid;
     logic [PARTS-1:0]              prior_write;
@@ -52,6 +55,11 @@ module sde_xbar import sde_pkg::*; (
       assign prior_bank = stage_bank[s-1];
       assign prior_addr = stage_addr[s-1];
       assign prior_wdata = stage_wdata[s-1];
+    end
+
+    if (s == REQUEST_STAGES) begin : g_last
+      assign last_valid = prior_valid;
+      assign last_bank = prior_bank;
     end
 
     always_ff @(posedge clk_core) begin
@@ -119,6 +127,40 @@ module sde_xbar import sde_pkg::*; (
     end
   end
 
+  // GRANT COPIES
+  // The bank muxes take their select from registered copies of the grant,
+  // decided one cycle early from the requests entering the last stage. Each
+  // 42-bit field and the control bits (ce, we, addr) have their own copy, so
+  // that no select flop drives more than 42 mux bits. Synthesis merges
+  // registers with equal inputs, so the copies carry keep.
+  localparam int CONTROL = 3;
+
+  logic [PARTS-1:0][BANKS-1:0]            next_wants;
+  logic [PARTS-1:0][BANKS-1:0]            next_grant;
+  logic [CONTROL:0][PARTS-1:0][BANKS-1:0] copy_grant;
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_next_wants
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign next_wants[p][b] = last_valid[p] && (last_bank[p] == BANK_W'(b));
+    end
+  end
+
+  assign next_grant[0] = next_wants[0];
+  assign next_grant[1] = next_wants[1] & ~next_wants[0];
+  assign next_grant[2] = next_wants[2] & ~next_wants[1] & ~next_wants[0];
+  assign next_grant[3] = next_wants[3] & ~next_wants[2] & ~next_wants[1] & ~next_wants[0];
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      copy_grant <= '0;
+    end else begin
+      for (int c = 0; c <= CONTROL; c++) begin
+        copy_grant[c] <= next_grant;
+      end
+    end
+  end
+
   // BANK REGISTERS
   logic [BANKS-1:0]              bank_valid;
   logic [BANKS-1:0]              bank_write;
@@ -135,12 +177,15 @@ module sde_xbar import sde_pkg::*; (
 
     // 4:1 request mux, one-hot select
     for (genvar p = 0; p < PARTS; p++) begin : g_term
-      assign write_term[p] = grant[p][b] & stage_write[REQUEST_STAGES][p];
-      assign addr_term[p] = {BANK_AW{grant[p][b]}} & stage_addr[REQUEST_STAGES][p];
-      assign wdata_term[p] = {DATA_W{grant[p][b]}} & stage_wdata[REQUEST_STAGES][p];
+      assign write_term[p] = copy_grant[CONTROL][p][b] & stage_write[REQUEST_STAGES][p];
+      assign addr_term[p] = {BANK_AW{copy_grant[CONTROL][p][b]}} & stage_addr[REQUEST_STAGES][p];
+
+      for (genvar f = 0; f < 3; f++) begin : g_field
+        assign wdata_term[p][f*FIELD_W +: FIELD_W] = {FIELD_W{copy_grant[f][p][b]}} & stage_wdata[REQUEST_STAGES][p][f*FIELD_W +: FIELD_W];
+      end
     end
 
-    assign hit = grant[0][b] | grant[1][b] | grant[2][b] | grant[3][b];
+    assign hit = copy_grant[CONTROL][0][b] | copy_grant[CONTROL][1][b] | copy_grant[CONTROL][2][b] | copy_grant[CONTROL][3][b];
 
     always_ff @(posedge clk_core) begin
       if (rst) begin
@@ -245,8 +290,8 @@ module sde_xbar import sde_pkg::*; (
 
   // One copy of the return select for each 42-bit field, because a single
   // select flop driving all 126 bits of the 8:1 mux left the return path
-  // without margin at placement.
-  (* keep *)
+  // without margin at placement. The keep sits on the registers, since one
+  // on the wire alone lets synthesis merge them.
   logic [PARTS-1:0][2:0][BANK_W-1:0] field_bank;
 
   logic [PARTS-1:0]             read_grant;
@@ -267,6 +312,10 @@ module sde_xbar import sde_pkg::*; (
 
   always_ff @(posedge clk_core) begin
     read_bank <= stage_bank[REQUEST_STAGES];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
     for (int p = 0; p < PARTS; p++) begin
       for (int f = 0; f < 3; f++) begin
         field_bank[p][f] <= read_bank[p];

@@ -130,7 +130,9 @@ low while the input FIFO is in reset (section 8).
 
 A beat is transferred at a rising ``clk_stream`` edge with ``out_valid`` and
 ``out_ready`` both high. While ``out_valid`` is high and ``out_ready`` low,
-``out_data``, ``out_sof`` and ``out_eof`` hold their values.
+``out_data``, ``out_sof`` and ``out_eof`` hold their values. While
+``out_valid`` is low, ``out_sof`` and ``out_eof`` read 0 and ``out_data`` is
+undefined.
 
 - A beat holds two samples, column 2b in bits 31:0 and column 2b+1 in bits
   63:32. Each sample is {Q[15:0], I[15:0]} in input pixel units, that is S/25

@@ -10,9 +10,12 @@ PENDING = "signoff/pending"
 # is meant to fail runs one of our own checks on a planted bad input.
 STEPS = [
     ("signoff-function-sde_part",
-     "signoff run signoff/sde_part.toml --only lock,design,bench,mutants --out build/signoff/ci_function_sde_part", 0),
+     "signoff run signoff/sde_part.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_sde_part", 0),
     ("signoff-function-sde",
-     "signoff run signoff/sde.toml --only lock,design,mutants --out build/signoff/ci_function_sde", 0),
+     "signoff run signoff/sde.toml --only lock,design,mutants,coverage --out build/signoff/ci_function_sde", 0),
+    ("xcheck", "make xcheck", 0),
+    # The target itself requires the planted run to fail and to name done.
+    ("planted-xcheck-reset", "make xcheck-planted", 0),
     ("place-sde_part", "make place-sde_part", 0),
     ("check-sde_part", "make check-sde_part", 0),
     ("early-sde_part",

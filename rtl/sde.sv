@@ -390,8 +390,9 @@ module sde import sde_pkg::*; (
   assign in_ready = stream_ready & ~scan_en;
   assign out_valid = stream_valid & ~scan_en;
   assign out_data = out_word[63:0] & {64{~scan_en}};
-  assign out_sof = out_word[64] & ~scan_en;
-  assign out_eof = out_word[65] & ~scan_en;
+  // The FIFO head has no reset, so the frame marks are qualified by valid.
+  assign out_sof = out_word[64] & stream_valid & ~scan_en;
+  assign out_eof = out_word[65] & stream_valid & ~scan_en;
   assign reg_ack = port_ack & ~scan_en;
   assign reg_rdata = port_rdata & {32{~scan_en}};
   assign done = frame_pulse & ~scan_en;

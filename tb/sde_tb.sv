@@ -1477,9 +1477,52 @@ module sde_tb;
     check_registers("after kernels");
   endtask
 
+  // SHIFT MODE
+  // Every functional output must read 0 while scan_en is set. The resets go
+  // low inside test mode, where the pins are blocked, and act from the fall of
+  // test_mode, so they are held for their minimum lengths from there.
+  task automatic shift_hold(int cycles);
+    out_hold = 1'b1;
+    in_data = '0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    repeat (2) @(negedge clk_stream);
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (cycles) begin
+      @(negedge clk_core);
+      if (in_ready !== 1'b0 || out_valid !== 1'b0 || out_sof !== 1'b0 || out_eof !== 1'b0 || out_data !== '0
+          || reg_ack !== 1'b0 || reg_rdata !== '0 || done !== 1'b0) begin
+        fail($sformatf("functional output not 0 with scan_en set: in_ready %b out_valid %b out_sof %b out_eof %b out_data %016x reg_ack %b reg_rdata %08x done %b",
+                       in_ready, out_valid, out_sof, out_eof, out_data, reg_ack, reg_rdata, done));
+      end
+    end
+    rst_core_n = 1'b0;
+    rst_stream_n = 1'b0;
+    rst_reg_n = 1'b0;
+    reg_abort = 1'b1;
+    core_reset_model();
+    @(negedge clk_core);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    fork
+      #(CORE_RESET_NS) rst_core_n = 1'b1;
+      #(STREAM_RESET_NS) rst_stream_n = 1'b1;
+      begin
+        #(REG_RESET_NS);
+        rst_reg_n = 1'b1;
+        reg_abort = 1'b0;
+      end
+    join
+    out_hold = 1'b0;
+    resume_stream();
+  endtask
+
   // ENABLE low for a while during a load, a commit racing the start of that
   // frame against the reset kernel, then shadow writes while a commit waits
-  // with no frame.
+  // with no frame, and at rest a spell in shift mode.
   task automatic test_commit();
     logic [15:0] coef[64];
     write_ctrl(1'b1, 1'b0, 2);
@@ -1505,8 +1548,17 @@ module sde_tb;
     write_ctrl(1'b1, 1'b0, 5);
     check_registers("after locked writes");
     check_coefficients("after locked writes");
+    clear_sticky(COLLISION);
+    expect_reg(STATUS, LOCKED_WRITE, LOCKED_WRITE, "after clearing COLLISION alone");
     clear_sticky(LOCKED_WRITE);
     check_registers("after clearing LOCKED_WRITE");
+
+    // Shift opens every clock gate of the shadow set at once, so a few
+    // coefficients show whether the core reset cleared them.
+    shift_hold(40);
+    check_registers("after shift mode and all resets");
+    expect_reg(COEF, 32'hFFFF_FFFF, 32'h0, "COEF[0] after shift mode and all resets");
+    expect_reg(COEF + 16'd63, 32'hFFFF_FFFF, 32'h0, "COEF[63] after shift mode and all resets");
   endtask
 
   // A stream reset during load, in pass 1, and during readout at a cycle of the

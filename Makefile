@@ -95,6 +95,67 @@ $(PART_BUILD)/$(PART).lef: $(PART_BUILD)/abstract.stamp
 $(PART_BUILD)/$(PART)_%.lib: $(PART_BUILD)/abstract.stamp
 	$(TIMED) env BUILD=$(@D) VIEW=lib CORNER=$* $(OPENROAD) -log $(@D)/abstract_$*.log flow/$(PART)/abstract.tcl
 
+# BACK END
+# The stages after placement run on eight threads, and always on eight, so
+# that their results repeat.
+BACK_THREADS := 8
+BACK_OPENROAD := openroad -threads $(BACK_THREADS) -no_init -no_splash -exit
+
+$(PART_BUILD)/stitch.stamp: $(PART_BUILD)/place.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/place.stamp flow/common/stitch.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+
+$(PART_BUILD)/stitch.odb: $(PART_BUILD)/stitch.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) SDC=flow/sdc/$(PART).func.sdc $(BACK_OPENROAD) -log $(@D)/stitch.log flow/common/stitch.tcl
+
+$(PART_BUILD)/cts.stamp: $(PART_BUILD)/stitch.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/stitch.stamp flow/$(PART)/cts.tcl flow/common/clock.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+
+$(PART_BUILD)/cts.odb: $(PART_BUILD)/cts.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/cts.log flow/$(PART)/cts.tcl
+
+$(PART_BUILD)/groute.stamp: $(PART_BUILD)/cts.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/cts.stamp flow/$(PART)/route.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+
+$(PART_BUILD)/groute.odb: $(PART_BUILD)/groute.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) STAGE=groute $(BACK_OPENROAD) -log $(@D)/groute.log flow/$(PART)/route.tcl
+
+$(PART_BUILD)/route.stamp: $(PART_BUILD)/groute.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/groute.stamp flow/$(PART)/route.tcl $(COMMON_TCL))
+
+$(PART_BUILD)/route.odb: $(PART_BUILD)/route.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) STAGE=route $(BACK_OPENROAD) -log $(@D)/route.log flow/$(PART)/route.tcl
+
+$(PART_BUILD)/final.stamp: $(PART_BUILD)/route.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/route.stamp flow/$(PART)/final.tcl $(COMMON_TCL))
+
+$(PART_BUILD)/final.odb: $(PART_BUILD)/final.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/final.log flow/$(PART)/final.tcl
+
+# GDS
+# The layer map and the cells' GDS are the platform's. The technology file
+# names the LEFs relative to the DEF's folder, so it is written there.
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+$(PART_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --reference-dir $(@D)
+
+# The SRAMs have no layout in the kit, so their cells stay empty.
+$(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb $(PART_BUILD)/klayout.lyt
+	$(TIMED) env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(PART) -rd in_def=$(@D)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1
+
+.PHONY: stitch-$(PART) cts-$(PART) groute-$(PART) route-$(PART) final-$(PART)
+stitch-$(PART): $(PART_BUILD)/stitch.odb
+cts-$(PART): $(PART_BUILD)/cts.odb
+groute-$(PART): $(PART_BUILD)/groute.odb
+route-$(PART): $(PART_BUILD)/route.odb
+final-$(PART): $(PART_BUILD)/final.gds
+
 .PHONY: synth-$(PART) floorplan-$(PART) pdn-$(PART) place-$(PART) abstract-$(PART) check-$(PART) early-$(PART) picture-$(PART)
 synth-$(PART): $(PART_BUILD)/scan.odb
 floorplan-$(PART): $(PART_BUILD)/floorplan.odb
@@ -138,6 +199,9 @@ synth-$(TOP): $(TOP_BUILD)/synth.v
 .PHONY: clean-$(PART)
 clean-$(PART):
 	rm -rf $(PART_BUILD)
+
+# The four-state reset check
+include flow/checks/xcheck.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

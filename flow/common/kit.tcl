@@ -56,9 +56,26 @@ proc set_kit_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DH* DL*}
 }
 
-proc load_stage {name} {
+# From the clock tree on, setup is repaired at SS and hold at FF in one
+# session, with the corners named slow and fast.
+proc read_kit_corners {} {
+  suppress_message STA 1212
+  define_corners slow fast
+  foreach lib [kit_libs SS] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [kit_libs FF] {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc load_stage {name {corners SS}} {
   read_db $::build/$name.odb
-  read_kit_libs SS
+  if {$corners eq "SS"} {
+    read_kit_libs SS
+  } else {
+    read_kit_corners
+  }
   read_rc
   set_kit_dont_use
 }

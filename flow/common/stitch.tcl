@@ -1,0 +1,209 @@
+source [file dirname [info script]]/kit.tcl
+source $::flow/common/rules.tcl
+
+set_thread_count $::env(THREADS)
+
+load_stage place
+read_sdc $::env(SDC)
+set_cell_padding
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# RESET SYNCHRONIZERS
+# Their flops stay off the chains and go back to plain flops, so that shifting
+# never moves a reset.
+set unchained 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
+    continue
+  }
+  if {![string match *reset_sync* [$inst getName]] && ![regexp {[./]rst_q_reg$} [$inst getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set location [$inst getLocation]
+  set data [[$inst findITerm D] getNet]
+  set clock [[$inst findITerm CLK] getNet]
+  set output [[$inst findITerm QN] getNet]
+  odb::dbInst_destroy $inst
+  set plain [odb::dbInst_create $block [$db findMaster DFFHQNx${drive}_ASAP7_75t_${flavour}] $name]
+  [$plain findITerm D] connect $data
+  [$plain findITerm CLK] connect $clock
+  [$plain findITerm QN] connect $output
+  $plain setLocation {*}$location
+  $plain setPlacementStatus PLACED
+  incr unchained
+}
+puts "stitch: $unchained reset synchronizer flops left off the chains"
+
+# CLOCK GROUPS
+# Flops are ordered by functional clock, so that a chain changes clock tree
+# as seldom as possible. A lockup latch follows each change.
+set clock_names {}
+foreach clock_name {clk_core clk_stream clk_reg} {
+  if {[llength [get_clocks -quiet $clock_name]] > 0} {
+    lappend clock_names $clock_name
+  }
+}
+# all_registers ignores case analysis, so a flop behind a test clock mux is
+# found under clk_core too. The mux-fed clocks are taken first.
+set group_of [dict create]
+foreach clock_name [lreverse $clock_names] {
+  foreach cell [all_registers -clock $clock_name -cells -edge_triggered] {
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {![dict exists $group_of $name]} {
+      dict set group_of $name $clock_name
+    }
+  }
+}
+
+# STRIP ORDER
+# Flops are taken in horizontal strips of five rows, left to right and then
+# right to left, which keeps each scan wire to a few microns.
+set strip [expr {5 * 0.270}]
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $group_of $name]} {
+    error "stitch: flop $name has no functional clock"
+  }
+  lassign [$inst getLocation] x y
+  set x_um [expr {double($x) / $dbu}]
+  set y_um [expr {double($y) / $dbu}]
+  set row [expr {int($y_um / $strip)}]
+  set key [expr {$row % 2 ? -$x_um : $x_um}]
+  lappend flops [list [lsearch $clock_names [dict get $group_of $name]] $row $key $name]
+}
+# Tcl sorts are stable, so the last key sorts first.
+set flops [lsort -real -index 2 $flops]
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+
+# CHAINS
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+  incr chain_count
+}
+set first_chain [expr {[info exists ::env(FIRST_CHAIN)] ? $::env(FIRST_CHAIN) : 0}]
+set chains [expr {$chain_count - $first_chain}]
+set total [llength $flops]
+set per_chain [expr {($total + $chains - 1) / $chains}]
+puts "stitch: $total flops in $chains chains of at most $per_chain"
+
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set report [open $::build/chains.txt w]
+
+proc new_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  return $net
+}
+
+proc place_near {inst target} {
+  $inst setLocation {*}[$target getLocation]
+  $inst setPlacementStatus PLACED
+}
+
+proc place_at_port {inst bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc port_driver_net {block port_name} {
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      } else {
+        error "stitch: $port_name is driven by [$driver getName]"
+      }
+    }
+  }
+  return $net
+}
+
+# A sync flop's first stage must not end a chain.
+proc is_first_stage {name} {
+  return [regexp {sync\.(meta|d)(\[\d+\])?_reg$} $name]
+}
+
+set latches 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port_index [expr {$first_chain + $chain}]
+  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  if {[is_first_stage [lindex $members end 3]]} {
+    set last [lindex $members end]
+    set members [linsert [lrange $members 0 end-1] 0 $last]
+  }
+
+  # Scan input buffer
+  set in_bterm [$block findBTerm "scan_in\[$port_index\]"]
+  set in_net [$in_bterm getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [new_net $block "scan_in\[$port_index\]"]
+    $in_bterm connect $in_net
+  }
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port_index"]
+  [$in_buffer findITerm A] connect $in_net
+  set previous [new_net $block "scan_chain_${port_index}_in"]
+  [$in_buffer findITerm Y] connect $previous
+  place_at_port $in_buffer $in_bterm
+  puts $report "chain $port_index in scan_in\[$port_index\]"
+
+  set previous_group [lindex $members 0 0]
+  set previous_flop {}
+  set position 0
+  foreach member $members {
+    lassign $member group row key name
+    set flop [$block findInst $name]
+
+    # Lockup latch where the clock tree changes
+    if {$group != $previous_group} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${port_index}_$position"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+      set previous [new_net $block "scan_lockup_${port_index}_${position}_q"]
+      [$latch findITerm Q] connect $previous
+      place_near $latch $previous_flop
+      puts $report "latch [$latch getName]"
+      incr latches
+    }
+
+    [$flop findITerm SI] disconnect
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    puts $report "flop $name"
+    set previous_group $group
+    set previous_flop $flop
+    incr position
+  }
+
+  set out_net [port_driver_net $block "scan_out\[$port_index\]"]
+  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port_index"]
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm Y] connect $out_net
+  place_at_port $out_buffer [$block findBTerm "scan_out\[$port_index\]"]
+  puts $report "out scan_out\[$port_index\]"
+}
+close $report
+puts "stitch: $latches lockup latches"
+
+# LEGALIZATION
+global_connect
+detailed_placement
+check_placement -verbose
+
+save_stage stitch

@@ -1,0 +1,27 @@
+source [file dirname [info script]]/../common/kit.tcl
+source $::flow/common/rules.tcl
+
+set_thread_count $::env(THREADS)
+
+load_stage route {SS FF}
+
+# FILL
+# Fill goes in after routing so that the router keeps the gaps between cells
+# for pin access. Decaps are left out, since they add leakage and the grid
+# drop is within its share without them.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+# VIEWS
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage final
+write_def $::build/final.def
+write_verilog $::build/final.v
+write_verilog -include_pwr_gnd $::build/final_pg.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $::build/final.spef

@@ -114,13 +114,19 @@ $(PART_BUILD)/cts.odb: $(PART_BUILD)/cts.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/cts.log flow/$(PART)/cts.tcl
 
 $(PART_BUILD)/groute.stamp: $(PART_BUILD)/cts.odb FORCE
-	$(call refresh_stamp,$(PART_BUILD)/cts.stamp flow/$(PART)/route.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+	$(call refresh_stamp,$(PART_BUILD)/cts.stamp flow/$(PART)/groute.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
 
 $(PART_BUILD)/groute.odb: $(PART_BUILD)/groute.stamp
-	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) STAGE=groute $(BACK_OPENROAD) -log $(@D)/groute.log flow/$(PART)/route.tcl
+	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/groute.log flow/$(PART)/groute.tcl
 
-$(PART_BUILD)/route.stamp: $(PART_BUILD)/groute.odb FORCE
-	$(call refresh_stamp,$(PART_BUILD)/groute.stamp flow/$(PART)/route.tcl $(COMMON_TCL))
+$(PART_BUILD)/grepair.stamp: $(PART_BUILD)/groute.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/groute.stamp flow/$(PART)/route.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+
+$(PART_BUILD)/grepair.odb: $(PART_BUILD)/grepair.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) STAGE=grepair $(BACK_OPENROAD) -log $(@D)/grepair.log flow/$(PART)/route.tcl
+
+$(PART_BUILD)/route.stamp: $(PART_BUILD)/grepair.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/grepair.stamp flow/$(PART)/route.tcl $(COMMON_TCL))
 
 $(PART_BUILD)/route.odb: $(PART_BUILD)/route.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) STAGE=route $(BACK_OPENROAD) -log $(@D)/route.log flow/$(PART)/route.tcl
@@ -207,3 +213,8 @@ include flow/checks/xcheck.mk
 .PHONY: ci
 ci:
 	python3 flow/ci.py
+
+# OWN CHECKS
+# Scan shift simulation and the checks that sign-off does not make.
+include flow/checks.mk
+-include flow/checks_signoff.mk

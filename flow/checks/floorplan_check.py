@@ -79,7 +79,7 @@ for inst in srams:
 ordered = sorted(srams, key=lambda inst: inst.getBBox().xMin())
 for left, right in zip(ordered, ordered[1:]):
     gap = (right.getBBox().xMin() - left.getBBox().xMax()) / dbu
-    check(near(gap, 2 * halo_x, 0.01), f"channel between {left.getName()} and {right.getName()} is {gap:.3f} um")
+    check(near(gap, targets["sram_channel_um"], 0.01), f"channel between {left.getName()} and {right.getName()} is {gap:.3f} um")
     check(left.getBBox().yMin() == right.getBBox().yMin(), "SRAMs are not side by side")
 
 # UTILIZATION

@@ -36,15 +36,16 @@ foreach inst [$block getInsts] {
 # SRAM ROW
 # The three planes stand side by side at the north edge, away from the port
 # corner in the southeast. Pins face east (MY), so two 12 um channels open
-# between them and the last SRAM faces the logic. The halo in x is half a
-# channel, so the channels are wholly kept out.
+# between them and the last SRAM faces the logic. The channels hold rows,
+# with a 1 um halo on each side, so that the read and write data of the two
+# western SRAMs are buffered and registered next to their pins.
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set channel 12.0
-set halo_x [expr {$channel / 2}]
+set halo_x 1.0
 set halo_y 2.0
-set sram_row_width [expr {3 * $sram_width + 2 * $channel + $halo_x}]
+set sram_row_width [expr {3 * $sram_width + 5 * $halo_x}]
 set sram_row_height [expr {$sram_height + $halo_y}]
 set keepout_area [expr {$sram_row_width * $sram_row_height}]
 

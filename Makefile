@@ -120,16 +120,16 @@ $(PART_BUILD)/groute.odb: $(PART_BUILD)/groute.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/groute.log flow/$(PART)/groute.tcl
 
 $(PART_BUILD)/grepair.stamp: $(PART_BUILD)/groute.odb FORCE
-	$(call refresh_stamp,$(PART_BUILD)/groute.stamp flow/$(PART)/route.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+	$(call refresh_stamp,$(PART_BUILD)/groute.stamp flow/$(PART)/grepair.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
 
 $(PART_BUILD)/grepair.odb: $(PART_BUILD)/grepair.stamp
-	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) STAGE=grepair $(BACK_OPENROAD) -log $(@D)/grepair.log flow/$(PART)/route.tcl
+	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/grepair.log flow/$(PART)/grepair.tcl
 
 $(PART_BUILD)/route.stamp: $(PART_BUILD)/grepair.odb FORCE
 	$(call refresh_stamp,$(PART_BUILD)/grepair.stamp flow/$(PART)/route.tcl $(COMMON_TCL))
 
 $(PART_BUILD)/route.odb: $(PART_BUILD)/route.stamp
-	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) STAGE=route $(BACK_OPENROAD) -log $(@D)/route.log flow/$(PART)/route.tcl
+	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/route.log flow/$(PART)/route.tcl
 
 $(PART_BUILD)/final.stamp: $(PART_BUILD)/route.odb FORCE
 	$(call refresh_stamp,$(PART_BUILD)/route.stamp flow/$(PART)/final.tcl $(COMMON_TCL))

@@ -23,6 +23,8 @@ STEPS = [
     ("synth-sde", "make synth-sde", 0),
     ("early-sde",
      "signoff run signoff/sde.toml --early build/sde/synth.v --out build/signoff/ci_early_sde", 0),
+    # The checks of routed results must fail, and say why, on missing inputs.
+    ("checks-missing-inputs", "make checks-missing", 0),
     ("planted-slvt-share", "python3 flow/checks/vt_share.py tests/cases/vt_share_slvt_heavy.v", 1),
     ("planted-floorplan-targets",
      "openroad -python -exit -no_splash flow/checks/floorplan_check.py -- "

@@ -7,9 +7,9 @@ load_stage route {SS FF}
 
 # FILL
 # Fill goes in after routing so that the router keeps the gaps between cells
-# for pin access. Decaps are left out, since they add leakage and the grid
-# drop is within its share without them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# for pin access. A gap takes the implant of its neighbours, so both flavours
+# are offered. Decaps are left out, since they add leakage.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 global_connect
 
@@ -25,3 +25,14 @@ write_verilog -include_pwr_gnd $::build/final_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $::build/final.spef
+
+# REPORTS
+set ::clock_tree_built 1
+read_sdc $::flow/sdc/sde_part.func.sdc
+set report $::build/final_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_worst_slack -max -corner slow -digits 1
+report_worst_slack -min -corner fast -digits 1
+report_tns -digits 1
+report_design_area

@@ -1,0 +1,44 @@
+source [file dirname [info script]]/../common/kit.tcl
+
+proc require {path} {
+  if {![file readable $path]} {
+    puts "$::check_name: FAIL, $path is missing"
+    exit 1
+  }
+  return $path
+}
+
+# The partition copies are linked from the partition's own netlist, never
+# from its timing model, so no partition Liberty is read here.
+proc link_flat {corner} {
+  foreach name {PART_NETLIST TOP_NETLIST TOP_SPEF PART_SPEF SDC} {
+    require $::env($name)
+  }
+  set ::flavours {L R SL}
+  suppress_msg 1212
+  foreach lib [kit_libs $corner] {
+    read_liberty [require $lib]
+  }
+  read_verilog [require $::env(PART_NETLIST)]
+  read_verilog [require $::env(TOP_NETLIST)]
+  link_design sde
+
+  # PARASITICS
+  set copies [get_cells -filter "ref_name == sde_part" *]
+  if {[llength $copies] != 4} {
+    puts "$::check_name: FAIL, [llength $copies] partition copies in $::env(TOP_NETLIST)"
+    exit 1
+  }
+  read_spef [require $::env(TOP_SPEF)]
+  foreach copy $copies {
+    read_spef -path [get_full_name $copy] [require $::env(PART_SPEF)]
+  }
+  return [lmap copy $copies {get_full_name $copy}]
+}
+
+# The SDC measures its port budgets against the built tree.
+proc read_mode {sdc} {
+  set ::clock_tree_built 1
+  read_sdc [require $sdc]
+  set_propagated_clock [all_clocks]
+}

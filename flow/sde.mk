@@ -37,18 +37,126 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/pdn.odb $(PART_LIB) FORCE
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 	$(TIMED) env BUILD=$(@D) PART_LIB=$(PART_LIB) $(OPENROAD) -log $(@D)/place.log flow/sde/place.tcl
 
-$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/sde/picture.tcl flow/sde/picture.py
-	env BUILD=$(@D) STAGE=place $(OPENROAD) -log $(@D)/picture.log flow/sde/picture.tcl
-	klayout -zz -rd shapes=$(@D)/place_shapes.txt -rd png_file=$@ -r flow/sde/picture.py
+# The picture shows the routed top once it exists, else the placed one.
+PICTURE_STAGE = $(if $(wildcard $(TOP_BUILD)/final.odb),final,place)
+
+$(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/sde/picture.tcl flow/sde/picture.py
+	env BUILD=$(@D) STAGE=$* $(OPENROAD) -log $(@D)/picture.log flow/sde/picture.tcl
+	klayout -zz -rd shapes=$(@D)/$*_shapes.txt -rd png_file=$@ -r flow/sde/picture.py
 
 .PHONY: floorplan-$(TOP) place-$(TOP) picture-$(TOP)
 floorplan-$(TOP): $(TOP_BUILD)/floorplan_check.txt
 place-$(TOP): $(TOP_BUILD)/place.odb
 
-picture-$(TOP): $(TOP_BUILD)/place.png
-	cp $< runs/$(TOP)_place.png
+picture-$(TOP): $(TOP_BUILD)/$(PICTURE_STAGE).png
+	cp $< runs/$(TOP)_$(PICTURE_STAGE).png
 
 # IR FEED POINTS
 # Bump sites on M9 for the IR check, as signoff [power] sources.
 $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/pdn.odb flow/sde/bumps.tcl $(TOP_TCL)
 	env BUILD=$(@D) $(OPENROAD) -log $(@D)/bumps.log flow/sde/bumps.tcl
+
+# SCAN STITCH
+# The top's own chains are scan_in[9:8]. The lower ports pass through the
+# partition copies.
+TOP_FIRST_CHAIN := 8
+
+$(TOP_BUILD)/stitch.stamp: $(TOP_BUILD)/place.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/place.stamp flow/common/stitch.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc,$(TOP_FIRST_CHAIN))
+
+$(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/stitch.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) SDC=flow/sdc/$(TOP).func.sdc FIRST_CHAIN=$(TOP_FIRST_CHAIN) \
+	  $(OPENROAD) -log $(@D)/stitch.log flow/common/stitch.tcl
+
+# PARTITION INSERTION DELAY
+# The partition's registers clock later than its clk_core pin by the delay of
+# its own tree. The routed partition's model carries that delay as clock tree
+# path arcs. Until then the figure is measured on the partition's tree when
+# one exists, or taken as 250 ps at SS, and written into a copy of the model
+# that the top reads. PART_INSERTION_PS on make's command line overrides both.
+PART_INSERTION_PS ?=
+PART_CTS := $(wildcard $(PART_BUILD)/cts.odb)
+
+$(TOP_BUILD)/part_insertion.stamp: FORCE
+	$(call refresh_stamp,$(PART_CTS) flow/sde/part_insertion.tcl flow/sdc/$(PART).func.sdc,$(PART_INSERTION_PS))
+
+$(TOP_BUILD)/part_insertion.txt: $(TOP_BUILD)/part_insertion.stamp
+	if [ -n "$(PART_INSERTION_PS)" ]; then \
+	  printf 'SS %s\nFF %s\n' $(PART_INSERTION_PS) $$(python3 -c 'print(round(0.6 * $(PART_INSERTION_PS), 1))') > $@; \
+	elif [ -n "$(PART_CTS)" ]; then \
+	  env BUILD=$(PART_BUILD) OUT=$@ $(OPENROAD) -log $(TOP_BUILD)/part_insertion.log flow/sde/part_insertion.tcl; \
+	else \
+	  printf 'SS 250\nFF 150\n' > $@; \
+	fi
+	cat $@
+
+$(TOP_BUILD)/$(PART)_%.lib: $(PART_BUILD)/$(PART)_%.lib $(TOP_BUILD)/part_insertion.txt flow/sde/partition_model.py
+	python3 flow/sde/partition_model.py $< $@ $$(awk '$$1 == "$*" {print $$2}' $(TOP_BUILD)/part_insertion.txt)
+
+TOP_PART_LIBS := $(TOP_BUILD)/$(PART)_SS.lib $(TOP_BUILD)/$(PART)_FF.lib
+TOP_PART_ENV = PART_LIB_SS=$(TOP_BUILD)/$(PART)_SS.lib PART_LIB_FF=$(TOP_BUILD)/$(PART)_FF.lib
+
+# CLOCK TREE
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/stitch.odb $(TOP_PART_LIBS) FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/stitch.stamp $(TOP_PART_LIBS) flow/sde/cts.tcl flow/sde/clock_balance.tcl flow/common/clock.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/cts.log flow/sde/cts.tcl
+
+# GLOBAL ROUTE
+# The stage stops when overflow remains or setup at SS is worse than -30 ps.
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/cts.stamp flow/sde/global_route.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/grt.log flow/sde/global_route.tcl
+
+# DETAILED ROUTE
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/grt.stamp flow/sde/route.tcl $(COMMON_TCL))
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(OPENROAD) -log $(@D)/route.log flow/sde/route.tcl
+
+# FILL, VIEWS AND PARASITICS
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/route.stamp flow/sde/final.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/final.log flow/sde/final.tcl
+
+# GDS
+# Streamed by the platform's layer map with ORFS's merge script, the cells
+# kept as instances. The KLayout technology finds its LEFs relative to the
+# DEF's folder. The SRAMs have no layout, and neither has the partition
+# until its own GDS exists.
+PART_GDS := $(wildcard $(PART_BUILD)/final.gds)
+GDS_EMPTY := fakeram.*$(if $(PART_GDS),,|$(PART))
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PART_LEF)
+TOP_GDS_IN := $(foreach flavour,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(PART_GDS)
+
+$(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/final.stamp $(PART_GDS) $(PART_LEF),$(GDS_EMPTY))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(@D)
+	$(TIMED) env GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(@D)/final.def \
+	  -rd in_files="$(TOP_GDS_IN)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+	! grep -q ERROR $(@D)/gds.log
+
+.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP)
+cts-$(TOP): $(TOP_BUILD)/cts.odb
+grt-$(TOP): $(TOP_BUILD)/grt.odb
+route-$(TOP): $(TOP_BUILD)/route.odb
+final-$(TOP): $(TOP_BUILD)/final.gds
+
+# The feed points replace the sources lines of signoff/sde.toml.
+.PHONY: power-sources-$(TOP)
+power-sources-$(TOP): $(TOP_BUILD)/power_sources.toml
+	awk -v points=$< '/^sources\./ {next} {print} /^# Feed points/ {while ((getline line < points) > 0) print line}' \
+	  signoff/$(TOP).toml > $(TOP_BUILD)/$(TOP).toml.new
+	mv $(TOP_BUILD)/$(TOP).toml.new signoff/$(TOP).toml

@@ -19,6 +19,18 @@ P7     sde_part    place     +40.7      0          not run   not run   not    49
 T1     sde         place     -836.5     -535       artifact  not run   not    41,390     top_place_1.rst
 T2     sde         place     +3.1       0          +30.7     not run   not    44,239     top_place_1.rst
 T3     sde         place     +11.3      0          +30.6     not run   not    43,723     top_place_2.rst
+S1     sde         stitch    not run    not run    not run   not run   not    43,727     top_stitch_1.rst
+C2     sde         cts       +10.4      0          -23.1     not run   not    failed     top_cts_1.rst
+C3     sde         cts       +9.7       0          -5.1      not run   not    49,176     top_cts_1.rst
+R1     sde         grt       not run    not run    not run   14,946    not    49,176     top_route_1.rst
+T4     sde         place     -11.3      -0.10      not run   not run   not    43,712     top_route_1.rst
+C4     sde         cts       +10.4      0          +0.9      not run   not    50,676     top_cts_1.rst
+R2     sde         grt       -1018.4    -13.0      -91.8     0         not    50,676     top_route_1.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
+
+From C2 on, clocks are propagated and hold is at FF. The cts rows time
+placement parasitics, and their hold is after repair with a 5 ps margin.
+R1's overflow is from a probe of three iterations. R2's timing is before
+the repair that follows global routing.
 
 M1, mutants at both levels: ``mutants_1.rst``.

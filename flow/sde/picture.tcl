@@ -26,6 +26,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set kind [expr {[$master getName] eq "sde_part" ? "partition" : "sram"}]
     puts $file "$kind [$inst getName] $coordinates"
+  } elseif {[string match FILLER* [$master getName]]} {
+    continue
   } elseif {[string match TAPCELL* [$master getName]]} {
     puts $file "tap - $coordinates"
   } else {

@@ -21,6 +21,21 @@ set_clock_trunk_layers M6
 # SYNTHESIS BUFFERS
 remove_buffers
 
+# PARTITION CHANNEL
+# The channel between u_part1 and u_part2 carries wires only. Cells placed
+# there for u_part2 sit on the wrong side of it, since its ports face east
+# and south, and their nets would have to cross the copy, where the top has
+# no horizontal layer.
+source $::flow/sde/geometry.tcl
+set block [ord::get_db_block]
+set west [[instance_matching {^u_part1$}] getBBox]
+set east [[instance_matching {^u_part2$}] getBBox]
+# The blockage is soft: the channel's rows keep their taps, which a hard
+# blockage would push out (DPL-0036).
+set channel [odb::dbBlockage_create $block [$west xMax] [expr {max([$west yMin], [$east yMin])}] \
+  [$east xMin] [expr {min([$west yMax], [$east yMax])}]]
+$channel setSoft
+
 # GLOBAL PLACEMENT
 # The top fills about a tenth of its free area. A target density near the
 # partition's keeps each unit together instead of spreading it over the hub.
@@ -48,8 +63,6 @@ set_case_analysis 0 $held_ports
 # locally. The
 # fence also spans the notch, which has no rows, so members that global
 # placement left there first move west into the strip.
-source $::flow/sde/geometry.tcl
-set block [ord::get_db_block]
 set region [$block findRegion sequencer_strip]
 set strip [lindex [$region getBoundaries] 0]
 set notch_x [lindex [lsort -unique -integer [lmap corner [die_corners] {lindex $corner 0}]] end-1]

@@ -1,0 +1,204 @@
+source [file dirname [info script]]/../common/kit.tcl
+source $::flow/common/rules.tcl
+source $::flow/common/clock.tcl
+
+set_thread_count $::env(THREADS)
+
+load_stage stitch {SS FF}
+read_liberty -corner slow $::env(PART_LIB_SS)
+read_liberty -corner fast $::env(PART_LIB_FF)
+read_sdc $::flow/sdc/sde.func.sdc
+
+# test_mode stays low: with the test clock muxes open, the crossings would
+# be timed as core clock paths.
+
+set_cell_padding
+unset_dont_use {SDFHx2_ASAP7* SDFHx3_ASAP7* SDFHx4_ASAP7*}
+
+# CLOCK LAYERS
+# Trunks above the leaf level run on M6 and M7, whose RC the tree builder
+# estimates on M6. Signals use M2 to M7.
+set ::signal_layers M2-M7
+set ::clock_trunk_layers M6-M7
+set_clock_trunk_layers M6
+
+# SRAM CLOCK PINS
+# The banks and column sum SRAMs come off the core clock before the tree is
+# built and are hung on the register tree afterwards, so that no macro tree
+# clocks them ahead of the flops.
+set sram_pins [detach_macro_clock_pins]
+
+# CLOCK TREE
+# The partition copies carry their internal insertion delay as clock tree
+# path arcs in their model, and the tree builder clocks their pins that much
+# earlier than the top's flops.
+# Dummy loads are left out: with two corners loaded the builder finds no
+# master for its dummy inverter (CTS-0118).
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+report_cts
+
+# CONSTRAINTS WITH THE TREE
+set ::clock_tree_built 1
+read_sdc $::flow/sdc/sde.func.sdc
+
+# Each SRAM clock pin gets a buffer of its own beside the pin, hung from the
+# net of the ungated tree within 40 um whose arrival brings the buffer's
+# output nearest the target: 40 ps at SS (about 22 ps at FF) ahead of the
+# flops' mean arrival. That gives the SRAM inputs part of their 50 ps of hold
+# and keeps the SRAMs inside the 100 ps clock spread. The buffer's delay with
+# its input wire is measured and the choice made again.
+proc clock_arrival_ps {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk_core slow]} {
+    return {}
+  }
+  return [expr {[dict get $arrivals clk_core slow] * 1e12}]
+}
+
+proc nearby_tree_nets {root_name x y reach} {
+  set found {}
+  foreach net [ungated_tree_nets $root_name] {
+    set driver {}
+    set near 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+      lassign [$iterm getAvgXY] placed iterm_x iterm_y
+      if {$placed && abs($iterm_x - $x) + abs($iterm_y - $y) <= $reach} {
+        set near 1
+      }
+    }
+    if {$driver ne "" && $near} {
+      lappend found [list $net [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+    }
+  }
+  return $found
+}
+
+proc hang_sram_clocks {detached rounds} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set reach [expr {40 * [$block getDefUnits]}]
+  estimate_parasitics -placement
+  set target [expr {[mean_clock_arrival clk_core slow] - 40.0}]
+
+  set count 0
+  foreach entry $detached {
+    lassign $entry inst_name net_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm clk]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$count"]
+    set leaf_net [odb::dbNet_create $block "clknet_sram_$count"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf_net
+    $iterm connect $leaf_net
+    set inst_box [$inst getBBox]
+    set x [expr {$pin_x <= [$inst_box xMin] + 1000 ? [$inst_box xMin] - 2000 : [$inst_box xMax] + 500}]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    dict set candidates $count [nearby_tree_nets $net_name $pin_x $pin_y $reach]
+    dict set delay $count 45.0
+    incr count
+  }
+
+  for {set round 0} {$round < $rounds} {incr round} {
+    for {set index 0} {$index < $count} {incr index} {
+      set input [[$block findInst clkbuf_sram_$index] findITerm A]
+      set best {}
+      set best_error {}
+      foreach candidate [dict get $candidates $index] {
+        lassign $candidate net pin
+        set arrival [clock_arrival_ps $pin]
+        if {$arrival eq ""} {
+          continue
+        }
+        set error [expr {abs($arrival + [dict get $delay $index] - $target)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $net
+          set best_error $error
+        }
+      }
+      if {$best eq ""} {
+        error "no clock tree net within 40 um of clkbuf_sram_$index"
+      }
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $best
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    for {set index 0} {$index < $count} {incr index} {
+      set driver [net_driver [[[$block findInst clkbuf_sram_$index] findITerm A] getNet]]
+      set start [clock_arrival_ps [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+      set output [clock_arrival_ps [get_pins clkbuf_sram_$index/Y]]
+      dict set delay $index [expr {$output - $start}]
+      puts [format "clock round %d: %s at %.1f ps, target %.1f ps" $round \
+        [lindex $detached $index 0] $output $target]
+    }
+  }
+}
+
+source $::flow/sde/clock_balance.tcl
+set insertion_ss [clock_tree_path_delay $::env(PART_LIB_SS)]
+balance_clock $insertion_ss 3
+hang_sram_clocks $sram_pins 2
+detailed_placement
+save_stage cts_tree
+
+# Scan enable is left free in the repair, so that the shift paths get hold
+# repair too. Their setup is timed in shift mode at 5 ns, so it is left out
+# here, where an SI path across a lockup latch would be timed between two
+# functional clocks.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -to [get_pins */SI]
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+# Setup is repaired at SS and hold at FF. Most hold paths are scan paths
+# between neighbouring flops, so the margin is small.
+repair_design -slew_margin 15
+repair_timing -setup -setup_margin 10 -repair_tns 100
+# The HB delay cells, barred with every xp cell, are freed for hold: a scan
+# path between two gated branches needs up to 60 ps at FF, three or four
+# buffers each.
+unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+set_kit_dont_use
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+save_stage cts
+
+# REPORTS
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set report $::build/cts_timing.rpt
+report_clock_skew -digits 1 > $report
+report_clock_skew -include_internal_latency -digits 1 >> $report
+report_clock_latency -include_internal_latency -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/cts_drv.rpt
+report_cell_usage
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area

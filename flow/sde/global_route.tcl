@@ -1,0 +1,69 @@
+source [file dirname [info script]]/../common/kit.tcl
+source $::flow/common/rules.tcl
+source $::flow/sde/timing.tcl
+
+set_thread_count $::env(THREADS)
+
+load_stage cts {SS FF}
+read_liberty -corner slow $::env(PART_LIB_SS)
+read_liberty -corner fast $::env(PART_LIB_FF)
+set ::clock_tree_built 1
+read_sdc $::flow/sdc/sde.func.sdc
+unset_case_analysis [get_ports scan_en]
+
+set_cell_padding
+unset_dont_use {SDFHx2_ASAP7* SDFHx3_ASAP7* SDFHx4_ASAP7*}
+
+# ROUTING LAYERS
+# Signals route on M2 to M7, and M1 carries only the cells' own pins and
+# rails. Clock nets above the leaf level take M6 and M7.
+set ::signal_layers M2-M7
+set ::clock_trunk_layers M6-M7
+set_clock_trunk_layers M6
+# Usage is low (14%) and the overflow sits at the copies' port corners, so
+# the router keeps 90% of each layer. With the stock 25% a probe left 1,599
+# overflowing edges after three iterations, with 10% it left 237.
+set_global_routing_layer_adjustment M2-M7 0.10
+
+# GLOBAL ROUTE
+# A route that keeps overflow is saved under another name for inspection.
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $::build/congestion.rpt -verbose} message]} {
+  save_stage grt_failed
+  error "global route failed: $message"
+}
+
+# REPAIR
+estimate_parasitics -global_routing
+corner_figures "global route"
+
+repair_design -slew_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::build/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::build/congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+save_stage grt
+
+# GATE FOR DETAILED ROUTING
+# Detailed routing starts only with setup at SS within 30 ps of closure.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+set report $::build/grt_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/grt_drv.rpt
+report_cell_usage
+report_design_area
+set setup [corner_figures "after repair"]
+if {$setup < -30.0} {
+  file rename -force $::build/grt.odb $::build/grt_failed.odb
+  error "setup at SS is [format %.1f $setup] ps after global route, worse than -30 ps"
+}

@@ -83,12 +83,17 @@ $(PART_BUILD)/place.stamp: $(PART_BUILD)/pdn.odb FORCE
 $(PART_BUILD)/place.odb: $(PART_BUILD)/place.stamp
 	$(TIMED) env BUILD=$(@D) $(OPENROAD) -log $(@D)/place.log flow/$(PART)/place.tcl
 
-$(PART_BUILD)/abstract.stamp: $(PART_BUILD)/place.odb FORCE
-	$(call refresh_stamp,$(PART_BUILD)/place.stamp flow/$(PART)/abstract.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+$(PART_BUILD)/abstract_lef.stamp: $(PART_BUILD)/place.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/place.stamp flow/$(PART)/abstract.tcl $(COMMON_TCL))
+
+# The timing views come from the routed partition with its extracted
+# parasitics, so that they carry the partition's own clock tree.
+$(PART_BUILD)/abstract.stamp: $(PART_BUILD)/final.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/final.stamp flow/$(PART)/abstract.tcl $(COMMON_TCL))
 
 ABSTRACT_CORNERS := SS FF TT
 
-$(PART_BUILD)/$(PART).lef: $(PART_BUILD)/abstract.stamp
+$(PART_BUILD)/$(PART).lef: $(PART_BUILD)/abstract_lef.stamp
 	$(TIMED) env BUILD=$(@D) VIEW=lef $(OPENROAD) -log $(@D)/abstract_lef.log flow/$(PART)/abstract.tcl
 
 # One session a corner, so that each view keeps its own clock to output.
@@ -131,6 +136,15 @@ $(PART_BUILD)/route.stamp: $(PART_BUILD)/grepair.odb FORCE
 $(PART_BUILD)/route.odb: $(PART_BUILD)/route.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/route.log flow/$(PART)/route.tcl
 
+# Hold and setup left after routing are repaired on the routed database.
+$(PART_BUILD)/eco.stamp: $(PART_BUILD)/route.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/route.stamp flow/$(PART)/eco.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+
+$(PART_BUILD)/eco.odb: $(PART_BUILD)/eco.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/eco.log flow/$(PART)/eco.tcl
+
+# The ECO is not in the chain yet: its detailed route broke the routed
+# wiring in run P9 (see runs/part_route_2.rst), so fill follows routing.
 $(PART_BUILD)/final.stamp: $(PART_BUILD)/route.odb FORCE
 	$(call refresh_stamp,$(PART_BUILD)/route.stamp flow/$(PART)/final.tcl $(COMMON_TCL))
 
@@ -155,11 +169,12 @@ $(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb $(PART_BUILD)/klayout.lyt
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1
 
-.PHONY: stitch-$(PART) cts-$(PART) groute-$(PART) route-$(PART) final-$(PART)
+.PHONY: stitch-$(PART) cts-$(PART) groute-$(PART) route-$(PART) eco-$(PART) final-$(PART)
 stitch-$(PART): $(PART_BUILD)/stitch.odb
 cts-$(PART): $(PART_BUILD)/cts.odb
 groute-$(PART): $(PART_BUILD)/groute.odb
 route-$(PART): $(PART_BUILD)/route.odb
+eco-$(PART): $(PART_BUILD)/eco.odb
 final-$(PART): $(PART_BUILD)/final.gds
 
 .PHONY: synth-$(PART) floorplan-$(PART) pdn-$(PART) place-$(PART) abstract-$(PART) check-$(PART) early-$(PART) picture-$(PART)
@@ -184,6 +199,12 @@ picture-$(PART): $(PART_BUILD)/place.odb
 	env BUILD=$(PART_BUILD) STAGE=place $(OPENROAD) -log $(PART_BUILD)/picture.log flow/common/picture.tcl
 	klayout -b -r flow/common/picture.py -rd def_file=$(PART_BUILD)/place.def -rd png_file=$(PART_BUILD)/place.png
 	cp $(PART_BUILD)/place.png runs/$(PART)_place.png
+
+# The routed partition is drawn from the DEF that the final stage writes.
+.PHONY: picture-final-$(PART)
+picture-final-$(PART): $(PART_BUILD)/final.odb
+	klayout -b -r flow/common/picture.py -rd def_file=$(PART_BUILD)/final.def -rd png_file=$(PART_BUILD)/final.png
+	cp $(PART_BUILD)/final.png runs/$(PART)_final.png
 
 # TOP SYNTHESIS
 # The partition is a black box here. It is hardened once and placed four times.

@@ -623,10 +623,11 @@ the core area less the SRAMs and their halos. The target is 54%
 (Requirements, section 7).
 
 - The three SRAMs stand side by side on the north edge, mirrored about y so
-  that their pins face east. The two gaps between them are 12 um pin
-  channels, and the row ends with half a channel of halo on the east. With a
-  2 um halo below, the keep-out is (3 x 16.72 + 2 x 12 + 6) x (84 + 2) =
-  6,894 um2.
+  that their pins face east. The two gaps between them are 12 um wide and
+  hold rows, so that the read data, write data and clock buffers of the two
+  western SRAMs sit next to their pins. Each SRAM has a 1 um halo at its
+  sides and 2 um below, so the keep-out is (3 x 16.72 + 5 x 1) x (84 + 2) =
+  4,744 um2.
 - M sits west, then S, then R nearest the logic, because R feeds the operand
   window in every cycle of a row stage.
 - Placement adds repair buffers, the ``scan_en`` tree and port buffers and
@@ -648,7 +649,7 @@ the core area less the SRAMs and their halos. The target is 54%
 
    * - Item
      - First cut (plan)
-     - Run P7
+     - Run P9
    * - Cells after synthesis
      - 26,000
      - 46,701
@@ -658,27 +659,25 @@ the core area less the SRAMs and their halos. The target is 54%
    * - Free area, padded area x growth / 0.5357
      - 8,400 um2 (no growth)
      - 15,458 um2
-   * - SRAM row with channels and halo
-     - 6,894 um2
-     - 6,894 um2
+   * - SRAM row with halos
+     - 4,744 um2
+     - 4,744 um2
    * - Core area
-     - 15,294 um2
-     - 22,358 um2
+     - 13,144 um2
+     - 20,202 um2
    * - Partition outline
-     - 116.4 x 133.9 um
-     - 141.912 x 159.840 um
+     - 108 x 124 um
+     - 135.864 x 151.200 um
    * - Utilization after placement
      -
-     - 52.3% (49,172 cells)
+     - 52.4%
 
-The floorplan check accepts 52% to 56%, and run P7 passes it. The first
-placement, run P1, had no growth allowance and placed at 58.3%. Run P7
-needed no setup repair, so its growth was smaller than the allowance, which
-was measured while repair still had work to do.
-
-**Open: growth allowance.** The allowance should be measured again on run
-P7 before the outline is frozen. At 1.055 the partition places at the low
-end of the accepted band.
+The floorplan check accepts 52% to 56%, and run P9 passes it at placement.
+The clock tree, about 7,000 hold buffers (most of them on scan paths
+between neighbouring flops) and repair at global route raise the routed
+figure above the band (the README gives the figure
+of the last run). The outline is kept, since it is the one that 54% implies
+for the cells that the logic needs.
 
 10.2 Top outline
 ----------------
@@ -686,34 +685,29 @@ end of the accepted band.
 The outline is an L with width to height 1.6:1, notched at the northeast
 corner by 35% of the width and 45% of the height (Requirements, section 5).
 
-- The height is two partition heights and one 10 um channel, plus 10 um for
-  the copies that stand above the south edge (section 10.3). The copies move
-  to the nearest track-aligned positions (section 10.5).
-- The width is 1.6 times the height. The notch starts at 0.65 of the width
-  and 0.55 of the height, snapped to sites and rows.
-- With the first-cut partition, the outline is about 461 x 288 um with the
-  notch above x = 299 um and y = 158 um, about 112,000 um2.
+- The height is two partition heights and one 10 um channel, plus 10.56 um
+  for the copies that stand above the south edge (section 10.3). The copies
+  move to the nearest track-aligned positions (section 10.5).
+- The width is 1.6 times the height, rounded to the site grid. The notch
+  starts at 0.65 of the width and 0.55 of the height, snapped to sites and
+  rows.
 
-The trial floorplan of the top was made with the outline of run P1
-(138.024 x 159.840 um). It gives a die of 544.488 x 340.32 um, with the
-notch at x > 353.916 um and y > 187.11 um. The height is 2 x 159.84 um of
-partitions, a 10.08 um channel and the 10.56 um lift of the south copies
-(section 10.3).
+With the partition outline of run P9 (135.864 x 151.200 um) the die is
+516.840 x 323.040 um, with the notch at x > 335.934 um and y > 177.660 um.
+The height is 2 x 151.2 um of partitions, a 10.08 um channel and the
+10.56 um lift of the south copies. The die area is 516.840 x 323.040 less
+the notch of 180.906 x 145.380 um, that is 140,660 um2. This is the outline
+that the partition utilization of 54% implies, and it is frozen with the
+RTL.
 
 ========  ===========  ======================  ==============================
 Copy      Orientation  Origin (um)             Position
 ========  ===========  ======================  ==============================
 u_part0   R0           (0, 10.56)              southwest
-u_part1   R0           (0, 180.48)             northwest
-u_part2   R0           (148.032, 180.48)       north of the hub
-u_part3   MY           (406.464, 10.56)        east arm, east edge at 544.488
+u_part1   R0           (0, 171.84)             northwest
+u_part2   R0           (145.872, 171.84)       north of the hub
+u_part3   MY           (380.976, 10.56)        east arm, east edge at 516.84
 ========  ===========  ======================  ==============================
-
-The outline of run P7 has the same height and is 3.888 um wider. The die
-height, and with it the width, does not change, but the x origins of
-``u_part2`` and ``u_part3`` must be computed again from the abstract of run
-P7. The wider copies still fit by arithmetic, since ``u_part2`` then ends
-near x = 294 um, west of the notch.
 
 10.3 Placement
 --------------

@@ -26,11 +26,19 @@ R1     sde         grt       not run    not run    not run   14,946    not    49
 T4     sde         place     -11.3      -0.10      not run   not run   not    43,712     top_route_1.rst
 C4     sde         cts       +10.4      0          +0.9      not run   not    50,676     top_cts_1.rst
 R2     sde         grt       -1018.4    -13.0      -91.8     0         not    50,676     top_route_1.rst
+P8     sde_part    grt       -105.4     -3.6       not run   0         not    60,042     part_route_1.rst
+P9     sde_part    place     +69.3      0          not run   not run   not    46,978     part_route_1.rst
+P9     sde_part    cts       -5.6       -0.01      +0.2      not run   not    53,114     part_route_2.rst
+P9     sde_part    grt       +0.2       0          -72.0     0         not    56,800     part_route_2.rst
+P9     sde_part    route     +90.3      0          -34.5     0         0      56,800     part_route_2.rst
+P9     sde_part    signoff   see csv    see csv    -60.3     0         csv    56,800     part_route_2.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
 placement parasitics, and their hold is after repair with a 5 ps margin.
 R1's overflow is from a probe of three iterations. R2's timing is before
-the repair that follows global routing.
+the repair that follows global routing. P9's route row is the flow's own
+timing on extracted parasitics; its signoff row is the sign-off run, whose
+figures are in ``signoff.csv``. DRC for P9 is the router's marker count.
 
 M1, mutants at both levels: ``mutants_1.rst``.

@@ -37,3 +37,29 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Bits 127:126 of a plane or bank word are zero (Specification, section 3.1),
+# so the write data drives them low and the read data is never used there.
+[[allow]]
+what = "constant_output"
+names = ["xb_wdata[126]", "xb_wdata[127]"]
+reason = "bits 127:126 of every bank word are zero by the word format"
+
+[[allow]]
+what = "unread_input"
+names = ["xb_rdata[126]", "xb_rdata[127]"]
+reason = "bits 127:126 of every bank word are zero by the word format, so they are not read"
+
+# The command word carries a lane mask of eight bits for up to eight lanes,
+# and this build has five.
+[[allow]]
+what = "unread_input"
+names = ["cmd_word[22]", "cmd_word[23]", "cmd_word[24]"]
+reason = "mask bits of lanes 5 to 7, which a build of five lanes does not have"
+
+# The clock gates take scan_en as their test enable and the partition has
+# no reset bypass, so test_mode is only read at the top.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates are held open by scan_en, and only the top reads test_mode"

@@ -4,7 +4,10 @@ source $::flow/common/rules.tcl
 set view $::env(VIEW)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
-read_db $::build/place.odb
+# The LEF view blocks M1 to M5 and the free M6 tracks whole, so it reads the
+# same from the placed and the routed database. It is taken from the placed
+# one so that the top can be floorplanned before the partition is routed.
+read_db $::build/[expr {$view eq "lef" ? "place" : "final"}].odb
 read_kit_libs $corner
 read_rc
 
@@ -72,6 +75,8 @@ if {$view eq "lef"} {
 # TIMING MODEL
 # The constraints are set here rather than read from the partition's SDC,
 # because a driving cell on the clock port would be counted into every arc.
+# Clocks are propagated, so the arcs hold the partition's insertion delay and
+# its clock tree path arcs give that delay to the top's tree.
 # The derates stay in the model: the top derates the copies' delay arcs but
 # not their setup and hold arcs.
 create_clock -name clk_core -period 909 [get_ports clk_core]
@@ -84,25 +89,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Functional mode: the test pins are held low at the top
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode: scan enable is held low at the top
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable stays free, so that the model has the scan input and output
+# arcs for the top's shift mode beside the functional ones.
 
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::build/final.spef
 write_timing_model -library_name sde_part_$corner -cell_name sde_part $::build/sde_part_$corner.lib
 
-# The partition has no clock tree yet, so its clock net is one wire from the
-# port to about 10,000 sinks and the writer's clock tree path arcs hold that
-# wire's delay, which a top with ideal clocks subtracts from every arc. The
-# arcs are dropped to keep the copies ideal like the top. Once the partition
-# has a tree, the model is written from that database with propagated clocks
-# and these arcs stay, for a top whose clocks are propagated too.
-set handle [open $::build/sde_part_$corner.lib]
-set text [read $handle]
-close $handle
-set tree_path {\n *timing\(\) \{\n *timing_sense : positive_unate;\n *timing_type : (min|max)_clock_tree_path;\n( *cell_(rise|fall)\(scalar\) \{\n *values\([^)]*\);\n *\}\n)+ *\}}
-if {[regsub -all $tree_path $text "" text] != 2 || [string first clock_tree_path $text] >= 0} {
-  error "clock tree path arcs not found as expected in the model"
-}
-set handle [open $::build/sde_part_$corner.lib w]
-puts -nonewline $handle $text
-close $handle

@@ -32,7 +32,7 @@ read_sdc $::flow/sdc/sde_part.func.sdc
 set report $::build/final_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
-report_worst_slack -max -corner slow -digits 1
-report_worst_slack -min -corner fast -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area

@@ -7,35 +7,45 @@ runs two to six passes of S(k+1) = K * (M - S(k)) with a rank-two separable
 ISP can subtract it. The design is closed on ASAP7 at 1.1 GHz as four copies
 of one hardened partition `sde_part` under a top `sde`.
 
-<img src="runs/sde_place.png" width="480" alt="Placed top level: four partition copies, eight shared banks in the hub, the notch at the northeast">
+<img src="runs/sde_part_final.png" width="360" alt="Routed partition: three SRAMs on the north edge with rows in the channels between them, M4 wiring, ports at the southeast corner">
 
 ## Status
 
-This is the trial netlist: full-size RTL, bench, constraints, and both levels
-through placement. Nothing is signed off yet, and the RTL is not frozen.
-Clock trees, scan stitching, routing, GDS and the whole `signoff run` come
-next. Partition figures are from run P7 (commit 1f5e84e), top figures from
-run T3 (the commit that adds its record; the picture is from run T2), bench figures from the bench at commit f7c641f;
-the run records are in `runs/`. Timing at placement uses ideal clocks and
-placement parasitics, and paths through the SRAMs rest on their
-typical-only timing views, so those figures are estimates.
+This is the first full pass. The partition is routed to GDS and has had a
+whole `signoff run`; the top has its clock tree and a global route with no
+overflow, but repair after global routing did not finish and the top has
+no detailed route, GDS or sign-off run yet. Nothing is signed off. The RTL
+is not frozen.
+
+Partition figures are from run P9 (the commit that adds
+`runs/part_route_2.rst`), top figures from runs C4 and R2
+(`runs/top_cts_1.rst`, `runs/top_route_1.rst`), bench figures from the
+bench at the commit that adds coverage. Paths through the SRAMs rest on
+their typical-only timing views, so every figure that includes them is an
+estimate. The partition's own sign-off report is under
+`build/signoff/sde_part/` after `signoff run signoff/sde_part.toml`; its
+main figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +40.7 ps, TNS 0 (placed) | P7 | met at placement |
-| Top setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +11.3 ps, TNS 0 (placed) | T3 | met at placement, little margin |
-| Hold at SS and FF | >= 0 | top +30.6 ps at SS; FF not run | T3 | open |
+| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +90.3 ps (routed, extracted, flow's own timing) | P9 | met |
+| Partition hold at FF | >= 0 | -60.3 ps, 10 scan endpoints (sign-off) | P9 | open, ECO failed |
+| Top setup at SS | WNS >= 0 at 909 ps | +10.4 ps after the tree (placement parasitics), -1018 ps on global-route wires before repair | C4, R2 | open |
+| Top hold at FF | >= 0 | +0.9 ps after the tree, -91.8 ps on global-route wires | C4, R2 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles); CYCLES register 45,970 | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
-| Partition utilization, padding counted | 54% | 52.3% | P7 | open (growth allowance to re-measure) |
-| Partition size | about 26,000 cells | 46,701 synthesized, 49,172 placed | P7 | far above the estimate |
-| Top size | about 18,000 cells, 36,000 ceiling | 42,636 synthesized (T2), 43,723 placed (T3) | T2, T3 | above the ceiling |
-| SLVT share | <= 35% per level | 0% (partition), no SLVT library loaded | P7 | met at placement |
-| Channels between partitions | <= 12 um | 10.08 and 10.01 um | T2 floorplan | met |
-| Core clock skew across levels | <= 100 ps | not measured, no clock tree | | open |
-| Static IR drop | 1.0% partition, 1.5% top | not measured | | open |
-| Rule report: clock layers, padding, reserved tracks | zero violations | not run, no routed database | | open |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; early checks pass; the rest not run | CI | open |
+| Partition utilization, padding counted | 54% | 52.4% placed, 59.0% routed | P9 | open (hold buffers) |
+| Partition size | about 26,000 cells | 46,701 synthesized | P9 | far above the estimate |
+| Top size | about 18,000 cells, 36,000 ceiling | 42,841 synthesized | C4 | above the ceiling |
+| SLVT share | <= 35% per level | 0% (partition, routed) | P9 | met (partition) |
+| Channels between partitions | <= 12 um | 10.08 um | top floorplan | met |
+| Core clock skew across levels | <= 100 ps | 124 ps at SS on the top's tree with placement parasitics; not measured flat | C4 | open |
+| Static IR drop | 1.0% partition, 1.5% top | see `runs/signoff.csv` (partition); top not run | P9 | open |
+| Rule report (own script) | zero violations | partition: 798 clock-layer, 0 padding, 0 reserved-track | P9 | open |
+| Scan shift simulation (own script) | every chain flushes | partition routed netlist: 2 chains of 5,125, PASS; top on stitched netlists: 10 chains, PASS | P9, S1 | met at partition |
+| Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL (see `signoff/pending`); top not run past CI's checks | P9 | open |
 
 ## Layout of the repository
 
@@ -53,29 +63,41 @@ typical-only timing views, so those figures are estimates.
 
 ## Building
 
-The tools are the machine's `yosys`, `openroad`, `sta`, `verilator`, `klayout`
-and `signoff`, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`,
-read where it lies. `build/` holds every result; it can be a link to a cache
-folder.
+The tools are the machine's `yosys`, `openroad`, `sta`, `verilator`,
+`iverilog`, `klayout` and `signoff`, and the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`, read where it lies. `build/` holds every
+result; it can be a link to a cache folder. Stages rerun when the content
+of their inputs changes, never on a date alone.
 
-    make place-sde_part     # partition: synthesis, scan flops, floorplan, grid, placement
-    make check-sde_part     # placement gate, SLVT share, floorplan and scan targets
-    make synth-sde          # top synthesis with the partition as a black box
-    make place-sde          # top: floorplan, grid, placement
+    make place-sde_part       # partition: synthesis, scan flops, floorplan, grid, placement
+    make final-sde_part       # scan stitch, clock tree, global route, second repair, detailed route, fill, GDS
+    make abstract-sde_part    # LEF (from placement) and Liberty per corner (from the routed partition)
+    make check-sde_part       # placement gate, SLVT share, floorplan and scan targets
+    make synth-sde            # top synthesis with the partition as a black box
+    make place-sde            # top: floorplan, grid, placement
+    make grt-sde              # top: scan stitch, clock tree, global route (no detailed route yet)
+    make scan-shift-sde_part  # own checks on routed results: scan-shift-sde, rules-LEVEL,
+    make xcheck               # targets-LEVEL, skew, flat-timing and their planted targets
+
+The partition's back end runs on eight threads and the rest on four, always
+at those counts, so that results repeat.
 
 ## Testing
 
 `bash .ci/run` is the test command. It runs `make ci` (`flow/ci.py`), which
 runs, and counts as one line `ci: N passed, N failed`:
 
-- `signoff run --only lock,design,bench,mutants` on the partition and
-  `lock,design,mutants` on the top (the bench is the same for both levels);
+- `signoff run --only lock,design,bench,mutants,coverage` on the partition
+  and `lock,design,mutants,coverage` on the top (the bench is the same for
+  both levels);
+- the four-state simulation (`make xcheck`) and its planted failure;
 - the partition flow through placement, the placement gate
   (`flow/checks/gate.tcl`: SDC objects that match nothing, unconstrained
   endpoints, illegal macros, supply pins off their nets) and the floorplan
   and scan target check;
 - `signoff run --early` on the placed partition and on the synthesized top;
-- the project's own checks on planted bad inputs, which must fail.
+- the project's own checks on planted bad inputs and on missing inputs,
+  which must fail.
 
 `signoff` is the project's sign-off command; only SIGNOFF PASS signs a level
 off. Items that are not met yet stand in `signoff/pending` and
@@ -83,25 +105,41 @@ off. Items that are not met yet stand in `signoff/pending` and
 
 ## Open items
 
-- Clock trees, scan stitching, routing, GDS, hand-off views and the whole
-  `signoff run` at both levels have not been run. Nothing is signed off.
+- The top has no detailed route, GDS, extracted timing or sign-off run. On
+  global-route wires its clock skew grows and hold breaks (-91.8 ps at FF),
+  and repair after global routing, which reroutes the design for each hold
+  buffer, did not finish. The clock must be balanced again on global-route
+  wires before repair. Core clock skew on the top's tree is 124 ps at SS
+  against 100 ps, mostly the column-sum SRAMs clocked 50 ps early.
+- Partition hold misses at FF on 10 scan endpoints (-60.3 ps), on paths
+  between neighbouring flops of different clock-gate branches. The hold ECO
+  on the routed database failed (its incremental global route lacked guides
+  for about 1,000 nets, `runs/part_route_2.rst`). Stitching by clock branch
+  instead of by location alone would remove most of these paths and most of
+  the partition's 7,100 hold buffers.
+- Partition clock slew is 375 ps at 49 register clock pins of one
+  `u_buffer.column_entry` branch (limit 60 ps at TT in the clocks check,
+  320 ps in the electrical check).
+- Partition grid: 2,000 supply pins of the row-end cells are reported cut
+  off from VDD by the sign-off grid check. Not yet diagnosed.
+- Rule report: 798 clock-layer violations in the partition, short M2 to M4
+  pieces and M4-M5 vias of clock-gate branch trunks that the router takes
+  for pin access beyond the script's 1 um allowance. The global router puts
+  every clock net, leaves too, on the trunk layers.
+- Partition utilization is 59.0% routed against 54%, because of the hold
+  buffers above. The outline of run P9 is the one that 54% implies at
+  placement.
 - The partition is 1.8 times its cell estimate and the top 2.4 times
   (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells at 5,
   46,021 at 6, 51,469 at 7 at first synthesis). Nothing was padded or cut.
-  The outline grew from the first cut of 448 x 280 um to 544.5 x 340.3 um.
-- The top has little timing margin: +11.3 ps in run T3, on the crossbar's
-  request mux (the bank select of each request drives the 4:1 mux of all
-  126 bits).
-- Partition utilization placed at 52.3% against 54%.
-- The bench's six runs take 38.5 to 45 s against the 40 s budget, and
-  only the workload run has asynchronous clock edges; the others lock the
-  stream and register clocks to core edges. The output FIFO sees each reset
-  at two cycle offsets only, and a register reset is not swept over a FIFO
-  crossing.
-- Mutant survivors are listed with their reasons in `runs/mutants_1.rst`;
-  one top survivor (a rare rounding change in one lane) is a real weakness
-  of the bench, which would need more frames than its time budget allows.
+- Not run: flat timing and skew across the hierarchy (they need the top's
+  final netlist), the top's IR drop, and the planted-fault targets of the
+  rule report, skew and flat timing on routed results (the rule report's was
+  run on a scratch route, see `runs/index.rst`).
+- The bench's runs take about 40 s against the 40 s budget on a loaded
+  machine, and only the workload run has asynchronous clock edges; the
+  others lock the stream and register clocks to core edges. One top mutant
+  survivor (a rare rounding change in one lane) would need more frames than
+  the budget allows (`runs/mutants_1.rst`).
 - `tb/cells/ICGx1_ASAP7_75t_R.sv` is a behavioural clock-gate model for
   local simulation only; the sign-off tool brings its own.
-- Not written yet: the scan shift simulation, the four-state simulation,
-  flat timing across the hierarchy, the skew, channel and rule reports.

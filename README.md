@@ -100,8 +100,8 @@ runs, and counts as one line `ci: N passed, N failed`:
   which must fail.
 
 `signoff` is the project's sign-off command; only SIGNOFF PASS signs a level
-off. Items that are not met yet stand in `signoff/pending` and
-`tb/pending` with their figures.
+off. Items that are not met yet stand in `signoff/pending` with their figures;
+rows whose key has no colon are the project's own checks.
 
 ## Open items
 

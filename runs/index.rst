@@ -31,7 +31,7 @@ P9     sde_part    place     +69.3      0          not run   not run   not    46
 P9     sde_part    cts       -5.6       -0.01      +0.2      not run   not    53,114     part_route_2.rst
 P9     sde_part    grt       +0.2       0          -72.0     0         not    56,800     part_route_2.rst
 P9     sde_part    route     +90.3      0          -34.5     0         0      56,800     part_route_2.rst
-P9     sde_part    signoff   see csv    see csv    -60.3     0         csv    56,800     part_route_2.rst
+P9     sde_part    signoff   +16.2      0          -60.3     0         0      56,800     part_route_2.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time

@@ -31,6 +31,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set stream_clock [at_mean_arrival clk_stream]
 set reg_clock [at_mean_arrival clk_reg]
+set core_clock [at_mean_arrival clk_core]
 
 # frame input, south edge
 set_input_delay {*}$stream_clock -max 700 [get_ports {in_valid in_sof in_data[*]}]
@@ -49,6 +50,12 @@ set_input_delay {*}$reg_clock -max 5000 [get_ports {reg_req reg_write reg_addr[*
 set_input_delay {*}$reg_clock -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$reg_clock -max 5000 [get_ports {reg_ack reg_rdata[*] done}]
 set_output_delay {*}$reg_clock -min 0 [get_ports {reg_ack reg_rdata[*] done}]
+
+# scan chains
+# The partitions' last scan flops drive scan_out in every mode, though the
+# ports carry data only in shift. They keep the shift mode's budget.
+set_output_delay {*}$core_clock -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # CLOCK CROSSINGS
 # The three clocks are asynchronous. A crossing ends either in the first flop

@@ -28,7 +28,7 @@ main figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +90.3 ps (routed, extracted, flow's own timing) | P9 | met |
+| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +16.2 ps in sign-off (+90.3 ps in the flow's own timing on the same extraction) | P9 | met |
 | Partition hold at FF | >= 0 | -60.3 ps, 10 scan endpoints (sign-off) | P9 | open, ECO failed |
 | Top setup at SS | WNS >= 0 at 909 ps | +10.4 ps after the tree (placement parasitics), -1018 ps on global-route wires before repair | C4, R2 | open |
 | Top hold at FF | >= 0 | +0.9 ps after the tree, -91.8 ps on global-route wires | C4, R2 | open |
@@ -40,12 +40,12 @@ main figures are in `runs/signoff.csv`.
 | SLVT share | <= 35% per level | 0% (partition, routed) | P9 | met (partition) |
 | Channels between partitions | <= 12 um | 10.08 um | top floorplan | met |
 | Core clock skew across levels | <= 100 ps | 124 ps at SS on the top's tree with placement parasitics; not measured flat | C4 | open |
-| Static IR drop | 1.0% partition, 1.5% top | see `runs/signoff.csv` (partition); top not run | P9 | open |
+| Static IR drop | 1.0% partition, 1.5% top | partition VSS 0.68% (estimate), VDD not measurable (grid); top not run | P9 | open |
 | Rule report (own script) | zero violations | partition: 798 clock-layer, 0 padding, 0 reserved-track | P9 | open |
 | Scan shift simulation (own script) | every chain flushes | partition routed netlist: 2 chains of 5,125, PASS; top on stitched netlists: 10 chains, PASS | P9, S1 | met at partition |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL (see `signoff/pending`); top not run past CI's checks | P9 | open |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL: 21 checks pass; gatesim, grid, ir, slack, clocks, electrical fail (`signoff/pending`); top not run past CI's checks | P9 | open |
 
 ## Layout of the repository
 
@@ -120,8 +120,13 @@ rows whose key has no colon are the project's own checks.
 - Partition clock slew is 375 ps at 49 register clock pins of one
   `u_buffer.column_entry` branch (limit 60 ps at TT in the clocks check,
   320 ps in the electrical check).
-- Partition grid: 2,000 supply pins of the row-end cells are reported cut
-  off from VDD by the sign-off grid check. Not yet diagnosed.
+- Partition grid: the sign-off grid check finds every VDD M1 and M2 rail
+  unconnected, while VSS passes with the same via counts in the database.
+  Not yet diagnosed. VDD's IR drop cannot be measured until it is fixed.
+- Gate-level simulation fails in every run from a random start: an RTL
+  assertion in `sde_output` fires in the first core cycle, before the
+  synchronized core reset has acted. The assertion must wait for the first
+  reset.
 - Rule report: 798 clock-layer violations in the partition, short M2 to M4
   pieces and M4-M5 vias of clock-gate branch trunks that the router takes
   for pin access beyond the script's 1 um allowance. The global router puts

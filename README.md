@@ -138,9 +138,9 @@ rows whose key has no colon are the project's own checks.
   (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells at 5,
   46,021 at 6, 51,469 at 7 at first synthesis). Nothing was padded or cut.
 - Not run: flat timing and skew across the hierarchy (they need the top's
-  final netlist), the top's IR drop, and the planted-fault targets of the
-  rule report, skew and flat timing on routed results (the rule report's was
-  run on a scratch route, see `runs/index.rst`).
+  final netlist), the top's IR drop, and the planted-fault targets of skew,
+  flat timing and the top's routed targets. The rule report's planted
+  target passes on the routed partition (each count rises by one).
 - The bench's runs take about 40 s against the 40 s budget on a loaded
   machine, and only the workload run has asynchronous clock edges; the
   others lock the stream and register clocks to core edges. One top mutant

@@ -31,3 +31,10 @@ The worst path is now on the request side::
 The bank field of each request decides the grant and drives the 4:1
 request mux of all 126 data bits. The same split per field is the next
 fix. Not run: the picture of T3, the fast corner, the clock tree.
+
+Correction: synthesis merged the return-side ``field_bank`` copies of T3
+back to 12 flops, because the keep attribute stood on the declaration and
+not on the register's ``always_ff``. T3's netlist therefore had no split
+select, and its change from T2 is placement variation. The copies are kept
+from commit 584be8e on, together with per-field copies of the request
+grant.

@@ -268,8 +268,18 @@ module sde_output import sde_pkg::*; (
   assign busy = active | (in_flight != 4'd0);
 
   // CHECKS
+  // The checks start at the first reset: before it the state is arbitrary,
+  // as in a gate-level run from random flop values.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (!rst && tag_valid[RETURN_STAGE]) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (checks_armed && !rst && tag_valid[RETURN_STAGE]) begin
       assert (rd_data_valid[tags[RETURN_STAGE].part]);
     end
   end

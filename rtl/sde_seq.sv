@@ -453,9 +453,19 @@ module sde_seq import sde_pkg::*; #(
 
   // SCHEDULE CHECKS
   // At most one time-critical command a cycle, and every write batch leaves
-  // before the next block end captures into the same buffer.
+  // before the next block end captures into the same buffer. The checks
+  // start at the first reset: before it the state is arbitrary, as in a
+  // gate-level run from random flop values.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (checks_armed && !rst) begin
       assert (2'(fill_issue) + 2'(slide_issue) + 2'(stream_request[0]) + 2'(stream_request[1]) <= 2'd1);
       assert (!(tw_pending && row_active && (row_step[3:0] == 4'd15)));
       assert (!(swb_pending && column_mac && next.last));

@@ -160,3 +160,114 @@ proc attach_macro_clock_pins {detached clock_name offset_ps} {
     incr count
   }
 }
+
+# WIDE LEAF NETS
+# The tree builder gives some leaf buffers sinks in two groups 25 um apart
+# (a clock-gate branch whose registers sit in two places). Routed round
+# their neighbours, such a net carried 236 um of M2 to M4 wire for 11 pins
+# and a slew of 382 ps. A buffer's sinks are split here, at the widest gap
+# along the longer side, until each group spans at most max_span_um (half
+# perimeter). Each further group gets a copy of the buffer beside it, driven
+# from the same net as the original, so it stays on the same tree level.
+
+proc sink_groups {points limit} {
+  set xs [lmap p $points {lindex $p 1}]
+  set ys [lmap p $points {lindex $p 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || $dx + $dy <= $limit} {
+    return [list $points]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [sink_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [sink_groups [lrange $sorted $cut end] $limit]]
+}
+
+proc group_centre {group} {
+  set x 0
+  set y 0
+  foreach point $group {
+    set x [expr {$x + [lindex $point 1]}]
+    set y [expr {$y + [lindex $point 2]}]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+proc split_wide_leaf_nets {max_span_um} {
+  set block [ord::get_db_block]
+  set limit [expr {round($max_span_um * [$block getDefUnits])}]
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $net
+    }
+  }
+  set split 0
+  set added 0
+  foreach net $clock_nets {
+    set driver ""
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$driver eq "" || [llength $points] < 2} {
+      continue
+    }
+    # Trunk nets, whose loads are buffers further down, are long by design.
+    set leaf 1
+    foreach point $points {
+      set load [[[lindex $point 0] getInst] getMaster]
+      if {[string match BUF* [$load getName]] || [string match INV* [$load getName]]} {
+        set leaf 0
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+    set master [$driver getMaster]
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      continue
+    }
+    set groups [sink_groups $points $limit]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr split
+    set input [[$driver findITerm A] getNet]
+    lassign [group_centre [lindex $groups 0]] x y
+    $driver setLocation $x $y
+    foreach group [lrange $groups 1 end] {
+      set copy [odb::dbInst_create $block $master "clkbuf_split_$added"]
+      set copy_net [odb::dbNet_create $block "clknet_split_$added"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $copy_net
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lassign [group_centre $group] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "clock: $split leaf nets wider than $max_span_um um split, $added buffers added"
+  return $added
+}

@@ -92,6 +92,7 @@ proc add_m6_strap_groups {phase pitch first_periods} {
   set offset_dbu [expr {round($::m6_offset * $dbu)}]
   set stagger [expr {round(0.024 * $dbu)}]
   set count 0
+  set ::m6_floating_skipped 0
 
   foreach {net_name first_period} $first_periods {
     set net [$block findNet $net_name]
@@ -120,16 +121,25 @@ proc add_m6_strap_groups {phase pitch first_periods} {
         set y [expr {$base + $slot * $track_dbu}]
         set y_low [expr {$y - $width / 2}]
         set y_high [expr {$y + $width / 2}]
+        set shift [expr {$slot % 2 ? $stagger : -$stagger}]
+        set drops {}
+        foreach strap $straps {
+          lassign $strap x strap_low strap_high
+          if {$y_low >= $strap_low && $y_high <= $strap_high} {
+            lappend drops [expr {$x + $shift}]
+          }
+        }
+        # A wire that no strap of its net reaches would float: it is left out.
+        if {![llength $drops]} {
+          incr ::m6_floating_skipped
+          continue
+        }
         odb::dbSBox_create $swire $layer [$core xMin] $y_low [$core xMax] $y_high STRIPE
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $layer [$core xMin] $y_low [$core xMax] $y_high
         $pin setPlacementStatus FIRM
-        set shift [expr {$slot % 2 ? $stagger : -$stagger}]
-        foreach strap $straps {
-          lassign $strap x strap_low strap_high
-          if {$y_low >= $strap_low && $y_high <= $strap_high} {
-            odb::dbSBox_create $swire $via [expr {$x + $shift}] $y STRIPE
-          }
+        foreach x $drops {
+          odb::dbSBox_create $swire $via $x $y STRIPE
         }
         incr count
       }

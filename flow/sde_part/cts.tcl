@@ -29,6 +29,7 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 
 set ::clock_tree_built 1
+split_wide_leaf_nets 24
 read_sdc $::flow/sdc/sde_part.func.sdc
 attach_macro_clock_pins $sram_pins clk_core 30
 

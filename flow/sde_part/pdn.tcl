@@ -40,9 +40,11 @@ pdngen
 # neighbouring tracks 0.032 um apart, under the 0.034 um cut spacing, and
 # drops every second wire, so the groups and their staggered vias are drawn
 # here. The wires are the supply pins: the top feeds VDD and VSS from M7
-# straps across them.
+# straps across them. A wire beyond the ends of its net's M5 straps would
+# float (the VDD straps stop 0.27 um short of the VSS ones at the north
+# edge), so it is not drawn.
 set phase [reserved_phase [expr {[[$block getDieArea] yMax] / double($dbu)}]]
 set groups [add_m6_strap_groups $phase 3.84 {VDD 1 VSS 7}]
-puts "pdn: $groups M6 strap wires"
+puts "pdn: $groups M6 strap wires, $::m6_floating_skipped left out with no M5 strap under them"
 
 save_stage pdn

@@ -43,16 +43,19 @@ module = "sde_regfile"
 text = ["if (collision_q) begin"]
 reason = "COLLISION is only set by a bank clash, which the lockstep partitions never produce"
 
+# Outside shift nothing samples the scan outputs, but the last scan flops
+# still drive them. In functional mode they get the share of the core period
+# that every partition port leaves outside, 40% (364 ps), so that they stay
+# timed like the other ports.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.364]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [power]
 # Feed points at the bump sites, written by make power-sources-sde
 sources.VDD = [["M9", 21.875, 19.000], ["M9", 21.875, 25.000], ["M9", 21.875, 31.000], ["M9", 34.375, 19.000], ["M9", 34.375, 25.000], ["M9", 34.375, 31.000], ["M9", 71.875, 19.000], ["M9", 71.875, 25.000], ["M9", 71.875, 31.000], ["M9", 84.375, 19.000], ["M9", 84.375, 25.000], ["M9", 84.375, 31.000], ["M9", 121.875, 19.000], ["M9", 121.875, 25.000], ["M9", 121.875, 31.000], ["M9", 134.375, 19.000], ["M9", 134.375, 25.000], ["M9", 134.375, 31.000], ["M9", 171.875, 19.000], ["M9", 171.875, 25.000], ["M9", 171.875, 31.000], ["M9", 184.375, 19.000], ["M9", 184.375, 25.000], ["M9", 184.375, 31.000], ["M9", 221.875, 19.000], ["M9", 221.875, 25.000], ["M9", 221.875, 31.000], ["M9", 234.375, 19.000], ["M9", 234.375, 25.000], ["M9", 234.375, 31.000], ["M9", 271.875, 19.000], ["M9", 271.875, 25.000], ["M9", 271.875, 31.000], ["M9", 284.375, 19.000], ["M9", 284.375, 25.000], ["M9", 284.375, 31.000], ["M9", 321.875, 19.000], ["M9", 321.875, 25.000], ["M9", 321.875, 31.000], ["M9", 334.375, 19.000], ["M9", 334.375, 25.000], ["M9", 334.375, 31.000], ["M9", 371.875, 19.000], ["M9", 371.875, 25.000], ["M9", 371.875, 31.000], ["M9", 384.375, 19.000], ["M9", 384.375, 25.000], ["M9", 384.375, 31.000], ["M9", 421.875, 19.000], ["M9", 421.875, 25.000], ["M9", 421.875, 31.000], ["M9", 434.375, 19.000], ["M9", 434.375, 25.000], ["M9", 434.375, 31.000], ["M9", 471.875, 19.000], ["M9", 471.875, 25.000], ["M9", 471.875, 31.000], ["M9", 484.375, 19.000], ["M9", 484.375, 25.000], ["M9", 484.375, 31.000], ["M9", 21.875, 69.000], ["M9", 21.875, 75.000], ["M9", 21.875, 81.000], ["M9", 34.375, 69.000], ["M9", 34.375, 75.000], ["M9", 34.375, 81.000], ["M9", 71.875, 69.000], ["M9", 71.875, 75.000], ["M9", 71.875, 81.000], ["M9", 84.375, 69.000], ["M9", 84.375, 75.000], ["M9", 84.375, 81.000], ["M9", 121.875, 69.000], ["M9", 121.875, 75.000], ["M9", 121.875, 81.000], ["M9", 134.375, 69.000], ["M9", 134.375, 75.000], ["M9", 134.375, 81.000], ["M9", 171.875, 69.000], ["M9", 171.875, 75.000], ["M9", 171.875, 81.000], ["M9", 184.375, 69.000], ["M9", 184.375, 75.000], ["M9", 184.375, 81.000], ["M9", 221.875, 69.000], ["M9", 221.875, 75.000], ["M9", 221.875, 81.000], ["M9", 234.375, 69.000], ["M9", 234.375, 75.000], ["M9", 234.375, 81.000], ["M9", 271.875, 69.000], ["M9", 271.875, 75.000], ["M9", 271.875, 81.000], ["M9", 284.375, 69.000], ["M9", 284.375, 75.000], ["M9", 284.375, 81.000], ["M9", 321.875, 69.000], ["M9", 321.875, 75.000], ["M9", 321.875, 81.000], ["M9", 334.375, 69.000], ["M9", 334.375, 75.000], ["M9", 334.375, 81.000], ["M9", 371.875, 69.000], ["M9", 371.875, 75.000], ["M9", 371.875, 81.000], ["M9", 384.375, 69.000], ["M9", 384.375, 75.000], ["M9", 384.375, 81.000], ["M9", 421.875, 69.000], ["M9", 421.875, 75.000], ["M9", 421.875, 81.000], ["M9", 434.375, 69.000], ["M9", 434.375, 75.000], ["M9", 434.375, 81.000], ["M9", 471.875, 69.000], ["M9", 471.875, 75.000], ["M9", 471.875, 81.000], ["M9", 484.375, 69.000], ["M9", 484.375, 75.000], ["M9", 484.375, 81.000], ["M9", 21.875, 119.000], ["M9", 21.875, 125.000], ["M9", 21.875, 131.000], ["M9", 34.375, 119.000], ["M9", 34.375, 125.000], ["M9", 34.375, 131.000], ["M9", 71.875, 119.000], ["M9", 71.875, 125.000], ["M9", 71.875, 131.000], ["M9", 84.375, 119.000], ["M9", 84.375, 125.000], ["M9", 84.375, 131.000], ["M9", 121.875, 119.000], ["M9", 121.875, 125.000], ["M9", 121.875, 131.000], ["M9", 134.375, 119.000], ["M9", 134.375, 125.000], ["M9", 134.375, 131.000], ["M9", 171.875, 119.000], ["M9", 171.875, 125.000], ["M9", 171.875, 131.000], ["M9", 184.375, 119.000], ["M9", 184.375, 125.000], ["M9", 184.375, 131.000], ["M9", 221.875, 119.000], ["M9", 221.875, 125.000], ["M9", 221.875, 131.000], ["M9", 234.375, 119.000], ["M9", 234.375, 125.000], ["M9", 234.375, 131.000], ["M9", 271.875, 119.000], ["M9", 271.875, 125.000], ["M9", 271.875, 131.000], ["M9", 284.375, 119.000], ["M9", 284.375, 125.000], ["M9", 284.375, 131.000], ["M9", 321.875, 119.000], ["M9", 321.875, 125.000], ["M9", 321.875, 131.000], ["M9", 334.375, 119.000], ["M9", 334.375, 125.000], ["M9", 334.375, 131.000], ["M9", 371.875, 119.000], ["M9", 371.875, 125.000], ["M9", 371.875, 131.000], ["M9", 384.375, 119.000], ["M9", 384.375, 125.000], ["M9", 384.375, 131.000], ["M9", 421.875, 119.000], ["M9", 421.875, 125.000], ["M9", 421.875, 131.000], ["M9", 434.375, 119.000], ["M9", 434.375, 125.000], ["M9", 434.375, 131.000], ["M9", 471.875, 119.000], ["M9", 471.875, 125.000], ["M9", 471.875, 131.000], ["M9", 484.375, 119.000], ["M9", 484.375, 125.000], ["M9", 484.375, 131.000], ["M9", 21.875, 169.000], ["M9", 21.875, 175.000], ["M9", 21.875, 181.000], ["M9", 34.375, 169.000], ["M9", 34.375, 175.000], ["M9", 34.375, 181.000], ["M9", 71.875, 169.000], ["M9", 71.875, 175.000], ["M9", 71.875, 181.000], ["M9", 84.375, 169.000], ["M9", 84.375, 175.000], ["M9", 84.375, 181.000], ["M9", 121.875, 169.000], ["M9", 121.875, 175.000], ["M9", 121.875, 181.000], ["M9", 134.375, 169.000], ["M9", 134.375, 175.000], ["M9", 134.375, 181.000], ["M9", 171.875, 169.000], ["M9", 171.875, 175.000], ["M9", 171.875, 181.000], ["M9", 184.375, 169.000], ["M9", 184.375, 175.000], ["M9", 184.375, 181.000], ["M9", 221.875, 169.000], ["M9", 221.875, 175.000], ["M9", 221.875, 181.000], ["M9", 234.375, 169.000], ["M9", 234.375, 175.000], ["M9", 234.375, 181.000], ["M9", 271.875, 169.000], ["M9", 271.875, 175.000], ["M9", 271.875, 181.000], ["M9", 284.375, 169.000], ["M9", 284.375, 175.000], ["M9", 284.375, 181.000], ["M9", 21.875, 219.000], ["M9", 21.875, 225.000], ["M9", 21.875, 231.000], ["M9", 34.375, 219.000], ["M9", 34.375, 225.000], ["M9", 34.375, 231.000], ["M9", 71.875, 219.000], ["M9", 71.875, 225.000], ["M9", 71.875, 231.000], ["M9", 84.375, 219.000], ["M9", 84.375, 225.000], ["M9", 84.375, 231.000], ["M9", 121.875, 219.000], ["M9", 121.875, 225.000], ["M9", 121.875, 231.000], ["M9", 134.375, 219.000], ["M9", 134.375, 225.000], ["M9", 134.375, 231.000], ["M9", 171.875, 219.000], ["M9", 171.875, 225.000], ["M9", 171.875, 231.000], ["M9", 184.375, 219.000], ["M9", 184.375, 225.000], ["M9", 184.375, 231.000], ["M9", 221.875, 219.000], ["M9", 221.875, 225.000], ["M9", 221.875, 231.000], ["M9", 234.375, 219.000], ["M9", 234.375, 225.000], ["M9", 234.375, 231.000], ["M9", 271.875, 219.000], ["M9", 271.875, 225.000], ["M9", 271.875, 231.000], ["M9", 284.375, 219.000], ["M9", 284.375, 225.000], ["M9", 284.375, 231.000], ["M9", 21.875, 269.000], ["M9", 21.875, 275.000], ["M9", 21.875, 281.000], ["M9", 34.375, 269.000], ["M9", 34.375, 275.000], ["M9", 34.375, 281.000], ["M9", 71.875, 269.000], ["M9", 71.875, 275.000], ["M9", 71.875, 281.000], ["M9", 84.375, 269.000], ["M9", 84.375, 275.000], ["M9", 84.375, 281.000], ["M9", 121.875, 269.000], ["M9", 121.875, 275.000], ["M9", 121.875, 281.000], ["M9", 134.375, 269.000], ["M9", 134.375, 275.000], ["M9", 134.375, 281.000], ["M9", 171.875, 269.000], ["M9", 171.875, 275.000], ["M9", 171.875, 281.000], ["M9", 184.375, 269.000], ["M9", 184.375, 275.000], ["M9", 184.375, 281.000], ["M9", 221.875, 269.000], ["M9", 221.875, 275.000], ["M9", 221.875, 281.000], ["M9", 234.375, 269.000], ["M9", 234.375, 275.000], ["M9", 234.375, 281.000], ["M9", 271.875, 269.000], ["M9", 271.875, 275.000], ["M9", 271.875, 281.000], ["M9", 284.375, 269.000], ["M9", 284.375, 275.000], ["M9", 284.375, 281.000]]
 sources.VSS = [["M9", 40.625, 19.000], ["M9", 40.625, 25.000], ["M9", 40.625, 31.000], ["M9", 53.125, 19.000], ["M9", 53.125, 25.000], ["M9", 53.125, 31.000], ["M9", 90.625, 19.000], ["M9", 90.625, 25.000], ["M9", 90.625, 31.000], ["M9", 103.125, 19.000], ["M9", 103.125, 25.000], ["M9", 103.125, 31.000], ["M9", 140.625, 19.000], ["M9", 140.625, 25.000], ["M9", 140.625, 31.000], ["M9", 153.125, 19.000], ["M9", 153.125, 25.000], ["M9", 153.125, 31.000], ["M9", 190.625, 19.000], ["M9", 190.625, 25.000], ["M9", 190.625, 31.000], ["M9", 203.125, 19.000], ["M9", 203.125, 25.000], ["M9", 203.125, 31.000], ["M9", 240.625, 19.000], ["M9", 240.625, 25.000], ["M9", 240.625, 31.000], ["M9", 253.125, 19.000], ["M9", 253.125, 25.000], ["M9", 253.125, 31.000], ["M9", 290.625, 19.000], ["M9", 290.625, 25.000], ["M9", 290.625, 31.000], ["M9", 303.125, 19.000], ["M9", 303.125, 25.000], ["M9", 303.125, 31.000], ["M9", 340.625, 19.000], ["M9", 340.625, 25.000], ["M9", 340.625, 31.000], ["M9", 353.125, 19.000], ["M9", 353.125, 25.000], ["M9", 353.125, 31.000], ["M9", 390.625, 19.000], ["M9", 390.625, 25.000], ["M9", 390.625, 31.000], ["M9", 403.125, 19.000], ["M9", 403.125, 25.000], ["M9", 403.125, 31.000], ["M9", 440.625, 19.000], ["M9", 440.625, 25.000], ["M9", 440.625, 31.000], ["M9", 453.125, 19.000], ["M9", 453.125, 25.000], ["M9", 453.125, 31.000], ["M9", 490.625, 19.000], ["M9", 490.625, 25.000], ["M9", 490.625, 31.000], ["M9", 503.125, 19.000], ["M9", 503.125, 25.000], ["M9", 503.125, 31.000], ["M9", 40.625, 69.000], ["M9", 40.625, 75.000], ["M9", 40.625, 81.000], ["M9", 53.125, 69.000], ["M9", 53.125, 75.000], ["M9", 53.125, 81.000], ["M9", 90.625, 69.000], ["M9", 90.625, 75.000], ["M9", 90.625, 81.000], ["M9", 103.125, 69.000], ["M9", 103.125, 75.000], ["M9", 103.125, 81.000], ["M9", 140.625, 69.000], ["M9", 140.625, 75.000], ["M9", 140.625, 81.000], ["M9", 153.125, 69.000], ["M9", 153.125, 75.000], ["M9", 153.125, 81.000], ["M9", 190.625, 69.000], ["M9", 190.625, 75.000], ["M9", 190.625, 81.000], ["M9", 203.125, 69.000], ["M9", 203.125, 75.000], ["M9", 203.125, 81.000], ["M9", 240.625, 69.000], ["M9", 240.625, 75.000], ["M9", 240.625, 81.000], ["M9", 253.125, 69.000], ["M9", 253.125, 75.000], ["M9", 253.125, 81.000], ["M9", 290.625, 69.000], ["M9", 290.625, 75.000], ["M9", 290.625, 81.000], ["M9", 303.125, 69.000], ["M9", 303.125, 75.000], ["M9", 303.125, 81.000], ["M9", 340.625, 69.000], ["M9", 340.625, 75.000], ["M9", 340.625, 81.000], ["M9", 353.125, 69.000], ["M9", 353.125, 75.000], ["M9", 353.125, 81.000], ["M9", 390.625, 69.000], ["M9", 390.625, 75.000], ["M9", 390.625, 81.000], ["M9", 403.125, 69.000], ["M9", 403.125, 75.000], ["M9", 403.125, 81.000], ["M9", 440.625, 69.000], ["M9", 440.625, 75.000], ["M9", 440.625, 81.000], ["M9", 453.125, 69.000], ["M9", 453.125, 75.000], ["M9", 453.125, 81.000], ["M9", 490.625, 69.000], ["M9", 490.625, 75.000], ["M9", 490.625, 81.000], ["M9", 503.125, 69.000], ["M9", 503.125, 75.000], ["M9", 503.125, 81.000], ["M9", 40.625, 119.000], ["M9", 40.625, 125.000], ["M9", 40.625, 131.000], ["M9", 53.125, 119.000], ["M9", 53.125, 125.000], ["M9", 53.125, 131.000], ["M9", 90.625, 119.000], ["M9", 90.625, 125.000], ["M9", 90.625, 131.000], ["M9", 103.125, 119.000], ["M9", 103.125, 125.000], ["M9", 103.125, 131.000], ["M9", 140.625, 119.000], ["M9", 140.625, 125.000], ["M9", 140.625, 131.000], ["M9", 153.125, 119.000], ["M9", 153.125, 125.000], ["M9", 153.125, 131.000], ["M9", 190.625, 119.000], ["M9", 190.625, 125.000], ["M9", 190.625, 131.000], ["M9", 203.125, 119.000], ["M9", 203.125, 125.000], ["M9", 203.125, 131.000], ["M9", 240.625, 119.000], ["M9", 240.625, 125.000], ["M9", 240.625, 131.000], ["M9", 253.125, 119.000], ["M9", 253.125, 125.000], ["M9", 253.125, 131.000], ["M9", 290.625, 119.000], ["M9", 290.625, 125.000], ["M9", 290.625, 131.000], ["M9", 303.125, 119.000], ["M9", 303.125, 125.000], ["M9", 303.125, 131.000], ["M9", 340.625, 119.000], ["M9", 340.625, 125.000], ["M9", 340.625, 131.000], ["M9", 353.125, 119.000], ["M9", 353.125, 125.000], ["M9", 353.125, 131.000], ["M9", 390.625, 119.000], ["M9", 390.625, 125.000], ["M9", 390.625, 131.000], ["M9", 403.125, 119.000], ["M9", 403.125, 125.000], ["M9", 403.125, 131.000], ["M9", 440.625, 119.000], ["M9", 440.625, 125.000], ["M9", 440.625, 131.000], ["M9", 453.125, 119.000], ["M9", 453.125, 125.000], ["M9", 453.125, 131.000], ["M9", 490.625, 119.000], ["M9", 490.625, 125.000], ["M9", 490.625, 131.000], ["M9", 503.125, 119.000], ["M9", 503.125, 125.000], ["M9", 503.125, 131.000], ["M9", 40.625, 169.000], ["M9", 40.625, 175.000], ["M9", 40.625, 181.000], ["M9", 53.125, 169.000], ["M9", 53.125, 175.000], ["M9", 53.125, 181.000], ["M9", 90.625, 169.000], ["M9", 90.625, 175.000], ["M9", 90.625, 181.000], ["M9", 103.125, 169.000], ["M9", 103.125, 175.000], ["M9", 103.125, 181.000], ["M9", 140.625, 169.000], ["M9", 140.625, 175.000], ["M9", 140.625, 181.000], ["M9", 153.125, 169.000], ["M9", 153.125, 175.000], ["M9", 153.125, 181.000], ["M9", 190.625, 169.000], ["M9", 190.625, 175.000], ["M9", 190.625, 181.000], ["M9", 203.125, 169.000], ["M9", 203.125, 175.000], ["M9", 203.125, 181.000], ["M9", 240.625, 169.000], ["M9", 240.625, 175.000], ["M9", 240.625, 181.000], ["M9", 253.125, 169.000], ["M9", 253.125, 175.000], ["M9", 253.125, 181.000], ["M9", 290.625, 169.000], ["M9", 290.625, 175.000], ["M9", 290.625, 181.000], ["M9", 303.125, 169.000], ["M9", 303.125, 175.000], ["M9", 303.125, 181.000], ["M9", 40.625, 219.000], ["M9", 40.625, 225.000], ["M9", 40.625, 231.000], ["M9", 53.125, 219.000], ["M9", 53.125, 225.000], ["M9", 53.125, 231.000], ["M9", 90.625, 219.000], ["M9", 90.625, 225.000], ["M9", 90.625, 231.000], ["M9", 103.125, 219.000], ["M9", 103.125, 225.000], ["M9", 103.125, 231.000], ["M9", 140.625, 219.000], ["M9", 140.625, 225.000], ["M9", 140.625, 231.000], ["M9", 153.125, 219.000], ["M9", 153.125, 225.000], ["M9", 153.125, 231.000], ["M9", 190.625, 219.000], ["M9", 190.625, 225.000], ["M9", 190.625, 231.000], ["M9", 203.125, 219.000], ["M9", 203.125, 225.000], ["M9", 203.125, 231.000], ["M9", 240.625, 219.000], ["M9", 240.625, 225.000], ["M9", 240.625, 231.000], ["M9", 253.125, 219.000], ["M9", 253.125, 225.000], ["M9", 253.125, 231.000], ["M9", 290.625, 219.000], ["M9", 290.625, 225.000], ["M9", 290.625, 231.000], ["M9", 303.125, 219.000], ["M9", 303.125, 225.000], ["M9", 303.125, 231.000], ["M9", 40.625, 269.000], ["M9", 40.625, 275.000], ["M9", 40.625, 281.000], ["M9", 53.125, 269.000], ["M9", 53.125, 275.000], ["M9", 53.125, 281.000], ["M9", 90.625, 269.000], ["M9", 90.625, 275.000], ["M9", 90.625, 281.000], ["M9", 103.125, 269.000], ["M9", 103.125, 275.000], ["M9", 103.125, 281.000], ["M9", 140.625, 269.000], ["M9", 140.625, 275.000], ["M9", 140.625, 281.000], ["M9", 153.125, 269.000], ["M9", 153.125, 275.000], ["M9", 153.125, 281.000], ["M9", 190.625, 269.000], ["M9", 190.625, 275.000], ["M9", 190.625, 281.000], ["M9", 203.125, 269.000], ["M9", 203.125, 275.000], ["M9", 203.125, 281.000], ["M9", 240.625, 269.000], ["M9", 240.625, 275.000], ["M9", 240.625, 281.000], ["M9", 253.125, 269.000], ["M9", 253.125, 275.000], ["M9", 253.125, 281.000], ["M9", 290.625, 269.000], ["M9", 290.625, 275.000], ["M9", 290.625, 281.000], ["M9", 303.125, 269.000], ["M9", 303.125, 275.000], ["M9", 303.125, 281.000]]
 
-# The partitions' scan outputs are driven in functional mode too, and keep
-# the budget that the specification gives them in shift.
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 2.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10

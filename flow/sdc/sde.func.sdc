@@ -52,9 +52,10 @@ set_output_delay {*}$reg_clock -max 5000 [get_ports {reg_ack reg_rdata[*] done}]
 set_output_delay {*}$reg_clock -min 0 [get_ports {reg_ack reg_rdata[*] done}]
 
 # scan chains
-# The partitions' last scan flops drive scan_out in every mode, though the
-# ports carry data only in shift. They keep the shift mode's budget.
-set_output_delay {*}$core_clock -max 2000 [get_ports {scan_out[*]}]
+# The last scan flops drive scan_out in every mode, though nothing samples
+# the ports outside shift. In functional mode they get the share of the
+# core period that every partition port leaves outside, 40% (364 ps).
+set_output_delay {*}$core_clock -max 364 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # CLOCK CROSSINGS

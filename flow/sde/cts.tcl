@@ -49,10 +49,12 @@ read_sdc $::flow/sdc/sde.func.sdc
 
 # Each SRAM clock pin gets a buffer of its own beside the pin, hung from the
 # net of the ungated tree within 40 um whose arrival brings the buffer's
-# output nearest the target: 40 ps at SS (about 22 ps at FF) ahead of the
-# flops' mean arrival. That gives the SRAM inputs part of their 50 ps of hold
-# and keeps the SRAMs inside the 100 ps clock spread. The buffer's delay with
-# its input wire is measured and the choice made again.
+# output nearest the target: 20 ps at SS ahead of the flops' mean arrival.
+# That gives the SRAM inputs part of their 50 ps of hold and keeps the SRAMs
+# inside the 100 ps clock spread: with the flops at 772 to 846 ps after
+# balancing (run C4) and the SRAMs landing within 12 ps of a target 40 ps
+# ahead of the mean, the spread over the hierarchy was 124 ps. The buffer's
+# delay with its input wire is measured and the choice made again.
 proc clock_arrival_ps {pin} {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $arrivals clk_core slow]} {
@@ -87,7 +89,7 @@ proc hang_sram_clocks {detached rounds} {
   set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set reach [expr {40 * [$block getDefUnits]}]
   estimate_parasitics -placement
-  set target [expr {[mean_clock_arrival clk_core slow] - 40.0}]
+  set target [expr {[mean_clock_arrival clk_core slow] - 20.0}]
 
   set count 0
   foreach entry $detached {

@@ -33,20 +33,20 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $::bu
 }
 
 # REPAIR
+# The router follows the repairs incrementally: it is told before the first
+# change and reroutes the touched nets once legalization has moved the cells.
 estimate_parasitics -global_routing
 corner_figures "global route"
+set report $::build/grt_before_repair.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 
-repair_design -slew_margin 10
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::build/congestion_repair.rpt
-
-estimate_parasitics -global_routing
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::build/congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $::build/congestion_repair.rpt
 check_placement -verbose
 global_connect
 

@@ -58,6 +58,16 @@ set_output_delay {*}$reg_clock -min 0 [get_ports {reg_ack reg_rdata[*] done}]
 set_output_delay {*}$core_clock -max 364 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
+# Where the top's chain 9 passes from one functional clock to the next, a
+# lockup latch clocked by the earlier clock drives the scan input of the
+# first flop of the later one. In functional mode scan_en is 0, so no flop
+# takes its scan input and these paths carry no data; the shift mode times
+# them on its one test clock. They exist only once the chains are stitched.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  set_false_path -from $lockup_latches
+}
+
 # CLOCK CROSSINGS
 # The three clocks are asynchronous. A crossing ends either in the first flop
 # of a two-flop synchronizer or in a register that reads a FIFO entry or a

@@ -9,8 +9,9 @@ read_liberty -corner fast $::env(PART_LIB_FF)
 
 # FILL
 # Plain fill only: decap cells added after routing can break spacing to the
-# wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# wires. A gap takes the implant of its neighbours, and the clock tree is
+# LVT, so both flavours are offered, as in the partition.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 

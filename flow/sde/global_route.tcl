@@ -9,7 +9,13 @@ read_liberty -corner slow $::env(PART_LIB_SS)
 read_liberty -corner fast $::env(PART_LIB_FF)
 set ::clock_tree_built 1
 read_sdc $::flow/sdc/sde.func.sdc
+# Scan enable is left free in the repair, so that the shift paths get hold
+# repair too. Their setup is timed in shift mode at 5 ns and is left out
+# here, as in the tree stage: run T6 spent its setup repair on an SI path
+# across a lockup latch from clk_core to clk_stream (-1,098.8 ps), which
+# only exists in shift, where both are one test clock.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -to [get_pins */SI]
 
 set_cell_padding
 unset_dont_use {SDFHx2_ASAP7* SDFHx3_ASAP7* SDFHx4_ASAP7*}
@@ -20,10 +26,15 @@ unset_dont_use {SDFHx2_ASAP7* SDFHx3_ASAP7* SDFHx4_ASAP7*}
 set ::signal_layers M2-M7
 set ::clock_trunk_layers M6-M7
 set_clock_trunk_layers M6
-# Usage is low (14%) and the overflow sits at the copies' port corners, so
-# the router keeps 90% of each layer. With the stock 25% a probe left 1,599
-# overflowing edges after three iterations, with 10% it left 237.
-set_global_routing_layer_adjustment M2-M7 0.10
+# Usage is low (17%) and the overflow sits where u_part1's ports face
+# u_part2 across their 10 um channel, and at the channel's south mouth. With
+# the stock 25% a probe left 1,599 overflowing edges after three
+# iterations, with 10% it left 237. With 10% on every layer, run T5 still
+# ended its 50 iterations with 227 edges over by one or two, 206 of them on
+# M5 to M7. M2 to M4 keep 90% for pin access; M5 to M7, which carry the
+# channel's long vertical runs and the crossings above the copies, keep all.
+set_global_routing_layer_adjustment M2-M4 0.10
+set_global_routing_layer_adjustment M5-M7 0.0
 
 # GLOBAL ROUTE
 # A route that keeps overflow is saved under another name for inspection.

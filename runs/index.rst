@@ -32,6 +32,10 @@ P9     sde_part    cts       -5.6       -0.01      +0.2      not run   not    53
 P9     sde_part    grt       +0.2       0          -72.0     0         not    56,800     part_route_2.rst
 P9     sde_part    route     +90.3      0          -34.5     0         0      56,800     part_route_2.rst
 P9     sde_part    signoff   +16.2      0          -60.3     0         0      56,800     part_route_2.rst
+P10    sde_part    cts       +1.1       0          -0.8      not run   not    53,872     part_route_3.rst
+P10    sde_part    grt       -5.6       -0.03      +3.0      0         not    58,961     part_route_3.rst
+P10    sde_part    route     +53.0      0          -33.3     0         0      58,961     part_route_3.rst
+P10    sde_part    signoff   +10.2      0          -6.1      0         0      58,961     part_route_3.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time

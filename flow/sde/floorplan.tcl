@@ -261,10 +261,13 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # COLUMN SUM SRAMS
 # Stacked in the south band under banks 0 and 1, with pins facing east toward
-# the decimator and the frame input pins.
+# the decimator and the frame input pins. Their pins lie 0.012 um above a
+# multiple of the M4 pitch, as the banks' do, so the origins take the banks'
+# 2.16 um grid. On the row grid alone (4.05 um) every pin stood 18 nm off its
+# M4 track and the router found no path to the clock pins (DRT-0255, run T6).
 set colsum_master [[ord::get_db] findMaster fakeram7_64x28]
 set colsum_x [snap [expr {$hub_left + $side_room / 2}] $site_width]
-set colsum_y [snap [dbu 4.0] $row_height]
+set colsum_y [snap [dbu 4.0] [dbu 2.16] up]
 foreach name {u_colsum_i u_colsum_q} {
   set inst [instance_matching "^u_decim\[./\]$name\[./\]" fakeram7_64x28]
   $inst setOrient MY

@@ -6,13 +6,13 @@ set_thread_count $::env(THREADS)
 load_stage grt
 
 # DETAILED ROUTE
-# The guides come from the global route in the database. Signals take M2 to
-# M7, M1 carries only the cells' pins and rails, and clock nets above the
-# leaf level stay on M6 and M7, as in the global route. The layers are set
-# by set_routing_layers, as in the partition's route.
-set ::signal_layers M2-M7
-set ::clock_trunk_layers M6-M7
-set_clock_trunk_layers M6
+# The guides come from the global route in the database, which put clock
+# nets on M6 and M7. Signals take M2 to M7, and M1 carries only the cells'
+# pins and rails. The SRAMs' clock pins lie on M4, two layers below that
+# range: held to M6-M7 here, the router found no path to the column-sum
+# SRAMs' pins (DRT-0255, run T6). Clocks may therefore drop to M4, and the
+# guides keep the trunks on M6 and M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $::build/route_drc.rpt \
   -droute_end_iter 64 \

@@ -12,40 +12,41 @@ of one hardened partition `sde_part` under a top `sde`.
 ## Status
 
 This is the first full pass. The partition is routed to GDS and has had a
-whole `signoff run`; the top has its clock tree and a global route with no
-overflow, but repair after global routing did not finish and the top has
-no detailed route, GDS or sign-off run yet. Nothing is signed off. The RTL
-is not frozen.
+whole `signoff run` (run P10). The top (run T7) is placed, has its clock
+tree and a global route with no overflow, and is being detail-routed; it
+has no GDS or sign-off run beyond CI's checks yet. Nothing is signed off.
+The RTL is not frozen: the top's crossbar return select misses setup at
+global route (-69.9 ps) and may need a pipeline stage.
 
-Partition figures are from run P9 (the commit that adds
-`runs/part_route_2.rst`), top figures from runs C4 and R2
-(`runs/top_cts_1.rst`, `runs/top_route_1.rst`), bench figures from the
-bench at the commit that adds coverage. Paths through the SRAMs rest on
-their typical-only timing views, so every figure that includes them is an
-estimate. The partition's own sign-off report is under
+Partition figures are from run P10 (the commit that adds
+`runs/part_route_3.rst`), top figures from runs T5 to T7
+(`runs/top_route_2.rst`), bench figures from the bench at the commit that
+adds coverage. Paths through the SRAMs rest on their typical-only timing
+views, and the IR drop on the SRAMs' locked powers, so every figure that
+includes them is an estimate. The partition's sign-off report is under
 `build/signoff/sde_part/` after `signoff run signoff/sde_part.toml`; its
 main figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +16.2 ps in sign-off (+90.3 ps in the flow's own timing on the same extraction) | P9 | met |
-| Partition hold at FF | >= 0 | -60.3 ps, 10 scan endpoints (sign-off) | P9 | open, ECO failed |
-| Top setup at SS | WNS >= 0 at 909 ps | +10.4 ps after the tree (placement parasitics), -1018 ps on global-route wires before repair | C4, R2 | open |
-| Top hold at FF | >= 0 | +0.9 ps after the tree, -91.8 ps on global-route wires | C4, R2 | open |
+| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +10.2 ps in sign-off (+53.0 ps in the flow's own timing) | P10 | met |
+| Partition hold at FF | >= 0 | -6.1 ps on 49 endpoints (sign-off) | P10 | open |
+| Top setup at SS | WNS >= 0 at 909 ps | +11.0 ps after the tree (placement parasitics), -69.9 ps after repair on global-route wires | T7 | open |
+| Top hold at FF | >= 0 | +1.8 ps after the tree and after repair at global route | T7 | not measured on the routed top |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles); CYCLES register 45,970 | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
-| Partition utilization, padding counted | 54% | 52.4% placed, 59.0% routed | P9 | open (hold buffers) |
-| Partition size | about 26,000 cells | 46,701 synthesized | P9 | far above the estimate |
+| Partition utilization, padding counted | 54% | 52.4% placed, 60.1% routed | P10 | open (hold buffers) |
+| Partition size | about 26,000 cells | 46,698 synthesized | P10 | far above the estimate |
 | Top size | about 18,000 cells, 36,000 ceiling | 42,841 synthesized | C4 | above the ceiling |
-| SLVT share | <= 35% per level | 0% (partition, routed) | P9 | met (partition) |
+| SLVT share | <= 35% per level | 0% (partition, routed) | P10 | met (partition) |
 | Channels between partitions | <= 12 um | 10.08 um | top floorplan | met |
-| Core clock skew across levels | <= 100 ps | 124 ps at SS on the top's tree with placement parasitics; not measured flat | C4 | open |
-| Static IR drop | 1.0% partition, 1.5% top | partition VSS 0.68% (estimate), VDD not measurable (grid); top not run | P9 | open |
-| Rule report (own script) | zero violations | partition: 798 clock-layer, 0 padding, 0 reserved-track | P9 | open |
-| Scan shift simulation (own script) | every chain flushes | partition routed netlist: 2 chains of 5,125, PASS; top on stitched netlists: 10 chains, PASS | P9, S1 | met at partition |
+| Core clock skew across levels | <= 100 ps | 87 ps at SS on the top's tree with placement parasitics (flops and SRAM pins, partition copies with their insertion); not measured flat | T7 | open until measured flat |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.629% VDD, 0.624% VSS (estimate); top not run | P10 | met at partition |
+| Rule report (own script) | zero violations | partition: 1,014 clock-layer, 0 padding, 0 reserved-track | P10 | open |
+| Scan shift simulation (own script) | every chain flushes | partition routed netlist: 2 chains of 5,125, PASS; top on stitched netlists: 10 chains, PASS | P10, S1 | met at partition |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL: 21 checks pass; gatesim, grid, ir, slack, clocks, electrical fail (`signoff/pending`); top not run past CI's checks | P9 | open |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL: 22 checks pass, slack, clocks and electrical open (`signoff/pending`); top not run past CI's checks | P10 | open |
 
 ## Layout of the repository
 
@@ -75,12 +76,14 @@ of their inputs changes, never on a date alone.
     make check-sde_part       # placement gate, SLVT share, floorplan and scan targets
     make synth-sde            # top synthesis with the partition as a black box
     make place-sde            # top: floorplan, grid, placement
-    make grt-sde              # top: scan stitch, clock tree, global route (no detailed route yet)
+    make final-sde            # top: scan stitch, clock tree, global route, detailed route, fill, GDS
     make scan-shift-sde_part  # own checks on routed results: scan-shift-sde, rules-LEVEL,
     make xcheck               # targets-LEVEL, skew, flat-timing and their planted targets
 
-The partition's back end runs on eight threads and the rest on four, always
-at those counts, so that results repeat.
+The partition's back end runs on eight threads, the top's detailed route
+on six and the rest on four, always at those counts, so that results
+repeat. The top's stages read the partition's views as make finds them;
+run T7 was made while the partition's own stages were current.
 
 ## Testing
 
@@ -105,46 +108,42 @@ rows whose key has no colon are the project's own checks.
 
 ## Open items
 
-- The top has no detailed route, GDS, extracted timing or sign-off run. On
-  global-route wires its clock skew grows and hold breaks (-91.8 ps at FF),
-  and repair after global routing, which reroutes the design for each hold
-  buffer, did not finish. The clock must be balanced again on global-route
-  wires before repair. Core clock skew on the top's tree is 124 ps at SS
-  against 100 ps, mostly the column-sum SRAMs clocked 50 ps early.
-- Partition hold misses at FF on 10 scan endpoints (-60.3 ps), on paths
-  between neighbouring flops of different clock-gate branches. The hold ECO
-  on the routed database failed (its incremental global route lacked guides
-  for about 1,000 nets, `runs/part_route_2.rst`). Stitching by clock branch
-  instead of by location alone would remove most of these paths and most of
-  the partition's 7,100 hold buffers.
-- Partition clock slew is 375 ps at 49 register clock pins of one
-  `u_buffer.column_entry` branch (limit 60 ps at TT in the clocks check,
-  320 ps in the electrical check).
-- Partition grid: the sign-off grid check finds every VDD M1 and M2 rail
-  unconnected, while VSS passes with the same via counts in the database.
-  Not yet diagnosed. VDD's IR drop cannot be measured until it is fixed.
-- Gate-level simulation fails in every run from a random start: an RTL
-  assertion in `sde_output` fires in the first core cycle, before the
-  synchronized core reset has acted. The assertion must wait for the first
-  reset.
-- Rule report: 798 clock-layer violations in the partition, short M2 to M4
-  pieces and M4-M5 vias of clock-gate branch trunks that the router takes
-  for pin access beyond the script's 1 um allowance. The global router puts
-  every clock net, leaves too, on the trunk layers.
-- Partition utilization is 59.0% routed against 54%, because of the hold
-  buffers above. The outline of run P9 is the one that 54% implies at
-  placement.
+- The top has no detailed route, GDS, extracted timing or sign-off run yet
+  (run T7 is being routed). Its first detailed route (T6) stopped because
+  the column-sum SRAMs' M4 pins stood 18 nm off the tracks; the floorplan
+  now aligns them. At global route the crossbar return select misses setup
+  by up to 69.9 ps (SRAM read and bank select into `u_xbar.return_data`).
+  The global-route gate stands at -100 ps, so the top routes with this
+  miss open.
+- Partition hold misses at FF on 49 endpoints (-6.1 ps, -85 ps in all),
+  `u_buffer.column_entry` flops on a late leaf branch. No hold ECO has run
+  on the routed partition: the ECO script of run P9 failed (its
+  incremental global route lacked guides for about 1,000 nets,
+  `runs/part_route_2.rst`) and is not in the chain.
+- Partition clock slew is 250 ps at TT on 14 register clock pins (limit
+  60 ps), on the leaf net of `u_buffer.g_column_entry[7]`, whose flops
+  legalization spread to 26.8 x 9.2 um after the tree stage had split the
+  wide leaf nets; data slew is 0.363 ns at SS on 10 pins of one net
+  (limit 0.32 ns).
+- Rule report: 1,014 clock-layer violations in the partition, where the
+  router leaves M5 and M6 for M4 hops of 1 to 2 um on trunk nets.
+- Partition utilization is 60.1% routed against 54%, from about 6,000
+  hold buffers, most of them on scan paths between neighbouring flops.
+  Stitching by clock branch instead of by location alone would remove
+  most of these paths.
 - The partition is 1.8 times its cell estimate and the top 2.4 times
   (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells at 5,
   46,021 at 6, 51,469 at 7 at first synthesis). Nothing was padded or cut.
 - Not run: flat timing and skew across the hierarchy (they need the top's
-  final netlist), the top's IR drop, and the planted-fault targets of skew,
-  flat timing and the top's routed targets. The rule report's planted
-  target passes on the routed partition (each count rises by one).
+  final netlist), the top's IR drop, rule report, routed targets and scan
+  shift on its routed netlist, and the planted-fault targets of skew, flat
+  timing and the top's routed targets. The rule report's planted target
+  passes on the routed partition (each count rises by one).
 - The bench's runs take about 40 s against the 40 s budget on a loaded
-  machine, and only the workload run has asynchronous clock edges; the
-  others lock the stream and register clocks to core edges. One top mutant
-  survivor (a rare rounding change in one lane) would need more frames than
-  the budget allows (`runs/mutants_1.rst`).
+  machine (51 s once in this round), and only the workload run has
+  asynchronous clock edges; the others lock the stream and register
+  clocks to core edges. One top mutant survivor (a rare rounding change in
+  one lane) would need more frames than the budget allows
+  (`runs/mutants_1.rst`).
 - `tb/cells/ICGx1_ASAP7_75t_R.sv` is a behavioural clock-gate model for
   local simulation only; the sign-off tool brings its own.

@@ -85,3 +85,8 @@ The scratch route of T6 (moved SRAMs) reached its third iteration (27,022
 and then 7,235 violations) and was stopped at 80 minutes when it and T7's
 route together left 3 GB of the machine's 47 GB free. T6 therefore has no
 detailed route.
+
+T7's detailed route was still running when this record was written: after
+two hours its iterations had left 22,775, 4,399 and then, in the later
+iterations, 207, 183 and 135 violations. It has no result yet; the figures
+above are from global route.

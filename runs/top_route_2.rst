@@ -86,7 +86,10 @@ and then 7,235 violations) and was stopped at 80 minutes when it and T7's
 route together left 3 GB of the machine's 47 GB free. T6 therefore has no
 detailed route.
 
-T7's detailed route was still running when this record was written: after
-two hours its iterations had left 22,775, 4,399 and then, in the later
-iterations, 207, 183 and 135 violations. It has no result yet; the figures
-above are from global route.
+T7's detailed route was still running when this record was written, after
+two and a half hours at six threads: 22,775 violations after the first
+iteration, 4,399 after the second, 135 after the fourteenth, 9 after the
+twenty-first and then 3 from the twenty-seventh on, where it stayed. The
+stage saves its database and fails when violations remain, so T7 has no
+fill, views, SPEF, GDS or sign-off run yet; the figures above are from
+global route. The three remaining markers were not read.

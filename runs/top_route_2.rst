@@ -86,10 +86,17 @@ and then 7,235 violations) and was stopped at 80 minutes when it and T7's
 route together left 3 GB of the machine's 47 GB free. T6 therefore has no
 detailed route.
 
-T7's detailed route was still running when this record was written, after
-two and a half hours at six threads: 22,775 violations after the first
-iteration, 4,399 after the second, 135 after the fourteenth, 9 after the
-twenty-first and then 3 from the twenty-seventh on, where it stayed. The
-stage saves its database and fails when violations remain, so T7 has no
-fill, views, SPEF, GDS or sign-off run yet; the figures above are from
-global route. The three remaining markers were not read.
+T7's detailed route ran all 64 iterations at six threads (about three
+hours): 22,775 violations after the first, 4,399 after the second, 135
+after the fourteenth, 9 after the twenty-first and 3 from the
+twenty-seventh to the end. The stage failed on them, so T7 has no fill,
+views, SPEF, GDS or sign-off run; the figures above are from global route.
+
+The three markers (``build/sde/route_drc.rpt``) are M6 shorts between top
+signal nets (``u_xbar.rdata[368]``, two ``prior_wdata`` bits) and VDD or
+VSS at x = 280.9 to 281.2 um, y = 178 to 192 um: where the M6 supply wires
+of ``u_part2``, which are its supply pins, end 0.54 um inside the copy's
+east edge (its core edge, x = 281.196 um). The top's M6 wires reach past
+the copy's edge onto those pin ends. The abstract should block M6 between
+the core edge and the die edge, or the supply wires should run to the
+edge; not done yet.

@@ -13,9 +13,9 @@ of one hardened partition `sde_part` under a top `sde`.
 
 This is the first full pass. The partition is routed to GDS and has had a
 whole `signoff run` (run P10). The top (run T7) is placed, has its clock
-tree and a global route with no overflow; its detailed route had come
-down to 3 violations and was still iterating when these figures were
-written, so the top has no GDS or sign-off run beyond CI's checks yet. Nothing is signed off.
+tree and a global route with no overflow; its detailed route ended with
+3 violations (M6 shorts to the supply pin ends of `u_part2` at its east
+edge), so the top has no GDS or sign-off run beyond CI's checks yet. Nothing is signed off.
 The RTL is not frozen: the top's crossbar return select misses setup at
 global route (-69.9 ps) and may need a pipeline stage.
 
@@ -110,8 +110,10 @@ rows whose key has no colon are the project's own checks.
 ## Open items
 
 - The top has no clean detailed route, GDS, extracted timing or sign-off
-  run yet: run T7's detailed route stood at 3 violations after 27 of its 64
-  iterations (`runs/top_route_2.rst`). Its first detailed route (T6) stopped because
+  run yet: run T7's detailed route ended with 3 M6 shorts where top wires
+  reach the ends of `u_part2`'s M6 supply pins, 0.54 um inside its east
+  edge (`runs/top_route_2.rst`). The partition abstract needs an M6
+  blockage there, or the supply wires must run to the edge. Its first detailed route (T6) stopped because
   the column-sum SRAMs' M4 pins stood 18 nm off the tracks; the floorplan
   now aligns them. At global route the crossbar return select misses setup
   by up to 69.9 ps (SRAM read and bank select into `u_xbar.return_data`).

@@ -61,6 +61,24 @@ global_route -end_incremental -congestion_report_file $::build/congestion_repair
 check_placement -verbose
 global_connect
 
+# SECOND REPAIR
+# In run T7 the first round left setup at -11.5 ps, and its legalization
+# (up to 500 sites) and the rerouted nets then gave -69.9 ps on the crossbar
+# return select. As in the partition's second repair stage (runs P9 and
+# P10: -131.0 ps to +0.2 ps), a second round on the rerouted nets repairs
+# what the move broke, and its own legalization moves cells by at most 20
+# sites and 5 rows.
+estimate_parasitics -global_routing
+corner_figures "after first repair"
+global_route -start_incremental
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+detailed_placement -max_displacement {20 5}
+global_route -end_incremental -congestion_report_file $::build/congestion_repair2.rpt
+check_placement -verbose
+global_connect
+
 save_stage grt
 
 # GATE FOR DETAILED ROUTING

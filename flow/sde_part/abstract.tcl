@@ -54,6 +54,25 @@ if {$view eq "lef"} {
     lappend bands [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
       [expr {($low - $half_width) / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {($high + $half_width) / double($dbu)}]]
   }
+  # The supply pins end at the core edge, 0.54 um inside the die edge. The
+  # strips between a pin's end and the die edge are blocked, or the top routes
+  # its own M6 wires there and shorts them to the pin ends.
+  foreach name {VDD VSS} {
+    foreach pin [[$block findBTerm $name] getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M6"} {
+          continue
+        }
+        foreach {x_low x_high} [list [$die xMin] [$box xMin] [$box xMax] [$die xMax]] {
+          if {$x_high > $x_low} {
+            odb::dbObstruction_create $block $m6 $x_low [$box yMin] $x_high [$box yMax]
+            lappend bands [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {$x_low / double($dbu)}] \
+              [expr {[$box yMin] / double($dbu)}] [expr {$x_high / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+          }
+        }
+      }
+    }
+  }
   write_abstract_lef $::build/sde_part.lef
 
   # The writer merges the M6 bands into one rectangle over the reserved

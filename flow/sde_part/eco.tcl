@@ -1,73 +1,59 @@
 source [file dirname [info script]]/../common/kit.tcl
 source $::flow/common/rules.tcl
+source $::flow/common/eco.tcl
 
 set_thread_count $::env(THREADS)
 
-load_stage route {SS FF}
+# ECO ON THE ROUTED PARTITION
+# Two rounds, each on the extracted parasitics of the wiring it starts from
+# (written by extract.tcl in a session of its own). Round 1 starts from the
+# routed database: clock leaf buffers go back beside their registers and the
+# far loads of slow data nets get a buffer. Round 2 starts from round 1's
+# database and repairs hold. Unchanged cells stay where they are, and only
+# the nets on new, moved or resized cells are routed again.
+set round $::env(ROUND)
+set start [dict get {1 route 2 eco_1} $round]
+load_stage $start {SS FF}
 set_cell_padding
 set_clock_trunk_layers
 set ::clock_tree_built 1
 read_sdc $::flow/sdc/sde_part.func.sdc
 unset_case_analysis [get_ports scan_en]
+read_spef -corner slow $::build/$start.spef
+read_spef -corner fast $::build/$start.spef
+puts "eco round $round start: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 
-# EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# HOLD AND SETUP REPAIR
-# Cells that were routed stay where they are, so only the new buffers are
-# legalized, and only the nets that touch them are routed again.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+# A global route of the whole database gives the incremental route its
+# usage and every net a route. The layer adjustments are those of the
+# global-route stage.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M6 0.2
+global_route -congestion_iterations 100 -allow_congestion
 global_route -start_incremental
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 3 -max_buffer_percent 5
-repair_timing -setup -setup_margin 0
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
+if {$round == 1} {
+  # 6 um is a quarter of the leaf span that the tree stage allows. The slew
+  # threshold of 0.30 ns at SS keeps 20 ps below the limit of 0.32 ns.
+  set changed [concat [recentre_leaf_drivers 6] [buffer_slow_loads 0.30]]
+} else {
+  # The margin of 3 ps covers the difference between this extraction and
+  # sign-off's; setup keeps a margin of 0.
+  set before [cell_masters]
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+  repair_timing -setup -setup_margin 0
+  set changed [changed_cells $before]
 }
 
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $nets} {
-      lappend nets $net
-    }
-  }
-}
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $changed] cells new or resized, [llength $nets] nets rerouted"
-# The new buffers sit in a full design, so a few global-route edges may
-# stay over capacity. The detailed router resolves them locally.
+legalize_only $changed
+puts "eco round $round: [llength $changed] cells new, moved or resized,\
+  [destroy_cell_wires $changed] nets to route again"
 global_route -end_incremental -allow_congestion
 global_connect
-
-# DETAILED ROUTE
+keep_guides_of_unrouted_nets
 detailed_route \
-  -output_drc $::build/eco_drc.rpt \
+  -output_drc $::build/eco_${round}_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
-save_stage eco
+save_stage [dict get {1 eco_1 2 eco} $round]

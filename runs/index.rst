@@ -36,6 +36,7 @@ P10    sde_part    cts       +1.1       0          -0.8      not run   not    53
 P10    sde_part    grt       -5.6       -0.03      +3.0      0         not    58,961     part_route_3.rst
 P10    sde_part    route     +53.0      0          -33.3     0         0      58,961     part_route_3.rst
 P10    sde_part    signoff   +10.2      0          -6.1      0         0      58,961     part_route_3.rst
+T8     sde         grt       +5.0       0          +9.9      0         not    53,687     top_route_3.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -44,5 +45,10 @@ R1's overflow is from a probe of three iterations. R2's timing is before
 the repair that follows global routing. P9's route row is the flow's own
 timing on extracted parasitics; its signoff row is the sign-off run, whose
 figures are in ``signoff.csv``. DRC for P9 is the router's marker count.
+
+T5 to T7, the top's first global and detailed routes: ``top_route_2.rst``.
+T8's detailed route was stopped at its sixteenth iteration (198
+violations). P11, the partition's ECO, has no finished round:
+``part_eco_1.rst``.
 
 M1, mutants at both levels: ``mutants_1.rst``.

@@ -12,28 +12,31 @@ of one hardened partition `sde_part` under a top `sde`.
 ## Status
 
 This is the first full pass. The partition is routed to GDS and has had a
-whole `signoff run` (run P10). The top (run T7) is placed, has its clock
-tree and a global route with no overflow; its detailed route ended with
-3 violations (M6 shorts to the supply pin ends of `u_part2` at its east
-edge), so the top has no GDS or sign-off run beyond CI's checks yet. Nothing is signed off.
-The RTL is not frozen: the top's crossbar return select misses setup at
-global route (-69.9 ps) and may need a pipeline stage.
+whole `signoff run` (run P10). The top (run T8) is placed, has its clock
+tree and a global route with no overflow that meets setup and hold on
+global-route parasitics (+5.0 ps at SS, +9.9 ps at FF); its detailed route
+was stopped at its sixteenth iteration (198 violations, converging slowly),
+so the top has no GDS or sign-off run beyond CI's checks yet. Nothing is
+signed off. The partition's ECO (run P11) has a working method but no
+finished round. The RTL is not frozen: whether the crossbar return select
+needs a pipeline stage is decided on the routed top.
 
 Partition figures are from run P10 (the commit that adds
-`runs/part_route_3.rst`), top figures from runs T5 to T7
-(`runs/top_route_2.rst`), bench figures from the bench at the commit that
-adds coverage. Paths through the SRAMs rest on their typical-only timing
-views, and the IR drop on the SRAMs' locked powers, so every figure that
-includes them is an estimate. The partition's sign-off report is under
-`build/signoff/sde_part/` after `signoff run signoff/sde_part.toml`; its
-main figures are in `runs/signoff.csv`.
+`runs/part_route_3.rst`), top figures from run T8 (`runs/top_route_3.rst`)
+and T5 to T7 (`runs/top_route_2.rst`), bench figures from the bench at the
+commit that adds coverage. Paths through the SRAMs rest on their
+typical-only timing views, and the IR drop on the SRAMs' locked powers, so
+every figure that includes them is an estimate. The partition's sign-off
+report is under `build/signoff/sde_part/` after
+`signoff run signoff/sde_part.toml`; its main figures are in
+`runs/signoff.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +10.2 ps in sign-off (+53.0 ps in the flow's own timing) | P10 | met |
 | Partition hold at FF | >= 0 | -6.1 ps on 49 endpoints (sign-off) | P10 | open |
-| Top setup at SS | WNS >= 0 at 909 ps | +11.0 ps after the tree (placement parasitics), -69.9 ps after repair on global-route wires | T7 | open |
-| Top hold at FF | >= 0 | +1.8 ps after the tree and after repair at global route | T7 | not measured on the routed top |
+| Top setup at SS | WNS >= 0 at 909 ps | +11.0 ps after the tree (placement parasitics), +5.0 ps after two repair rounds on global-route wires (T7 with one round: -69.9 ps) | T8 | open until routed |
+| Top hold at FF | >= 0 | +1.8 ps after the tree, +9.9 ps after repair at global route | T8 | not measured on the routed top |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles); CYCLES register 45,970 | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54% | 52.4% placed, 60.1% routed | P10 | open (hold buffers) |
@@ -82,9 +85,13 @@ of their inputs changes, never on a date alone.
     make xcheck               # targets-LEVEL, skew, flat-timing and their planted targets
 
 The partition's back end runs on eight threads, the top's detailed route
-on six and the rest on four, always at those counts, so that results
+on ten and the rest on four, always at those counts, so that results
 repeat. The top's stages read the partition's views as make finds them;
-run T7 was made while the partition's own stages were current.
+runs T7 and T8 were made while the partition's own stages were current.
+`make eco-sde_part` runs the partition's ECO on its routed database (two
+rounds, each on a SPEF extracted in a session of its own); it is not in
+the chain to `final-sde_part` yet, since no round has finished. Its
+detailed route needs about 19 GB and does not fit beside the top's.
 
 ## Testing
 
@@ -109,26 +116,31 @@ rows whose key has no colon are the project's own checks.
 
 ## Open items
 
-- The top has no clean detailed route, GDS, extracted timing or sign-off
-  run yet: run T7's detailed route ended with 3 M6 shorts where top wires
-  reach the ends of `u_part2`'s M6 supply pins, 0.54 um inside its east
-  edge (`runs/top_route_2.rst`). The partition abstract needs an M6
-  blockage there, or the supply wires must run to the edge. Its first detailed route (T6) stopped because
-  the column-sum SRAMs' M4 pins stood 18 nm off the tracks; the floorplan
-  now aligns them. At global route the crossbar return select misses setup
-  by up to 69.9 ps (SRAM read and bank select into `u_xbar.return_data`).
-  The global-route gate stands at -100 ps, so the top routes with this
-  miss open.
+- The top has no detailed route, GDS, extracted timing or sign-off run
+  yet. T7's route ended with 3 M6 shorts at the ends of `u_part2`'s
+  supply pins, 0.54 um inside its east edge; the abstract now blocks
+  those end strips. T8's route (ten threads) was stopped after 2 h 41 min
+  at its sixteenth iteration with 198 violations, mostly on M3, where a
+  few heavy regions hold each iteration to about one busy thread
+  (`runs/top_route_3.rst`). A top route takes more than three hours on
+  this machine, so it needs a session of its own with nothing else
+  routing.
 - Partition hold misses at FF on 49 endpoints (-6.1 ps, -85 ps in all),
-  `u_buffer.column_entry` flops on a late leaf branch. No hold ECO has run
-  on the routed partition: the ECO script of run P9 failed (its
-  incremental global route lacked guides for about 1,000 nets,
-  `runs/part_route_2.rst`) and is not in the chain.
+  `u_buffer.column_entry` flops on a late leaf branch. The ECO that
+  should mend this and the two slews below (`make eco-sde_part`, run P11,
+  `runs/part_eco_1.rst`) moves 225 clock leaf buffers back to their
+  registers, buffers 9 slow data nets and then repairs hold. Its earlier
+  failure came from extracting in the same session as the detailed route
+  and from guides left on every routed net; both are fixed, and its
+  first round's route now starts from a few thousand violations instead
+  of 680,000, but no round has finished, and it is not in the chain.
 - Partition clock slew is 250 ps at TT on 14 register clock pins (limit
-  60 ps), on the leaf net of `u_buffer.g_column_entry[7]`, whose flops
-  legalization spread to 26.8 x 9.2 um after the tree stage had split the
-  wide leaf nets; data slew is 0.363 ns at SS on 10 pins of one net
-  (limit 0.32 ns).
+  60 ps), on a leaf net of `u_buffer.g_column_entry[7]`: its 7 flops lie
+  within 3.3 x 9.2 um, but its buffer stands 25 um away (legalization
+  after the tree moved one or the other; the 26.8 um span given for run
+  P10 included the buffer). Data slew is 0.363 ns at SS on 10 pins
+  (limit 0.32 ns), the worst on `net3713`, whose BUFx5 stands 62 um from
+  its three loads.
 - Rule report: 1,014 clock-layer violations in the partition, where the
   router leaves M5 and M6 for M4 hops of 1 to 2 um on trunk nets.
 - Partition utilization is 60.1% routed against 54%, from about 6,000

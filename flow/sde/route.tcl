@@ -13,16 +13,22 @@ load_stage grt
 # SRAMs' pins (DRT-0255, run T6). Clocks may therefore drop to M4, and the
 # guides keep the trunks on M6 and M7.
 set_routing_layers -signal M2-M7 -clock M4-M7
+# A marker report every fourth iteration shows where a slow route stands:
+# T8 was stopped at its sixteenth iteration with none written.
 detailed_route \
   -output_drc $::build/route_drc.rpt \
   -droute_end_iter 64 \
+  -drc_report_iter_step 4 \
   -save_guide_updates \
   -verbose 1
 
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations left"
 
+# A route with violations left is kept under another name for inspection
+# and repair, since make deletes a target whose recipe fails.
 save_stage route
 if {$violations > 0} {
+  file rename -force $::build/route.odb $::build/route_failed.odb
   error "detailed route left $violations violations, see $::build/route_drc.rpt"
 }

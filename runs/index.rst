@@ -37,6 +37,9 @@ P10    sde_part    grt       -5.6       -0.03      +3.0      0         not    58
 P10    sde_part    route     +53.0      0          -33.3     0         0      58,961     part_route_3.rst
 P10    sde_part    signoff   +10.2      0          -6.1      0         0      58,961     part_route_3.rst
 T8     sde         grt       +5.0       0          +9.9      0         not    53,687     top_route_3.rst
+P12    sde_part    cts       +1.1       0          -0.8      not run   not    53,880     part_eco_2.rst
+P12    sde_part    grt       -5.6       -0.03      +3.0      0         not    not read   part_eco_2.rst
+P12    sde_part    route     +10.2      0          -5.3      0         0      not read   part_eco_2.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -49,6 +52,9 @@ figures are in ``signoff.csv``. DRC for P9 is the router's marker count.
 T5 to T7, the top's first global and detailed routes: ``top_route_2.rst``.
 T8's detailed route was stopped at its sixteenth iteration (198
 violations). P11, the partition's ECO, has no finished round:
-``part_eco_1.rst``.
+``part_eco_1.rst``. P12 is the partition rebuilt from committed files on
+a new machine; every stage repeated P10's figures. Its route row is the
+ECO session's reading of the routed database's SPEF (setup at SS, hold
+at FF), not a sign-off run. Its ECO: ``part_eco_2.rst``.
 
 M1, mutants at both levels: ``mutants_1.rst``.

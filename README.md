@@ -17,8 +17,12 @@ tree and a global route with no overflow that meets setup and hold on
 global-route parasitics (+5.0 ps at SS, +9.9 ps at FF); its detailed route
 was stopped at its sixteenth iteration (198 violations, converging slowly),
 so the top has no GDS or sign-off run beyond CI's checks yet. Nothing is
-signed off. The partition's ECO (run P11) has a working method but no
-finished round. The RTL is not frozen: whether the crossbar return select
+signed off. Run P12 rebuilt the partition from committed files on a new
+machine and repeated P10's figures at every stage to the routed
+database. The partition's ECO (runs P11 and P12) has no finished round:
+P12's first round stopped on pins whose access the changed cells had
+taken (DRT-1231), and now routes their neighbours' nets again
+(`runs/part_eco_2.rst`). The RTL is not frozen: whether the crossbar return select
 needs a pipeline stage is decided on the routed top.
 
 Partition figures are from run P10 (the commit that adds
@@ -84,14 +88,14 @@ of their inputs changes, never on a date alone.
     make scan-shift-sde_part  # own checks on routed results: scan-shift-sde, rules-LEVEL,
     make xcheck               # targets-LEVEL, skew, flat-timing and their planted targets
 
-The partition's back end runs on eight threads, the top's detailed route
-on ten and the rest on four, always at those counts, so that results
-repeat. The top's stages read the partition's views as make finds them;
+The partition's back end runs on eight threads, its ECO alone on
+fourteen, the top's detailed route on ten and the rest on four, always at
+those counts, so that results repeat. The top's stages read the partition's views as make finds them;
 runs T7 and T8 were made while the partition's own stages were current.
 `make eco-sde_part` runs the partition's ECO on its routed database (two
 rounds, each on a SPEF extracted in a session of its own); it is not in
-the chain to `final-sde_part` yet, since no round has finished. Its
-detailed route needs about 19 GB and does not fit beside the top's.
+the chain to `final-sde_part` yet, since no run has finished both rounds.
+Its detailed route needs 19 to 25 GB and does not fit beside the top's.
 
 ## Testing
 
@@ -134,6 +138,11 @@ rows whose key has no colon are the project's own checks.
   and from guides left on every routed net; both are fixed, and its
   first round's route now starts from a few thousand violations instead
   of 680,000, but no round has finished, and it is not in the chain.
+  Run P12's first round stopped in its third detailed-route iteration
+  with DRT-1231 on SI and SE pins of flops beside the changed cells; the
+  round now routes again the nets of every cell within 2 um of a changed
+  one (7,890 nets instead of 371), which makes each round slower
+  (`runs/part_eco_2.rst`).
 - Partition clock slew is 250 ps at TT on 14 register clock pins (limit
   60 ps), on a leaf net of `u_buffer.g_column_entry[7]`: its 7 flops lie
   within 3.3 x 9.2 um, but its buffer stands 25 um away (legalization

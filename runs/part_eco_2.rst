@@ -3,8 +3,8 @@ P12: the partition rebuilt from committed files, and its ECO's first round again
 
 P12 is the partition built by ``make route-sde_part`` and then
 ``make eco-sde_part`` from an empty build folder on a new machine of the
-same kind, from the commit that adds this record's predecessor
-(``part_eco_1.rst``) with the changes below. The back end ran at eight
+same kind, at commit 2b3ae4c (the partition's flow as in P11,
+``part_eco_1.rst``). The back end ran at eight
 threads, the ECO alone at fourteen.
 
 Rebuild
@@ -49,16 +49,30 @@ and ``u_window.g_operand[9].left_next[38]_reg`` and the SE pin of
 ``u_window.g_operand[18].right_next[25]_reg``, flops whose nets had kept
 their wires.
 
-The round now also routes again every net on the cells that stand within
-2 um of a changed cell, in its row or the rows next to it
-(``neighbour_cells`` in ``flow/common/eco.tcl``), so that the router
-recomputes their pins' access: 3,835 such cells, 7,890 nets in all
-(against 371).
+Second attempt: neighbours' nets routed again
+---------------------------------------------
 
-Second attempt
---------------
+The second attempt also routed again every net on the cells within 2 um
+of a changed cell, in its row or the rows next to it, so that the router
+would recompute those pins' access: 3,835 such cells, 7,890 nets in all
+(against 371). Its detailed route read 16,270 violations after the first
+iteration (20 minutes) and 1,441 after the second (26 minutes), and then
+stopped in the third with DRT-1231 on the same two SI pins.
 
-The first iteration of its detailed route ended with 16,270 violations
-after about 30 minutes (more nets routed from guides).
+A probe that repeated the round's edits and legalization on the routed
+database found none of the three flops among those neighbours. The
+nearest changed cell of each is a moved clock leaf buffer (BUFx12f), 6.6,
+0.3 (two rows away) and 5.7 um from the flop. The pins that lose their
+access are therefore not those that a changed cell covers, and the
+neighbour rule was taken out again: it made each iteration slower and
+mended nothing.
 
-STATUS_PLACEHOLDER
+Open
+----
+
+No round of the ECO has finished, so the partition's sign-off figures
+stay P10's (``part_route_3.rst``). Two ways remain, neither tried yet:
+route again the nets of the pins that the router names in DRT-1231 and
+run it once more, or destroy every wire and route the whole partition
+from its guides (a full detailed route, about 100 minutes at eight
+threads here). The ECO stays out of the chain to ``final-sde_part``.

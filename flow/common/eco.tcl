@@ -163,56 +163,6 @@ proc legalize_only {cells} {
   }
 }
 
-# The cells that stand within margin_um of a changed cell, in its row or the
-# rows next to it. Their pins' access points can change when a changed cell
-# lands beside them: run P12's first round stopped in its third detailed-route
-# iteration with DRT-1231 (no access point) on SI and SE pins of flops whose
-# wires had been kept. Their nets are therefore routed again too.
-proc neighbour_cells {cells margin_um} {
-  set block [ord::get_db_block]
-  set margin [expr {round($margin_um * [$block getDefUnits])}]
-  set bin [expr {10 * $margin}]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    for {set b [expr {[$box xMin] / $bin}]} {$b <= [$box xMax] / $bin} {incr b} {
-      dict lappend bins $b $inst
-    }
-  }
-  set changed [dict create]
-  foreach inst $cells {
-    dict set changed [$inst getName] 1
-  }
-  set found [dict create]
-  foreach inst $cells {
-    set box [$inst getBBox]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    set x0 [expr {[$box xMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y0 [expr {[$box yMin] - $height}]
-    set y1 [expr {[$box yMax] + $height}]
-    for {set b [expr {$x0 / $bin}]} {$b <= $x1 / $bin} {incr b} {
-      if {![dict exists $bins $b]} {
-        continue
-      }
-      foreach other [dict get $bins $b] {
-        set name [$other getName]
-        if {[dict exists $changed $name] || [dict exists $found $name]} {
-          continue
-        }
-        set obox [$other getBBox]
-        if {[$obox xMax] > $x0 && [$obox xMin] < $x1 && [$obox yMax] > $y0 && [$obox yMin] < $y1} {
-          dict set found $name $other
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
 # The wires of every signal or clock net on the given cells are destroyed, so
 # that the router takes these nets again. Returns the number of nets.
 proc destroy_cell_wires {cells} {

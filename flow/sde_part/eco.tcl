@@ -47,11 +47,8 @@ if {$round == 1} {
 }
 
 legalize_only $changed
-# The nets of the changed cells' neighbours are routed again as well, so
-# that the router recomputes those pins' access (see neighbour_cells).
-set neighbours [neighbour_cells $changed 2.0]
-puts "eco round $round: [llength $changed] cells new, moved or resized, [llength $neighbours] beside them,\
-  [destroy_cell_wires [concat $changed $neighbours]] nets to route again"
+puts "eco round $round: [llength $changed] cells new, moved or resized,\
+  [destroy_cell_wires $changed] nets to route again"
 global_route -end_incremental -allow_congestion
 global_connect
 keep_guides_of_unrouted_nets

@@ -20,9 +20,9 @@ so the top has no GDS or sign-off run beyond CI's checks yet. Nothing is
 signed off. Run P12 rebuilt the partition from committed files on a new
 machine and repeated P10's figures at every stage to the routed
 database. The partition's ECO (runs P11 and P12) has no finished round:
-P12's first round stopped on pins whose access the changed cells had
-taken (DRT-1231), and now routes their neighbours' nets again
-(`runs/part_eco_2.rst`). The RTL is not frozen: whether the crossbar return select
+P12's first round stopped twice in its third detailed-route iteration
+with DRT-1231 (pins of untouched flops without an access point),
+`runs/part_eco_2.rst`. The RTL is not frozen: whether the crossbar return select
 needs a pipeline stage is decided on the routed top.
 
 Partition figures are from run P10 (the commit that adds
@@ -139,10 +139,9 @@ rows whose key has no colon are the project's own checks.
   first round's route now starts from a few thousand violations instead
   of 680,000, but no round has finished, and it is not in the chain.
   Run P12's first round stopped in its third detailed-route iteration
-  with DRT-1231 on SI and SE pins of flops beside the changed cells; the
-  round now routes again the nets of every cell within 2 um of a changed
-  one (7,890 nets instead of 371), which makes each round slower
-  (`runs/part_eco_2.rst`).
+  with DRT-1231 on SI and SE pins of three flops whose nets it had not
+  touched, 0.3 to 6.6 um from the nearest changed cell; routing the
+  neighbours' nets again as well did not help (`runs/part_eco_2.rst`).
 - Partition clock slew is 250 ps at TT on 14 register clock pins (limit
   60 ps), on a leaf net of `u_buffer.g_column_entry[7]`: its 7 flops lie
   within 3.3 x 9.2 um, but its buffer stands 25 um away (legalization

@@ -163,26 +163,20 @@ proc legalize_only {cells} {
   }
 }
 
-# The wires of every signal or clock net on the given cells are destroyed, so
-# that the router takes these nets again. Returns the number of nets.
-proc destroy_cell_wires {cells} {
-  set seen [dict create]
-  set nets {}
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $seen [$net getName]]} {
-        dict set seen [$net getName] 1
-        lappend nets $net
-      }
-    }
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
+# The wires of every signal and clock net are destroyed, so that the router
+# takes the whole design again from its guides. An incremental route of only
+# the changed cells' nets stopped in its third iteration with DRT-1231 (a pin
+# without access point) on flops whose nets it had not touched, twice (run
+# P12), so the whole partition is routed again. Returns the number of nets.
+proc destroy_all_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr count
     }
   }
-  return [llength $nets]
+  return $count
 }
 
 # The detailed router takes every net that has guides as a net to route,

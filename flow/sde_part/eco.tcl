@@ -9,8 +9,10 @@ set_thread_count $::env(THREADS)
 # (written by extract.tcl in a session of its own). Round 1 starts from the
 # routed database: clock leaf buffers go back beside their registers and the
 # far loads of slow data nets get a buffer. Round 2 starts from round 1's
-# database and repairs hold. Unchanged cells stay where they are, and only
-# the nets on new, moved or resized cells are routed again.
+# database and repairs hold. Unchanged cells stay where they are. Every net
+# is routed again from the guides of a fresh global route: an incremental
+# detailed route of the changed nets alone stopped on pins that it had not
+# touched (run P12).
 set round $::env(ROUND)
 set start [dict get {1 route 2 eco_1} $round]
 load_stage $start {SS FF}
@@ -48,7 +50,7 @@ if {$round == 1} {
 
 legalize_only $changed
 puts "eco round $round: [llength $changed] cells new, moved or resized,\
-  [destroy_cell_wires $changed] nets to route again"
+  [destroy_all_wires] nets to route again"
 global_route -end_incremental -allow_congestion
 global_connect
 keep_guides_of_unrouted_nets

@@ -140,9 +140,10 @@ $(PART_BUILD)/route.odb: $(PART_BUILD)/route.stamp
 # repaired on the routed database in two rounds. Each round reads a SPEF
 # written by extract.tcl in a session of its own, since a detailed route
 # after extraction in the same session sees the routed wires broken.
-# Its detailed route needs about 19 GB, so it does not fit beside the top's
-# detailed route (23 GB) on this machine. It runs alone on fourteen threads,
-# always fourteen, so that its results repeat.
+# Each round routes the whole partition again from its guides (about 70
+# minutes and 25 GB), so it does not fit beside the top's detailed route
+# (23 GB) on this machine. It runs alone on fourteen threads, always
+# fourteen, so that its results repeat.
 ECO_TCL := flow/$(PART)/eco.tcl flow/$(PART)/extract.tcl flow/common/eco.tcl
 ECO_THREADS := 14
 ECO_OPENROAD := openroad -threads $(ECO_THREADS) -no_init -no_splash -exit
@@ -156,11 +157,9 @@ $(PART_BUILD)/eco.odb: $(PART_BUILD)/eco.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(ECO_THREADS) STAGE=eco_1 $(ECO_OPENROAD) -log $(@D)/extract_eco_1.log flow/$(PART)/extract.tcl
 	$(TIMED) env BUILD=$(@D) THREADS=$(ECO_THREADS) ROUND=2 $(ECO_OPENROAD) -log $(@D)/eco_2.log flow/$(PART)/eco.tcl
 
-# The ECO is not in the chain yet: no run has finished both rounds (runs
-# P11 and P12, runs/part_eco_1.rst and runs/part_eco_2.rst), so fill
-# follows routing.
-$(PART_BUILD)/final.stamp: $(PART_BUILD)/route.odb FORCE
-	$(call refresh_stamp,$(PART_BUILD)/route.stamp flow/$(PART)/final.tcl $(COMMON_TCL))
+# Fill follows the ECO's second round.
+$(PART_BUILD)/final.stamp: $(PART_BUILD)/eco.odb FORCE
+	$(call refresh_stamp,$(PART_BUILD)/eco.stamp flow/$(PART)/final.tcl $(COMMON_TCL))
 
 $(PART_BUILD)/final.odb: $(PART_BUILD)/final.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/final.log flow/$(PART)/final.tcl

@@ -3,7 +3,7 @@ source $::flow/common/rules.tcl
 
 set_thread_count $::env(THREADS)
 
-load_stage route {SS FF}
+load_stage eco {SS FF}
 
 # FILL
 # Fill goes in after routing so that the router keeps the gaps between cells

@@ -27,6 +27,11 @@ extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $::build/final.spef
 
 # REPORTS
+# The extraction annotates one corner only: the fast corner then timed the
+# routed partition without wire delays (hold -33.3 ps, against sign-off's
+# -6.1 ps in run P10). Each corner reads the SPEF.
+read_spef -corner slow $::build/final.spef
+read_spef -corner fast $::build/final.spef
 set ::clock_tree_built 1
 read_sdc $::flow/sdc/sde_part.func.sdc
 set report $::build/final_timing.rpt

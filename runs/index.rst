@@ -40,6 +40,8 @@ T8     sde         grt       +5.0       0          +9.9      0         not    53
 P12    sde_part    cts       +1.1       0          -0.8      not run   not    53,880     part_eco_2.rst
 P12    sde_part    grt       -5.6       -0.03      +3.0      0         not    not read   part_eco_2.rst
 P12    sde_part    route     +10.2      0          -5.3      0         0      not read   part_eco_2.rst
+P13    sde_part    eco       +12.7      0          -11.4     0         0      not read   part_eco_3.rst
+P13    sde_part    signoff   +4.9       0          +0.6      0         0      59,099     part_eco_3.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -56,5 +58,9 @@ violations). P11, the partition's ECO, has no finished round:
 a new machine; every stage repeated P10's figures. Its route row is the
 ECO session's reading of the routed database's SPEF (setup at SS, hold
 at FF), not a sign-off run. Its ECO: ``part_eco_2.rst``.
+P13 is the ECO on P12's routed database, each round routing the whole
+partition again from guides; its eco row is the second round's start
+(round 1's SPEF, before hold repair), its signoff row the sign-off run
+on the final database: ``part_eco_3.rst``.
 
 M1, mutants at both levels: ``mutants_1.rst``.

@@ -84,14 +84,19 @@ puts "$moved fence members moved out of the notch"
 
 # LEGALIZATION
 # Legalization and mirroring lengthen a few wires, so the nets are repaired
-# once more and the new buffers legalized.
-detailed_placement
+# once more and the new buffers legalized. Global placement leaves a few
+# cells over the partition copies and banks; one flop ended 24 um inside
+# u_part3's west edge and 26 um below its north edge, beyond the
+# legalizer's default reach of 500 sites and 100 rows (27 um each way), and
+# legalization stopped (DPL-0036, run T9). The reach is 80 um, more than
+# half a copy's width.
+detailed_placement -max_displacement {80 80}
 optimize_mirroring
 estimate_parasitics -placement
 unset_case_analysis $held_ports
 repair_design -slew_margin 15
 set_case_analysis 0 $held_ports
-detailed_placement
+detailed_placement -max_displacement {80 80}
 check_placement -verbose
 
 save_stage place

@@ -11,22 +11,22 @@ of one hardened partition `sde_part` under a top `sde`.
 
 ## Status
 
-This is the first full pass. The partition is routed to GDS and has had a
-whole `signoff run` (run P10). The top (run T8) is placed, has its clock
-tree and a global route with no overflow that meets setup and hold on
-global-route parasitics (+5.0 ps at SS, +9.9 ps at FF); its detailed route
-was stopped at its sixteenth iteration (198 violations, converging slowly),
-so the top has no GDS or sign-off run beyond CI's checks yet. Nothing is
-signed off. Run P12 rebuilt the partition from committed files on a new
-machine and repeated P10's figures at every stage to the routed
-database. The partition's ECO (runs P11 and P12) has no finished round:
-P12's first round stopped twice in its third detailed-route iteration
-with DRT-1231 (pins of untouched flops without an access point),
-`runs/part_eco_2.rst`. The RTL is not frozen: whether the crossbar return select
-needs a pipeline stage is decided on the routed top.
+This is the first full pass. The partition is signed off: run P13's
+`signoff run signoff/sde_part.toml` ends SIGNOFF PASS (27 checks pass,
+the rest not applicable), after an ECO of two rounds on the routed
+partition, each of which routes the whole partition again from its
+guides (`runs/part_eco_3.rst`). Its own rule report and utilization
+target are still open. The top (run T8) is placed, has its clock tree
+and a global route with no overflow that meets setup and hold on
+global-route parasitics (+5.0 ps at SS, +9.9 ps at FF); its detailed
+route was stopped at its sixteenth iteration (198 violations, converging
+slowly), so the top has no GDS or sign-off run beyond CI's checks yet,
+and it has not been run on the signed-off partition's views. The RTL is
+not frozen: whether the crossbar return select needs a pipeline stage is
+decided on the routed top.
 
-Partition figures are from run P10 (the commit that adds
-`runs/part_route_3.rst`), top figures from run T8 (`runs/top_route_3.rst`)
+Partition figures are from run P13 (the commit that adds
+`runs/part_eco_3.rst`) unless the table names P10, top figures from run T8 (`runs/top_route_3.rst`)
 and T5 to T7 (`runs/top_route_2.rst`), bench figures from the bench at the
 commit that adds coverage. Paths through the SRAMs rest on their
 typical-only timing views, and the IR drop on the SRAMs' locked powers, so
@@ -37,24 +37,24 @@ report is under `build/signoff/sde_part/` after
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +10.2 ps in sign-off (+53.0 ps in the flow's own timing) | P10 | met |
-| Partition hold at FF | >= 0 | -6.1 ps on 49 endpoints (sign-off) | P10 | open |
+| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +4.9 ps in sign-off | P13 | met |
+| Partition hold at FF | >= 0 | +0.6 ps in sign-off | P13 | met |
 | Top setup at SS | WNS >= 0 at 909 ps | +11.0 ps after the tree (placement parasitics), +5.0 ps after two repair rounds on global-route wires (T7 with one round: -69.9 ps) | T8 | open until routed |
 | Top hold at FF | >= 0 | +1.8 ps after the tree, +9.9 ps after repair at global route | T8 | not measured on the routed top |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles); CYCLES register 45,970 | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
-| Partition utilization, padding counted | 54% | 52.4% placed, 60.1% routed | P10 | open (hold buffers) |
+| Partition utilization, padding counted | 54% | 52.4% placed (P10), 60.2% routed | P13 | open (hold buffers) |
 | Partition size | about 26,000 cells | 46,698 synthesized | P10 | far above the estimate |
 | Top size | about 18,000 cells, 36,000 ceiling | 42,841 synthesized | C4 | above the ceiling |
-| SLVT share | <= 35% per level | 0% (partition, routed) | P10 | met (partition) |
+| SLVT share | <= 35% per level | 0% (partition, routed) | P13 | met (partition) |
 | Channels between partitions | <= 12 um | 10.08 um | top floorplan | met |
-| Core clock skew across levels | <= 100 ps | 87 ps at SS on the top's tree with placement parasitics (flops and SRAM pins, partition copies with their insertion); not measured flat | T7 | open until measured flat |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.629% VDD, 0.624% VSS (estimate); top not run | P10 | met at partition |
-| Rule report (own script) | zero violations | partition: 1,014 clock-layer, 0 padding, 0 reserved-track | P10 | open |
+| Core clock skew across levels | <= 100 ps | 87 ps at SS on the top's tree with placement parasitics (flops and SRAM pins, partition copies with their insertion); not measured flat. The partition alone: 98.4 ps in its sign-off report | T7, P13 | open until measured flat |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.628% (estimate); top not run | P13 | met at partition |
+| Rule report (own script) | zero violations | partition: 1,236 clock-layer, 0 padding, 0 reserved-track | P13 | open |
 | Scan shift simulation (own script) | every chain flushes | partition routed netlist: 2 chains of 5,125, PASS; top on stitched netlists: 10 chains, PASS | P10, S1 | met at partition |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL: 22 checks pass, slack, clocks and electrical open (`signoff/pending`); top not run past CI's checks | P10 | open |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks pass); top not run past CI's checks | P13 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -79,7 +79,7 @@ result; it can be a link to a cache folder. Stages rerun when the content
 of their inputs changes, never on a date alone.
 
     make place-sde_part       # partition: synthesis, scan flops, floorplan, grid, placement
-    make final-sde_part       # scan stitch, clock tree, global route, second repair, detailed route, fill, GDS
+    make final-sde_part       # scan stitch, clock tree, global route, second repair, detailed route, ECO, fill, GDS
     make abstract-sde_part    # LEF (from placement) and Liberty per corner (from the routed partition)
     make check-sde_part       # placement gate, SLVT share, floorplan and scan targets
     make synth-sde            # top synthesis with the partition as a black box
@@ -93,9 +93,10 @@ fourteen, the top's detailed route on ten and the rest on four, always at
 those counts, so that results repeat. The top's stages read the partition's views as make finds them;
 runs T7 and T8 were made while the partition's own stages were current.
 `make eco-sde_part` runs the partition's ECO on its routed database (two
-rounds, each on a SPEF extracted in a session of its own); it is not in
-the chain to `final-sde_part` yet, since no run has finished both rounds.
-Its detailed route needs 19 to 25 GB and does not fit beside the top's.
+rounds, each on a SPEF extracted in a session of its own, each routing
+the whole partition again from its guides); fill and the views follow
+it. Each round's detailed route takes about 70 minutes and 25 GB at
+fourteen threads and does not fit beside the top's.
 
 ## Testing
 
@@ -129,29 +130,21 @@ rows whose key has no colon are the project's own checks.
   (`runs/top_route_3.rst`). A top route takes more than three hours on
   this machine, so it needs a session of its own with nothing else
   routing.
-- Partition hold misses at FF on 49 endpoints (-6.1 ps, -85 ps in all),
-  `u_buffer.column_entry` flops on a late leaf branch. The ECO that
-  should mend this and the two slews below (`make eco-sde_part`, run P11,
-  `runs/part_eco_1.rst`) moves 225 clock leaf buffers back to their
-  registers, buffers 9 slow data nets and then repairs hold. Its earlier
-  failure came from extracting in the same session as the detailed route
-  and from guides left on every routed net; both are fixed, and its
-  first round's route now starts from a few thousand violations instead
-  of 680,000, but no round has finished, and it is not in the chain.
-  Run P12's first round stopped in its third detailed-route iteration
-  with DRT-1231 on SI and SE pins of three flops whose nets it had not
-  touched, 0.3 to 6.6 um from the nearest changed cell; routing the
-  neighbours' nets again as well did not help (`runs/part_eco_2.rst`).
-- Partition clock slew is 250 ps at TT on 14 register clock pins (limit
-  60 ps), on a leaf net of `u_buffer.g_column_entry[7]`: its 7 flops lie
-  within 3.3 x 9.2 um, but its buffer stands 25 um away (legalization
-  after the tree moved one or the other; the 26.8 um span given for run
-  P10 included the buffer). Data slew is 0.363 ns at SS on 10 pins
-  (limit 0.32 ns), the worst on `net3713`, whose BUFx5 stands 62 um from
-  its three loads.
-- Rule report: 1,014 clock-layer violations in the partition, where the
-  router leaves M5 and M6 for M4 hops of 1 to 2 um on trunk nets.
-- Partition utilization is 60.1% routed against 54%, from about 6,000
+- The partition's sign-off margins are small: setup +4.9 ps at SS and
+  hold +0.6 ps at FF (run P13). Routing the whole partition again in each
+  ECO round moved hold by about 6 ps, so any later change to the
+  partition needs its own ECO rounds and a new sign-off run.
+- Three clock-gate clock pins in the partition see slow edges at TT (138,
+  93 and 62 ps on `u_merge_gate`, `u_rd_gate` and `u_r_word_gate`), all on
+  one BUFx8 leaf net that spreads over 76 um. Sign-off's clock-pin check
+  counts the 10,250 registers and passes; the tree stage should give these
+  gates buffers of their own.
+- Rule report: 1,236 clock-layer violations in the partition (run P13).
+  The global route's own guides put parts of trunk nets on M3 and M4
+  (a 6.3 um M3 segment 13 um from any pin of `delaynet_26_clk_core`)
+  while M5 and M6 are 20% used, so the clock layer range that the flow
+  sets is not held there; 210 of the 573 trunk nets have a violation.
+- Partition utilization is 60.2% routed against 54%, from about 6,000
   hold buffers, most of them on scan paths between neighbouring flops.
   Stitching by clock branch instead of by location alone would remove
   most of these paths.
@@ -162,7 +155,8 @@ rows whose key has no colon are the project's own checks.
   final netlist), the top's IR drop, rule report, routed targets and scan
   shift on its routed netlist, and the planted-fault targets of skew, flat
   timing and the top's routed targets. The rule report's planted target
-  passes on the routed partition (each count rises by one).
+  passed on P10's routed partition (each count rises by one); it was not
+  run again on P13's.
 - The bench's runs take about 40 s against the 40 s budget on a loaded
   machine (51 s once in this round), and only the workload run has
   asynchronous clock edges; the others lock the stream and register

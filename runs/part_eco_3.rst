@@ -106,3 +106,8 @@ Own checks on the routed partition
   ``clknet_leaf_3_clk_core`` and ``delaynet_26_clk_core``, have 71 and 57.
 - Routed targets (``make targets-sde_part``): SLVT 0% of 59,099 cells;
   utilization 60.2% padded, outside the 52 to 56% band.
+- Rule report's planted target (``make rules-planted-sde_part``): each
+  count rises by one on the planted copy (clock-layer 1,236 to 1,237,
+  padding 0 to 1, reserved-track 0 to 1).
+- Scan shift (``make scan-shift-sde_part``) on the routed netlist: both
+  chains of 5,125 flops flush, inverted as SDFH's QN makes them; PASS.

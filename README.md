@@ -51,7 +51,7 @@ report is under `build/signoff/sde_part/` after
 | Core clock skew across levels | <= 100 ps | 87 ps at SS on the top's tree with placement parasitics (flops and SRAM pins, partition copies with their insertion); not measured flat. The partition alone: 98.4 ps in its sign-off report | T7, P13 | open until measured flat |
 | Static IR drop | 1.0% partition, 1.5% top | partition 0.628% (estimate); top not run | P13 | met at partition |
 | Rule report (own script) | zero violations | partition: 1,236 clock-layer, 0 padding, 0 reserved-track | P13 | open |
-| Scan shift simulation (own script) | every chain flushes | partition routed netlist: 2 chains of 5,125, PASS; top on stitched netlists: 10 chains, PASS | P10, S1 | met at partition |
+| Scan shift simulation (own script) | every chain flushes | partition routed netlist: 2 chains of 5,125, PASS; top on stitched netlists: 10 chains, PASS | P13, S1 | met at partition |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
 | Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks pass); top not run past CI's checks | P13 | met at partition, open at top |
@@ -155,8 +155,7 @@ rows whose key has no colon are the project's own checks.
   final netlist), the top's IR drop, rule report, routed targets and scan
   shift on its routed netlist, and the planted-fault targets of skew, flat
   timing and the top's routed targets. The rule report's planted target
-  passed on P10's routed partition (each count rises by one); it was not
-  run again on P13's.
+  passes on P13's routed partition (each count rises by one).
 - The bench's runs take about 40 s against the 40 s budget on a loaded
   machine (51 s once in this round), and only the workload run has
   asynchronous clock edges; the others lock the stream and register

@@ -42,6 +42,9 @@ P12    sde_part    grt       -5.6       -0.03      +3.0      0         not    no
 P12    sde_part    route     +10.2      0          -5.3      0         0      not read   part_eco_2.rst
 P13    sde_part    eco       +12.7      0          -11.4     0         0      not read   part_eco_3.rst
 P13    sde_part    signoff   +4.9       0          +0.6      0         0      59,099     part_eco_3.rst
+T9     sde         place     -103.8     -0.19      not run   not run   not    not read   top_route_4.rst
+T9     sde         cts       -19.0      -0.02      +2.1      not run   not    not read   top_route_4.rst
+T9     sde         grt       -348.9     -17.9      -25.6     0         not    not read   top_route_4.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -62,5 +65,8 @@ P13 is the ECO on P12's routed database, each round routing the whole
 partition again from guides; its eco row is the second round's start
 (round 1's SPEF, before hold repair), its signoff row the sign-off run
 on the final database: ``part_eco_3.rst``.
+T9 is the top on P13's views; its grt row is before repair (the first
+round reached -46.4 ps, the second had not ended when it was recorded):
+``top_route_4.rst``.
 
 M1, mutants at both levels: ``mutants_1.rst``.

@@ -1,0 +1,59 @@
+T9: the top on the signed-off partition's views, to global route
+===================================================================
+
+T9 is ``make grt-sde`` at commit 12a07d7, from the top's placement, with
+the views of P13's signed-off partition (``part_eco_3.rst``): its routed
+timing models at SS and FF, written one corner a session, which carry the
+partition's own clock tree as clock tree path arcs (337.5 to 351.2 ps
+late at SS, 221.2 to 224.8 ps early at FF), and the LEF from its
+placement. Four threads throughout. The synthesis, scan, floorplan and
+grid stages were P12's, unchanged.
+
+Placement
+---------
+
+The first attempt stopped in legalization with DPL-0036: global placement
+had left ``u_cmd_pipe.g_shared.shared_word[8]_reg`` at (404.7, 135.8) um,
+24 um inside ``u_part3``'s west edge and 26 um below its north edge,
+beyond the legalizer's default reach of 500 sites and 100 rows (27 um
+each way). A probe that saved the database ahead of legalization found
+two more of these flops over a copy and over bank 7; with a reach of
+80 um (``detailed_placement -max_displacement {80 80}``) the probe
+legalized the saved database, and the stage then passed. Placement reads
+-103.8 ps with ideal clocks (T8 -98.3 ps).
+
+Clock tree
+----------
+
+After the tree and repair on placement parasitics: setup -19.0 ps at SS
+(T8 +11.0 ps), hold +2.1 ps at FF, 4,804 hold buffers (T8 5,376). The
+SRAM clock pins were balanced in two rounds to a target of 695.5 ps at
+SS.
+
+Global route
+------------
+
+No overflow; usage 14.6% (M2 19.8%, M3 18.2%, M4 16.2%, M5 10.4%, M6
+18.9%, M7 4.4%).
+
+=========================  ==========  ==========  ==========
+Step                       Setup SS    Hold SS     Hold FF
+=========================  ==========  ==========  ==========
+before repair              -348.9 ps   -7.9 ps     -25.6 ps
+first round                -46.4 ps    -49.7 ps    -48.9 ps
+second round               not read    not read    not read
+=========================  ==========  ==========  ==========
+
+T8 read -295.6 ps before repair and -41.1 ps after its first round, with
+hold at FF at -1.7 ps; T9's first round leaves hold at -48.9 ps at FF
+(-49.7 ps at SS), on SI pins of ``u_xbar.bank_wdata`` flops among others.
+
+The first round inserted only 41 hold buffers (margin 10 ps, at most 20%
+of the cells) and left 951 hold endpoints for the second, which started
+at -49.7 ps. The second round had placed its changes and was rerouting
+them when this record was written (06:02, 79 minutes into the stage);
+its figures, the stage's gate (setup at SS within 100 ps) and the saved
+``grt.odb`` are not recorded here. T9 has no detailed route.
+
+Why the first round's hold repair stopped after 41 buffers while T8's
+reached -1.7 ps at FF was not looked into.

@@ -16,12 +16,15 @@ This is the first full pass. The partition is signed off: run P13's
 the rest not applicable), after an ECO of two rounds on the routed
 partition, each of which routes the whole partition again from its
 guides (`runs/part_eco_3.rst`). Its own rule report and utilization
-target are still open. The top (run T8) is placed, has its clock tree
-and a global route with no overflow that meets setup and hold on
-global-route parasitics (+5.0 ps at SS, +9.9 ps at FF); its detailed
-route was stopped at its sixteenth iteration (198 violations, converging
-slowly), so the top has no GDS or sign-off run beyond CI's checks yet,
-and it has not been run on the signed-off partition's views. The RTL is
+target are still open. The top (run T8, on P10's views) is placed, has
+its clock tree and a global route with no overflow that meets setup and
+hold on global-route parasitics (+5.0 ps at SS, +9.9 ps at FF); its
+detailed route was stopped at its sixteenth iteration (198 violations,
+converging slowly), so the top has no GDS or sign-off run beyond CI's
+checks yet. Run T9 started the top again on the signed-off partition's
+views: after the tree it reads -19.0 ps at SS and +2.1 ps at FF, and its
+global route had not finished its second repair round when this was
+written (`runs/top_route_4.rst`). The RTL is
 not frozen: whether the crossbar return select needs a pipeline stage is
 decided on the routed top.
 

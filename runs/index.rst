@@ -44,7 +44,7 @@ P13    sde_part    eco       +12.7      0          -11.4     0         0      no
 P13    sde_part    signoff   +4.9       0          +0.6      0         0      59,099     part_eco_3.rst
 T9     sde         place     -103.8     -0.19      not run   not run   not    not read   top_route_4.rst
 T9     sde         cts       -19.0      -0.02      +2.1      not run   not    not read   top_route_4.rst
-T9     sde         grt       -348.9     -17.9      -25.6     0         not    not read   top_route_4.rst
+T9     sde         grt       -8.7       -0.01      +6.4      0         not    not read   top_route_4.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -65,8 +65,6 @@ P13 is the ECO on P12's routed database, each round routing the whole
 partition again from guides; its eco row is the second round's start
 (round 1's SPEF, before hold repair), its signoff row the sign-off run
 on the final database: ``part_eco_3.rst``.
-T9 is the top on P13's views; its grt row is before repair (the first
-round reached -46.4 ps, the second had not ended when it was recorded):
-``top_route_4.rst``.
+T9 is the top on P13's views, to global route: ``top_route_4.rst``.
 
 M1, mutants at both levels: ``mutants_1.rst``.

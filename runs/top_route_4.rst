@@ -41,7 +41,7 @@ Step                       Setup SS    Hold SS     Hold FF
 =========================  ==========  ==========  ==========
 before repair              -348.9 ps   -7.9 ps     -25.6 ps
 first round                -46.4 ps    -49.7 ps    -48.9 ps
-second round               not read    not read    not read
+second round               -8.7 ps     +10.9 ps    +6.4 ps
 =========================  ==========  ==========  ==========
 
 T8 read -295.6 ps before repair and -41.1 ps after its first round, with
@@ -49,11 +49,15 @@ hold at FF at -1.7 ps; T9's first round leaves hold at -48.9 ps at FF
 (-49.7 ps at SS), on SI pins of ``u_xbar.bank_wdata`` flops among others.
 
 The first round inserted only 41 hold buffers (margin 10 ps, at most 20%
-of the cells) and left 951 hold endpoints for the second, which started
-at -49.7 ps. The second round had placed its changes and was rerouting
-them when this record was written (06:02, 79 minutes into the stage);
-its figures, the stage's gate (setup at SS within 100 ps) and the saved
-``grt.odb`` are not recorded here. T9 has no detailed route.
+of the cells) and left 951 hold endpoints for the second, which inserted
+301 and closed hold at both corners. After the second round setup at SS
+is -8.7 ps on one endpoint (TNS -8.7 ps): a read of
+``u_xbar.u_bank4.u_macro`` into ``u_xbar.return_data[242]_reg``, the
+crossbar's return path, timed on the SRAM's typical-only view (an
+estimate). The stage's gate (within 100 ps) passed and ``grt.odb`` was
+saved; the stage took 80 minutes. Design area 101,761 um2. T9 has no
+detailed route yet; T8's global route, on P10's views, had ended at
++5.0 ps.
 
 Why the first round's hold repair stopped after 41 buffers while T8's
 reached -1.7 ps at FF was not looked into.

@@ -22,9 +22,10 @@ hold on global-route parasitics (+5.0 ps at SS, +9.9 ps at FF); its
 detailed route was stopped at its sixteenth iteration (198 violations,
 converging slowly), so the top has no GDS or sign-off run beyond CI's
 checks yet. Run T9 started the top again on the signed-off partition's
-views: after the tree it reads -19.0 ps at SS and +2.1 ps at FF, and its
-global route had not finished its second repair round when this was
-written (`runs/top_route_4.rst`). The RTL is
+views: after its global route and two repair rounds it reads -8.7 ps at
+SS on one crossbar return path from an SRAM (an estimate: typical-only
+SRAM views) and +6.4 ps hold at FF, with no overflow
+(`runs/top_route_4.rst`); it has no detailed route yet. The RTL is
 not frozen: whether the crossbar return select needs a pipeline stage is
 decided on the routed top.
 

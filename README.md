@@ -43,8 +43,8 @@ report is under `build/signoff/sde_part/` after
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +4.9 ps in sign-off | P13 | met |
 | Partition hold at FF | >= 0 | +0.6 ps in sign-off | P13 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | +11.0 ps after the tree (placement parasitics), +5.0 ps after two repair rounds on global-route wires (T7 with one round: -69.9 ps) | T8 | open until routed |
-| Top hold at FF | >= 0 | +1.8 ps after the tree, +9.9 ps after repair at global route | T8 | not measured on the routed top |
+| Top setup at SS | WNS >= 0 at 909 ps | on P13's views: -19.0 ps after the tree, -8.7 ps after two repair rounds on global-route wires (T9); on P10's views +5.0 ps (T8) | T9, T8 | open |
+| Top hold at FF | >= 0 | on P13's views: +2.1 ps after the tree, +6.4 ps after repair at global route (T9) | T9 | not measured on the routed top |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles); CYCLES register 45,970 | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54% | 52.4% placed (P10), 60.2% routed | P13 | open (hold buffers) |

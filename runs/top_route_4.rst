@@ -48,9 +48,11 @@ T8 read -295.6 ps before repair and -41.1 ps after its first round, with
 hold at FF at -1.7 ps; T9's first round leaves hold at -48.9 ps at FF
 (-49.7 ps at SS), on SI pins of ``u_xbar.bank_wdata`` flops among others.
 
-The first round inserted only 41 hold buffers (margin 10 ps, at most 20%
-of the cells) and left 951 hold endpoints for the second, which inserted
-301 and closed hold at both corners. After the second round setup at SS
+The first round's hold repair ended at +3.7 ps (41 buffers; margin
+10 ps, RSZ-0064) on its own parasitics; after its legalization (up to
+500 sites) and the reroute of the touched nets the round read -48.9 ps
+at FF on 951 endpoints. The second round inserted 301 hold buffers and
+closed hold at both corners. After the second round setup at SS
 is -8.7 ps on one endpoint (TNS -8.7 ps): a read of
 ``u_xbar.u_bank4.u_macro`` into ``u_xbar.return_data[242]_reg``, the
 crossbar's return path, timed on the SRAM's typical-only view (an
@@ -59,5 +61,5 @@ saved; the stage took 80 minutes. Design area 101,761 um2. T9 has no
 detailed route yet; T8's global route, on P10's views, had ended at
 +5.0 ps.
 
-Why the first round's hold repair stopped after 41 buffers while T8's
-reached -1.7 ps at FF was not looked into.
+Which moves of the first round's legalization cost 50 ps of hold (T8's
+first round lost none) was not looked into.

@@ -115,9 +115,10 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.odb FORCE
 	$(call refresh_stamp,$(TOP_BUILD)/grt.stamp flow/sde/route.tcl $(COMMON_TCL))
 
-# The detailed route runs on ten threads, beside a partition run of four or
-# five; two detailed routes at once do not fit in the machine's memory.
-TOP_ROUTE_THREADS := 10
+# The detailed route runs on twelve threads with no partition run beside it,
+# leaving three cores for checks; two detailed routes at once do not fit in
+# the machine's memory.
+TOP_ROUTE_THREADS := 12
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) openroad -threads $(TOP_ROUTE_THREADS) -no_init -no_splash -exit \
 	  -log $(@D)/route.log flow/sde/route.tcl

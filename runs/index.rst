@@ -67,4 +67,8 @@ partition again from guides; its eco row is the second round's start
 on the final database: ``part_eco_3.rst``.
 T9 is the top on P13's views, to global route: ``top_route_4.rst``.
 
+Probes of clock skew across the hierarchy (T9's global-route netlist with
+P13's routed copies: 178.8 ps at SS) and of padding the partition's gated
+branches: ``part_cts_probe_1.rst``.
+
 M1, mutants at both levels: ``mutants_1.rst``.

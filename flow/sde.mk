@@ -119,9 +119,18 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.odb FORCE
 # leaving three cores for checks; two detailed routes at once do not fit in
 # the machine's memory.
 TOP_ROUTE_THREADS := 12
+# A route that ends with violations left is saved as route_failed.odb by
+# the script, which then stops. Its database goes on to fill, views, GDS
+# and sign-off all the same, so that the rest of sign-off runs on the
+# routed top and its drc and routing checks judge the violations; the
+# script's count is kept in route_violations.txt. A route that stops for
+# any other reason stops make.
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
+	rm -f $(@D)/route_failed.odb $(@D)/route_violations.txt
 	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) openroad -threads $(TOP_ROUTE_THREADS) -no_init -no_splash -exit \
-	  -log $(@D)/route.log flow/sde/route.tcl
+	  -log $(@D)/route.log flow/sde/route.tcl || \
+	  { test -f $(@D)/route_failed.odb && grep -a '^route: [0-9]* violations left' $(@D)/route.log > $(@D)/route_violations.txt; }
+	test -f $@ || cp $(@D)/route_failed.odb $@
 
 # FILL, VIEWS AND PARASITICS
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb FORCE

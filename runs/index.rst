@@ -45,6 +45,7 @@ P13    sde_part    signoff   +4.9       0          +0.6      0         0      59
 T9     sde         place     -103.8     -0.19      not run   not run   not    not read   top_route_4.rst
 T9     sde         cts       -19.0      -0.02      +2.1      not run   not    not read   top_route_4.rst
 T9     sde         grt       -8.7       -0.01      +6.4      0         not    not read   top_route_4.rst
+T10    sde         route     not read   not read   not read  0         6      not read   top_route_5.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -66,6 +67,9 @@ partition again from guides; its eco row is the second round's start
 (round 1's SPEF, before hold repair), its signoff row the sign-off run
 on the final database: ``part_eco_3.rst``.
 T9 is the top on P13's views, to global route: ``top_route_4.rst``.
+T10 is T9's detailed route, stopped at its 46th iteration with 6
+violations at ``u_part2``'s east edge and no database saved; its DRC
+figure is the router's marker count: ``top_route_5.rst``.
 
 Probes of clock skew across the hierarchy (T9's global-route netlist with
 P13's routed copies: 178.8 ps at SS) and of padding the partition's gated

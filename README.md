@@ -16,21 +16,29 @@ This is the first full pass. The partition is signed off: run P13's
 the rest not applicable), after an ECO of two rounds on the routed
 partition, each of which routes the whole partition again from its
 guides (`runs/part_eco_3.rst`). Its own rule report and utilization
-target are still open. The top (run T8, on P10's views) is placed, has
-its clock tree and a global route with no overflow that meets setup and
-hold on global-route parasitics (+5.0 ps at SS, +9.9 ps at FF); its
-detailed route was stopped at its sixteenth iteration (198 violations,
-converging slowly), so the top has no GDS or sign-off run beyond CI's
-checks yet. Run T9 started the top again on the signed-off partition's
-views: after its global route and two repair rounds it reads -8.7 ps at
-SS on one crossbar return path from an SRAM (an estimate: typical-only
-SRAM views) and +6.4 ps hold at FF, with no overflow
-(`runs/top_route_4.rst`); it has no detailed route yet. The RTL is
-not frozen: whether the crossbar return select needs a pipeline stage is
-decided on the routed top.
+target are still open. The top is not routed yet: run T9 placed it on
+the signed-off partition's views and globally routed it with no overflow
+(-8.7 ps at SS on one crossbar return path from an SRAM, an estimate on
+typical-only SRAM views, and +6.4 ps hold at FF; `runs/top_route_4.rst`),
+and its detailed route, T10, was stopped after 4 h 14 min at its 46th
+iteration with 6 violations left at `u_part2`'s east edge
+(`runs/top_route_5.rst`). The top therefore has no GDS or sign-off run
+beyond CI's checks.
+
+Core clock skew across the hierarchy is open and large: the own skew
+check, run on T9's global-route netlist with P13's routed copies (top
+wires without parasitics), reads 178.8 ps at SS against 100 ps. Inside
+the partition, the spread between clock-gate branches is 98.5 ps while
+each branch's own registers lie within a few ps; padding the branches on
+P13's routed parasitics brings their means within 17 ps (620 to 687
+buffers, before the new routing), which the next partition ECO is to
+take up (`runs/part_cts_probe_1.rst`). The RTL is not frozen: whether
+the crossbar return select needs a pipeline stage is decided on the
+routed top.
 
 Partition figures are from run P13 (the commit that adds
-`runs/part_eco_3.rst`) unless the table names P10, top figures from run T8 (`runs/top_route_3.rst`)
+`runs/part_eco_3.rst`) unless the table names P10, top figures from runs T9 and T10 (`runs/top_route_4.rst`,
+`runs/top_route_5.rst`, commit that adds the latter), T8 (`runs/top_route_3.rst`)
 and T5 to T7 (`runs/top_route_2.rst`), bench figures from the bench at the
 commit that adds coverage. Paths through the SRAMs rest on their
 typical-only timing views, and the IR drop on the SRAMs' locked powers, so
@@ -44,7 +52,7 @@ report is under `build/signoff/sde_part/` after
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +4.9 ps in sign-off | P13 | met |
 | Partition hold at FF | >= 0 | +0.6 ps in sign-off | P13 | met |
 | Top setup at SS | WNS >= 0 at 909 ps | on P13's views: -19.0 ps after the tree, -8.7 ps after two repair rounds on global-route wires (T9); on P10's views +5.0 ps (T8) | T9, T8 | open |
-| Top hold at FF | >= 0 | on P13's views: +2.1 ps after the tree, +6.4 ps after repair at global route (T9) | T9 | not measured on the routed top |
+| Top hold at FF | >= 0 | on P13's views: +2.1 ps after the tree, +6.4 ps after repair at global route (T9) | T9 | not measured on a routed top |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles); CYCLES register 45,970 | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54% | 52.4% placed (P10), 60.2% routed | P13 | open (hold buffers) |
@@ -52,13 +60,13 @@ report is under `build/signoff/sde_part/` after
 | Top size | about 18,000 cells, 36,000 ceiling | 42,841 synthesized | C4 | above the ceiling |
 | SLVT share | <= 35% per level | 0% (partition, routed) | P13 | met (partition) |
 | Channels between partitions | <= 12 um | 10.08 um | top floorplan | met |
-| Core clock skew across levels | <= 100 ps | 87 ps at SS on the top's tree with placement parasitics (flops and SRAM pins, partition copies with their insertion); not measured flat. The partition alone: 98.4 ps in its sign-off report | T7, P13 | open until measured flat |
+| Core clock skew across levels | <= 100 ps | 178.8 ps at SS by the own check on T9's global-route netlist (top wires without parasitics) with P13's routed copies; the partition alone 98.4 ps | T9, P13 | open |
 | Static IR drop | 1.0% partition, 1.5% top | partition 0.628% (estimate); top not run | P13 | met at partition |
 | Rule report (own script) | zero violations | partition: 1,236 clock-layer, 0 padding, 0 reserved-track | P13 | open |
 | Scan shift simulation (own script) | every chain flushes | partition routed netlist: 2 chains of 5,125, PASS; top on stitched netlists: 10 chains, PASS | P13, S1 | met at partition |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks pass); top not run past CI's checks | P13 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks pass); top not routed (T10 stopped with 6 router violations), no sign-off run past CI's checks | P13, T10 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -125,15 +133,25 @@ rows whose key has no colon are the project's own checks.
 
 ## Open items
 
-- The top has no detailed route, GDS, extracted timing or sign-off run
-  yet. T7's route ended with 3 M6 shorts at the ends of `u_part2`'s
-  supply pins, 0.54 um inside its east edge; the abstract now blocks
-  those end strips. T8's route (ten threads) was stopped after 2 h 41 min
-  at its sixteenth iteration with 198 violations, mostly on M3, where a
-  few heavy regions hold each iteration to about one busy thread
-  (`runs/top_route_3.rst`). A top route takes more than three hours on
-  this machine, so it needs a session of its own with nothing else
-  routing.
+- The top is not routed. T10's detailed route (twelve threads, from
+  T9's global route) fell from 23,762 violations to 6 by its 40th
+  iteration and then held there; it was stopped at its 46th iteration
+  after 4 h 14 min, with no database saved. The 6 violations sit at
+  `u_part2`'s east edge: top M6 wires ending against the copy's M6
+  obstruction (a short and end-of-line keep-out) and M3 shorts in the
+  crossbar's read-data wiring beside it. Next: a top-level M6 blockage of
+  a few tracks along each copy's edge, judged at global route, and a
+  route that carries a dirty result on to fill and sign-off rather than
+  running out the session (`runs/top_route_5.rst`).
+- Core clock skew across the hierarchy: 178.8 ps at SS (own check, T9's
+  global-route netlist with P13's routed copies, no top wire
+  parasitics) against 100 ps. Inside the partition the clock-gate
+  branches' means spread over 90 ps while each branch is tight; padding
+  at the tree stage does not help, since estimates there do not predict
+  the routed latencies (correlation 0.07 over 222 branches), so the
+  padding (`flow/common/branches.tcl`) belongs in the first ECO round on
+  the routed partition. At the top, the 2,914 registers without a clock
+  gate spread over 75.7 ps on their own (`runs/part_cts_probe_1.rst`).
 - The partition's sign-off margins are small: setup +4.9 ps at SS and
   hold +0.6 ps at FF (run P13). Routing the whole partition again in each
   ECO round moved hold by about 6 ps, so any later change to the

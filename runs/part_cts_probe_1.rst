@@ -88,11 +88,19 @@ figures) ran the procedure without new estimates (``estimate`` 0):
 - Branch means 306.4 to 399.0 ps at SS before (225 branches, the three
   SRAMs among them), 389.0 to 406.2 ps after six rounds, 687 buffers
   (about 40 um2 of BUFx2).
-- The new buffers' own wires carry no parasitics in this reading, and the
-  whole partition is routed again after the round, so the figure after
-  routing is not known. It was not routed here: an ECO round takes about
-  70 minutes on fourteen threads, which the top's detailed route held.
+- The new buffers' own wires carry no parasitics in this reading. The
+  probe then legalized the 620 buffers of its own run (the count differs
+  from 687 because scan enable was left free there, as in the ECO),
+  destroyed every wire and routed the whole partition again from new
+  guides at fourteen threads, as the ECO rounds do. Unlike P13's rounds,
+  which reached 0 violations in seven iterations, this route fell to
+  about 350 violations by its fifth iteration and stayed between 344 and
+  623 up to its 54th, after 77 minutes; it was stopped there with no
+  database written, so the routed skew after padding is not known. Why
+  it did not converge was not looked into (the marker report is written
+  only at the end); the 620 buffers placed beside their clock gates are
+  the first suspect.
 
-If routing keeps the branches near these means, the partition's register
+If a routed result keeps the branches near these means, the partition's register
 spread would fall from 98.5 ps to about the 17 ps between branch means
 plus the spread inside the widest branch.

@@ -31,8 +31,9 @@ wires without parasitics), reads 178.8 ps at SS against 100 ps. Inside
 the partition, the spread between clock-gate branches is 98.5 ps while
 each branch's own registers lie within a few ps; padding the branches on
 P13's routed parasitics brings their means within 17 ps (620 to 687
-buffers, before the new routing), which the next partition ECO is to
-take up (`runs/part_cts_probe_1.rst`). The RTL is not frozen: whether
+buffers, before new routing; a probe route of the padded partition did
+not converge, stopped at about 380 violations), which the next partition
+ECO is to take up (`runs/part_cts_probe_1.rst`). The RTL is not frozen: whether
 the crossbar return select needs a pipeline stage is decided on the
 routed top.
 

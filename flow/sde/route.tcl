@@ -15,9 +15,13 @@ load_stage grt
 set_routing_layers -signal M2-M7 -clock M4-M7
 # A marker report every fourth iteration shows where a slow route stands:
 # T8 was stopped at its sixteenth iteration with none written.
+# The route ends after 40 iterations. In T10 (twelve threads, 64 allowed)
+# the count fell to 5 by the 40th iteration, after 3 h 17 min, and then
+# held at 5 to 6 while each stubborn-tiles iteration took over 20 minutes;
+# the violations left are judged by fill, GDS and sign-off downstream.
 detailed_route \
   -output_drc $::build/route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter 40 \
   -drc_report_iter_step 4 \
   -save_guide_updates \
   -verbose 1

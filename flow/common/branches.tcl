@@ -144,3 +144,23 @@ proc balance_clock_branches {clock_name buffer_name tolerance_ps max_rounds {est
   puts "clock: $added buffers pad the branches of $clock_name"
   return $added
 }
+
+# The pad buffers as database instances, for legalization. A buffer put on
+# a net inside a kept module (sde_lane) takes that module's path and a
+# number after the name given, such as g_lane[0].u_lane/clkbuf_branch_1515493:
+# matched on the top-level prefix alone, 67 of 687 buffers were left
+# unlegalized on other cells, and the router could not clear about 200 M1
+# shorts there (probe on P13). Stops unless exactly the expected number is
+# found.
+proc clock_branch_pads {expected} {
+  set pads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {(^|/)clkbuf_branch_[0-9]+$} [$inst getName]]} {
+      lappend pads $inst
+    }
+  }
+  if {[llength $pads] != $expected} {
+    error "clock: found [llength $pads] pad buffers, expected $expected"
+  }
+  return $pads
+}

@@ -60,11 +60,93 @@ foreach clock_name [lreverse $clock_names] {
   }
 }
 
-# STRIP ORDER
-# Flops are taken in horizontal strips of five rows, left to right and then
-# right to left, which keeps each scan wire to a few microns.
-set strip [expr {5 * 0.270}]
-set flops {}
+# CHAIN ORDER
+# Within each functional clock, the flops are taken one clock branch at a
+# time: a branch is the flops behind one clock gate, or those on the clock
+# net itself where no gate lies on the way. On the signed-off partition
+# (run P13), whose chains went in five-row strips regardless of branch, 7,209
+# of the 10,248 scan hops joined flops of different branches, and those hops
+# carried 6,540 hold buffers; the 3,039 hops inside one branch carried 21.
+# The gates' branches end up tens of picoseconds apart after routing, while
+# the flops behind one gate stay within a few.
+#
+# Branches follow one another by the nearest flop to the current chain end.
+# Inside a branch the chain goes to the nearest flop next, then 2-opt
+# shortens it; a branch of more than 300 flops (a level's ungated registers)
+# is taken in strips of five rows, left to right and then right to left.
+# On P13's placement this ordering gave 24.1 mm of scan wire with 181
+# branch changes, against 16.4 mm and 7,184 changes in strips.
+proc clock_branch_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Open path through the points {x y name}, from the one nearest to start.
+proc nearest_path {points start} {
+  set path {}
+  set current $start
+  while {[llength $points] > 0} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach point $points {
+      set distance [manhattan $current $point]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    set current [lindex $points $best]
+    lappend path $current
+    set points [lreplace $points $best $best]
+  }
+  # 2-opt on the open path, the first point kept.
+  set count [llength $path]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set i 1} {$i < $count - 1} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        set before [manhattan [lindex $path [expr {$i - 1}]] [lindex $path $i]]
+        set after [manhattan [lindex $path [expr {$i - 1}]] [lindex $path $j]]
+        if {$j + 1 < $count} {
+          set before [expr {$before + [manhattan [lindex $path $j] [lindex $path [expr {$j + 1}]]]}]
+          set after [expr {$after + [manhattan [lindex $path $i] [lindex $path [expr {$j + 1}]]]}]
+        }
+        if {$after < $before - 1e-9} {
+          set path [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
+          set improved 1
+        }
+      }
+    }
+  }
+  return $path
+}
+
+proc strip_path {points} {
+  set strip [expr {5 * 0.270}]
+  set keyed {}
+  foreach point $points {
+    lassign $point x y
+    set row [expr {int($y / $strip)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $point]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap item $keyed {lindex $item 2}]
+}
+
+set branches [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -74,16 +156,54 @@ foreach inst [$block getInsts] {
     error "stitch: flop $name has no functional clock"
   }
   lassign [$inst getLocation] x y
-  set x_um [expr {double($x) / $dbu}]
-  set y_um [expr {double($y) / $dbu}]
-  set row [expr {int($y_um / $strip)}]
-  set key [expr {$row % 2 ? -$x_um : $x_um}]
-  lappend flops [list [lsearch $clock_names [dict get $group_of $name]] $row $key $name]
+  set clock_index [lsearch $clock_names [dict get $group_of $name]]
+  dict lappend branches [list $clock_index [clock_branch_of $inst]] \
+    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $name]
 }
-# Tcl sorts are stable, so the last key sorts first.
-set flops [lsort -real -index 2 $flops]
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
+
+set flops {}
+set branch_count 0
+set current {0.0 0.0}
+foreach clock_index [lsort -integer -unique [lmap key [dict keys $branches] {lindex $key 0}]] {
+  set left [dict filter $branches script {key points} {expr {[lindex $key 0] == $clock_index}}]
+  while {[dict size $left] > 0} {
+    set best {}
+    set best_distance Inf
+    dict for {key points} $left {
+      foreach point $points {
+        set distance [manhattan $current $point]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $key
+        }
+      }
+    }
+    set points [dict get $left $best]
+    dict unset left $best
+    if {[llength $points] > 300} {
+      set path [strip_path $points]
+    } else {
+      set path [nearest_path $points $current]
+    }
+    foreach point $path {
+      lappend flops [list $clock_index 0 0 [lindex $point 2]]
+    }
+    set current [lindex $path end]
+    incr branch_count
+  }
+}
+set wire 0.0
+set previous {}
+foreach member $flops {
+  set inst [$block findInst [lindex $member 3]]
+  lassign [$inst getLocation] x y
+  set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  if {$previous ne {}} {
+    set wire [expr {$wire + [manhattan $previous $point]}]
+  }
+  set previous $point
+}
+puts [format "stitch: %d clock branches, scan order %.0f um end to end" $branch_count $wire]
 
 # CHAINS
 set chain_count 0

@@ -61,12 +61,13 @@ From P13's placement to global route
 
 P13's placement (``place.odb``, unchanged) was stitched with the new order
 and run through the tree and the first global-route round with the flow's
-scripts at three threads (``probe/p14``), against P10's record of the same
-stages at eight threads (P13's own stage logs were overwritten; P13 took
-P10's stages up to the detailed route, ``part_eco_2.rst``):
+scripts at three threads, against P13's tree stage (its log, read before a
+later run overwrote it) and P10's record of the first global-route round
+(P13's global-route logs were overwritten). A run of the same tree stage at
+eight threads gave the probe's figures exactly.
 
 =====================  ==================  ==================
-Stage                  P10 (strip order)   Probe (branch order)
+Stage                  P13/P10 (strips)    Probe (branch order)
 =====================  ==================  ==================
 after the tree         +1.1 / -0.8 ps      +2.1 / +0.2 ps
   hold buffers         5,327               1,712

@@ -59,29 +59,53 @@ changes.
 From P13's placement to global route
 ------------------------------------
 
-P13's placement (``place.odb``, unchanged) was stitched with the new order
-and run through the tree and the first global-route round with the flow's
-scripts at three threads, against P13's tree stage (its log, read before a
-later run overwrote it) and P10's record of the first global-route round
-(P13's global-route logs were overwritten). A run of the same tree stage at
-eight threads gave the probe's figures exactly.
+P13's placement (``place.odb``, unchanged) was stitched twice, with the
+strip order (the flow before this change) and with the new order, and each
+was run through the tree and the first global-route round with the flow's
+scripts at three threads. The strip-order baseline reproduced P13's and
+P10's figures for both stages exactly, and a run of the new order's tree
+stage at eight threads gave the probe's figures exactly, so these stages
+do not depend on the thread count.
 
 =====================  ==================  ==================
-Stage                  P13/P10 (strips)    Probe (branch order)
+Stage                  Strip order (P13)   Branch order
 =====================  ==================  ==================
 after the tree         +1.1 / -0.8 ps      +2.1 / +0.2 ps
   hold buffers         5,327               1,712
   design area          12,752 um2, 63%     12,488 um2, 62%
 global route round 1   -150.2 / -20.0 ps   +5.5 / +4.7 ps
   hold buffers         73 more             582 more
-  design area          65%                 12,564 um2, 62%
+  design area          13,082 um2, 65%     12,564 um2, 62%
+  extra GRT iterations 118                 62 and 3
 =====================  ==================  ==================
 
-Setup at SS / hold at FF on estimated parasitics. Global routing needed 62
-extra iterations to clear its overflow in the probe and ended with none
-(one clock net's non-default rule was dropped to relieve congestion,
-GRT-0273). Detailed routing, the ECO rounds and the routed utilization of
-the new order are not known yet: they need the partition's full run.
+Setup at SS / hold at FF on estimated parasitics after each stage's
+repair. Both orders need the global router's extra iterations to clear
+overflow (both end with none), and in both it dropped the non-default
+rule of a clock net to relieve congestion (GRT-0273: the strip order on
+two ``u_buffer.g_column_entry[1]`` clock nets, the branch order on one
+``pre_clk`` net of lane 2), so the longer scan wires did not add
+congestion that the router reports.
+
+Second global-route round
+-------------------------
+
+The new order's second round (``grepair.tcl``) stopped inside setup repair
+with GRT-0228 (a horizontal edge usage of 65,534 against a limit of 3,300,
+an underflow in the incremental global route). Its fresh global route had
+put the design at -241.5 ps setup (379 endpoints) and -257.7 ps hold, the
+hold on ``u_buffer.column_entry[445]_reg/D``: the capture clock took
+237 ps through ``clkbuf_leaf_4_clk_core`` (a long wire from
+``delaybuf_26_clk_core``) and 113 ps on one leaf wire with 338 ps of slew,
+against 14 ps or so elsewhere. P13's own second round had started at
+-88.4 ps setup and -79.4 ps hold, also on a ``u_buffer.column_entry`` flop
+(its log). A variant without the incremental global route (a full global
+route after legalizing) ran past setup repair (-130.9 ps left) and was
+stopped in hold repair. So the clock wiring of ``u_buffer``'s column
+entries in a crowded global route, not the scan order, is what breaks the
+second round; the partition's next full run has to settle both the
+crash and those clock nets. Detailed routing, the ECO rounds and the
+routed utilization of the new order are not known yet.
 
 Pad buffers left unlegalized
 ----------------------------

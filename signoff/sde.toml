@@ -43,6 +43,83 @@ module = "sde_regfile"
 text = ["if (collision_q) begin"]
 reason = "COLLISION is only set by a bank clash, which the lockstep partitions never produce"
 
+# Chain 9 changes clock tree twice, and a lockup latch holds the shifted bit
+# for half a cycle at each change.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches where a chain passes from one clock tree to another"
+
+# Every writable register field lies in bits 15:0, and bits that a write does
+# not define are ignored (Interface, section 6.1).
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register field lies above bit 15, and undefined bits of a write are ignored"
+
+# CLOCK-DOMAIN CROSSINGS (Specification, sections 7 and 8)
+# The register handshake passes one level each way, the done event a toggle,
+# and each FIFO a Gray pointer each way; the top bit of a FIFO's binary read
+# count equals its Gray bit, and synthesis keeps one register for both.
+[[crossing]]
+scheme = "synchroniser"
+from = ["req_level_reg", "ack_level_reg"]
+reason = "register handshake levels, synchronised into the core and back into clk_reg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_done.toggle_reg"]
+reason = "done toggle from the core into clk_reg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_fifo.rd_gray[*]_reg", "u_in_fifo.rd_bin[3]_reg", "u_in_fifo.u_wr_ptr_sync.d[*]_reg", "u_out_fifo.rd_gray[*]_reg", "u_out_fifo.rd_bin[3]_reg", "u_out_fifo.u_wr_ptr_sync.d[*]_reg"]
+reason = "Gray read and write pointers of the input and output FIFOs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_stream_n"]
+to = ["u_stream_abort_sync.meta_reg", "u_stream_abort_sync.stable_reg", "u_stream_rst_sync.meta_reg", "u_stream_rst_sync.stable_reg"]
+reason = "stream reset, asynchronous assertion, synchronous release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_rst_core_sync.meta_reg", "u_reg_rst_core_sync.stable_reg", "u_reg_rst_stream_sync.meta_reg", "u_reg_rst_stream_sync.stable_reg", "u_reg_rst_sync.meta_reg", "u_reg_rst_sync.stable_reg"]
+reason = "register reset, asynchronous assertion, synchronous release in each domain it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_rst_stream_sync.meta_reg", "u_core_rst_stream_sync.stable_reg", "u_core_rst_sync.meta_reg", "u_core_rst_sync.stable_reg"]
+reason = "core reset, asynchronous assertion, synchronous release in each domain it clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hold_write_reg", "hold_addr[*]_reg", "hold_wdata[*]_reg"]
+to = ["u_regfile.access_write_reg", "u_regfile.access_addr[*]_reg", "u_regfile.access_wdata[*]_reg"]
+reason = "request fields held in clk_reg while req_level is high; the core takes them behind its synchronised req_level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata[*]_reg"]
+to = ["port_rdata[*]_reg"]
+reason = "read data held in the core until the acknowledge; clk_reg takes it behind its synchronised ack_level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_in_fifo.storage[*][*]_reg", "u_out_fifo.storage[*][*]_reg"]
+to = ["beat_data[*]_reg", "beat_first_reg", "out_word[*]_reg"]
+reason = "FIFO words, read only behind the synchronised Gray write pointer"
+
+# The last flop of chain 9 is a clk_reg register, and its scan output is timed
+# against clk_core in the functional mode (below), where nothing samples it.
+[[crossing]]
+scheme = "other"
+from = ["hold_wdata[*]_reg"]
+to = ["scan_out"]
+reason = "scan output: only the tester samples it, in shift mode"
+
 # Outside shift nothing samples the scan outputs, but the last scan flops
 # still drive them. In functional mode they get the share of the core period
 # that every partition port leaves outside, 40% (364 ps), so that they stay

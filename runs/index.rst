@@ -46,6 +46,10 @@ T9     sde         place     -103.8     -0.19      not run   not run   not    no
 T9     sde         cts       -19.0      -0.02      +2.1      not run   not    not read   top_route_4.rst
 T9     sde         grt       -8.7       -0.01      +6.4      0         not    not read   top_route_4.rst
 T10    sde         route     not read   not read   not read  0         6      not read   top_route_5.rst
+T11    sde         route     -113.7     -2.54      -15.8     0         5      54,620     top_route_6.rst
+T11    sde         signoff   -113.7     -2.54      -15.8     0         5      54,620     top_route_6.rst
+S2     sde_part    cts       +2.1       0          +0.2      not run   not    not read   part_stitch_probe_1.rst
+S2     sde_part    grt       +5.5       0          +4.7      0         not    not read   part_stitch_probe_1.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -70,6 +74,14 @@ T9 is the top on P13's views, to global route: ``top_route_4.rst``.
 T10 is T9's detailed route, stopped at its 46th iteration with 6
 violations at ``u_part2``'s east edge and no database saved; its DRC
 figure is the router's marker count: ``top_route_5.rst``.
+
+T11 is T9's detailed route ended after 40 iterations with 5 violations,
+then fill, GDS and the top's first sign-off run (SIGNOFF FAIL); its route
+row is the final stage's extraction, its DRC figure the router's count,
+its cells the routed targets check's count: ``top_route_6.rst``.
+S2 is a probe of the scan order by clock branch on P13's placement, at
+three threads, through the first global-route round:
+``part_stitch_probe_1.rst``.
 
 Probes of clock skew across the hierarchy (T9's global-route netlist with
 P13's routed copies: 178.8 ps at SS) and of padding the partition's gated

@@ -16,58 +16,73 @@ This is the first full pass. The partition is signed off: run P13's
 the rest not applicable), after an ECO of two rounds on the routed
 partition, each of which routes the whole partition again from its
 guides (`runs/part_eco_3.rst`). Its own rule report and utilization
-target are still open. The top is not routed yet: run T9 placed it on
-the signed-off partition's views and globally routed it with no overflow
-(-8.7 ps at SS on one crossbar return path from an SRAM, an estimate on
-typical-only SRAM views, and +6.4 ps hold at FF; `runs/top_route_4.rst`),
-and its detailed route, T10, was stopped after 4 h 14 min at its 46th
-iteration with 6 violations left at `u_part2`'s east edge
-(`runs/top_route_5.rst`). The top therefore has no GDS or sign-off run
-beyond CI's checks.
+target are still open.
 
-Core clock skew across the hierarchy is open and large: the own skew
-check, run on T9's global-route netlist with P13's routed copies (top
-wires without parasitics), reads 178.8 ps at SS against 100 ps. Inside
-the partition, the spread between clock-gate branches is 98.5 ps while
-each branch's own registers lie within a few ps; padding the branches on
-P13's routed parasitics brings their means within 17 ps (620 to 687
-buffers, before new routing; a probe route of the padded partition did
-not converge, stopped at about 380 violations), which the next partition
-ECO is to take up (`runs/part_cts_probe_1.rst`). The RTL is not frozen: whether
-the crossbar return select needs a pipeline stage is decided on the
-routed top.
+The top is routed and has been through sign-off once, and it is not
+signed off. Run T11 (`runs/top_route_6.rst`) took T9's global route on
+the signed-off partition's views through 40 detailed-route iterations
+(3 h 18 min) to 5 router violations at `u_part2`'s east edge, then fill,
+GDS and `signoff run signoff/sde.toml`: SIGNOFF FAIL. Setup misses by
+113.7 ps at SS on the crossbar's return data, from the bank-select
+registers through a fan-out of about 100 (T9 had read -8.7 ps there on
+global-route wires); hold misses by 15.8 ps at FF in func mode and by
+787.5 ps in shift mode on the functional inputs of the stream-domain
+synchronisers; the static drop is 7.4% (VDD) and 8.9% (VSS) against
+1.5% at the decimator's column-sum SRAMs; 127 data pins exceed the slew
+limit; the route's M3 short shows in LVS; one scan output's register has
+0.55 ns of port skew in shift mode; two scan hops between clock domains
+have no bound in func mode; 48 drc markers (M5 may not bend) lie at the
+south edge. 19 checks pass, among them the bench, gate-level simulation,
+equivalence, mutants, power (211.1 mW) and grid. The own checks on the routed top read a
+core clock skew across the hierarchy of 172.8 ps at SS (109.5 ps at FF)
+against 100 ps, and 1,546 clock-layer violations in its rule report; the
+scan shift simulation passes on all ten chains, and SLVT share and the
+channels between the copies meet their targets.
+
+The RTL is not frozen: the routed top shows that the crossbar's return
+select needs a pipeline stage or copies of its select registers.
+
+Since P13, the scan stitch takes one clock branch at a time
+(`runs/part_stitch_probe_1.rst`): on P13's placement it cut the hold
+buffers after the tree from 5,327 to 1,712 and the area after the first
+global-route round from 13,082 to 12,564 um2. The partition has not been
+run through it yet; its second global-route round stopped in a probe on
+a crash of the incremental global route (GRT-0228), over a badly routed
+clock net of `u_buffer`'s column entries. The partition's figures below
+are P13's, made by the strip order.
 
 Partition figures are from run P13 (the commit that adds
-`runs/part_eco_3.rst`) unless the table names P10, top figures from runs T9 and T10 (`runs/top_route_4.rst`,
-`runs/top_route_5.rst`, commit that adds the latter), T8 (`runs/top_route_3.rst`)
-and T5 to T7 (`runs/top_route_2.rst`), bench figures from the bench at the
-commit that adds coverage. Paths through the SRAMs rest on their
-typical-only timing views, and the IR drop on the SRAMs' locked powers, so
-every figure that includes them is an estimate. The partition's sign-off
-report is under `build/signoff/sde_part/` after
-`signoff run signoff/sde_part.toml`; its main figures are in
+`runs/part_eco_3.rst`) unless the table names P10; top figures are from
+run T11 (flow at commit 4f2943b, record and sign-off figures in the
+commit that adds `runs/top_route_6.rst`), T9 (`runs/top_route_4.rst`)
+and earlier top runs where named; bench figures are from the bench at
+the commit that adds coverage. Paths through the SRAMs rest on their
+typical-only timing views, and the IR drop on the SRAMs' locked powers,
+so every figure that includes them is an estimate. Each level's sign-off
+report is under `build/signoff/LEVEL/` after
+`signoff run signoff/LEVEL.toml`; the main figures are in
 `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +4.9 ps in sign-off | P13 | met |
 | Partition hold at FF | >= 0 | +0.6 ps in sign-off | P13 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | on P13's views: -19.0 ps after the tree, -8.7 ps after two repair rounds on global-route wires (T9); on P10's views +5.0 ps (T8) | T9, T8 | open |
-| Top hold at FF | >= 0 | on P13's views: +2.1 ps after the tree, +6.4 ps after repair at global route (T9) | T9 | not measured on a routed top |
+| Top setup at SS | WNS >= 0 at 909 ps | routed: -113.7 ps in sign-off (101 endpoints, crossbar return data), -116.8 ps in the own flat timing; -8.7 ps at global route (T9) | T11, T9 | open |
+| Top hold at FF | >= 0 | routed: -15.8 ps in func mode (34 endpoints), -482.9 ps in shift mode (stream-domain synchronisers' D inputs; -787.5 ps at SS) | T11 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles); CYCLES register 45,970 | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54% | 52.4% placed (P10), 60.2% routed | P13 | open (hold buffers) |
 | Partition size | about 26,000 cells | 46,698 synthesized | P10 | far above the estimate |
 | Top size | about 18,000 cells, 36,000 ceiling | 42,841 synthesized | C4 | above the ceiling |
-| SLVT share | <= 35% per level | 0% (partition, routed) | P13 | met (partition) |
-| Channels between partitions | <= 12 um | 10.08 um | top floorplan | met |
-| Core clock skew across levels | <= 100 ps | 178.8 ps at SS by the own check on T9's global-route netlist (top wires without parasitics) with P13's routed copies; the partition alone 98.4 ps | T9, P13 | open |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.628% (estimate); top not run | P13 | met at partition |
-| Rule report (own script) | zero violations | partition: 1,236 clock-layer, 0 padding, 0 reserved-track | P13 | open |
-| Scan shift simulation (own script) | every chain flushes | partition routed netlist: 2 chains of 5,125, PASS; top on stitched netlists: 10 chains, PASS | P13, S1 | met at partition |
+| SLVT share | <= 35% per level | 0% at both levels, routed | P13, T11 | met |
+| Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T11 | met |
+| Core clock skew across levels | <= 100 ps | 172.8 ps at SS, 109.5 ps at FF, by the own check on both routed netlists with every copy's parasitics; the partition alone 98.4 ps | T11, P13 | open |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.628%; top 7.38% VDD, 8.94% VSS at the column-sum SRAMs (estimates) | P13, T11 | met at partition, open at top |
+| Rule report (own script) | zero violations | partition: 1,236 clock-layer, 0 padding, 0 reserved-track; top: 1,546 clock-layer, 0, 0 | P13, T11 | open |
+| Scan shift simulation (own script) | every chain flushes | routed netlists: partition 2 chains of 5,125, top 10 chains (two lockup latches in chain 9), PASS | P13, T11 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks pass); top not routed (T10 stopped with 6 router violations), no sign-off run past CI's checks | P13, T10 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks pass); top SIGNOFF FAIL, 19 checks pass (slack, electrical, clocks, ir, lvs, routing, drc, constrained fail; structure and crossings pass once listed) | P13, T11 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -102,7 +117,7 @@ of their inputs changes, never on a date alone.
     make xcheck               # targets-LEVEL, skew, flat-timing and their planted targets
 
 The partition's back end runs on eight threads, its ECO alone on
-fourteen, the top's detailed route on ten and the rest on four, always at
+fourteen, the top's detailed route on twelve and the rest on four, always at
 those counts, so that results repeat. The top's stages read the partition's views as make finds them;
 runs T7 and T8 were made while the partition's own stages were current.
 `make eco-sde_part` runs the partition's ECO on its routed database (two
@@ -134,25 +149,34 @@ rows whose key has no colon are the project's own checks.
 
 ## Open items
 
-- The top is not routed. T10's detailed route (twelve threads, from
-  T9's global route) fell from 23,762 violations to 6 by its 40th
-  iteration and then held there; it was stopped at its 46th iteration
-  after 4 h 14 min, with no database saved. The 6 violations sit at
-  `u_part2`'s east edge: top M6 wires ending against the copy's M6
-  obstruction (a short and end-of-line keep-out) and M3 shorts in the
-  crossbar's read-data wiring beside it. Next: a top-level M6 blockage of
-  a few tracks along each copy's edge, judged at global route, and a
-  route that carries a dirty result on to fill and sign-off rather than
-  running out the session (`runs/top_route_5.rst`).
-- Core clock skew across the hierarchy: 178.8 ps at SS (own check, T9's
-  global-route netlist with P13's routed copies, no top wire
-  parasitics) against 100 ps. Inside the partition the clock-gate
-  branches' means spread over 90 ps while each branch is tight; padding
+- The top fails sign-off (run T11, `runs/top_route_6.rst`), each miss in
+  `signoff/pending`: setup -113.7 ps at SS on the crossbar's return data
+  (the bank-select registers fan out to about 100 loads through two
+  buffers, 252 ps), which calls for an RTL change (a pipeline stage or
+  copies of the select registers); hold in shift mode (-787.5 ps at SS)
+  on the functional D inputs of the stream-domain synchronisers, whose
+  tree hangs behind the test clock mux with 1,481 ps of insertion against
+  628 ps for the core tree, and in func mode (-15.8 ps at FF on 34 scan
+  hops in the crossbar); static drop of 7.4% and 8.9% at the column-sum
+  SRAMs by the south edge, where the supply path was not looked into;
+  127 data pins over the slew limit, as the top has no repair after its
+  detailed route; 0.55 ns of port skew on the register behind
+  `scan_out[9]` in shift mode; two scan hops between clock domains with
+  no bound in func mode; 48 drc markers of M5.AUX.3 at the south edge;
+  and the route's 5 violations at `u_part2`'s east edge (top M6 wires
+  ending against the copy's obstruction, an M3 short in the crossbar read
+  data, also seen by LVS).
+- Core clock skew across the hierarchy: 172.8 ps at SS and 109.5 ps at FF
+  on the routed top with every copy's parasitics (own check), against
+  100 ps. The top's registers come about 60 ps after the copies', and
+  inside each copy the clock-gate branches' means spread over about 90 ps
+  while each branch is tight. Padding the branches belongs in the first
+  ECO round on the routed partition (`flow/common/branches.tcl`); padding
   at the tree stage does not help, since estimates there do not predict
-  the routed latencies (correlation 0.07 over 222 branches), so the
-  padding (`flow/common/branches.tcl`) belongs in the first ECO round on
-  the routed partition. At the top, the 2,914 registers without a clock
-  gate spread over 75.7 ps on their own (`runs/part_cts_probe_1.rst`).
+  the routed latencies (`runs/part_cts_probe_1.rst`). The first probe
+  route of a padded partition had left 67 pad buffers unlegalized; that
+  is mended, and the padded route is not judged yet
+  (`runs/part_stitch_probe_1.rst`).
 - The partition's sign-off margins are small: setup +4.9 ps at SS and
   hold +0.6 ps at FF (run P13). Routing the whole partition again in each
   ECO round moved hold by about 6 ps, so any later change to the
@@ -167,18 +191,20 @@ rows whose key has no colon are the project's own checks.
   (a 6.3 um M3 segment 13 um from any pin of `delaynet_26_clk_core`)
   while M5 and M6 are 20% used, so the clock layer range that the flow
   sets is not held there; 210 of the 573 trunk nets have a violation.
-- Partition utilization is 60.2% routed against 54%, from about 6,000
-  hold buffers, most of them on scan paths between neighbouring flops.
-  Stitching by clock branch instead of by location alone would remove
-  most of these paths.
+- Partition utilization is 60.2% routed against 54% (P13), from about
+  10,000 hold buffers, 6,561 of them on scan hops between clock-gate
+  branches. The stitch now takes one clock branch at a time; at global
+  route that gave 62% against 65% of the core in OpenROAD's measure. The
+  partition's next full run must also settle the crash of the incremental
+  global route in its second repair round (GRT-0228) and the clock nets
+  of `u_buffer`'s column entries, one of which that round's global route
+  took on a long detour (`runs/part_stitch_probe_1.rst`).
 - The partition is 1.8 times its cell estimate and the top 2.4 times
   (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells at 5,
   46,021 at 6, 51,469 at 7 at first synthesis). Nothing was padded or cut.
-- Not run: flat timing and skew across the hierarchy (they need the top's
-  final netlist), the top's IR drop, rule report, routed targets and scan
-  shift on its routed netlist, and the planted-fault targets of skew, flat
-  timing and the top's routed targets. The rule report's planted target
-  passes on P13's routed partition (each count rises by one).
+- The planted-fault targets of skew and flat timing fail as they must,
+  but so do the clean top's checks, so at the top they show only that
+  the checks can fail.
 - The bench's runs take about 40 s against the 40 s budget on a loaded
   machine (51 s once in this round), and only the workload run has
   asynchronous clock edges; the others lock the stream and register

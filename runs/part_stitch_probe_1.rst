@@ -123,3 +123,21 @@ cells would explain; whether the padded partition now routes clean is not
 known yet. ``clock_branch_pads`` in ``flow/common/branches.tcl`` now finds
 the buffers at any level and stops unless it finds as many as were added
 (seen to stop on the padded database when told to expect 686).
+
+Padding in the ECO's first round
+--------------------------------
+
+The flow's ECO round 1 (``flow/sde_part/eco.tcl``) was run on P13's routed
+partition and its SPEF with the branch padding put ahead of its own edits
+(eight threads, a probe; the change is not committed). Padding added 754
+buffers and put the 225 branch means at 390.1 to 413.2 ps on the routed
+parasitics it started from; with every pad buffer legalized, the whole
+partition then routed again to 0 violations in four iterations. Extracted
+again, the registers spread over 90.8 ps at SS (P13: 98.4 ps) and 65.3 ps
+at FF, the branch means over 394.7 to 472.1 ps, and the round read setup
+-74.2 ps and hold -80.2 ps before any repair. Routing the partition again
+moves the branch means by tens of picoseconds, so padding measured on the
+wiring before a reroute does not survive the reroute; the padding stays
+out of the flow, and a balance that holds after routing (padding on the
+final wiring with an incremental route of the pad nets only, or a tree
+whose gated branches the builder balances) is still to be found.

@@ -174,8 +174,10 @@ rows whose key has no colon are the project's own checks.
   ECO round on the routed partition (`flow/common/branches.tcl`); padding
   at the tree stage does not help, since estimates there do not predict
   the routed latencies (`runs/part_cts_probe_1.rst`). The first probe
-  route of a padded partition had left 67 pad buffers unlegalized; that
-  is mended, and the padded route is not judged yet
+  route of a padded partition had left 67 pad buffers unlegalized; with
+  that mended, the padded partition routed clean, but the reroute moved
+  the branch means again (394.7 to 472.1 ps, registers over 90.8 ps
+  against 98.4 ps), so padding before a whole reroute does not hold
   (`runs/part_stitch_probe_1.rst`).
 - The partition's sign-off margins are small: setup +4.9 ps at SS and
   hold +0.6 ps at FF (run P13). Routing the whole partition again in each

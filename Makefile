@@ -106,11 +106,14 @@ $(PART_BUILD)/$(PART)_%.lib: $(PART_BUILD)/abstract.stamp
 BACK_THREADS := 8
 BACK_OPENROAD := openroad -threads $(BACK_THREADS) -no_init -no_splash -exit
 
+PART_SCAN_ORDER := strips
+
 $(PART_BUILD)/stitch.stamp: $(PART_BUILD)/place.odb FORCE
-	$(call refresh_stamp,$(PART_BUILD)/place.stamp flow/common/stitch.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+	$(call refresh_stamp,$(PART_BUILD)/place.stamp flow/common/stitch.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc,$(PART_SCAN_ORDER))
 
 $(PART_BUILD)/stitch.odb: $(PART_BUILD)/stitch.stamp
-	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) SDC=flow/sdc/$(PART).func.sdc $(BACK_OPENROAD) -log $(@D)/stitch.log flow/common/stitch.tcl
+	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) SDC=flow/sdc/$(PART).func.sdc SCAN_ORDER=$(PART_SCAN_ORDER) \
+	  $(BACK_OPENROAD) -log $(@D)/stitch.log flow/common/stitch.tcl
 
 $(PART_BUILD)/cts.stamp: $(PART_BUILD)/stitch.odb FORCE
 	$(call refresh_stamp,$(PART_BUILD)/stitch.stamp flow/$(PART)/cts.tcl flow/common/clock.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)

@@ -60,12 +60,13 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/pdn.odb flow/sde/bumps.tcl $(TOP_T
 # The top's own chains are scan_in[9:8]. The lower ports pass through the
 # partition copies.
 TOP_FIRST_CHAIN := 8
+TOP_SCAN_ORDER := branches
 
 $(TOP_BUILD)/stitch.stamp: $(TOP_BUILD)/place.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/place.stamp flow/common/stitch.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc,$(TOP_FIRST_CHAIN))
+	$(call refresh_stamp,$(TOP_BUILD)/place.stamp flow/common/stitch.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc,$(TOP_FIRST_CHAIN) $(TOP_SCAN_ORDER))
 
 $(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/stitch.stamp
-	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) SDC=flow/sdc/$(TOP).func.sdc FIRST_CHAIN=$(TOP_FIRST_CHAIN) \
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) SDC=flow/sdc/$(TOP).func.sdc FIRST_CHAIN=$(TOP_FIRST_CHAIN) SCAN_ORDER=$(TOP_SCAN_ORDER) \
 	  $(OPENROAD) -log $(@D)/stitch.log flow/common/stitch.tcl
 
 # PARTITION INSERTION DELAY

@@ -288,11 +288,15 @@ module sde_xbar import sde_pkg::*; (
   logic [PARTS-1:0][BANK_W-1:0] read_bank;
   logic [PARTS-1:0]             read_ready;
 
-  // One copy of the return select for each 42-bit field, because a single
-  // select flop driving all 126 bits of the 8:1 mux left the return path
-  // without margin at placement. The keep sits on the registers, since one
-  // on the wire alone lets synthesis merge them.
-  logic [PARTS-1:0][2:0][BANK_W-1:0] field_bank;
+  // One copy of the return select for each 14 bits of the mux. With one
+  // copy a field, each select bit still reached about 100 mux inputs through
+  // two buffers, and the routed top missed setup there by 114 ps. The keep
+  // sits on the registers, since one on the wire alone lets synthesis merge
+  // them.
+  localparam int SELECT_W = 14;
+  localparam int SELECT_COPIES = DATA_W / SELECT_W;
+
+  logic [PARTS-1:0][SELECT_COPIES-1:0][BANK_W-1:0] field_bank;
 
   logic [PARTS-1:0]             read_grant;
 
@@ -317,8 +321,8 @@ module sde_xbar import sde_pkg::*; (
   (* keep *)
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < PARTS; p++) begin
-      for (int f = 0; f < 3; f++) begin
-        field_bank[p][f] <= read_bank[p];
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        field_bank[p][c] <= read_bank[p];
       end
     end
   end
@@ -346,8 +350,8 @@ module sde_xbar import sde_pkg::*; (
     );
 
     always_ff @(posedge select_clk) begin
-      for (int f = 0; f < 3; f++) begin
-        return_data[0][p][f*FIELD_W +: FIELD_W] <= bank_rdata[field_bank[p][f]][f*FIELD_W +: FIELD_W];
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        return_data[0][p][c*SELECT_W +: SELECT_W] <= bank_rdata[field_bank[p][c]][c*SELECT_W +: SELECT_W];
       end
     end
 

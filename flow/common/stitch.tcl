@@ -146,52 +146,82 @@ proc strip_path {points} {
   return [lmap item $keyed {lindex $item 2}]
 }
 
-set branches [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
+# The partition keeps the five-row strips of its signed-off run (P13) until
+# a full run in branch order has passed; the top takes branches.
+if {$::env(SCAN_ORDER) eq "strips"} {
+  set strip [expr {5 * 0.270}]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $group_of $name]} {
+      error "stitch: flop $name has no functional clock"
+    }
+    lassign [$inst getLocation] x y
+    set x_um [expr {double($x) / $dbu}]
+    set y_um [expr {double($y) / $dbu}]
+    set row [expr {int($y_um / $strip)}]
+    set key [expr {$row % 2 ? -$x_um : $x_um}]
+    lappend flops [list [lsearch $clock_names [dict get $group_of $name]] $row $key $name]
   }
-  set name [$inst getName]
-  if {![dict exists $group_of $name]} {
-    error "stitch: flop $name has no functional clock"
+  # Tcl sorts are stable, so the last key sorts first.
+  set flops [lsort -real -index 2 $flops]
+  set flops [lsort -integer -index 1 $flops]
+  set flops [lsort -integer -index 0 $flops]
+} elseif {$::env(SCAN_ORDER) eq "branches"} {
+  set branch_count 0
+  set branches [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $group_of $name]} {
+      error "stitch: flop $name has no functional clock"
+    }
+    lassign [$inst getLocation] x y
+    set clock_index [lsearch $clock_names [dict get $group_of $name]]
+    dict lappend branches [list $clock_index [clock_branch_of $inst]] \
+      [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $name]
   }
-  lassign [$inst getLocation] x y
-  set clock_index [lsearch $clock_names [dict get $group_of $name]]
-  dict lappend branches [list $clock_index [clock_branch_of $inst]] \
-    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $name]
-}
 
-set flops {}
-set branch_count 0
-set current {0.0 0.0}
-foreach clock_index [lsort -integer -unique [lmap key [dict keys $branches] {lindex $key 0}]] {
-  set left [dict filter $branches script {key points} {expr {[lindex $key 0] == $clock_index}}]
-  while {[dict size $left] > 0} {
-    set best {}
-    set best_distance Inf
-    dict for {key points} $left {
-      foreach point $points {
-        set distance [manhattan $current $point]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best $key
+  set flops {}
+  set current {0.0 0.0}
+  foreach clock_index [lsort -integer -unique [lmap key [dict keys $branches] {lindex $key 0}]] {
+    set left [dict filter $branches script {key points} {expr {[lindex $key 0] == $clock_index}}]
+    while {[dict size $left] > 0} {
+      set best {}
+      set best_distance Inf
+      dict for {key points} $left {
+        foreach point $points {
+          set distance [manhattan $current $point]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $key
+          }
         }
       }
+      set points [dict get $left $best]
+      dict unset left $best
+      if {[llength $points] > 300} {
+        set path [strip_path $points]
+      } else {
+        set path [nearest_path $points $current]
+      }
+      foreach point $path {
+        lappend flops [list $clock_index 0 0 [lindex $point 2]]
+      }
+      set current [lindex $path end]
+      incr branch_count
     }
-    set points [dict get $left $best]
-    dict unset left $best
-    if {[llength $points] > 300} {
-      set path [strip_path $points]
-    } else {
-      set path [nearest_path $points $current]
-    }
-    foreach point $path {
-      lappend flops [list $clock_index 0 0 [lindex $point 2]]
-    }
-    set current [lindex $path end]
-    incr branch_count
   }
+  puts "stitch: $branch_count clock branches"
+} else {
+  error "stitch: unknown SCAN_ORDER $::env(SCAN_ORDER)"
 }
+
 set wire 0.0
 set previous {}
 foreach member $flops {
@@ -203,7 +233,7 @@ foreach member $flops {
   }
   set previous $point
 }
-puts [format "stitch: %d clock branches, scan order %.0f um end to end" $branch_count $wire]
+puts [format "stitch: %s, scan order %.0f um end to end" $::env(SCAN_ORDER) $wire]
 
 # CHAINS
 set chain_count 0

@@ -62,10 +62,13 @@ set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 # lockup latch clocked by the earlier clock drives the scan input of the
 # first flop of the later one. In functional mode scan_en is 0, so no flop
 # takes its scan input and these paths carry no data; the shift mode times
-# them on its one test clock. They exist only once the chains are stitched.
+# them on its one test clock. In this mode they are clock crossings like the
+# ones below, bounded to 900 ps with no hold check. They exist only once the
+# chains are stitched.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-  set_false_path -from $lockup_latches
+  set_max_delay 900 -ignore_clock_latency -from $lockup_latches
+  set_false_path -hold -from $lockup_latches
 }
 
 # CLOCK CROSSINGS

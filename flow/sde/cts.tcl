@@ -28,6 +28,31 @@ set_clock_trunk_layers M6
 # clocks them ahead of the flops.
 set sram_pins [detach_macro_clock_pins]
 
+# TEST CLOCK MUX
+# The test side of the stream and register clock muxes is taken off the core
+# clock too. As a sink of its own the tree balanced it against the copies'
+# insertion, to 1,160 ps at SS (run T11), so that in shift mode those two
+# domains clocked 850 ps after the core registers and their synchronizers
+# missed hold by 788 ps.
+proc detach_test_clock_pins {} {
+  set net [[[ord::get_db_block] findBTerm clk_core] getNet]
+  set detached {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(AND|OR|AO|OA|NAND|NOR)} [[$inst getMaster] getName]]} {
+      lappend detached [list [$inst getName] [[$iterm getMTerm] getName]]
+      $iterm disconnect
+    }
+  }
+  if {[llength $detached] == 0} {
+    error "no test clock mux input on clk_core"
+  }
+  puts "clock: [llength $detached] test clock mux inputs detached"
+  return $detached
+}
+
+set test_pins [detach_test_clock_pins]
+
 # CLOCK TREE
 # The partition copies carry their internal insertion delay as clock tree
 # path arcs in their model, and the tree builder clocks their pins that much
@@ -42,6 +67,11 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 report_cts
+
+# One crossbar leaf net spread its six flops over 81 um and reached 82 ps
+# of clock slew at TT (run T11), so wide leaf nets are split as in the
+# partition.
+split_wide_leaf_nets 24
 
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
@@ -151,10 +181,87 @@ proc hang_sram_clocks {detached rounds} {
   }
 }
 
+# Each test mux input hangs from the ungated core tree net within 60 um whose
+# arrival brings the shift-mode mean of the stream and register flops nearest
+# the core registers' mean at SS. The delay from the mux input to those flops
+# is measured with test_mode at 1, and the choice made again.
+proc shift_arrivals {pin_name} {
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_ports test_mode]
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies] clk_core]
+  set values {}
+  foreach pin $::shifted_clock_pins {
+    lappend values [expr {[dict get $latencies $pin slow] * 1e12}]
+  }
+  set input [clock_arrival_ps [get_pins $pin_name]]
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 0 [get_ports test_mode]
+  sta::worst_slack_cmd max
+  return [list $input [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+proc hang_test_clocks {detached rounds} {
+  set block [ord::get_db_block]
+  set reach [expr {60 * [$block getDefUnits]}]
+  estimate_parasitics -placement
+  set latencies [::clock_arrival::latencies]
+  set ::shifted_clock_pins {}
+  foreach clock {clk_stream clk_reg} {
+    lappend ::shifted_clock_pins {*}[dict keys [dict get $latencies $clock]]
+  }
+  set values {}
+  dict for {pin corners} [dict get $latencies clk_core] {
+    if {![[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+      lappend values [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+  foreach entry $detached {
+    lassign $entry inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] placed x y
+    set candidates [nearby_tree_nets clk_core $x $y $reach]
+    if {[llength $candidates] == 0} {
+      error "no clock tree net within 60 um of $inst_name"
+    }
+    set delay 300.0
+    for {set round 0} {$round <= $rounds} {incr round} {
+      set best {}
+      set best_error {}
+      foreach candidate $candidates {
+        lassign $candidate net pin
+        set arrival [clock_arrival_ps $pin]
+        if {$arrival eq ""} {
+          continue
+        }
+        set error [expr {abs($arrival + $delay - $target)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $net
+          set best_error $error
+        }
+      }
+      if {$best eq ""} {
+        error "no clock arrival on the tree nets near $inst_name"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $best
+      lassign [shift_arrivals $inst_name/$pin_name] input mean
+      set delay [expr {$mean - $input}]
+      puts [format "clock round %d: %s/%s on %s at %.1f ps, shifted flops %.1f ps, core registers %.1f ps" \
+        $round $inst_name $pin_name [$best getName] $input $mean $target]
+    }
+  }
+}
+
 source $::flow/sde/clock_balance.tcl
 set insertion_ss [clock_tree_path_delay $::env(PART_LIB_SS)]
 balance_clock $insertion_ss 3
 hang_sram_clocks $sram_pins 2
+hang_test_clocks $test_pins 2
 detailed_placement
 save_stage cts_tree
 

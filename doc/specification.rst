@@ -811,13 +811,23 @@ V5 cuts of neighbouring wires staggered to keep the cut spacing.
      - groups of four, each every 5.44 um
    * - M7
      -
-     - 0.544 um straps every 10.88 um, with vias onto the partition pins
-   * - M8, M9
+     - 0.544 um straps every 5.44 um, with vias onto the partition pins
+   * - M8
      -
-     - 1.6 um straps every 12.5 um, M9 fed at the bump sites
+     - 1.6 um straps every 6.25 um
+   * - M9
+     -
+     - 1.6 um straps every 12.5 um, fed at the bump sites
    * - SRAM
      - M4 supply bars fed from the M5 straps
-     - the same
+     - the same; the column-sum SRAMs add an M5 pair every 1.08 um and M6
+       groups over the SRAM and 10.88 um beyond it
+
+M7 and M8 are twice as dense as M9 because the copies read 17 to 20 mV at
+the top with M7 every 10.88 um and M8 every 12.5 um (run T11). The column-sum SRAMs draw
+about ten times the banks' current per um2, so they have a grid of their own
+and stand across the first row of bump sites, 25 um above the south edge,
+rather than at the edge below every feed point.
 
 The drop is estimated from the current density J, taken everywhere at the
 SRAM's 4 mW over 1,404 um2 at 0.7 V, which is 4.1 uA/um2. The planned logic

@@ -141,7 +141,12 @@ proc add_clock_delay {iterm count} {
   set dbu [[ord::get_db_block] getDefUnits]
   for {set index 0} {$index < $count} {incr index} {
     set name "clkdelay_$::clock_delay_count"
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [iterm_name $head]] \
+    # A BUFx2 on a copy's clock pin (20 fF) gave it 157 ps of slew at SS.
+    set cell BUFx2_ASAP7_75t_R
+    if {$index == 0 && [[$iterm getInst] isBlock]} {
+      set cell BUFx12f_ASAP7_75t_L
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [iterm_name $head]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
     set buffer [[net_driver [$head getNet]] getInst]
     [[$buffer findITerm Y] getNet] setSigType CLOCK

@@ -265,9 +265,11 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # multiple of the M4 pitch, as the banks' do, so the origins take the banks'
 # 2.16 um grid. On the row grid alone (4.05 um) every pin stood 18 nm off its
 # M4 track and the router found no path to the clock pins (DRT-0255, run T6).
+# The stack straddles the first row of bump sites, 25 um up (bumps.tcl). At
+# the die's edge, below every feed, the two read 7 to 9% drop (run T11).
 set colsum_master [[ord::get_db] findMaster fakeram7_64x28]
 set colsum_x [snap [expr {$hub_left + $side_room / 2}] $site_width]
-set colsum_y [snap [dbu 4.0] [dbu 2.16] up]
+set colsum_y [snap [expr {[dbu 25.0] - [$colsum_master getHeight] - [dbu 1.08]}] [dbu 2.16] down]
 foreach name {u_colsum_i u_colsum_q} {
   set inst [instance_matching "^u_decim\[./\]$name\[./\]" fakeram7_64x28]
   $inst setOrient MY

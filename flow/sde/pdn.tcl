@@ -39,8 +39,10 @@ foreach {net period} {VDD 0 VSS 8} {
 }
 
 # M7 to M9 mesh
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 2.72
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.125
+# M7 and M8 carry no signals, so they are twice as dense as M9. At M9's
+# pitch the partitions read 17 to 20 mV at the top (run T11).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.176 -pitch 5.44 -offset 2.72
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.125
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.125
 
 # The M8 and M9 via arrays need a wider cut pitch than the default to keep
@@ -52,11 +54,18 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMS
-# The M4 supply pins of the banks and column sum SRAMs take vias from the M5
-# straps that cross them.
-define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x28} \
+# The M4 supply pins of the banks take vias from the M5 straps that cross
+# them. The column sum SRAMs draw about ten times the banks' current per um2
+# and read 7 to 9% drop on the core straps alone (run T11), so they get their
+# own M5 pairs every 1.08 um.
+define_pdn_grid -name srams -macro -cells fakeram_256x128 \
   -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid srams -layers {M4 M5}
+
+define_pdn_grid -name column_sums -macro -cells fakeram7_64x28 \
+  -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_stripe -grid column_sums -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid column_sums -layers {M4 M5}
 
 pdngen
 
@@ -123,9 +132,19 @@ proc group_slot {y_centre} {
   return $slot
 }
 
+# Index of the 0.32 um period that holds an M6 supply wire's group
+proc group_period {y_centre} {
+  lassign [platform_track M6 y] offset pitch
+  set track [expr {($y_centre - $offset) / $pitch}]
+  return [expr {($track - ($::phase + [group_slot $y_centre]) % 5) / 5}]
+}
+
 # Cuts where vertical straps cross M6 wires. Odd slots start 'first' from the
-# strap's left edge, even slots 'stagger' further, then one every 'step'.
+# strap's left edge, even slots 'stagger' further, then one every 'step'. A
+# cut whose strap enclosure would pass the strap's end is left out, because
+# the enclosure would bend the strap (M5.AUX.3).
 proc stitch {swire via m6_wires straps first stagger step margin} {
+  set reach [[$via getBBox] yMax]
   set count 0
   foreach wire $m6_wires {
     lassign $wire wire_x0 wire_y0 wire_x1 wire_y1
@@ -133,7 +152,8 @@ proc stitch {swire via m6_wires straps first stagger step margin} {
     set offset [expr {$first + ([group_slot $y] % 2 == 0 ? $stagger : 0)}]
     foreach strap $straps {
       lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
-      if {$y < $strap_y0 || $y > $strap_y1 || $strap_x1 < $wire_x0 || $strap_x0 > $wire_x1} {
+      if {$y - $reach < $strap_y0 || $y + $reach > $strap_y1
+          || $strap_x1 < $wire_x0 || $strap_x0 > $wire_x1} {
         continue
       }
       for {set x [expr {$strap_x0 + $offset}]} {$x <= $strap_x1 - $margin} {incr x $step} {
@@ -148,6 +168,87 @@ proc stitch {swire via m6_wires straps first stagger step margin} {
 }
 
 set tech [ord::get_db_tech]
+
+# M6 GROUP WIRES
+# pdngen removes as floating every wire that its own M6 to M7 arrays cannot
+# reach, and keeps one wire of each group. The other three are drawn here
+# over the kept wire's length.
+lassign [platform_track M6 y] m6_first_track m6_track_pitch
+set m6_layer [$tech findLayer M6]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set drawn {}
+  foreach wire [wires_on $net M6] {
+    lassign $wire x0 y0 x1 y1
+    dict set drawn [list $x0 [expr {($y0 + $y1) / 2}]] 1
+  }
+  foreach wire [wires_on $net M6] {
+    lassign $wire x0 y0 x1 y1
+    set period [group_period [expr {($y0 + $y1) / 2}]]
+    for {set slot 1} {$slot <= 4} {incr slot} {
+      set y [expr {$m6_first_track + (5 * $period + ($::phase + $slot) % 5) * $m6_track_pitch}]
+      if {![dict exists $drawn [list $x0 $y]]} {
+        odb::dbSBox_create $swire $m6_layer $x0 [expr {$y - ($y1 - $y0) / 2}] $x1 [expr {$y + ($y1 - $y0) / 2}] STRIPE
+        dict set drawn [list $x0 $y] 1
+      }
+    }
+  }
+}
+
+# COLUMN SUM GROUPS
+# Over each column sum SRAM and its halo every other free period takes a
+# group, VDD and VSS in turn, long enough to cross two M7 straps of each net
+# beyond the SRAM.
+set m6_period [expr {5 * $m6_track_pitch}]
+set m6_width [$m6_layer getWidth]
+set taken {}
+foreach net_name {VDD VSS} {
+  foreach wire [wires_on [$block findNet $net_name] M6] {
+    lassign $wire x0 y0 x1 y1
+    dict set taken [group_period [expr {($y0 + $y1) / 2}]] 1
+  }
+}
+foreach inst [instances_of fakeram7_64x28] {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - [dbu 10.88]}]
+  set x1 [expr {[$box xMax] + [dbu 10.88]}]
+  set first [expr {int(ceil(double([$box yMin] - [dbu 2.0] - $m6_first_track) / $m6_period))}]
+  set last [expr {int(floor(double([$box yMax] + [dbu 2.0] - $m6_first_track) / $m6_period)) - 1}]
+  set turn 0
+  for {set period $first} {$period <= $last} {incr period 2} {
+    if {[dict exists $taken [expr {$period - 1}]] || [dict exists $taken $period]
+        || [dict exists $taken [expr {$period + 1}]]} {
+      continue
+    }
+    set net [$block findNet [lindex {VDD VSS} $turn]]
+    set swire [lindex [$net getSWires] 0]
+    for {set slot 1} {$slot <= 4} {incr slot} {
+      set y [expr {$m6_first_track + (5 * $period + ($::phase + $slot) % 5) * $m6_track_pitch}]
+      odb::dbSBox_create $swire $m6_layer $x0 [expr {$y - $m6_width / 2}] $x1 [expr {$y + $m6_width / 2}] STRIPE
+    }
+    dict set taken $period 1
+    set turn [expr {1 - $turn}]
+  }
+}
+
+# SOUTH STRAP ENDS
+# The VDD M5 straps start at the first VDD rail, inside the lowest VDD M6
+# group, whose V5 enclosures hung past their ends and bent them (M5.AUX.3,
+# run T11). They are carried down to the VSS straps' south end.
+set m5_floor [lindex [lsort -integer [lmap wire [wires_on [$block findNet VSS] M5] {lindex $wire 1}]] 0]
+set m5_layer [$tech findLayer M5]
+set net [$block findNet VDD]
+foreach swire [$net getSWires] {
+  foreach wire [$swire getWires] {
+    if {![$wire isVia] && [$wire getTechLayer] eq $m5_layer && [$wire yMin] > $m5_floor
+        && [$wire yMin] < $core_bottom + [dbu 0.27]} {
+      odb::dbSBox_create $swire $m5_layer [$wire xMin] $m5_floor [$wire xMax] [$wire yMax] STRIPE
+      odb::dbSBox_destroy $wire
+    }
+  }
+}
+
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {

@@ -20,6 +20,20 @@ set_false_path -setup -to [get_pins */SI]
 set_cell_padding
 unset_dont_use {SDFHx2_ASAP7* SDFHx3_ASAP7* SDFHx4_ASAP7*}
 
+# NON-DEFAULT RULES
+# The tree's root nets carry a double-spacing rule. Under congestion the
+# global router drops it net by net (GRT-0273), and its incremental route
+# then stopped on a heap underflow during hold repair (GRT-0183, run T12),
+# so the rule is taken off before routing.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "global route: non-default rule taken off $ruled nets"
+
 # ROUTING LAYERS
 # Signals route on M2 to M7, and M1 carries only the cells' own pins and
 # rails. Clock nets above the leaf level take M6 and M7.

@@ -50,6 +50,8 @@ T11    sde         route     -113.7     -2.54      -15.8     0         5      54
 T11    sde         signoff   -113.7     -2.54      -15.8     0         5      54,620     top_route_6.rst
 S2     sde_part    cts       +2.1       0          +0.2      not run   not    not read   part_stitch_probe_1.rst
 S2     sde_part    grt       +5.5       0          +4.7      0         not    not read   part_stitch_probe_1.rst
+T12    sde         cts       +10.2      0          +2.5      not run   not    not read   top_route_7.rst
+T12    sde         grt       +1.4       0          +2.2      0         not    52,244     top_route_7.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -82,6 +84,11 @@ its cells the routed targets check's count: ``top_route_6.rst``.
 S2 is a probe of the scan order by clock branch on P13's placement, at
 three threads, through the first global-route round:
 ``part_stitch_probe_1.rst``.
+
+T12 is the top with the crossbar's nine select copies a port, the
+denser grid and the test clock mux hung after the tree, to global route
+on P13's views: ``top_route_7.rst``. Its cells are the global-route
+stage's count less taps and macros.
 
 Probes of clock skew across the hierarchy (T9's global-route netlist with
 P13's routed copies: 178.8 ps at SS) and of padding the partition's gated

@@ -39,24 +39,41 @@ against 100 ps, and 1,546 clock-layer violations in its rule report; the
 scan shift simulation passes on all ten chains, and SLVT share and the
 channels between the copies meet their targets.
 
-The RTL is not frozen: the routed top shows that the crossbar's return
-select needs a pipeline stage or copies of its select registers.
+Run T12 (`runs/top_route_7.rst`) carries the fixes for most of those
+misses and has reached global route: the crossbar's return select in
+nine copies a port, four wires in every M6 group of the top's grid with
+M7 and M8 twice as dense and a grid of their own for the column-sum
+SRAMs (OpenROAD's own estimate on T11's placement: 1.38% and 1.48%),
+the test clock mux hung from the core tree after the tree is built
+(shifted flops 58 ps after the core registers at placement, against
+850 ps), wide leaf nets split, the lockup latches' crossings bounded,
+and scan chains by clock branch. Setup is +1.4 ps at SS and hold +2.2 ps
+at FF after global route, with no overflow. Its detailed route has not
+finished; none of these fixes has been through sign-off yet.
 
-Since P13, the scan stitch takes one clock branch at a time
-(`runs/part_stitch_probe_1.rst`): on P13's placement it cut the hold
+The RTL is frozen as of the commit that copies the crossbar's return
+select (872a189), the last change the routed runs called for. Coverage
+of lines and branches is 100% at both levels and runs in CI. A later
+RTL change needs a reason from a report, a review finding or a failing
+test.
+
+The partition keeps the five-row scan order of its signed-off run. The
+order by clock branch (`runs/part_stitch_probe_1.rst`) cut the hold
 buffers after the tree from 5,327 to 1,712 and the area after the first
-global-route round from 13,082 to 12,564 um2. The partition has not been
-run through it yet; its second global-route round stopped in a probe on
-a crash of the incremental global route (GRT-0228), over a badly routed
-clock net of `u_buffer`'s column entries. The partition's figures below
-are P13's, made by the strip order.
+global-route round from 13,082 to 12,564 um2 on P13's placement, but its
+second global-route round stopped on a crash of the incremental global
+route (GRT-0228) over a badly routed clock net of `u_buffer`'s column
+entries. It is a setting of the stitch (`PART_SCAN_ORDER`), and the
+partition's figures below are P13's.
 
 Partition figures are from run P13 (the commit that adds
 `runs/part_eco_3.rst`) unless the table names P10; top figures are from
 run T11 (flow at commit 4f2943b, record and sign-off figures in the
-commit that adds `runs/top_route_6.rst`), T9 (`runs/top_route_4.rst`)
-and earlier top runs where named; bench figures are from the bench at
-the commit that adds coverage. Paths through the SRAMs rest on their
+commit that adds `runs/top_route_6.rst`), T12 (flow at commit 4812a20,
+`runs/top_route_7.rst`), T9 (`runs/top_route_4.rst`) and earlier top
+runs where named; bench figures are from the bench at the commit that
+adds coverage, and the bench, coverage and mutants pass on the frozen
+RTL (872a189). Paths through the SRAMs rest on their
 typical-only timing views, and the IR drop on the SRAMs' locked powers,
 so every figure that includes them is an estimate. Each level's sign-off
 report is under `build/signoff/LEVEL/` after
@@ -67,8 +84,8 @@ report is under `build/signoff/LEVEL/` after
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +4.9 ps in sign-off | P13 | met |
 | Partition hold at FF | >= 0 | +0.6 ps in sign-off | P13 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | routed: -113.7 ps in sign-off (101 endpoints, crossbar return data), -116.8 ps in the own flat timing; -8.7 ps at global route (T9) | T11, T9 | open |
-| Top hold at FF | >= 0 | routed: -15.8 ps in func mode (34 endpoints), -482.9 ps in shift mode (stream-domain synchronisers' D inputs; -787.5 ps at SS) | T11 | open |
+| Top setup at SS | WNS >= 0 at 909 ps | routed: -113.7 ps in sign-off (101 endpoints, crossbar return data), -116.8 ps in the own flat timing; +1.4 ps at global route (T12) | T11, T12 | open |
+| Top hold at FF | >= 0 | routed: -15.8 ps in func mode (34 endpoints), -482.9 ps in shift mode (stream-domain synchronisers' D inputs; -787.5 ps at SS); +2.2 ps at global route (T12, func) | T11, T12 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles); CYCLES register 45,970 | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54% | 52.4% placed (P10), 60.2% routed | P13 | open (hold buffers) |
@@ -77,7 +94,7 @@ report is under `build/signoff/LEVEL/` after
 | SLVT share | <= 35% per level | 0% at both levels, routed | P13, T11 | met |
 | Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T11 | met |
 | Core clock skew across levels | <= 100 ps | 172.8 ps at SS, 109.5 ps at FF, by the own check on both routed netlists with every copy's parasitics; the partition alone 98.4 ps | T11, P13 | open |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.628%; top 7.38% VDD, 8.94% VSS at the column-sum SRAMs (estimates) | P13, T11 | met at partition, open at top |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.628%; top 7.38% VDD, 8.94% VSS at the column-sum SRAMs in sign-off, 1.38% and 1.48% by OpenROAD's own estimate with the new grid on T11's placement (estimates) | P13, T11 | met at partition, open at top |
 | Rule report (own script) | zero violations | partition: 1,236 clock-layer, 0 padding, 0 reserved-track; top: 1,546 clock-layer, 0, 0 | P13, T11 | open |
 | Scan shift simulation (own script) | every chain flushes | routed netlists: partition 2 chains of 5,125, top 10 chains (two lockup latches in chain 9), PASS | P13, T11 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
@@ -150,22 +167,24 @@ rows whose key has no colon are the project's own checks.
 ## Open items
 
 - The top fails sign-off (run T11, `runs/top_route_6.rst`), each miss in
-  `signoff/pending`: setup -113.7 ps at SS on the crossbar's return data
-  (the bank-select registers fan out to about 100 loads through two
-  buffers, 252 ps), which calls for an RTL change (a pipeline stage or
-  copies of the select registers); hold in shift mode (-787.5 ps at SS)
-  on the functional D inputs of the stream-domain synchronisers, whose
-  tree hangs behind the test clock mux with 1,481 ps of insertion against
-  628 ps for the core tree, and in func mode (-15.8 ps at FF on 34 scan
-  hops in the crossbar); static drop of 7.4% and 8.9% at the column-sum
-  SRAMs by the south edge, where the supply path was not looked into;
-  127 data pins over the slew limit, as the top has no repair after its
-  detailed route; 0.55 ns of port skew on the register behind
-  `scan_out[9]` in shift mode; two scan hops between clock domains with
-  no bound in func mode; 48 drc markers of M5.AUX.3 at the south edge;
-  and the route's 5 violations at `u_part2`'s east edge (top M6 wires
-  ending against the copy's obstruction, an M3 short in the crossbar read
-  data, also seen by LVS).
+  `signoff/pending`. Run T12 (`runs/top_route_7.rst`) carries fixes for
+  the crossbar's return select (nine copies a port), the shift-mode hold
+  and port skew (the test clock mux hung after the tree), the static drop
+  and the M5.AUX.3 markers (the grid), the clock slew of one wide leaf
+  net (leaf nets split) and the unbounded scan hops (the lockup latches'
+  crossings bounded); it has reached global route only. The top still has
+  no repair after its detailed route, so the 127 slew misses and the
+  func-mode hold of T11 have no fix in the flow: a probe of such a repair
+  on T11 could not route incrementally within the machine's memory (the
+  router swept the whole die and passed 26 GB at eight threads). T11's
+  5 route violations at `u_part2`'s east edge (top M6 wires ending
+  against the copy's obstruction, an M3 short in the crossbar read data)
+  have no fix yet.
+- The top's gated clock branches are balanced against its register tree
+  on placement parasitics, and global routing moves them apart again:
+  before T12's first repair, a crossbar bank gate's branch clocked 164 ps
+  after its launch at FF, and T11's routed return path lost 112 ps to the
+  same effect.
 - Core clock skew across the hierarchy: 172.8 ps at SS and 109.5 ps at FF
   on the routed top with every copy's parasitics (own check), against
   100 ps. The top's registers come about 60 ps after the copies', and
@@ -195,12 +214,16 @@ rows whose key has no colon are the project's own checks.
   sets is not held there; 210 of the 573 trunk nets have a violation.
 - Partition utilization is 60.2% routed against 54% (P13), from about
   10,000 hold buffers, 6,561 of them on scan hops between clock-gate
-  branches. The stitch now takes one clock branch at a time; at global
-  route that gave 62% against 65% of the core in OpenROAD's measure. The
-  partition's next full run must also settle the crash of the incremental
-  global route in its second repair round (GRT-0228) and the clock nets
-  of `u_buffer`'s column entries, one of which that round's global route
-  took on a long detour (`runs/part_stitch_probe_1.rst`).
+  branches. The stitch can take one clock branch at a time
+  (`PART_SCAN_ORDER = branches`); at global route that gave 62% against
+  65% of the core in OpenROAD's measure. Before the partition takes that
+  order, its second repair round must get past the crash of the
+  incremental global route (GRT-0228) and the clock nets of `u_buffer`'s
+  column entries, one of which that round's global route took on a long
+  detour (`runs/part_stitch_probe_1.rst`). The top's global route met a
+  crash of the same family (GRT-0183) once the router dropped the tree's
+  non-default rule on congested clock nets, and passed with the rule
+  taken off beforehand.
 - The partition is 1.8 times its cell estimate and the top 2.4 times
   (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells at 5,
   46,021 at 6, 51,469 at 7 at first synthesis). Nothing was padded or cut.

@@ -85,6 +85,10 @@ S2 is a probe of the scan order by clock branch on P13's placement, at
 three threads, through the first global-route round:
 ``part_stitch_probe_1.rst``.
 
+S3 is a probe of the partition's second repair round with chains by
+clock branch, through global routing and repair, on S2's and P13's
+databases: ``part_stitch_probe_2.rst``.
+
 T12 is the top with the crossbar's nine select copies a port, the
 denser grid and the test clock mux hung after the tree, to global route
 on P13's views: ``top_route_7.rst``. Its cells are the global-route

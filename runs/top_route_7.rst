@@ -90,7 +90,8 @@ The first attempt stopped in the first repair round's hold repair with
 after the router had dropped the non-default rule of several clock nets
 to relieve congestion (``GRT-0273``). The denser grid takes 10% of M6
 and 12% of M7's capacity. With the rule taken off all 267 nets before
-routing, the stage ran through:
+routing, the stage ran through. The rule stays off in the saved
+database, so the detailed route spaces those trunks like any other net:
 
 =========================  ==========  ==========  ==========
 Step                       Setup SS    Hold SS     Hold FF

@@ -220,7 +220,11 @@ rows whose key has no colon are the project's own checks.
   order, its second repair round must get past the crash of the
   incremental global route (GRT-0228) and the clock nets of `u_buffer`'s
   column entries, one of which that round's global route took on a long
-  detour (`runs/part_stitch_probe_1.rst`). The top's global route met a
+  detour (`runs/part_stitch_probe_1.rst`). The detours come from the
+  tree's non-default rule on trunks that cross the few free tracks over
+  `u_r_plane.u_macro`; running the second round inside the first round's
+  session avoided both the detour and the crash, but cost P13's own
+  database 20 ps of setup (`runs/part_stitch_probe_2.rst`). The top's global route met a
   crash of the same family (GRT-0183) once the router dropped the tree's
   non-default rule on congested clock nets, and passed with the rule
   taken off beforehand.

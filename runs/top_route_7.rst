@@ -127,4 +127,9 @@ at FF, shift-mode hold unchanged. The incremental detailed route never
 finished: the router's first pass swept the whole die, found 6,771
 violations whatever the number of nets to reroute (456 or 610), and
 grew past 26 GB at eight threads (six threads followed the same curve).
-The stage is not in the flow.
+The repaired database had kept every wire (56,856 routed nets before and
+after); 200 cells were new, 86 resized, and the 11 that moved were all
+among the resized. So the router appears to route the whole die again
+from the guides, as in the partition's ECO rounds, which at the top would
+cost about a full detailed route. That is inferred, not shown. The stage
+is not in the flow.

@@ -94,3 +94,10 @@ macro_mw.fakeram7_64x28 = 1.0
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 56000
+
+# Outline frozen with the RTL: the L of 516.840 x 323.040 um less the
+# northeast notch of 180.906 x 145.380 um (140,660 um2). The figure is the
+# bounding box.
+[[goal]]
+figure = "die_area_um2"
+max = 166961

@@ -24,3 +24,9 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw.fakeram_256x128 = 4.0
+
+# Outline frozen with the RTL: 135.864 x 151.200 um, the outline that 54%
+# utilization gives for the synthesized partition.
+[[goal]]
+figure = "die_area_um2"
+max = 20543

@@ -908,14 +908,63 @@ of the partition starts at the M plane's read data and ends in
 R = sat(M - S), so this figure rests on the typical-only SRAM model and is
 an estimate.
 
-**Open: partition margin.** The +40.7 ps of run P7 is all the margin left
-for the clock tree and routing. Hold has not been analysed at either
-corner. The next step on the worst path is to decide the overflow of the
-subtract from its operands, beside the subtract.
+Run P13 signs the partition off at +4.9 ps of setup at SS and +0.6 ps of
+hold at FF. Those margins are thin, and flat timing has shown hold inside a
+copy a few picoseconds worse than the partition alone, so every change that
+touches the partition must pass its sign-off again before the top is rebuilt
+on its views.
 
-**Open: top timing.** The top's placed timing is not yet measured. Paths
-into and out of the copies need a partition model from the clock-tree stage,
-or one with an ideal clock, before they mean anything.
+11.1 Clock skew budget
+----------------------
+
+Core skew is the spread of clk_core latency, midway between early and late,
+over every register, lockup latch and SRAM of both levels, at SS and at FF on
+routed parasitics. The spread across the hierarchy is the union of the copies'
+windows and the top's own, so the budget is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - T11 at SS
+     - T11 at FF
+   * - Spread of a copy's sinks, from its clk_core pin
+     - 60 ps
+     - 98.5 ps
+     - 82.4 ps
+   * - Spread of the four copies' windows (earliest sink of each copy)
+     - 10 ps
+     - 33.9 ps
+     - 15.1 ps
+   * - Top's sinks outside the copies' joint window
+     - 0 ps
+     - 40.5 ps late
+     - 12.0 ps late
+   * - Margin for corner tracking and routing drift
+     - 30 ps
+     -
+     -
+   * - Total
+     - 100 ps
+     - 172.8 ps
+     - 109.5 ps
+
+The top's own sinks must therefore spread over at most 70 ps and be centred on
+the copies' mean register latency. In T11 they spread over 91.0 ps at SS (75.8
+ps at FF), with their mean 70 ps after the copies'. The margin covers two
+effects seen in the runs. One tree is balanced for both corners, and the
+copies' SRAMs and registers track differently between SS and FF. Global
+routing also moved a gated branch by up to 164 ps against the register tree at
+the top (run T12 before repair).
+
+Each part has its own lever. Inside the partition, the gated branches are
+balanced at the tree, where the tree builder balances only their number of
+levels; loads per gate, gate placement beside its sinks and latency padding
+act there. The copies' windows follow from the top's tree to the four
+clk_core pins, which it balances with the copies' own insertion delay, read
+from the clock tree path arcs of their timing views. The top's registers and
+SRAMs are brought to the copies' mean register latency at the tree stage.
 
 12. Size
 ========

@@ -255,3 +255,6 @@ ci:
 # Scan shift simulation and the checks that sign-off does not make.
 include flow/checks.mk
 -include flow/checks_signoff.mk
+
+# HAND-OFF VIEWS
+include flow/handoff.mk

@@ -98,4 +98,11 @@ Probes of clock skew across the hierarchy (T9's global-route netlist with
 P13's routed copies: 178.8 ps at SS) and of padding the partition's gated
 branches: ``part_cts_probe_1.rst``.
 
+K1 is a probe of the clock nets' routing layers on P13's and T11's
+databases through global routing, and of why an ECO's detailed route
+covers the whole die: ``part_clock_layer_probe_1.rst``. On P13's tree,
+the tree's rule off and no adjustment on M5 and M6 kept every trunk on
+M5 and M6 and read -10.0 / -5.5 ps before repair, against -261.6 /
+-60.5 ps as the flow runs.
+
 M1, mutants at both levels: ``mutants_1.rst``.

@@ -88,6 +88,34 @@ the session of the first route, with ``-start_incremental`` and
 An ECO that reroutes only its nets must therefore take their guides from a
 global route that knows the kept wires, and still pays one whole-die pass.
 
+Both repair rounds with the fix
+-------------------------------
+
+The partition's own ``groute.tcl`` and ``grepair.tcl``, with the rule taken
+off and M5 and M6 at zero adjustment (the marking is left out, since it
+marks no net in the partition), were run at three threads on P13's tree
+database (strip order) and on S2's (clock-branch order), through both
+repair rounds. Setup at SS / hold at FF on global-route parasitics after
+each round's repair; design area as OpenROAD reports it.
+
+======================  ==================  ==================  ==================
+Round                   P13 (flow)          strip order, fix    branch order, fix
+======================  ==================  ==================  ==================
+round 1                 -150.2 / -20.0 ps   +10.1 / +1.7 ps     +5.7 / +5.0 ps
+  hold buffers added    73                  571                 141
+  design area           13,082 um2, 65%     12,794 um2, 63%     12,498 um2, 62%
+round 2                 -5.6 / +3.0 ps      +6.5 / +3.0 ps      +7.1 / +4.0 ps
+  hold buffers added    not recorded        25                  5
+  design area           not recorded        12,796 um2, 63%     12,499 um2, 62%
+======================  ==================  ==================  ==================
+
+The branch order's second round, which stopped with GRT-0228 in S2, now
+ends without error, and setup no longer needs the first round's upsizing.
+P13's round 1 figures are from S2's baseline at three threads, its round 2
+figure from S3's rerun of the current script. The tree stage is P13's and
+S2's, so the 5,327 and 1,712 hold buffers after the tree are unchanged.
+Not run: detailed route, ECO and sign-off of either fixed database.
+
 Fix carried to the next runs
 ----------------------------
 

@@ -106,7 +106,7 @@ $(PART_BUILD)/$(PART)_%.lib: $(PART_BUILD)/abstract.stamp
 BACK_THREADS := 8
 BACK_OPENROAD := openroad -threads $(BACK_THREADS) -no_init -no_splash -exit
 
-PART_SCAN_ORDER := strips
+PART_SCAN_ORDER := branches
 
 $(PART_BUILD)/stitch.stamp: $(PART_BUILD)/place.odb FORCE
 	$(call refresh_stamp,$(PART_BUILD)/place.stamp flow/common/stitch.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc,$(PART_SCAN_ORDER))
@@ -122,13 +122,13 @@ $(PART_BUILD)/cts.odb: $(PART_BUILD)/cts.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/cts.log flow/$(PART)/cts.tcl
 
 $(PART_BUILD)/groute.stamp: $(PART_BUILD)/cts.odb FORCE
-	$(call refresh_stamp,$(PART_BUILD)/cts.stamp flow/$(PART)/groute.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+	$(call refresh_stamp,$(PART_BUILD)/cts.stamp flow/$(PART)/groute.tcl flow/common/trunks.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
 
 $(PART_BUILD)/groute.odb: $(PART_BUILD)/groute.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/groute.log flow/$(PART)/groute.tcl
 
 $(PART_BUILD)/grepair.stamp: $(PART_BUILD)/groute.odb FORCE
-	$(call refresh_stamp,$(PART_BUILD)/groute.stamp flow/$(PART)/grepair.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+	$(call refresh_stamp,$(PART_BUILD)/groute.stamp flow/$(PART)/grepair.tcl flow/common/trunks.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
 
 $(PART_BUILD)/grepair.odb: $(PART_BUILD)/grepair.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/grepair.log flow/$(PART)/grepair.tcl
@@ -147,7 +147,7 @@ $(PART_BUILD)/route.odb: $(PART_BUILD)/route.stamp
 # minutes and 25 GB), so it does not fit beside the top's detailed route
 # (23 GB) on this machine. It runs alone on fourteen threads, always
 # fourteen, so that its results repeat.
-ECO_TCL := flow/$(PART)/eco.tcl flow/$(PART)/extract.tcl flow/common/eco.tcl
+ECO_TCL := flow/$(PART)/eco.tcl flow/$(PART)/extract.tcl flow/common/eco.tcl flow/common/trunks.tcl
 ECO_THREADS := 14
 ECO_OPENROAD := openroad -threads $(ECO_THREADS) -no_init -no_splash -exit
 

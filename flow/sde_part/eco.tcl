@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/kit.tcl
 source $::flow/common/rules.tcl
 source $::flow/common/eco.tcl
+source $::flow/common/trunks.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -29,9 +30,11 @@ puts "eco round $round start: setup [format %.1f [expr {[sta::worst_slack_cmd ma
 # A global route of the whole database gives the incremental route its
 # usage and every net a route. The layer adjustments are those of the
 # global-route stage.
+mark_clock_trunk_nets
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M6 0.2
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M6 0.0
 global_route -congestion_iterations 100 -allow_congestion
 global_route -start_incremental
 

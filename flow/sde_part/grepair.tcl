@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/kit.tcl
 source $::flow/common/rules.tcl
+source $::flow/common/trunks.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -13,9 +14,11 @@ read_sdc $::flow/sdc/sde_part.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_cell_padding
 set_clock_trunk_layers
+mark_clock_trunk_nets
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M6 0.2
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M6 0.0
 global_route -congestion_iterations 100 -congestion_report_file $::build/grepair_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/kit.tcl
 source $::flow/common/rules.tcl
+source $::flow/common/trunks.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -12,10 +13,30 @@ read_sdc $::flow/sdc/sde_part.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_cell_padding
 set_clock_trunk_layers
+mark_clock_trunk_nets
 
+# NON-DEFAULT RULES
+# The tree's double-spacing rules are taken off, as at the top. On P13's
+# tree the global route with them took 24 minutes at one thread, against
+# 9 seconds without, dropped rules net by net (GRT-0273) and pushed trunk
+# nets off M5 and M6 over the SRAMs, where M6 is the only free horizontal
+# layer (run K1).
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "global route: non-default rule taken off $ruled nets"
+
+# M5 and M6 keep no spare capacity. Where their edges fill up, the router
+# moves trunk nets down onto M3 and M4 in spite of the clock layer range,
+# and the detailed route follows the guides (run K1).
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M6 0.2
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M6 0.0
 global_route -congestion_iterations 100 -congestion_report_file $::build/groute_congestion.rpt -verbose
 
 # Repair on routed wires

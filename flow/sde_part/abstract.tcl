@@ -43,16 +43,25 @@ if {$view eq "lef"} {
   set offset [expr {round($::m6_offset * $dbu)}]
   set half_width [expr {[$m6 getWidth] / 2}]
   set phase [reserved_phase [expr {[$die yMax] / double($dbu)}]]
+  # Every track that is neither reserved nor a supply pin's is blocked, in
+  # runs of neighbouring tracks. The edge tracks and the tracks of a supply
+  # period that have no pin count too.
   set bands {}
-  for {set track [expr {$phase + 1}]} {$offset + ($track + 3) * $pitch < [$die yMax]} {incr track $::m6_period} {
-    set low [expr {$offset + $track * $pitch}]
-    if {$low in $supply_tracks} {
-      continue
+  set first {}
+  set last_track [expr {([$die yMax] - $offset - $half_width) / $pitch}]
+  for {set track 0} {$track <= $last_track + 1} {incr track} {
+    set y [expr {$offset + $track * $pitch}]
+    set free [expr {$track <= $last_track && $track % $::m6_period != $phase && $y ni $supply_tracks}]
+    if {$free && $first eq ""} {
+      set first $y
+    } elseif {!$free && $first ne ""} {
+      set low [expr {max([$die yMin], $first - $half_width)}]
+      set high [expr {min([$die yMax], $y - $pitch + $half_width)}]
+      odb::dbObstruction_create $block $m6 [$die xMin] $low [$die xMax] $high
+      lappend bands [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
+        [expr {$low / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {$high / double($dbu)}]]
+      set first {}
     }
-    set high [expr {$low + 3 * $pitch}]
-    odb::dbObstruction_create $block $m6 [$die xMin] [expr {$low - $half_width}] [$die xMax] [expr {$high + $half_width}]
-    lappend bands [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
-      [expr {($low - $half_width) / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {($high + $half_width) / double($dbu)}]]
   }
   # The supply pins end at the core edge, 0.54 um inside the die edge. The
   # strips between a pin's end and the die edge are blocked, or the top routes
@@ -114,4 +123,19 @@ set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
 read_spef $::build/final.spef
 write_timing_model -library_name sde_part_$corner -cell_name sde_part $::build/sde_part_$corner.lib
+
+# The model's arcs are scalar, taken with no slew at the ports, and
+# write_timing_model gives its pins no slew limit. The kit's limit of 320 ps
+# is added, so that the top repairs and signs off the
+# slew at the copies' inputs as at any cell's (up to 850 ps at T12's global
+# route).
+set handle [open $::build/sde_part_$corner.lib]
+set text [read $handle]
+close $handle
+if {![regsub {(\n\s*time_unit\s*:\s*"1ps"\s*;)} $text "\\1\n  default_max_transition : 320;" text]} {
+  error "no time unit in the timing model"
+}
+set handle [open $::build/sde_part_$corner.lib w]
+puts -nonewline $handle $text
+close $handle
 

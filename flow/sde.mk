@@ -107,7 +107,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 # GLOBAL ROUTE
 # The stage stops when overflow remains or setup at SS is worse than -30 ps.
 $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/cts.stamp flow/sde/global_route.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+	$(call refresh_stamp,$(TOP_BUILD)/cts.stamp flow/sde/global_route.tcl flow/sde/timing.tcl flow/common/trunks.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/grt.log flow/sde/global_route.tcl

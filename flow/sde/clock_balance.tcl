@@ -204,3 +204,71 @@ proc report_core_clock_spread {insertion} {
   }
   return $worst
 }
+
+# TRUNK AND LEAF LOADS
+# A net that drives register clock pins is a leaf net to the global router,
+# which routes it on the signal layers, but a trunk to the rule report when
+# it also drives a buffer, gate or mux of the tree (a delay chain hung on a
+# leaf net, an SRAM buffer, a test mux input). On T11 such nets carried 580
+# of the 1,546 clock-layer violations. The tree loads move to a copy of the
+# driver beside them, driven from the same net, so the original keeps the
+# registers alone. Hardened blocks count as registers here: their pins stay
+# on a leaf net, which the rule report still takes as a trunk.
+proc separate_tree_loads {} {
+  set block [ord::get_db_block]
+  set register_pins {}
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set registers 0
+    set tree_loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $register_pins $key]} {
+        set port [get_lib_pins -quiet */$key]
+        dict set register_pins $key [expr {$port ne "" && [get_property [lindex $port 0] is_register_clock]}]
+      }
+      if {[dict get $register_pins $key]} {
+        incr registers
+      } else {
+        lappend tree_loads $iterm
+      }
+    }
+    if {$driver eq "" || !$registers || ![llength $tree_loads]} {
+      continue
+    }
+    set master [$driver getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set copy [odb::dbInst_create $block $master "clkbuf_tree_$added"]
+    set copy_net [odb::dbNet_create $block "clknet_tree_$added"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set x 0
+    set y 0
+    foreach iterm $tree_loads {
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$x / [llength $tree_loads]}] [expr {$y / [llength $tree_loads]}]
+    $copy setPlacementStatus PLACED
+    incr added
+  }
+  puts "clock: $added leaf nets gave their tree loads to a copy of the driver"
+  return $added
+}

@@ -262,6 +262,7 @@ set insertion_ss [clock_tree_path_delay $::env(PART_LIB_SS)]
 balance_clock $insertion_ss 3
 hang_sram_clocks $sram_pins 2
 hang_test_clocks $test_pins 2
+separate_tree_loads
 detailed_placement
 save_stage cts_tree
 

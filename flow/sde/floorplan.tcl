@@ -177,7 +177,11 @@ foreach index {0 1 2 3} {
 # would hold more fixed area than its own. No row lies in the notch, so no
 # cell is placed there. Besides the named registers, the fence takes every
 # cell whose outputs load only fence members.
-set strip_x0 [snap [expr {$part2_x + $part_width + [dbu 1.0]}] $site_width up]
+# The strip starts one channel east of u_part2, whose 515 ports face it on
+# every M4 track of a 51 um stretch of its east edge. With the fence 1 um
+# from those pins, T12's detailed route kept 492 of its 527 violations at
+# the twelfth iteration within 20 by 10 um of the copy's southeast corner.
+set strip_x0 [snap [expr {$part2_x + $part_width + $channel}] $site_width up]
 set strip_y0 [snap $part2_y $row_height up]
 set region [odb::dbRegion_create $block sequencer_strip]
 $region setRegionType EXCLUSIVE

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/kit.tcl
 source $::flow/common/rules.tcl
 source $::flow/sde/timing.tcl
+source $::flow/common/trunks.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -40,6 +41,7 @@ puts "global route: non-default rule taken off $ruled nets"
 set ::signal_layers M2-M7
 set ::clock_trunk_layers M6-M7
 set_clock_trunk_layers M6
+mark_clock_trunk_nets
 # Usage is low (17%) and the overflow sits where u_part1's ports face
 # u_part2 across their 10 um channel, and at the channel's south mouth. With
 # the stock 25% a probe left 1,599 overflowing edges after three
@@ -60,6 +62,21 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $::bu
 # REPAIR
 # The router follows the repairs incrementally: it is told before the first
 # change and reroutes the touched nets once legalization has moved the cells.
+# In T11 the routed slew of a pin over 200 ps at global route was at most
+# 1.50 times its estimate there, and 1.30 times at the 99th percentile, so
+# the slew margin is 30%. 48 of T11's 128 routed slew misses were already
+# over the limit after this stage, and T12's worst (545 ps) was a test_mode
+# net: the resizer skips nets that case analysis holds constant, so
+# test_mode and scan_in are freed for design repair, as at placement.
+# Design repair runs again after hold repair, which left two hold buffers'
+# inputs over the limit in T12.
+proc repair_electrical {} {
+  set held [get_ports {test_mode scan_in[*]}]
+  unset_case_analysis $held
+  repair_design -slew_margin 30
+  set_case_analysis 0 $held
+}
+
 estimate_parasitics -global_routing
 corner_figures "global route"
 set report $::build/grt_before_repair.rpt
@@ -67,9 +84,10 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_electrical
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_electrical
 detailed_placement
 global_route -end_incremental -congestion_report_file $::build/congestion_repair.rpt
 check_placement -verbose
@@ -85,9 +103,10 @@ global_connect
 estimate_parasitics -global_routing
 corner_figures "after first repair"
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_electrical
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_electrical
 detailed_placement -max_displacement {20 5}
 global_route -end_incremental -congestion_report_file $::build/congestion_repair2.rpt
 check_placement -verbose

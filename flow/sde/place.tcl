@@ -36,6 +36,14 @@ set channel [odb::dbBlockage_create $block [$west xMax] [expr {max([$west yMin],
   [$east xMin] [expr {min([$west yMax], [$east yMax])}]]
 $channel setSoft
 
+# u_part2's ports face the sequencer strip, which keeps a channel's width
+# away from them, and the channel carries their wires south to the hub
+# as the one between the copies does for u_part1. T12's placement had
+# filled it to 31% with the ports' own stages and buffers.
+set port_channel [odb::dbBlockage_create $block [$east xMax] [$east yMin] \
+  [expr {[$east xMax] + [dbu 10.0]}] [$east yMax]]
+$port_channel setSoft
+
 # GLOBAL PLACEMENT
 # The top fills about a tenth of its free area. A target density near the
 # partition's keeps each unit together instead of spreading it over the hub.

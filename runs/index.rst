@@ -94,6 +94,10 @@ denser grid and the test clock mux hung after the tree, to global route
 on P13's views: ``top_route_7.rst``. Its cells are the global-route
 stage's count less taps and macros.
 
+T12's detailed route was stopped in iteration 15 with 482 violations,
+almost all at u_part2's port corner: ``top_route_8.rst``, which also
+compares T11's routed slews with its global-route estimates.
+
 Probes of clock skew across the hierarchy (T9's global-route netlist with
 P13's routed copies: 178.8 ps at SS) and of padding the partition's gated
 branches: ``part_cts_probe_1.rst``.

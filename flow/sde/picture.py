@@ -8,6 +8,7 @@ COLOURS = {
     "u_xbar": 0xe0a030, "u_decim": 0x40b040, "u_seq": 0xd04040, "u_regfile": 0xc060c0,
     "u_cmd_pipe": 0xff8080, "u_output": 0x40c0c0, "u_input": 0x80d080,
     "u_in_fifo": 0x60a0ff, "u_out_fifo": 0x60e0ff, "u_regs": 0xe0e060,
+    "marker": 0xff2020,
 }
 
 layout = db.Layout()
@@ -50,6 +51,18 @@ with open(shapes) as handle:
             unit = fields[1] if fields[1] in COLOURS else "top"
             top.shapes(layer(unit)).insert(box(fields[2:6]))
 
+# ROUTER MARKERS
+# A detailed-route report, when given, marks each violation with a square
+# of 1 um so that single markers stay visible at full view.
+if globals().get("markers"):
+    with open(markers) as handle:
+        for line in handle:
+            if "bbox = (" in line:
+                values = line.replace("(", " ").replace(")", " ").replace(",", " ").replace("-", " ").split()
+                x0, y0, x1, y1 = (float(v) for v in values[2:6])
+                centre = db.DPoint((x0 + x1) / 2, (y0 + y1) / 2)
+                top.shapes(layer("marker")).insert(db.DBox(centre.x - 0.5, centre.y - 0.5, centre.x + 0.5, centre.y + 0.5))
+
 # VIEW
 # The view takes its layout from a file, so the picture is drawn from a
 # temporary OASIS copy next to the image.
@@ -72,4 +85,6 @@ for name, number in layers.items():
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
+if globals().get("window"):
+    view.zoom_box(box(window.split()))
 view.save_image(png_file, 1600, 1050)

@@ -13,10 +13,11 @@ and test the block.
 
 Every figure below names the run that made it. P13 is the signed-off
 partition, T11 the routed top that has been through sign-off once (SIGNOFF
-FAIL), and T12 the top with T11's fixes, whose detailed route is running.
+FAIL), and T12 the top with T11's fixes, which reached global route; its
+detailed route stalled at u_part2's port corner and was stopped.
 Figures that rest on the SRAMs' typical-only timing views or on their
-locked powers are marked as estimates. Lines marked **Placeholder (T12)**
-list what T12's routed top must supply before the block is released.
+locked powers are marked as estimates. Lines marked **Open** list what the next
+routed top must supply before the block is released.
 
 1. Outline and notch
 ====================
@@ -121,8 +122,8 @@ West edge, M4, pins 0.2 x 0.024 um at x = 0, in the channel between
 The supply pins are described in section 7. The abstract keeps each signal
 pin clear of its own layer's obstruction by that layer's minimum spacing.
 
-**Placeholder (T12):** the pin positions from T12's abstract
-(``build/handoff/sde.lef`` after ``make handoff`` on T12). The floorplan
+**Open:** the pin positions from the next routed top's abstract
+(``build/handoff/sde.lef`` after ``make handoff``). The floorplan
 script and the ports are unchanged, so they are expected to repeat T11's.
 
 3. Clocks
@@ -185,9 +186,9 @@ pin against 628 ps for the core tree's launch. T12 hangs the mux input from
 the core tree after the tree is built: at placement the shifted flops came
 740.0 ps after the pin against 682.0 ps for the core registers (T12).
 
-**Placeholder (T12):** the model's insertion arcs and pin loads at SS and
+**Open:** the model's insertion arcs and pin loads at SS and
 FF, the mean register latencies in func and shift mode, and the own skew
-check at SS and FF, all on T12's routed top with P13's copies.
+check at SS and FF, all on the next routed top.
 
 4. Resets
 =========
@@ -285,9 +286,9 @@ edge than its budget alone says (T11).
 - The scan shift simulation of the routed netlists flushes all ten chains
   (T11).
 
-**Placeholder (T12):** the top's chain lengths from T12's stitch (the scan
+**Open:** the top's chain lengths from the next top's stitch (the scan
 order by clock branch and the crossbar's select copies change the top's
-chains) and the scan shift simulation on T12's routed netlist.
+chains) and the scan shift simulation on its routed netlist.
 
 7. Power
 ========
@@ -354,7 +355,7 @@ figure below is an estimate on the SRAMs' locked powers (4 mW for each
 The block draws 211.1 mW in the sign-off power check, each copy 33.16 mW
 (T11, an estimate).
 
-**Placeholder (T12):** the sign-off IR drop of both rails on T12's routed
+**Open:** the sign-off IR drop of both rails on the next routed
 top, and its power.
 
 8. Reserved M6 tracks and feedthroughs
@@ -474,8 +475,8 @@ the partition's LEF, which the top's stages hash, so it is not in the flow
 and waits for the next partition run. That hand-off is for trial integration only, since
 T11 is not signed off.
 
-**Placeholder (T12):** ``make handoff`` on T12's routed top and its
-read-back verdicts. The T12 figures of sections 2, 3, 6 and 7 are then read
+**Open:** ``make handoff`` on the next routed top and its
+read-back verdicts. The figures of sections 2, 3, 6 and 7 are then read
 from those views.
 
 10. Misses that stand
@@ -490,9 +491,12 @@ but has not been through sign-off.
   after global route, on the SRAMs' typical-only views (an estimate).
 - Hold: -15.8 ps at FF in func mode on 34 scan hops in the crossbar, and
   -787.5 ps at SS in shift mode on the stream-domain synchronisers (T11).
-  T12 fixes the shift-mode clocking. The func-mode hold has no fix, since
-  the top has no repair after its detailed route.
-- Slew: 127 data pins over the 0.32 ns limit at SS (T11), no fix in the flow.
+  T12 fixes the shift-mode clocking. The func-mode hold has no fix after
+  the detailed route yet.
+- Slew: 127 data pins over the 0.32 ns limit at SS (T11). The flow now
+  repairs at global route with a 30% margin and frees test_mode for design
+  repair, and the copies' timing views carry the 320 ps limit on their
+  inputs (up to 850 ps at T12's global route); none of it routed yet.
 - Clocks: 82.4 ps clock slew at TT on one crossbar register (limit 60 ps),
   0.55 ns port skew in shift mode on the register behind ``scan_out[9]``
   (T11). T12 splits wide leaf nets and fixes the shift clocking.
@@ -501,7 +505,9 @@ but has not been through sign-off.
 - Static IR drop: 7.38% VDD and 8.94% VSS against 1.5% (T11, an estimate).
   T12's grid reads 1.38% and 1.48% by OpenROAD's estimate.
 - Routing and LVS: 5 router violations at ``u_part2``'s east edge, one of
-  them an M3 short that LVS reports (T11), no fix yet.
+  them an M3 short that LVS reports (T11). T12's route stalled at the same
+  corner, where u_part2's ports face the sequencer strip; the floorplan now
+  keeps a 10 um channel free there, not yet routed.
 - DRC: 48 markers of M5.AUX.3 at the south edge (T11). T12's grid carries
   the M5 straps down.
 - Scan hops between clock domains had no bound in func mode (T11). T12
@@ -509,8 +515,9 @@ but has not been through sign-off.
 - Rule report: 1,236 clock-layer violations in the partition (P13) and
   1,546 at the top (T11).
 - The partition's utilization is 60.2% routed against the 54% target (P13).
-- The partition's abstract leaves three unreserved M6 tracks open (the
-  hand-off read-back on P13, section 9).
+- The partition's abstract left three unreserved M6 tracks open (the
+  hand-off read-back on P13, section 9). The abstract script now blocks
+  them; the next partition views will carry it.
 
-**Placeholder (T12):** the verdict and the figures of T12's sign-off run,
-which replace the T11 items above that T12 fixes.
+**Open:** the verdict and the figures of the next routed top's sign-off
+run, which replace the T11 items above that the flow now fixes.

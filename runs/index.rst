@@ -42,6 +42,8 @@ P12    sde_part    grt       -5.6       -0.03      +3.0      0         not    no
 P12    sde_part    route     +10.2      0          -5.3      0         0      not read   part_eco_2.rst
 P13    sde_part    eco       +12.7      0          -11.4     0         0      not read   part_eco_3.rst
 P13    sde_part    signoff   +4.9       0          +0.6      0         0      59,099     part_eco_3.rst
+P14    sde_part    grt       +7.1       0          +4.0      0         not    not run    part_route_4.rst
+P14    sde_part    signoff   +15.1      0          +2.0      0         0      50,522     part_route_4.rst
 T9     sde         place     -103.8     -0.19      not run   not run   not    not read   top_route_4.rst
 T9     sde         cts       -19.0      -0.02      +2.1      not run   not    not read   top_route_4.rst
 T9     sde         grt       -8.7       -0.01      +6.4      0         not    not read   top_route_4.rst

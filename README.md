@@ -7,99 +7,71 @@ runs two to six passes of S(k+1) = K * (M - S(k)) with a rank-two separable
 ISP can subtract it. The design is closed on ASAP7 at 1.1 GHz as four copies
 of one hardened partition `sde_part` under a top `sde`.
 
-<img src="runs/sde_part_final.png" width="360" alt="Routed partition: three SRAMs on the north edge with rows in the channels between them, M4 wiring, ports at the southeast corner">
+<img src="runs/sde_final.png" width="520" alt="Routed top T11: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer strip beside u_part2 and the empty notch at the northeast">
+
+The picture is the routed top of run T11 on the partition of run P13.
 
 ## Status
 
-This is the first full pass. The partition is signed off: run P13's
-`signoff run signoff/sde_part.toml` ends SIGNOFF PASS (27 checks pass,
-the rest not applicable), after an ECO of two rounds on the routed
-partition, each of which routes the whole partition again from its
-guides (`runs/part_eco_3.rst`). Its own rule report and utilization
-target are still open.
+The partition is signed off and the top is not. The figures below come
+from the commit that adds `runs/part_route_4.rst` (partition, run P14)
+and from the runs each row names. The flow at that commit also carries
+fixes for the top that no routed top has been through yet, so the top's
+figures are T11's sign-off and T12's global route.
 
-The top is routed and has been through sign-off once, and it is not
-signed off. Run T11 (`runs/top_route_6.rst`) took T9's global route on
-the signed-off partition's views through 40 detailed-route iterations
-(3 h 18 min) to 5 router violations at `u_part2`'s east edge, then fill,
-GDS and `signoff run signoff/sde.toml`: SIGNOFF FAIL. Setup misses by
-113.7 ps at SS on the crossbar's return data, from the bank-select
-registers through a fan-out of about 100 (T9 had read -8.7 ps there on
-global-route wires); hold misses by 15.8 ps at FF in func mode and by
-787.5 ps in shift mode on the functional inputs of the stream-domain
-synchronisers; the static drop is 7.4% (VDD) and 8.9% (VSS) against
-1.5% at the decimator's column-sum SRAMs; 127 data pins exceed the slew
-limit; the route's M3 short shows in LVS; one scan output's register has
-0.55 ns of port skew in shift mode; two scan hops between clock domains
-have no bound in func mode; 48 drc markers (M5 may not bend) lie at the
-south edge. 19 checks pass, among them the bench, gate-level simulation,
-equivalence, mutants, power (211.1 mW) and grid. The own checks on the routed top read a
-core clock skew across the hierarchy of 172.8 ps at SS (109.5 ps at FF)
-against 100 ps, and 1,546 clock-layer violations in its rule report; the
-scan shift simulation passes on all ten chains, and SLVT share and the
-channels between the copies meet their targets.
+Partition, run P14 (`runs/part_route_4.rst`): the global route keeps the
+clock trunks on M5 and M6 (no spare capacity taken from those layers,
+the tree's non-default rule off) and the scan chains go by clock branch.
+`signoff run signoff/sde_part.toml --record` ends SIGNOFF PASS with 28
+checks passing: setup +15.1 ps at SS, hold +2.0 ps at FF, static drop
+0.625% and 32.46 mW (estimates on the SRAMs' locked powers). Its padded
+utilization is 55.9% by the own script, inside the specification's band,
+with 1,971 hold instances against P13's 9,899. The detailed route took
+29 minutes and each ECO round about 20, against 98, 71 and 66 for the
+runs before. P13, signed off before it with +4.9 and +0.6 ps, is
+replaced.
 
-Run T12 (`runs/top_route_7.rst`) carries the fixes for most of those
-misses and has reached global route: the crossbar's return select in
-nine copies a port, four wires in every M6 group of the top's grid with
-M7 and M8 twice as dense and a grid of their own for the column-sum
-SRAMs (OpenROAD's own estimate on T11's placement: 1.38% and 1.48%),
-the test clock mux hung from the core tree after the tree is built
-(shifted flops 58 ps after the core registers at placement, against
-850 ps), wide leaf nets split, the lockup latches' crossings bounded,
-and scan chains by clock branch. Setup is +1.4 ps at SS and hold +2.2 ps
-at FF after global route, with no overflow. Its detailed route has not
-finished; none of these fixes has been through sign-off yet.
+Top: run T11 (`runs/top_route_6.rst`) is the last routed top and the
+last sign-off run, SIGNOFF FAIL with 19 checks passing, on P13's views.
+Run T12 (`runs/top_route_7.rst`) carried fixes for most of its misses to
+global route (+1.4 ps setup at SS, +2.2 ps hold at FF, no overflow), but
+its detailed route stalled at u_part2's port corner and was stopped
+(`runs/top_route_8.rst`). The flow now keeps a 10 um channel free beside
+those ports, repairs slew at global route with a margin taken from T11,
+frees test_mode for that repair, gives the copies' inputs a slew limit
+and keeps the top's clock trunks on their layers. None of this has been
+routed, and the top has not been rebuilt on P14's views.
 
-The RTL is frozen as of the commit that copies the crossbar's return
-select (872a189), the last change the routed runs called for. Coverage
-of lines and branches is 100% at both levels and runs in CI. A later
-RTL change needs a reason from a report, a review finding or a failing
-test.
-
-The partition keeps the five-row scan order of its signed-off run. The
-order by clock branch (`runs/part_stitch_probe_1.rst`) cut the hold
-buffers after the tree from 5,327 to 1,712 and the area after the first
-global-route round from 13,082 to 12,564 um2 on P13's placement, but its
-second global-route round stopped on a crash of the incremental global
-route (GRT-0228) over a badly routed clock net of `u_buffer`'s column
-entries. It is a setting of the stitch (`PART_SCAN_ORDER`), and the
-partition's figures below are P13's.
-
-Partition figures are from run P13 (the commit that adds
-`runs/part_eco_3.rst`) unless the table names P10; top figures are from
-run T11 (flow at commit 4f2943b, record and sign-off figures in the
-commit that adds `runs/top_route_6.rst`), T12 (flow at commit 4812a20,
-`runs/top_route_7.rst`), T9 (`runs/top_route_4.rst`) and earlier top
-runs where named; bench figures are from the bench at the commit that
-adds coverage, and the bench, coverage and mutants pass on the frozen
-RTL (872a189). Paths through the SRAMs rest on their
-typical-only timing views, and the IR drop on the SRAMs' locked powers,
-so every figure that includes them is an estimate. Each level's sign-off
-report is under `build/signoff/LEVEL/` after
+The RTL is frozen as of commit 872a189. Coverage of lines and branches is
+100% at both levels and runs in CI. Paths through the SRAMs rest on their
+typical-only timing views and the IR drop and power on their locked
+powers, so every figure that includes them is an estimate. Each level's
+sign-off report is under `build/signoff/LEVEL/` after
 `signoff run signoff/LEVEL.toml`; the main figures are in
 `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +4.9 ps in sign-off | P13 | met |
-| Partition hold at FF | >= 0 | +0.6 ps in sign-off | P13 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | routed: -113.7 ps in sign-off (101 endpoints, crossbar return data), -116.8 ps in the own flat timing; +1.4 ps at global route (T12) | T11, T12 | open |
-| Top hold at FF | >= 0 | routed: -15.8 ps in func mode (34 endpoints), -482.9 ps in shift mode (stream-domain synchronisers' D inputs; -787.5 ps at SS); +2.2 ps at global route (T12, func) | T11, T12 | open |
-| Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles); CYCLES register 45,970 | bench `+test=workload` | met |
+| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +15.1 ps in sign-off | P14 | met |
+| Partition hold at FF | >= 0 | +2.0 ps in sign-off | P14 | met |
+| Top setup at SS | WNS >= 0 at 909 ps | routed: -113.7 ps in sign-off (crossbar return data); +1.4 ps at global route | T11, T12 | open |
+| Top hold at FF | >= 0 | routed: -15.8 ps in func mode, -787.5 ps in shift mode at SS; +2.2 ps at global route (func) | T11, T12 | open |
+| Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
-| Partition utilization, padding counted | 54% | 52.4% placed (P10), 60.2% routed | P13 | open (hold buffers) |
-| Partition size | about 26,000 cells | 46,698 synthesized | P10 | far above the estimate |
-| Top size | about 18,000 cells, 36,000 ceiling | 42,841 synthesized | C4 | above the ceiling |
-| SLVT share | <= 35% per level | 0% at both levels, routed | P13, T11 | met |
+| Partition utilization, padding counted | 54%, band 52 to 56% | 55.9% routed | P14 | met |
+| Partition die area | <= 20,543 um2 | 20,542.6 um2 | P14 | met |
+| Top die area (bounding box) | <= 166,961 um2 | 166,960 um2 | T11 | met |
+| Partition size | about 26,000 cells | 46,698 synthesized | P14 | far above the estimate |
+| Top size | about 18,000 cells, 36,000 ceiling | 42,829 synthesized | T11 | above the ceiling |
+| SLVT share | <= 35% per level | 0% at both levels, routed | P14, T11 | met |
 | Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T11 | met |
-| Core clock skew across levels | <= 100 ps | 172.8 ps at SS, 109.5 ps at FF, by the own check on both routed netlists with every copy's parasitics; the partition alone 98.4 ps | T11, P13 | open |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.628%; top 7.38% VDD, 8.94% VSS at the column-sum SRAMs in sign-off, 1.38% and 1.48% by OpenROAD's own estimate with the new grid on T11's placement (estimates) | P13, T11 | met at partition, open at top |
-| Rule report (own script) | zero violations | partition: 1,236 clock-layer, 0 padding, 0 reserved-track; top: 1,546 clock-layer, 0, 0 | P13, T11 | open |
-| Scan shift simulation (own script) | every chain flushes | routed netlists: partition 2 chains of 5,125, top 10 chains (two lockup latches in chain 9), PASS | P13, T11 | met |
+| Core clock skew across levels | <= 100 ps | 172.8 ps at SS, 109.5 ps at FF (own check, T11 on P13's copies); the partition alone 100.4 ps in P14's sign-off | T11, P14 | open |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.625%; top 7.38% VDD, 8.94% VSS in sign-off, 1.38% and 1.48% by OpenROAD's own estimate with the new grid on T11's placement (estimates) | P14, T11 | met at partition, open at top |
+| Rule report (own script) | zero violations | partition 672 clock-layer, 0 padding, 0 reserved-track; top 1,546 clock-layer, 0, 0 | P14, T11 | open |
+| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P14, T11 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks pass); top SIGNOFF FAIL, 19 checks pass (slack, electrical, clocks, ir, lvs, routing, drc, constrained fail; structure and crossings pass once listed) | P13, T11 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 19 checks pass | P14, T11 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -130,6 +102,7 @@ of their inputs changes, never on a date alone.
     make synth-sde            # top synthesis with the partition as a black box
     make place-sde            # top: floorplan, grid, placement
     make final-sde            # top: scan stitch, clock tree, global route, detailed route, fill, GDS
+    make handoff              # hand-off views in build/handoff, read back; handoff-planted
     make scan-shift-sde_part  # own checks on routed results: scan-shift-sde, rules-LEVEL,
     make xcheck               # targets-LEVEL, skew, flat-timing and their planted targets
 
@@ -140,8 +113,8 @@ runs T7 and T8 were made while the partition's own stages were current.
 `make eco-sde_part` runs the partition's ECO on its routed database (two
 rounds, each on a SPEF extracted in a session of its own, each routing
 the whole partition again from its guides); fill and the views follow
-it. Each round's detailed route takes about 70 minutes and 25 GB at
-fourteen threads and does not fit beside the top's.
+it. Each round's detailed route took about 20 minutes and 22 GB at
+fourteen threads in P14 and does not fit beside the top's.
 
 ## Testing
 
@@ -166,79 +139,44 @@ rows whose key has no colon are the project's own checks.
 
 ## Open items
 
-- The top fails sign-off (run T11, `runs/top_route_6.rst`), each miss in
-  `signoff/pending`. Run T12 (`runs/top_route_7.rst`) carries fixes for
-  the crossbar's return select (nine copies a port), the shift-mode hold
-  and port skew (the test clock mux hung after the tree), the static drop
-  and the M5.AUX.3 markers (the grid), the clock slew of one wide leaf
-  net (leaf nets split) and the unbounded scan hops (the lockup latches'
-  crossings bounded); it has reached global route only. The top still has
-  no repair after its detailed route, so the 127 slew misses and the
-  func-mode hold of T11 have no fix in the flow: a probe of such a repair
-  on T11 could not route incrementally within the machine's memory (the
-  router swept the whole die and passed 26 GB at eight threads). T11's
-  5 route violations at `u_part2`'s east edge (top M6 wires ending
-  against the copy's obstruction, an M3 short in the crossbar read data)
-  have no fix yet.
-- The top's gated clock branches are balanced against its register tree
-  on placement parasitics, and global routing moves them apart again:
-  before T12's first repair, a crossbar bank gate's branch clocked 164 ps
-  after its launch at FF, and T11's routed return path lost 112 ps to the
-  same effect.
-- Core clock skew across the hierarchy: 172.8 ps at SS and 109.5 ps at FF
-  on the routed top with every copy's parasitics (own check), against
-  100 ps. The top's registers come about 60 ps after the copies', and
-  inside each copy the clock-gate branches' means spread over about 90 ps
-  while each branch is tight. Padding the branches belongs in the first
-  ECO round on the routed partition (`flow/common/branches.tcl`); padding
-  at the tree stage does not help, since estimates there do not predict
-  the routed latencies (`runs/part_cts_probe_1.rst`). The first probe
-  route of a padded partition had left 67 pad buffers unlegalized; with
-  that mended, the padded partition routed clean, but the reroute moved
-  the branch means again (394.7 to 472.1 ps, registers over 90.8 ps
-  against 98.4 ps), so padding before a whole reroute does not hold
-  (`runs/part_stitch_probe_1.rst`).
-- The partition's sign-off margins are small: setup +4.9 ps at SS and
-  hold +0.6 ps at FF (run P13). Routing the whole partition again in each
-  ECO round moved hold by about 6 ps, so any later change to the
-  partition needs its own ECO rounds and a new sign-off run.
-- Three clock-gate clock pins in the partition see slow edges at TT (138,
-  93 and 62 ps on `u_merge_gate`, `u_rd_gate` and `u_r_word_gate`), all on
-  one BUFx8 leaf net that spreads over 76 um. Sign-off's clock-pin check
-  counts the 10,250 registers and passes; the tree stage should give these
-  gates buffers of their own.
-- Rule report: 1,236 clock-layer violations in the partition (run P13).
-  The global route's own guides put parts of trunk nets on M3 and M4
-  (a 6.3 um M3 segment 13 um from any pin of `delaynet_26_clk_core`)
-  while M5 and M6 are 20% used, so the clock layer range that the flow
-  sets is not held there; 210 of the 573 trunk nets have a violation.
-- Partition utilization is 60.2% routed against 54% (P13), from about
-  10,000 hold buffers, 6,561 of them on scan hops between clock-gate
-  branches. The stitch can take one clock branch at a time
-  (`PART_SCAN_ORDER = branches`); at global route that gave 62% against
-  65% of the core in OpenROAD's measure. Before the partition takes that
-  order, its second repair round must get past the crash of the
-  incremental global route (GRT-0228) and the clock nets of `u_buffer`'s
-  column entries, one of which that round's global route took on a long
-  detour (`runs/part_stitch_probe_1.rst`). The detours come from the
-  tree's non-default rule on trunks that cross the few free tracks over
-  `u_r_plane.u_macro`; running the second round inside the first round's
-  session avoided both the detour and the crash, but cost P13's own
-  database 20 ps of setup (`runs/part_stitch_probe_2.rst`). The top's global route met a
-  crash of the same family (GRT-0183) once the router dropped the tree's
-  non-default rule on congested clock nets, and passed with the rule
-  taken off beforehand.
+Each sign-off miss has a row in `signoff/pending`.
+
+- The top is not signed off (T11). T12's detailed route stalled at
+  u_part2's port corner, where its 515 ports on M4 faced the sequencer
+  strip 1 um away; the next top run (T13) starts a 10 um channel there,
+  and its global route repairs slew with a 30% margin and with test_mode
+  free. A probe of T13's flow on P13's views reached the tree stage at
+  +8.1 ps setup and +1.6 ps hold; its global route did not finish in
+  this round. The top must be rebuilt on P14's views, whose timing model
+  now carries a slew limit on the copies' inputs (they reached 850 ps at
+  T12's global route with no limit).
+- The top has no repair after its detailed route. An ECO round routes the
+  whole die again, because a global route in a fresh session does not see
+  the kept wires (`runs/part_clock_layer_probe_1.rst`); at the top that is
+  over three hours. An ECO that reroutes only its nets needs their guides
+  from a global route that knows the kept wires.
+- Core clock skew across the hierarchy: 172.8 ps at SS (T11) against
+  100 ps. The specification's budget (section 11.1) gives the partition
+  60 ps; P14 reads 100.4 ps in sign-off, 84.5 ps on its detailed route
+  before the ECO rounds moved the clock again. The top's registers come
+  about 70 ps after the copies' mean.
+- Clock-layer violations: 672 in P14, from the detailed router's M4 jogs
+  outside the guides, which it does not hold to the clock layer range,
+  and from the ECO's whole reroutes; 1,546 at the top (T11).
+- Three clock-gate clock pins in the partition saw slow edges at TT in
+  P13 (138, 93 and 62 ps on `u_merge_gate`, `u_rd_gate` and
+  `u_r_word_gate`), on one BUFx8 leaf net that spreads over 76 um; P14
+  has not been measured for them. Sign-off's clock-pin check counts
+  registers only.
 - The partition is 1.8 times its cell estimate and the top 2.4 times
-  (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells at 5,
-  46,021 at 6, 51,469 at 7 at first synthesis). Nothing was padded or cut.
+  (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells
+  at 5, 46,021 at 6, 51,469 at 7 at first synthesis). Nothing was padded
+  or cut.
 - The planted-fault targets of skew and flat timing fail as they must,
   but so do the clean top's checks, so at the top they show only that
   the checks can fail.
-- The bench's runs take about 40 s against the 40 s budget on a loaded
-  machine (51 s once in this round), and only the workload run has
-  asynchronous clock edges; the others lock the stream and register
-  clocks to core edges. One top mutant survivor (a rare rounding change in
-  one lane) would need more frames than the budget allows
-  (`runs/mutants_1.rst`).
+- The hand-off views (`make handoff`, `make handoff-planted`) were built
+  and read back on T11 and P13 only; they need final databases and are
+  not part of CI.
 - `tb/cells/ICGx1_ASAP7_75t_R.sv` is a behavioural clock-gate model for
   local simulation only; the sign-off tool brings its own.

@@ -112,3 +112,7 @@ M5 and M6 and read -10.0 / -5.5 ps before repair, against -261.6 /
 -60.5 ps as the flow runs.
 
 M1, mutants at both levels: ``mutants_1.rst``.
+
+B1, the bench's reset runs at the clocks' own periods, the rounding case
+that catches the surviving top mutant, and the bench's run times:
+``bench_resets_1.rst``.

@@ -107,51 +107,103 @@ module sde_tb;
   realtime core_period = 0.909;
   realtime stream_period = 1.6667;
   realtime reg_period = 10.0;
-  bit locked = 1'b0;
+  bit lock_allowed = 1'b0;
   bit clocks_on = 1'b0;
   bit armed = 1'b0;
   int errors = 0;
 
   // CLOCKS
-  // Locked clocks share the edges of clk_core: clk_stream in phase or inverted
-  // by seed, clk_reg every 11 core half-periods. They then add no time steps of
-  // their own, which saves about 40% of the simulation time of a frame. Every
-  // reset is still placed at a random phase.
-  int reg_half_count = 0;
+  // Every clock keeps its own period, from a random phase. With +lock_clocks a
+  // test may lock clk_stream (rising at each falling clk_core edge) and clk_reg
+  // (toggling every 11 core half-periods) to clk_core through a stretch that no
+  // reset meets. A time step of its own costs the simulation about as much as
+  // a core edge, so a locked load takes a third of the steps. Unlocking draws
+  // new phases, and every reset is applied with the clocks unlocked.
+  bit lock_wanted = 1'b0;
+  bit clocks_locked = 1'b0;
+  longint clock_phase_ps[3];   // core, stream, reg
+  longint next_edge_ps[3];
+  longint last_edge_ps[3];
 
   initial begin
+    longint tenths[3];
+    longint origin[3];
+    longint count[3];
+    longint now_ps;
+    longint next_ps;
+    int lock_half;
     wait (clocks_on);
-    #(0.05 + 0.4 * core_period * (seed % 7) / 7.0);
-    reg_half_count = int'(seed % 11);
+    tenths[0] = longint'(core_period * 10000.0 + 0.5);
+    tenths[1] = longint'(stream_period * 10000.0 + 0.5);
+    tenths[2] = longint'(reg_period * 10000.0 + 0.5);
+    for (int c = 0; c < 3; c++) begin
+      origin[c] = clock_phase_ps[c];
+      count[c] = 0;
+      last_edge_ps[c] = -10;
+    end
+    now_ps = 0;
+    lock_half = 0;
     forever begin
-      #(core_period / 2.0);
-      clk_core = ~clk_core;
-      if (locked) begin
-        clk_stream = clk_core ^ seed[0];
-        reg_half_count++;
-        if (reg_half_count == 11) begin
-          reg_half_count = 0;
-          clk_reg = ~clk_reg;
+      // edge n of a clock at origin + n half-periods, rounded to the picosecond
+      for (int c = 0; c < 3; c++) begin
+        next_edge_ps[c] = origin[c] + count[c] * tenths[c] / 20;
+        if (c > 0 && clocks_locked) next_edge_ps[c] = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+      next_ps = next_edge_ps[0];
+      if (next_edge_ps[1] < next_ps) next_ps = next_edge_ps[1];
+      if (next_edge_ps[2] < next_ps) next_ps = next_edge_ps[2];
+      #(real'(next_ps - now_ps) / 1000.0);
+      now_ps = next_ps;
+      if (next_edge_ps[1] == now_ps) begin
+        clk_stream = ~clk_stream;
+        count[1]++;
+        last_edge_ps[1] = now_ps;
+      end
+      if (next_edge_ps[2] == now_ps) begin
+        clk_reg = ~clk_reg;
+        count[2]++;
+        last_edge_ps[2] = now_ps;
+      end
+      if (next_edge_ps[0] == now_ps) begin
+        clk_core = ~clk_core;
+        count[0]++;
+        last_edge_ps[0] = now_ps;
+        if (clocks_locked) begin
+          clk_stream = ~clk_core;
+          last_edge_ps[1] = now_ps;
+          lock_half++;
+          if (lock_half == 11) begin
+            lock_half = 0;
+            clk_reg = ~clk_reg;
+            last_edge_ps[2] = now_ps;
+          end
+        end
+        if (lock_wanted != clocks_locked) begin
+          clocks_locked = lock_wanted;
+          lock_half = 0;
+          // no half-period shorter than the clock's own after unlocking
+          if (!clocks_locked) begin
+            for (int c = 1; c < 3; c++) begin
+              origin[c] = now_ps + tenths[c] / 20 + longint'(rand32() % 32'(tenths[c] / 20));
+              count[c] = 0;
+            end
+          end
         end
       end
     end
   end
 
-  initial begin
-    wait (clocks_on);
-    if (!locked) begin
-      #(0.11 + stream_period * (seed % 5) / 5.0);
-      forever #(stream_period / 2.0) clk_stream = ~clk_stream;
+  task automatic real_clocks();
+    lock_wanted = 1'b0;
+    if (clocks_locked) begin
+      wait (!clocks_locked);
+      repeat (2) @(posedge clk_stream);
     end
-  end
+  endtask
 
-  initial begin
-    wait (clocks_on);
-    if (!locked) begin
-      #(0.23 + reg_period * (seed % 3) / 3.0);
-      forever #(reg_period / 2.0) clk_reg = ~clk_reg;
-    end
-  end
+  task automatic fast_clocks();
+    lock_wanted = lock_allowed;
+  endtask
 
   longint core_cycles = 0;
   always @(posedge clk_core) core_cycles <= core_cycles + 1;
@@ -406,16 +458,19 @@ module sde_tb;
   logic [63:0] case_workload[CASE_WORDS];
   logic [63:0] case_edges[CASE_WORDS];
   logic [63:0] case_saturate[CASE_WORDS];
+  logic [63:0] case_rounding[CASE_WORDS];
 
   localparam int CASE_WORKLOAD = 0;
   localparam int CASE_EDGES = 1;
   localparam int CASE_SATURATE = 2;
+  localparam int CASE_ROUNDING = 3;
 
   function automatic logic [63:0] case_word(int index, int position);
     case (index)
       CASE_WORKLOAD: return case_workload[position];
       CASE_EDGES: return case_edges[position];
-      default: return case_saturate[position];
+      CASE_SATURATE: return case_saturate[position];
+      default: return case_rounding[position];
     endcase
   endfunction
 
@@ -505,7 +560,6 @@ module sde_tb;
   int frames_out = 0;
   int frame_count_slack = 0;
   int frame_count_offset = 0;
-  int eof_count = 0;
   realtime last_progress = 0.0;
 
   // STREAM INPUT DRIVER
@@ -526,9 +580,11 @@ module sde_tb;
   int stream_index = 0;
   bit stream_sof = 1'b0;
   bit stream_hold = 1'b0;
+  bit stream_withdraw = 1'b0;
+  int stream_taken = 0;
 
   always @(negedge clk_stream) begin
-    if (stream_posted != stream_served && !stream_abort) begin
+    if (stream_posted != stream_served && !stream_abort && !stream_withdraw) begin
       if (!stream_hold) begin
         if (in_stall_pct > 0 && below(100) < in_stall_pct) begin
           in_valid = 1'b0;
@@ -540,6 +596,7 @@ module sde_tb;
       end
       stream_hold = in_valid && !in_ready;
       if (in_valid && in_ready) begin
+        stream_taken++;
         input_beat();
         stream_index++;
         if (stream_index == stream_first + stream_count) stream_served = stream_posted;
@@ -552,8 +609,8 @@ module sde_tb;
     end
   end
 
-  task automatic drive_beats(input logic [31:0] frame_seed, input int pattern, input int case_index,
-                             input int first, input int count, input bit with_sof);
+  task automatic post_beats(input logic [31:0] frame_seed, input int pattern, input int case_index,
+                            input int first, input int count, input bit with_sof);
     drive_seed = frame_seed;
     drive_pattern = pattern;
     drive_case = case_index;
@@ -562,8 +619,28 @@ module sde_tb;
     stream_sof = with_sof;
     stream_index = first;
     stream_hold = 1'b0;
+    stream_withdraw = 1'b0;
     stream_posted++;
+  endtask
+
+  task automatic drive_beats(input logic [31:0] frame_seed, input int pattern, input int case_index,
+                             input int first, input int count, input bit with_sof);
+    post_beats(frame_seed, pattern, case_index, first, count, with_sof);
     wait (stream_served == stream_posted);
+  endtask
+
+  // Beats of a new frame, withdrawn when not all taken within a number of
+  // cycles. Beats already taken stay part of the frame.
+  task automatic offer_beats(input logic [31:0] frame_seed, input int count, input int cycles, output int taken);
+    int taken_before;
+    taken_before = stream_taken;
+    post_beats(frame_seed, PATTERN_RANDOM, -1, 0, count, 1'b1);
+    for (int i = 0; i < cycles && stream_served != stream_posted; i++) @(negedge clk_stream);
+    if (stream_served != stream_posted) begin
+      stream_withdraw = 1'b1;
+      wait (stream_served == stream_posted);
+    end
+    taken = stream_taken - taken_before;
   endtask
 
   task automatic send_frame(logic [31:0] frame_seed, int pattern, int case_index);
@@ -687,6 +764,9 @@ module sde_tb;
     for (int c = 0; c < out_candidates; c++) begin
       if (out_match[c]) matched = 1'b1;
     end
+    if (out_frame.case_index >= 0 && !out_case_match) begin
+      fail($sformatf("frame %0d differs from the stored expected beats of case %0d before a reset", out_frame.id, out_frame.case_index));
+    end
     if (matched) begin
       $display("frame %0d: %0d beats correct before a reset", out_frame.id, out_index);
     end else begin
@@ -765,7 +845,6 @@ module sde_tb;
 
       if (rst_stream_n && rst_core_n && out_valid) begin
         if (out_ready) last_progress = $realtime;
-        if (out_ready && out_eof) eof_count++;
         if (!out_open && (!out_lost || out_sof)) begin
           out_lost = 1'b0;
           open_output_frame();
@@ -776,78 +855,145 @@ module sde_tb;
   end
 
   // PORT RULES
-  localparam int REOPEN_CYCLES = 10;
-  int stream_reset_samples = 0;
-  int stream_release_samples = -1;
-  int reopen_worst = 0;
-  int reg_reset_samples = 0;
+  // Rules count the rising edges of a clock since a reset pin changed. Each
+  // domain's view of a pin takes two synchronizer flops and a retiming flop
+  // (Specification, section 8.1), so it releases at the third rising edge.
+  localparam int CORE_PIN = 0;
+  localparam int STREAM_PIN = 1;
+  localparam int REG_PIN = 2;
+
+  longint stream_rises = 0;
+  longint reg_rises = 0;
+  longint fall_stream_edge[3];
+  longint rise_stream_edge[3];
+  longint fall_reg_edge[3];
+  realtime pin_change_time = 0.0;
+  realtime reg_fall_time = -1.0;
+  longint reopen_edge = -1;
+  int reopen_count = 0;
   logic reg_req_seen = 1'b0;
 
+  always @(posedge clk_stream) stream_rises <= stream_rises + 1;
+  always @(posedge clk_reg) reg_rises <= reg_rises + 1;
   always @(posedge clk_reg) reg_req_seen = reg_req;
-  logic done_seen = 1'b0;
+
+  function automatic logic pin_level(int pin);
+    case (pin)
+      CORE_PIN: return rst_core_n;
+      STREAM_PIN: return rst_stream_n;
+      default: return rst_reg_n;
+    endcase
+  endfunction
+
+  function automatic string pin_name(int pin);
+    case (pin)
+      CORE_PIN: return "rst_core_n";
+      STREAM_PIN: return "rst_stream_n";
+      default: return "rst_reg_n";
+    endcase
+  endfunction
+
+  // in_ready and out_valid may stay high until the second rising clk_stream
+  // edge after a stream-side pin falls. After its rise, out_valid stays low
+  // until the stream side's view has released (the core pin's view two cycles
+  // later), and in_ready one cycle more, that is up to edge 4 (stream pin) or
+  // 6 (core pin). in_ready is then due at that edge, one edge late at most.
+  function automatic int valid_after(int pin);
+    return (pin == CORE_PIN) ? 5 : 3;
+  endfunction
+
+  function automatic int ready_after(int pin);
+    return (pin == CORE_PIN) ? 6 : 4;
+  endfunction
 
   always @(negedge clk_stream) begin
-    if (!rst_stream_n || !rst_core_n) begin
-      stream_reset_samples++;
-      stream_release_samples = 0;
-    end else begin
-      stream_reset_samples = 0;
-      if (stream_release_samples >= 0) stream_release_samples++;
-    end
-    if (armed && stream_reset_samples >= 3) begin
-      if (in_ready) fail("in_ready high while the stream side is in reset");
-      if (out_valid) fail("out_valid high while the stream side is in reset");
-    end
+    longint since;
+    if (armed && !test_mode) begin
+      for (int pin = 0; pin < 2; pin++) begin
+        if (!pin_level(pin)) begin
+          since = stream_rises - fall_stream_edge[pin];
+          if (since >= 2 && (in_ready || out_valid)) begin
+            fail($sformatf("in_ready %b out_valid %b at clk_stream edge %0d after %s fell",
+                           in_ready, out_valid, since + 1, pin_name(pin)));
+          end
+        end else if (rise_stream_edge[pin] >= 0) begin
+          since = stream_rises - rise_stream_edge[pin];
+          if (in_ready && since < ready_after(pin)) begin
+            fail($sformatf("in_ready high for clk_stream edge %0d after %s rose", since + 1, pin_name(pin)));
+          end
+          if (out_valid && since < valid_after(pin)) begin
+            fail($sformatf("out_valid high for clk_stream edge %0d after %s rose", since + 1, pin_name(pin)));
+          end
+          if (since > ready_after(pin) + 1) rise_stream_edge[pin] = -1;
+        end
+      end
 
-    // in_ready reopens a few cycles after the last stream-side reset ends
-    if (stream_release_samples > 0 && in_ready) begin
-      if (armed && stream_release_samples > reopen_worst) reopen_worst = stream_release_samples;
-      stream_release_samples = -1;
-    end else if (stream_release_samples >= REOPEN_CYCLES) begin
-      if (armed) fail($sformatf("in_ready still low %0d clk_stream cycles after the resets ended", REOPEN_CYCLES));
-      stream_release_samples = -1;
+      if (reopen_edge >= 0) begin
+        if (in_ready) begin
+          reopen_count++;
+          reopen_edge = -1;
+        end else if (stream_rises >= reopen_edge) begin
+          fail("in_ready still low one clk_stream edge after it was due at the end of the resets");
+          reopen_edge = -1;
+        end
+      end
     end
   end
 
   always @(negedge clk_reg) begin
-    if (!rst_reg_n) begin
-      reg_reset_samples++;
-    end else begin
-      reg_reset_samples = 0;
-    end
-    if (armed) begin
-      if (reg_reset_samples >= 3 && reg_ack) fail("reg_ack high during register reset");
-      if (reg_reset_samples >= 3 && done) fail("done high during register reset");
+    if (armed && !test_mode) begin
+      if (!rst_reg_n && reg_rises - fall_reg_edge[REG_PIN] >= 2) begin
+        if (reg_ack) fail($sformatf("reg_ack high at clk_reg edge %0d of a register reset", reg_rises - fall_reg_edge[REG_PIN] + 1));
+        if (done) fail("done high during a register reset");
+      end
       if (reg_ack && !reg_req_seen) fail("reg_ack high with reg_req low at the last clk_reg edge");
     end
   end
 
   // DONE PULSES
+  // One pulse is due at the third or fourth rising clk_reg edge after each
+  // transfer with out_eof. Only a frame whose last beat crosses while the
+  // register reset is active may lose its pulse (Interface, section 7).
+  longint done_due[$];
+  bit done_may_drop[$];
+  realtime done_eof_time[$];
   int done_count = 0;
-  int done_wait = 0;
-  int done_hold = 0;
+  int eof_count = 0;
+  logic done_seen = 1'b0;
+
+  always @(posedge clk_stream) begin
+    if (armed && out_valid && out_ready && out_eof && rst_stream_n && rst_core_n) begin
+      eof_count++;
+      done_due.push_back(reg_rises);
+      done_may_drop.push_back(!rst_reg_n);
+      done_eof_time.push_back($realtime);
+    end
+  end
 
   always @(negedge clk_reg) begin
+    longint since;
     if (armed) begin
-      if (!rst_reg_n) begin
-        done_hold = 12;
-      end else if (done_hold > 0) begin
-        done_hold--;
-        if (done_hold == 0) done_count = eof_count;
-      end
       if (done && done_seen) fail("done high for more than one clk_reg cycle");
-      if (done && !done_seen && done_hold == 0) begin
+      if (done && !done_seen) begin
         done_count++;
-        if (done_count > eof_count) fail("done pulse with no frame finished");
-      end
-      if (done_hold == 0 && eof_count > done_count) begin
-        done_wait++;
-        if (done_wait > 5) begin
-          fail("no done pulse within 5 clk_reg cycles of out_eof");
-          done_count = eof_count;
+        if (done_due.size() == 0) begin
+          fail("done pulse with no frame finished");
+        end else begin
+          since = reg_rises - done_due[0];
+          if (since < 3 || since > 4) fail($sformatf("done pulse at clk_reg edge %0d after out_eof, expected 3 or 4", since));
+          void'(done_due.pop_front());
+          void'(done_may_drop.pop_front());
+          void'(done_eof_time.pop_front());
         end
-      end else begin
-        done_wait = 0;
+      end else if (done_due.size() != 0 && reg_rises - done_due[0] > 4) begin
+        if (!done_may_drop[0] && reg_fall_time > done_eof_time[0]) begin
+          miss("done_pulse_lost", $sformatf("no done pulse for an out_eof %0.1f ns before rst_reg_n fell", reg_fall_time - done_eof_time[0]));
+        end else if (!done_may_drop[0]) begin
+          fail("no done pulse 4 clk_reg edges after out_eof");
+        end
+        void'(done_due.pop_front());
+        void'(done_may_drop.pop_front());
+        void'(done_eof_time.pop_front());
       end
     end
     done_seen = done;
@@ -886,9 +1032,17 @@ module sde_tb;
   int reg_served = 0;
 
   // One process runs the handshake, changing its outputs at falling edges like
-  // the stream driver.
+  // the stream driver. Away from resets an access takes 3 or 4 clk_reg cycles
+  // from the first edge that sees reg_req, and 3 more at most when it waits for
+  // the core end to drop the last acknowledge; reg_ack falls in the cycle after
+  // reg_req is seen low (Interface, section 5).
   initial begin
     int cycles;
+    longint first_edge;
+    longint last_fall_edge;
+    longint since;
+    bit quiet;
+    last_fall_edge = -100;
     forever begin
       wait (reg_posted != reg_served);
       reg_result_acked = 1'b0;
@@ -899,6 +1053,7 @@ module sde_tb;
       reg_wdata = reg_posted_data;
       reg_req = 1'b1;
       last_req_time = $realtime;
+      first_edge = reg_rises + 1;
       cycles = 0;
       forever begin
         @(negedge clk_reg);
@@ -916,13 +1071,22 @@ module sde_tb;
           break;
         end
       end
+      quiet = rst_core_n && rst_stream_n && rst_reg_n && pin_change_time < last_req_time - 100.0 && !test_mode;
+      if (reg_result_acked && quiet) begin
+        since = reg_rises - first_edge;
+        if (since < 3 || since > (first_edge - last_fall_edge > 3 ? 4 : 7)) begin
+          fail($sformatf("reg_ack %0d clk_reg edges after the first edge that saw reg_req (address %04x)", since, reg_posted_addr));
+        end
+      end
       reg_req = 1'b0;
+      last_fall_edge = reg_rises;
       if (reg_result_acked) begin
         cycles = 0;
         forever begin
           @(negedge clk_reg);
           if (!reg_ack || reg_abort) break;
           cycles++;
+          if (cycles == 2 && quiet) fail("reg_ack still high in the second cycle after reg_req was seen low");
           if (cycles > 200) begin
             fail("reg_ack stays high after reg_req fell");
             break;
@@ -1044,18 +1208,41 @@ module sde_tb;
     end
   endtask
 
-  task automatic check_registers(string what);
+  function automatic logic [31:0] ctrl_expected();
+    return 32'(shadow_passes) << 4 | (pending_version >= 0 ? COMMIT : 32'h0) | (enable_bit ? ENABLE : 32'h0);
+  endfunction
+
+  // STATUS bits that the register model cannot know for a while, such as
+  // LOCKED_WRITE while writes race a start event
+  logic [31:0] status_unknown = '0;
+
+  // A loaded frame takes a pending commit at its start event, which the model
+  // learns only from a poll of COMMIT_PENDING or from the frame's output.
+  function automatic bit commit_uncertain();
+    return pending_version >= 0 && expect_queue.size() != 0;
+  endfunction
+
+  // LISTED MISSES
+  // Checks that the design fails against the specification. Each prints a MISS
+  // line under a key of the list of open items and is counted, and none
+  // changes the verdict.
+  int misses = 0;
+
+  function automatic void miss(string key, string text);
+    misses++;
+    $display("MISS %s %0.3f ns: %s", key, $realtime, text);
+  endfunction
+
+  task automatic check_status(string what);
     logic [31:0] data;
     logic [31:0] expected;
     logic [31:0] mask;
     int count;
     resync_commit();
-    expect_reg(CTRL, 32'hFFFF_FFFF,
-               32'(shadow_passes) << 4 | (pending_version >= 0 ? COMMIT : 32'h0) | (enable_bit ? ENABLE : 32'h0),
-               {what, ", CTRL"});
     reg_read(STATUS, data);
     expected = (pending_version >= 0 ? COMMIT_PENDING : 32'h0) | sticky_expected;
-    mask = 32'h0000_FFFF;
+    mask = 32'h0000_FFFF & ~status_unknown;
+    if (commit_uncertain()) mask &= ~COMMIT_PENDING;
     if (stream_posted != stream_served || in_open || out_open || expect_queue.size() != 0) mask &= ~BUSY;
     if ((data & mask) !== (expected & mask)) begin
       fail($sformatf("%s: STATUS reads %08x, expected %08x under mask %08x", what, data, expected, mask));
@@ -1070,6 +1257,12 @@ module sde_tb;
       frame_count_offset += count - int'(expected);
       frame_count_slack = 0;
     end
+  endtask
+
+  task automatic check_registers(string what);
+    resync_commit();
+    expect_reg(CTRL, 32'hFFFF_FFFF, ctrl_expected(), {what, ", CTRL"});
+    check_status(what);
     expect_reg(ACTIVE, 32'hFFFF_FFFF, 32'(version_passes[applied_version]), {what, ", ACTIVE"});
     if (expect_queue.size() == 0) expect_cycles(what);
   endtask
@@ -1086,6 +1279,13 @@ module sde_tb;
   endtask
 
   // RESETS
+  localparam int CORE = 1;
+  localparam int STREAM = 2;
+  localparam int REG = 4;
+  localparam int ALL = 7;
+
+  realtime pin_rise_time[3];
+
   task automatic drop_traffic();
     stream_abort = 1'b1;
     if (out_open) judge_cut_frame();
@@ -1121,25 +1321,77 @@ module sde_tb;
     cycles_choices.push_back(0);
   endtask
 
+  // Pin changes keep 2 ps clear of every clock edge, so that the port rules
+  // count the edges after a change without a tie.
+  function automatic bit near_edge();
+    realtime now;
+    longint now_ps;
+    // $realtime goes through a variable: cast within one expression it loses
+    // its fraction in Verilator
+    now = $realtime;
+    now_ps = longint'(now * 1000.0 + 0.5);
+    for (int c = 0; c < 3; c++) begin
+      if (now_ps - last_edge_ps[c] < 2 || next_edge_ps[c] - now_ps < 2) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void mark_fall(int pin);
+    fall_stream_edge[pin] = stream_rises;
+    fall_reg_edge[pin] = reg_rises;
+    rise_stream_edge[pin] = -1;
+    if (pin != REG_PIN) reopen_edge = -1;
+    if (pin == REG_PIN) reg_fall_time = $realtime;
+    pin_change_time = $realtime;
+  endfunction
+
+  function automatic void mark_rise(int pin);
+    longint due;
+    rise_stream_edge[pin] = stream_rises;
+    pin_rise_time[pin] = $realtime;
+    pin_change_time = $realtime;
+    if (pin != REG_PIN && rst_core_n && rst_stream_n) begin
+      due = -1;
+      for (int p = 0; p < 2; p++) begin
+        if (rise_stream_edge[p] >= 0 && rise_stream_edge[p] + ready_after(p) + 1 > due) due = rise_stream_edge[p] + ready_after(p) + 1;
+      end
+      reopen_edge = due;
+    end
+  endfunction
+
+  task automatic set_pin(int pin, logic level);
+    while (near_edge()) #(0.003);
+    case (pin)
+      CORE_PIN: rst_core_n = level;
+      STREAM_PIN: rst_stream_n = level;
+      default: rst_reg_n = level;
+    endcase
+    if (level) begin
+      mark_rise(pin);
+    end else begin
+      mark_fall(pin);
+    end
+  endtask
+
   task automatic reset_core(realtime width);
-    rst_core_n = 1'b0;
+    set_pin(CORE_PIN, 1'b0);
     core_reset_model();
     #(width);
-    rst_core_n = 1'b1;
+    set_pin(CORE_PIN, 1'b1);
   endtask
 
   task automatic reset_stream(realtime width);
-    rst_stream_n = 1'b0;
+    set_pin(STREAM_PIN, 1'b0);
     drop_traffic();
     #(width);
-    rst_stream_n = 1'b1;
+    set_pin(STREAM_PIN, 1'b1);
   endtask
 
   task automatic reset_reg(realtime width);
-    rst_reg_n = 1'b0;
+    set_pin(REG_PIN, 1'b0);
     reg_abort = 1'b1;
     #(width);
-    rst_reg_n = 1'b1;
+    set_pin(REG_PIN, 1'b1);
     reg_abort = 1'b0;
   endtask
 
@@ -1148,24 +1400,100 @@ module sde_tb;
     stream_abort = 1'b0;
   endtask
 
-  // Every reset at its minimum width, in random order with random gaps.
-  task automatic reset_all();
+  // A short frame offered from the first clk_stream cycle after the stream
+  // side's release. After a core reset ENABLE is 0, so at most the 8 beats of
+  // the input FIFO may be taken (Interface, section 8.3).
+  task automatic first_beats(int kinds);
+    int taken;
+    offer_beats(rand32(), 24, 48, taken);
+    if ((kinds & CORE) != 0 && taken == 0) fail("no beat taken after a core reset");
+    if ((kinds & CORE) != 0 && taken > 8) begin
+      miss("input_fifo_beats", $sformatf("%0d beats taken after a core reset, with ENABLE 0 and an input FIFO of 8", taken));
+    end
+    if ((kinds & CORE) == 0 && enable_bit && taken != 24) begin
+      fail($sformatf("%0d of 24 beats taken after a stream reset, with ENABLE 1", taken));
+    end
+  endtask
+
+  // One register access: a read checked against the register model or a write
+  // that later checks read back.
+  task automatic random_access(int kinds);
+    if (commit_uncertain()) begin
+      if (below(2) == 0) begin
+        expect_reg(CTRL, ~COMMIT, ctrl_expected(), "first access after a reset, CTRL");
+      end else begin
+        check_status("first access after a reset");
+      end
+    end else case (below(4))
+      0: expect_reg(CTRL, 32'hFFFF_FFFF, ctrl_expected(), "first access after a reset, CTRL");
+      1: check_status("first access after a reset");
+      2: write_coef(below(64), 16'(rand32()));
+      default: write_ctrl(enable_bit, 1'b0, 2 + below(5));
+    endcase
+    if ((kinds & CORE) != 0 && last_ack_time < pin_rise_time[CORE_PIN]) begin
+      fail("register access acknowledged while the core was in reset");
+    end
+  endtask
+
+  // The register access follows the register reset in its first clk_reg
+  // cycle, or is raised while the core reset holds so that the core end
+  // performs it in its first cycle after reset, or follows the stream reset.
+  task automatic first_access(int kinds, realtime core_gap, realtime reg_gap);
+    if ((kinds & REG) != 0) begin
+      #(reg_gap);
+      wait (!rst_reg_n);
+      wait (rst_reg_n);
+    end else if ((kinds & CORE) != 0) begin
+      #(core_gap + 2.0 + phase(6.0));
+    end else begin
+      wait (!rst_stream_n);
+      wait (rst_stream_n);
+    end
+    random_access(kinds);
+  endtask
+
+  // Resets at their minimum lengths, one alone or several from random offsets
+  // within 10 ns so that they overlap, with the accesses that follow them.
+  // The clocks stay unlocked from the crossing that a reset is aimed at to
+  // the end of those accesses, and may lock again after them.
+  int hits = 0;
+
+  task automatic hit(int kinds, bit accesses);
     realtime gap[3];
-    for (int i = 0; i < 3; i++) gap[i] = phase(10.0);
+    realtime stream_side_end;
+    real_clocks();
+    hits++;
+    for (int i = 0; i < 3; i++) gap[i] = (kinds == CORE || kinds == STREAM || kinds == REG) ? 0.0 : phase(10.0);
+    stream_side_end = 0.0;
+    if ((kinds & CORE) != 0) stream_side_end = gap[0] + CORE_RESET_NS;
+    if ((kinds & STREAM) != 0 && gap[1] + STREAM_RESET_NS > stream_side_end) stream_side_end = gap[1] + STREAM_RESET_NS;
     fork
-      begin
+      if ((kinds & CORE) != 0) begin
         #(gap[0]);
         reset_core(CORE_RESET_NS);
       end
-      begin
+      if ((kinds & STREAM) != 0) begin
         #(gap[1]);
         reset_stream(STREAM_RESET_NS);
       end
-      begin
+      if ((kinds & REG) != 0) begin
         #(gap[2]);
         reset_reg(REG_RESET_NS);
       end
+      if (accesses && (kinds & (CORE | STREAM)) != 0) begin
+        #(stream_side_end);
+        wait (rst_core_n && rst_stream_n);
+        resume_stream();
+        first_beats(kinds);
+      end
+      if (accesses) first_access(kinds, gap[0], gap[2]);
     join
+    fast_clocks();
+  endtask
+
+  // Every reset at its minimum width, from random offsets.
+  task automatic reset_all();
+    hit(ALL, 1'b0);
   endtask
 
   // WAITS
@@ -1208,20 +1536,6 @@ module sde_tb;
     end
   endtask
 
-  task automatic centre_kernel(output logic [15:0] coef[64]);
-    for (int i = 0; i < 64; i++) coef[i] = '0;
-    coef[0 * TAPS] = 16'd16384;
-    coef[1 * TAPS] = -16'sd12000;
-    coef[2 * TAPS] = 16'd16384;
-    coef[3 * TAPS] = 16'd6000;
-  endtask
-
-  // Start a frame from the first stream cycle after a reset.
-  task automatic restart_stream(logic [31:0] frame_seed, int pattern);
-    resume_stream();
-    send_frame(frame_seed, pattern, -1);
-  endtask
-
   // Shadow kernel and pass count, committed, input enabled
   task automatic setup(input logic [15:0] coef[64], input int passes);
     program_kernel(coef);
@@ -1229,7 +1543,10 @@ module sde_tb;
   endtask
 
   // TESTS
-  realtime start_estimate = 40.0;
+  // Delay from the last input beat to a register request that meets the start
+  // event, as find_start_event dates it (56 ns in the workload run), for runs
+  // that race a start without dating one first
+  realtime start_estimate = 56.0;
   longint cycles_per_pass = 11500;
 
   task automatic check_cycles(int passes);
@@ -1269,6 +1586,23 @@ module sde_tb;
     return start_estimate + fraction * real'(cycles_per_pass * passes) * core_period;
   endfunction
 
+  // Waits for a point in time, with the clocks unlocked for its last microsecond.
+  task automatic wait_until(realtime target);
+    if (lock_allowed && target - $realtime > 1500.0) #(target - 1000.0 - $realtime);
+    real_clocks();
+    if (target > $realtime) #(target - $realtime);
+  endtask
+
+  // Unlocks the clocks a microsecond before the passes of the last loaded frame
+  // end, so that its readout crosses at the clocks' own periods.
+  task automatic real_before_readout(int passes);
+    realtime start;
+    if (!lock_allowed) return;
+    start = start_time;
+    if (expect_queue.size() != 0) start = expect_queue[expect_queue.size() - 1].last_in_time + start_estimate;
+    wait_until(start + real'(iteration_cycles(passes)) * core_period - 1000.0);
+  endtask
+
   // COMMIT_PENDING clears at the start event, so polling it dates the start of
   // a frame loaded with a commit pending.
   realtime start_time = 0.0;
@@ -1293,12 +1627,14 @@ module sde_tb;
     expect_cycles("first read after a start event");
   endtask
 
-  // A frame loaded with a commit pending, so that its start event is dated
+  // A frame loaded with a commit pending, so that its start event is dated.
+  // The load runs on locked clocks where the run allows it.
   task automatic send_dated_frame(logic [31:0] frame_seed, int pattern, int passes);
     int target;
     if (pending_version < 0) write_ctrl(1'b1, 1'b1, passes);
     target = frames_in + 1;
     resume_stream();
+    fast_clocks();
     fork
       send_frame(frame_seed, pattern, -1);
       find_start_event(target);
@@ -1309,11 +1645,11 @@ module sde_tb;
   // have reached the readout yet.
   task automatic wait_in_passes(real fraction, int passes);
     int count;
-    realtime delay;
+    realtime target;
     count = frames_out;
-    delay = start_time + fraction * real'(cycles_per_pass * passes) * core_period - $realtime;
-    if (delay < 0.0) fail("bench error: already past the point in the passes");
-    if (delay > 0.0) #(delay);
+    target = start_time + fraction * real'(cycles_per_pass * passes) * core_period;
+    if (target < $realtime) fail("bench error: already past the point in the passes");
+    wait_until(target);
     $display("reset at %0.2f of %0d passes", fraction, passes);
     if (out_open || frames_out != count) fail("bench error: the readout began before a reset meant for the passes");
   endtask
@@ -1325,16 +1661,45 @@ module sde_tb;
   // Waits for an output beat to cross, then for a number of core cycles and a random phase.
   task automatic after_output_beat(int beats, int cycles);
     wait_output_beats(beats);
+    real_clocks();
     @(negedge clk_stream);
     while (!(out_valid && out_ready)) @(negedge clk_stream);
+    @(posedge clk_stream);
     #(real'(cycles) * core_period + phase(core_period));
+  endtask
+
+  // Waits for a beat to enter the input FIFO, then for a number of core cycles
+  // and a random phase.
+  task automatic after_input_beat(int beats, int cycles);
+    wait_input_beats(beats);
+    real_clocks();
+    @(negedge clk_stream);
+    while (!(in_valid && in_ready)) @(negedge clk_stream);
+    @(posedge clk_stream);
+    #(real'(cycles) * core_period + phase(core_period));
+  endtask
+
+  // Reads out the frames in flight. With kinds set, those resets are applied
+  // a random number of clk_reg cycles after the next transfer with out_eof,
+  // while its done pulse crosses.
+  task automatic finish_frames(int kinds);
+    int count;
+    if (kinds != 0) begin
+      real_clocks();
+      count = eof_count;
+      while (eof_count == count) @(negedge clk_stream);
+      #(real'(below(5)) * reg_period + phase(reg_period));
+      $display("resets %0d in the done crossing", kinds);
+      hit(kinds, 1'b1);
+    end
+    wait_outputs();
   endtask
 
   // Commit written around the start event of the frame now loading, then shadow
   // writes that race it. A write before the start is locked, one after it lands.
   // The offset counts from the last input beat, predicted from the beat rate
   // shortly before, which includes any stalls from in_ready.
-  task automatic commit_race(input realtime offset, input int passes);
+  task automatic commit_race(input realtime offset, input int passes, input int done_kinds);
     logic [15:0] coef[64];
     logic [15:0] previous[6];
     logic [15:0] written[6];
@@ -1360,6 +1725,8 @@ module sde_tb;
       written[j] = previous[j] ^ 16'h0155;
     end
 
+    wait_input_beats(FRAME_BEATS - 2000);
+    real_clocks();
     wait_input_beats(FRAME_BEATS - 1200);
     mark_time = $realtime;
     mark_count = in_count;
@@ -1373,10 +1740,13 @@ module sde_tb;
     for (int j = 0; j < 6; j++) begin
       reg_write_raw(COEF + 16'(index[j]), {16'h0000, written[j]});
     end
+    status_unknown = LOCKED_WRITE;
     expect_cycles("after writes racing a start event");
     wait_frames_in(target);
     commit_time -= expect_queue[expect_queue.size() - 1].last_in_time;
-    wait_outputs();
+    fast_clocks();
+    real_before_readout(passes < version_passes[applied_version] ? passes : version_passes[applied_version]);
+    finish_frames(done_kinds);
 
     // resolve the race from what the frame used and what the shadow holds
     locked = 0;
@@ -1400,12 +1770,13 @@ module sde_tb;
       if (locked != 6) fail("a shadow write landed while the commit was still pending");
       sticky_expected |= LOCKED_WRITE;
     end
+    status_unknown = '0;
     check_registers("after a commit race");
     clear_sticky(LOCKED_WRITE);
   endtask
 
-  // The first frame also finds the start event from the moment COMMIT_PENDING
-  // clears, and a commit races the start of the second.
+  // One frame of the workload case, with its start event found from the
+  // moment COMMIT_PENDING clears.
   task automatic test_workload();
     logic [15:0] coef[64];
     logic [31:0] data;
@@ -1413,16 +1784,12 @@ module sde_tb;
     case_kernel(CASE_WORKLOAD, coef);
     setup(coef, case_passes(CASE_WORKLOAD));
     fork
+      send_frame(case_seed(CASE_WORKLOAD), case_pattern(CASE_WORKLOAD), CASE_WORKLOAD);
       begin
-        send_frame(case_seed(CASE_WORKLOAD), case_pattern(CASE_WORKLOAD), CASE_WORKLOAD);
-        send_frame(seed * 3 + 1, PATTERN_RANDOM, -1);
-      end
-      begin
-        find_start_event(1);
         wait_input_beats(FRAME_BEATS / 2);
         reg_read(STATUS, data);
         if (!data[0]) fail("STATUS.BUSY low while a frame is loading");
-        commit_race(start_estimate - 20.0 - phase(40.0), 4);
+        find_start_event(1);
       end
     join
     wait_outputs();
@@ -1431,12 +1798,15 @@ module sde_tb;
     $display("FIGURE iteration_cycles %0d", max_iteration);
   endtask
 
-  // Outer taps bit exact, then centre taps only, on stalled streams, with
-  // out_ready held low from the middle of the first readout over the whole
-  // load of the second frame.
+  // Outer taps bit exact, then centre taps at a rounding step, on stalled
+  // streams, with out_ready held low from the middle of the first readout over
+  // the whole load of the second frame, and beats after a whole frame. No reset
+  // is applied, so the clocks stay locked where the run allows it.
   task automatic test_kernels();
     logic [15:0] coef[64];
+    fast_clocks();
     check_case(CASE_EDGES);
+    check_case(CASE_ROUNDING);
     case_kernel(CASE_EDGES, coef);
     setup(coef, case_passes(CASE_EDGES));
     check_coefficients("outer-tap kernel");
@@ -1453,13 +1823,13 @@ module sde_tb;
     fork
       begin
         send_frame(case_seed(CASE_EDGES), case_pattern(CASE_EDGES), CASE_EDGES);
-        send_frame(seed * 7 + 1, PATTERN_RANDOM, -1);
+        send_frame(case_seed(CASE_ROUNDING), case_pattern(CASE_ROUNDING), CASE_ROUNDING);
       end
       begin
         wait_output_beats(1);
-        centre_kernel(coef);
+        case_kernel(CASE_ROUNDING, coef);
         program_kernel(coef);
-        write_ctrl(1'b1, 1'b1, 2);
+        write_ctrl(1'b1, 1'b1, case_passes(CASE_ROUNDING));
       end
       begin
         wait_frames_in(1);
@@ -1475,6 +1845,13 @@ module sde_tb;
     out_stall_pct = 0;
     check_coefficients("after kernels");
     check_registers("after kernels");
+
+    // beats after a whole frame and before the next in_sof
+    send_orphans(5);
+    #(200.0);
+    check_registers("after beats following a whole frame");
+    clear_sticky(EARLY_SOF | ORPHAN);
+    check_registers("after clearing EARLY_SOF and ORPHAN");
   endtask
 
   // SHIFT MODE
@@ -1482,6 +1859,7 @@ module sde_tb;
   // low inside test mode, where the pins are blocked, and act from the fall of
   // test_mode, so they are held for their minimum lengths from there.
   task automatic shift_hold(int cycles);
+    real_clocks();
     out_hold = 1'b1;
     in_data = '0;
     reg_write = 1'b0;
@@ -1507,12 +1885,21 @@ module sde_tb;
     @(negedge clk_core);
     scan_en = 1'b0;
     test_mode = 1'b0;
+    mark_fall(CORE_PIN);
+    mark_fall(STREAM_PIN);
+    mark_fall(REG_PIN);
     fork
-      #(CORE_RESET_NS) rst_core_n = 1'b1;
-      #(STREAM_RESET_NS) rst_stream_n = 1'b1;
+      begin
+        #(CORE_RESET_NS);
+        set_pin(CORE_PIN, 1'b1);
+      end
+      begin
+        #(STREAM_RESET_NS);
+        set_pin(STREAM_PIN, 1'b1);
+      end
       begin
         #(REG_RESET_NS);
-        rst_reg_n = 1'b1;
+        set_pin(REG_PIN, 1'b1);
         reg_abort = 1'b0;
       end
     join
@@ -1521,11 +1908,16 @@ module sde_tb;
   endtask
 
   // ENABLE low for a while during a load, a commit racing the start of that
-  // frame against the reset kernel, then shadow writes while a commit waits
-  // with no frame, and at rest a spell in shift mode.
+  // frame against the reset kernel from well before it, a stream reset while
+  // the frame's done pulse crosses and another at rest with the done toggle
+  // high, a commit racing the start of the next frame from around it, shadow
+  // writes while a commit waits with no frame, and at rest a spell in shift
+  // mode.
   task automatic test_commit();
     logic [15:0] coef[64];
+    int count;
     write_ctrl(1'b1, 1'b0, 2);
+    fast_clocks();
     fork
       send_frame(seed * 17 + 1, PATTERN_RANDOM, -1);
       begin
@@ -1533,8 +1925,23 @@ module sde_tb;
         write_ctrl(1'b0, 1'b0, 2);
         #(2000.0 + phase(1000.0));
         write_ctrl(1'b1, 1'b0, 2);
-        commit_race(start_estimate - 100.0 - phase(200.0), 3);
+        commit_race(start_estimate - 100.0 - phase(200.0), 2, STREAM);
       end
+    join
+    wait_outputs();
+
+    // one frame read out, so the done toggle is high: a stream reset must not pulse done
+    if (eof_count % 2 != 1) fail("bench error: expected an odd number of frames");
+    count = done_count;
+    hit(STREAM, 1'b1);
+    repeat (10) @(negedge clk_reg);
+    if (done_count != count) fail("done pulse after a stream reset");
+    check_registers("after stream resets with the done toggle high");
+
+    fast_clocks();
+    fork
+      send_frame(seed * 17 + 2, PATTERN_RANDOM, -1);
+      commit_race(start_estimate - 20.0 - phase(40.0), 2, 0);
     join
     wait_outputs();
 
@@ -1561,102 +1968,77 @@ module sde_tb;
     expect_reg(COEF + 16'd63, 32'hFFFF_FFFF, 32'h0, "COEF[63] after shift mode and all resets");
   endtask
 
-  // A stream reset during load, in pass 1, and during readout at a cycle of the
-  // output FIFO crossing, then a clean frame and a stream reset at rest.
+  // A stream reset during load, in the passes and in readout at a cycle of the
+  // output FIFO crossing. The beats read out before the last one show that the
+  // frame after the reset in the passes loaded whole.
   task automatic test_stream_reset();
     logic [15:0] coef[64];
-    int count;
 
     random_kernel(coef, 20000, 1'b1, 1'b1);
     setup(coef, 2);
     fork
       send_frame(seed * 19 + 1, PATTERN_EXTREME, -1);
       begin
-        wait_input_beats(500 + below(1500));
+        wait_input_beats(300 + below(700));
         #(phase(stream_period));
-        reset_stream(STREAM_RESET_NS);
+        hit(STREAM, 1'b1);
       end
     join
+    check_registers("after a stream reset during load");
 
-    // a beat and a register access in the first cycle after release
-    fork
-      restart_stream(seed * 19 + 2, PATTERN_RANDOM);
-      check_registers("first access after a stream reset");
-    join
-    #(into_passes(0.25, 2) + phase(20.0));
-    reset_stream(STREAM_RESET_NS);
+    send_dated_frame(seed * 19 + 2, PATTERN_RANDOM, 2);
+    wait_in_passes(fraction_between(0.05, 0.95), 2);
+    hit(STREAM, 1'b1);
     resync_commit();
+    check_registers("after a stream reset in the passes");
 
-    resume_stream();
+    fast_clocks();
     send_frame(seed * 19 + 3, PATTERN_SMALL, -1);
-    after_output_beat(200 + below(1000), int'(seed % 6));
-    reset_stream(STREAM_RESET_NS);
+    real_before_readout(version_passes[applied_version]);
+    after_output_beat(200 + below(1000), below(8));
+    hit(STREAM, 1'b1);
     check_registers("after a stream reset in readout");
-
-    resume_stream();
-    fork
-      send_frame(seed * 19 + 4, PATTERN_RANDOM, -1);
-      commit_race(start_estimate - 20.0 - phase(20.0), 3);
-    join
-    wait_outputs();
-
-    // one frame read out, so the done toggle is high: a stream reset must not pulse done
-    if (eof_count % 2 != 1) fail("bench error: expected an odd number of frames");
-    count = done_count;
-    reset_stream(STREAM_RESET_NS);
-    repeat (20) @(negedge clk_reg);
-    if (done_count != count) fail("done pulse after a stream reset");
-    check_registers("after stream resets");
     check_coefficients("after stream resets");
   endtask
 
-  task automatic reset_during_write(int reset_kind, int cycle);
+  // A write of every bit of a coefficient with resets from a cycle of the
+  // handshake. A register reset may drop the write but never lets part of it
+  // through, a core reset clears it or lets it land on the reset values, and
+  // a stream reset does not touch it (Interface, section 8.1).
+  task automatic reset_during_write(int kinds, int cycle);
     int index;
     int other;
     logic [15:0] previous;
     logic [15:0] value;
+    logic [15:0] base;
     logic [31:0] data;
     logic [31:0] unused;
     bit acked;
 
     if (pending_version >= 0) fail("bench error: write sweep with a commit pending");
+    real_clocks();
     index = below(64);
-    other = (index + 1 + below(63)) % 64;
+    other = index ^ (1 << below(6));
     previous = shadow_coef[index];
-    value = 16'(rand32());
+    value = ~previous;
     fork
       reg_access(1'b1, COEF + 16'(index), {16'h0000, value}, unused, acked);
       begin
         @(negedge clk_reg);
         #(real'(cycle) * reg_period + phase(reg_period));
-        case (reset_kind)
-          0: reset_reg(REG_RESET_NS);
-          1: reset_core(CORE_RESET_NS);
-          default: reset_stream(STREAM_RESET_NS);
-        endcase
+        hit(kinds, 1'b0);
       end
     join
     reg_read(COEF + 16'(index), data);
-    case (reset_kind)
-      0: begin
-        if (data[15:0] != previous && data[15:0] != value) begin
-          fail($sformatf("COEF[%0d] reads %04x after a register reset in cycle %0d of its write", index, data[15:0], cycle));
-        end
-        if (acked && data[15:0] != value) fail("acknowledged write lost");
-      end
-      1: begin
-        if (data[15:0] != 16'h0 && data[15:0] != value) begin
-          fail($sformatf("COEF[%0d] reads %04x after a core reset in cycle %0d of its write", index, data[15:0], cycle));
-        end
-        if (!acked) fail("write not acknowledged across a core reset");
-      end
-      default: begin
-        if (!acked) fail("write not acknowledged across a stream reset");
-        if (data[15:0] != value) fail("write lost across a stream reset");
-      end
-    endcase
+    base = ((kinds & CORE) != 0) ? 16'h0000 : previous;
+    if (data[15:0] != base && data[15:0] != value) begin
+      fail($sformatf("COEF[%0d] reads %04x after resets %0d in cycle %0d of its write of %04x over %04x", index, data[15:0], kinds, cycle, value, previous));
+    end
+    if ((kinds & REG) == 0 && !acked) fail($sformatf("write not acknowledged across resets %0d", kinds));
+    if ((kinds & (REG | CORE)) == 0 && data[15:0] != value) fail("write lost across a stream reset");
+    if ((kinds & (REG | CORE)) == REG && acked && data[15:0] != value) fail("acknowledged write lost across a register reset");
     shadow_coef[index] = data[15:0];
-    expect_reg(COEF + 16'(other), 32'hFFFF_FFFF, {16'h0000, shadow_coef[other]}, "other coefficient");
+    expect_reg(COEF + 16'(other), 32'hFFFF_FFFF, {16'h0000, shadow_coef[other]}, "neighbouring coefficient");
   endtask
 
   // Released a little after a rising clk_reg edge, so that a request raised at
@@ -1667,19 +2049,19 @@ module sde_tb;
     realtime release_time;
     index = below(64);
     value = 16'(rand32());
-    rst_reg_n = 1'b0;
+    real_clocks();
+    set_pin(REG_PIN, 1'b0);
     reg_abort = 1'b1;
     #(REG_RESET_NS);
     @(posedge clk_reg);
     #(0.05 * reg_period + phase(0.4 * reg_period));
-    rst_reg_n = 1'b1;
+    set_pin(REG_PIN, 1'b1);
     reg_abort = 1'b0;
     release_time = $realtime;
     if (write) begin
       write_coef(index, value);
     end else begin
-      expect_reg(CTRL, 32'hFFFF_FFFF, 32'(shadow_passes) << 4 | (enable_bit ? ENABLE : 32'h0),
-                 "read in the first clk_reg cycle after a register reset");
+      expect_reg(CTRL, 32'hFFFF_FFFF, ctrl_expected(), "read in the first clk_reg cycle after a register reset");
     end
     if (last_req_time - release_time > 0.5 * reg_period) fail("bench error: request later than the first clk_reg cycle after a register reset");
     if (write) expect_reg(COEF + 16'(index), 32'hFFFF_FFFF, {16'h0000, value}, "write in the first clk_reg cycle after a register reset");
@@ -1694,6 +2076,7 @@ module sde_tb;
     index = below(64);
     value = 16'(rand32()) | 16'h0001;  // never the reset value
     write_ctrl(1'b1, 1'b0, 6);
+    real_clocks();
     release_time = $realtime + 50.0;
     fork
       reset_core(50.0);
@@ -1710,105 +2093,88 @@ module sde_tb;
     if (write) expect_reg(COEF + 16'(index), 32'hFFFF_FFFF, {16'h0000, value}, "write waiting across the end of a core reset");
   endtask
 
-  // A core reset during readout at a cycle of the output FIFO crossing and
-  // during load, every reset in each cycle of a register write and of the input
-  // FIFO crossing, accesses as the register and core resets end, all resets
-  // together, framing errors up to a frame one beat short, then six passes on
-  // saturating input with register resets during load, passes and readout.
+  // Resets from each core cycle after a beat enters the input FIFO, at a random
+  // beat of a short frame.
+  task automatic input_crossing_hits(int kinds);
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      if (!enable_bit) write_ctrl(1'b1, 1'b0, shadow_passes);
+      resume_stream();
+      fork
+        drive_beats(rand32(), PATTERN_RANDOM, -1, 0, 64, 1'b1);
+        begin
+          after_input_beat(8 + below(40), cycle);
+          hit(kinds, 1'b1);
+        end
+      join
+      check_registers($sformatf("after resets %0d in core cycle %0d of an input transfer", kinds, cycle));
+    end
+  endtask
+
+  // Each reset alone and all together in each cycle of a register write and
+  // in each core cycle after a beat enters the input FIFO, accesses as the
+  // register and core resets end, all resets at rest with a commit pending,
+  // core and all resets during load, framing errors up to a frame one beat
+  // short, then six passes on saturating input with register resets in each
+  // core cycle after a beat enters the input FIFO, in the passes, in each core
+  // cycle after an output beat and while the done pulse crosses, and a core
+  // reset at rest with the done toggle high.
   task automatic test_resets();
     logic [15:0] coef[64];
-    logic [31:0] data;
-    int kind;
+    int target;
+    int count;
 
+    // inner taps only, so that a setup after a core reset takes 16 writes
     random_kernel(coef, 20000, 1'b1, 1'b1);
-    setup(coef, 2);
-    send_frame(seed * 23 + 1, PATTERN_RANDOM, -1);
-    after_output_beat(300 + below(900), int'((seed + 3) % 6));
-    reset_core(CORE_RESET_NS);
-
-    // registers at reset values in the first access, a beat in the first cycle
-    fork
-      restart_stream(seed * 23 + 2, PATTERN_EXTREME);
-      begin
-        check_registers("first access after a core reset");
-        check_coefficients("after a core reset");
-        setup(coef, 2);
-        wait_input_beats(1000 + below(2000));
-        #(phase(stream_period));
-        reset_core(CORE_RESET_NS);
-      end
-    join
-    repeat (50) @(negedge clk_stream);
-    check_registers("after a core reset during load");
-
-    // each reset in each cycle of a register write
+    for (int i = 0; i < 64; i++) begin
+      if (i % TAPS >= 4) coef[i] = '0;
+    end
     program_kernel(coef);
-    for (int cycle = 0; cycle < 10; cycle++) begin
-      reset_during_write(0, cycle);
-      reset_during_write(2, cycle);
+    for (int kinds = 1; kinds <= ALL; kinds++) begin
+      if (kinds == CORE || kinds == STREAM || kinds == REG || kinds == ALL) begin
+        for (int cycle = 0; cycle < 10; cycle++) reset_during_write(kinds, cycle);
+      end
     end
-    check_coefficients("after register and stream resets during writes");
-    for (int cycle = 0; cycle < 8; cycle++) begin
-      reset_during_write(1, cycle);
-    end
-    check_coefficients("after core resets during writes");
+    check_coefficients("after resets during writes");
     check_registers("after resets during writes");
 
-    // accesses as the register and core resets end
     access_after_reg_reset(1'b0);
     access_after_reg_reset(1'b1);
     access_across_core_reset(1'b0);
     access_across_core_reset(1'b1);
     check_registers("after accesses at the end of resets");
 
-    // stream and core reset in each core cycle after a beat enters the input FIFO
     write_ctrl(1'b1, 1'b0, 2);
-    for (int step = 0; step < 16; step++) begin
-      kind = step % 2;
-      resume_stream();
-      fork
-        drive_beats(seed * 31 + 32'(step), PATTERN_RANDOM, -1, 0, 40, 1'b1);
-        begin
-          wait_input_beats(20);
-          #(real'(step / 2) * core_period + phase(core_period));
-          if (kind == 0) begin
-            reset_stream(STREAM_RESET_NS);
-          end else begin
-            reset_core(CORE_RESET_NS);
-          end
-        end
-      join
-      if (kind == 1) write_ctrl(1'b1, 1'b0, 2);
-    end
-    check_registers("after resets across the input FIFO");
+    input_crossing_hits(STREAM);
+    input_crossing_hits(CORE);
+    input_crossing_hits(ALL);
 
-    // all resets together, at rest with a commit pending and sticky bits set
+    // all resets together at rest, with a commit pending and sticky bits set
     program_kernel(coef);
     write_ctrl(1'b1, 1'b1, 2);
     resume_stream();
     send_orphans(10);
     write_ctrl(1'b1, 1'b0, 7);
     #(phase(100.0));
-    reset_all();
+    hit(ALL, 1'b1);
+    check_registers("after all resets at rest");
+
+    // a core reset and all resets during load
+    setup(coef, 2);
     fork
+      drive_beats(seed * 37 + 1, PATTERN_RANDOM, -1, 0, 20000, 1'b1);
       begin
-        check_registers("first access after all resets");
-        write_ctrl(1'b1, 1'b0, 4);
-      end
-      begin
-        resume_stream();
-        drive_beats(seed * 37 + 1, PATTERN_RANDOM, -1, 0, 1000 + below(1000), 1'b1);
+        wait_input_beats(300 + below(1500));
+        #(phase(stream_period));
+        hit(CORE, 1'b1);
       end
     join
-
-    // all resets together during load
-    program_kernel(coef);
-    write_ctrl(1'b1, 1'b1, 2);
+    check_registers("after a core reset during load");
+    setup(coef, 2);
     fork
       drive_beats(seed * 37 + 2, PATTERN_RANDOM, -1, 0, 20000, 1'b1);
       begin
         wait_input_beats(300 + below(1500));
-        reset_all();
+        hit(ALL, 1'b1);
       end
     join
     check_registers("after all resets during load");
@@ -1827,55 +2193,57 @@ module sde_tb;
     send_orphans(30);
     drive_beats(seed * 41 + 1, PATTERN_EXTREME, -1, 0, 1, 1'b1);
     drive_beats(seed * 41 + 2, PATTERN_RANDOM, -1, 0, 805, 1'b1);
+    in_stall_pct = 0;
 
     // a frame one beat short, cut by the in_sof of the clean frame
+    fast_clocks();
     drive_beats(seed * 41 + 3, PATTERN_RANDOM, -1, 0, FRAME_BEATS - 1, 1'b1);
     clear_sticky(EARLY_SOF);
     expect_reg(STATUS, EARLY_SOF, 32'h0, "before the in_sof after a frame one beat short");
 
     // the clean frame, with register resets that must not disturb it
+    target = frames_in + 1;
     fork
       send_frame(case_seed(CASE_SATURATE), case_pattern(CASE_SATURATE), CASE_SATURATE);
       begin
         wait_input_beats(16);
         expect_reg(STATUS, EARLY_SOF, EARLY_SOF, "in_sof after a frame one beat short");
-        wait_input_beats(10000 + below(20000));
-        #(phase(reg_period));
-        reset_reg(REG_RESET_NS);
-        reg_read(STATUS, data);
-        if (!data[0]) fail("STATUS.BUSY low while a frame is loading");
-        if ((data & 32'h0000_FFFE) != (COMMIT_PENDING | sticky_expected)) begin
-          fail($sformatf("STATUS reads %08x during a load after a register reset, expected %08x", data, COMMIT_PENDING | sticky_expected | BUSY));
+        for (int cycle = 0; cycle < 8; cycle++) begin
+          after_input_beat(2000 + 4500 * cycle + below(2000), cycle);
+          hit(REG, 1'b1);
+          fast_clocks();
         end
-        wait_frames_in(1);
-        #(into_passes(0.5, 6) + phase(reg_period));
-        reset_reg(REG_RESET_NS);
-        reg_read(CTRL, data);
-        if ((data & ~COMMIT) != (32'(shadow_passes) << 4 | ENABLE)) fail($sformatf("CTRL reads %08x in the passes after a register reset", data));
+        wait_frames_in(target);
+        wait_until(expect_queue[expect_queue.size() - 1].last_in_time + into_passes(fraction_between(0.1, 0.9), 6));
+        $display("register reset in the passes");
+        hit(REG, 1'b1);
         expect_cycles("in the passes after a register reset");
-        wait_output_beats(500 + below(500));
-        reset_reg(REG_RESET_NS);
-        reg_read(ACTIVE, data);
-        if (out_candidates == 1 && data != 32'(version_passes[out_version[0]])) fail($sformatf("ACTIVE reads %08x in the readout of a six-pass frame", data));
-        expect_cycles("in the readout after a register reset");
+        fast_clocks();
+        real_before_readout(6);
+        wait_output_beats(1);
+        check_cycles(6);
+        for (int cycle = 0; cycle < 8; cycle++) begin
+          after_output_beat(100 + 150 * cycle + below(100), cycle);
+          hit(REG, 1'b1);
+        end
       end
     join
-    in_stall_pct = 0;
-    wait_outputs();
-    check_cycles(6);
-    check_registers("after framing errors and six passes");
-    check_coefficients("after register resets in traffic");
-    clear_sticky(EARLY_SOF | ORPHAN);
-    send_orphans(5);
-    #(200.0);
-    check_registers("after beats following a whole frame");
+    finish_frames(REG);
+    check_registers("after a register reset in the done crossing");
+
+    // one frame read out, so the done toggle is high: a core reset must not pulse done
+    count = done_count;
+    hit(CORE, 1'b1);
+    repeat (10) @(negedge clk_reg);
+    if (done_count != count) fail("done pulse after a core reset");
+    check_registers("after a core reset with the done toggle high");
+    check_coefficients("after a core reset with the done toggle high");
   endtask
 
-  // Each reset on a frame of its own: a core reset in readout, a stream reset
-  // in pass 2, a core reset in the passes, all resets together from a random
-  // point of the passes or readout, and a stream reset in readout. Both
-  // readout resets use the other cycle offset than the stream_reset and
-  // resets tests. The beats read out before the last reset show recovery.
+  // A core reset in the passes, all resets together in the passes or in
+  // readout, and a core reset in readout at a cycle of the output FIFO
+  // crossing, each on a frame of its own. The beats read out before the last
+  // reset show recovery from the ones before.
   task automatic test_frame_resets();
     logic [15:0] coef[64];
 
@@ -1884,60 +2252,60 @@ module sde_tb;
     for (int i = 0; i < 64; i++) begin
       if (i % TAPS >= 4) coef[i] = '0;
     end
-    setup(coef, 2);
-    send_dated_frame(seed * 43 + 1, PATTERN_RANDOM, 2);
-    wait_output_beats(1);
-    check_cycles(2);
-    after_output_beat(200 + below(1000), int'(seed % 6));
-    reset_core(CORE_RESET_NS);
-    check_registers("after a core reset in readout");
 
     setup(coef, 2);
-    send_dated_frame(seed * 43 + 2, PATTERN_SMALL, 2);
-    wait_in_passes(fraction_between(0.55, 0.8), 2);
-    reset_stream(STREAM_RESET_NS);
-    check_registers("after a stream reset in pass 2");
-
     send_dated_frame(seed * 43 + 3, PATTERN_EXTREME, 2);
     wait_in_passes(fraction_between(0.05, 0.95), 2);
-    reset_core(CORE_RESET_NS);
+    hit(CORE, 1'b1);
     check_registers("after a core reset in the passes");
 
-    // all resets together, in the passes or in readout
     setup(coef, 2);
     send_dated_frame(seed * 43 + 4, PATTERN_RANDOM, 2);
     if (below(2) == 0) begin
       wait_in_passes(fraction_between(0.05, 0.95), 2);
       $display("all resets in the passes");
     end else begin
-      after_output_beat(1 + below(1400), below(6));
+      real_before_readout(2);
+      after_output_beat(1 + below(1400), below(8));
       $display("all resets in readout");
     end
-    reset_all();
-    check_registers("first access after all resets in passes or readout");
+    hit(ALL, 1'b1);
+    check_registers("after all resets in the passes or readout");
 
     setup(coef, 2);
-    send_dated_frame(seed * 43 + 5, PATTERN_SMALL, 2);
-    after_output_beat(200 + below(1000), int'((seed + 3) % 6));
-    reset_stream(STREAM_RESET_NS);
-    check_registers("after a stream reset in readout");
+    send_dated_frame(seed * 43 + 1, PATTERN_RANDOM, 2);
+    real_before_readout(2);
+    wait_output_beats(1);
+    check_cycles(2);
+    after_output_beat(200 + below(1000), below(8));
+    hit(CORE, 1'b1);
+    check_registers("after a core reset in readout");
   endtask
 
   // RUN
   initial begin
     realtime period;
+    logic [31:0] name_hash;
+    name_hash = '0;
     if ($value$plusargs("test=%s", test_name)) begin end
     if ($value$plusargs("seed=%d", seed)) begin end
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     if ($value$plusargs("stream_ns=%f", period)) stream_period = period;
-    if ($test$plusargs("lock_clocks")) begin
-      locked = 1'b1;
-      stream_period = core_period;
-      reg_period = 11.0 * core_period;
-    end
     if ($value$plusargs("reg_ns=%f", period)) reg_period = period;
-    rng = rng ^ {32'(seed) * 32'h9E37_79B9, 32'(seed)};
+    lock_allowed = $test$plusargs("lock_clocks");
+    // each run draws its own numbers, and the seed and test name repeat them
+    for (int i = 0; i < test_name.len(); i++) name_hash = name_hash * 32'd31 + 32'(test_name[i]);
+    rng = rng ^ {32'(seed) * 32'h9E37_79B9, 32'(seed) ^ name_hash};
     void'(rand32());
+    clock_phase_ps[0] = longint'(real'(rand32() % 1000) * core_period);
+    clock_phase_ps[1] = longint'(real'(rand32() % 1000) * stream_period);
+    clock_phase_ps[2] = longint'(real'(rand32() % 1000) * reg_period);
+    for (int pin = 0; pin < 3; pin++) begin
+      fall_stream_edge[pin] = 0;
+      fall_reg_edge[pin] = 0;
+      rise_stream_edge[pin] = -1;
+      pin_rise_time[pin] = 0.0;
+    end
     for (int i = 0; i < 64; i++) begin
       shadow_coef[i] = '0;
       version_coef[0][i] = '0;
@@ -1947,9 +2315,10 @@ module sde_tb;
     $readmemh("tests/cases/workload.hex", case_workload);
     $readmemh("tests/cases/edges.hex", case_edges);
     $readmemh("tests/cases/saturate.hex", case_saturate);
-    $display("test %s, seed %0d, periods core %0.4f stream %0.4f reg %0.4f ns",
-             test_name, seed, core_period, stream_period, reg_period);
-    if (locked) $display("clk_stream and clk_reg locked to clk_core");
+    $readmemh("tests/cases/rounding.hex", case_rounding);
+    $display("test %s, seed %0d, periods core %0.4f stream %0.4f reg %0.4f ns, first rising edges at %0d, %0d and %0d ps",
+             test_name, seed, core_period, stream_period, reg_period, clock_phase_ps[0], clock_phase_ps[1], clock_phase_ps[2]);
+    if (lock_allowed) $display("clk_stream and clk_reg locked to clk_core through stretches that no reset meets");
 
     // power-up reset, every pin low, released in random order
     clocks_on = 1'b1;
@@ -1976,16 +2345,19 @@ module sde_tb;
     endcase
 
     final_checks();
-    $display("simulated %0.1f us, %0d core cycles", $realtime / 1000.0, core_cycles);
+    $display("simulated %0.1f us, %0d core cycles, %0d resets applied", $realtime / 1000.0, core_cycles, hits);
     finish_run();
   end
 
   task automatic final_checks();
     logic [31:0] data;
-    if (reopen_worst > 0) $display("in_ready reopened at most %0d clk_stream cycles after a reset", reopen_worst);
+    real_clocks();
+    if (reopen_count > 0) $display("in_ready reopened on time after %0d releases of the stream side", reopen_count);
+    if (misses > 0) $display("%0d checks failed that are listed misses", misses);
     reg_read(STATUS, data);
     if ((data & COLLISION) != 0) fail("STATUS.COLLISION set");
     if (errors == 0 && frames_in != frames_out) fail("frames loaded but never read out");
+    if (done_due.size() != 0) fail("done pulse still due at the end of the run");
   endtask
 
 endmodule

@@ -52,10 +52,22 @@ def saturating_kernel():
     return kernel
 
 
+def rounding_kernel():
+    # Centre taps only, for the extreme pattern. The row product of a coarse
+    # sample of 25 x 32767 with 30802 lies two units of 2^-15 below a step of P,
+    # and that step carries T1 over its rounding half, so a product that is off
+    # by a few units in any lane moves T1. v1 close to one takes the step on to S.
+    kernel = [0] * 64
+    kernel[0 * TAPS] = 30802
+    kernel[2 * TAPS] = 32742
+    return kernel
+
+
 CASES = {
     "workload": (0x5DE0001, sde_model.PATTERN_RANDOM, 4, scatter_kernel(11)),
     "edges": (0x5DE0002, sde_model.PATTERN_RANDOM, 2, outer_kernel()),
     "saturate": (0x5DE0003, sde_model.PATTERN_EXTREME, 6, saturating_kernel()),
+    "rounding": (0x5DE0006, sde_model.PATTERN_EXTREME, 2, rounding_kernel()),
 }
 
 

@@ -175,6 +175,13 @@ Each sign-off miss has a row in `signoff/pending`.
 - The planted-fault targets of skew and flat timing fail as they must,
   but so do the clean top's checks, so at the top they show only that
   the checks can fail.
+- The bench's reset runs now meet real crossings at the clocks' own
+  periods (`runs/bench_resets_1.rst`) and found two behaviours that the
+  Interface does not allow, kept as listed misses in `signoff/pending`:
+  the input port takes 9 beats with ENABLE at 0 after a core reset, and
+  a register reset shortly after an out_eof transfer drops that frame's
+  done pulse. The RTL is frozen; the runs total about 27 s on a quiet
+  machine but read 48 s once under load against the 40 s budget.
 - The hand-off views (`make handoff`, `make handoff-planted`) were built
   and read back on T11 and P13 only; they need final databases and are
   not part of CI.

@@ -87,3 +87,27 @@ Fixes carried to T13
 
 Not run: fill, GDS, the top's sign-off and own checks on T12. Whether the
 channel clears the corner can only be shown by a detailed route.
+
+Probe of T13's flow on P13's views
+----------------------------------
+
+The flow at commit 17d7d20 was run from top synthesis to global route in a
+separate checkout, on P13's routed partition (its views rewritten by the
+new abstract script), at four threads and low priority beside P14's ECO.
+It is not T13, which must read P14's views.
+
+- Placement: -251.6 ps at SS with ideal clocks (T12: -57.6 ps), on
+  sequencer paths: in the narrower strip the sequencer and register-file
+  cells spread up the strip instead of staying in a block at its foot.
+- Tree stage after repair: +8.1 ps setup at SS, +1.6 ps hold at FF (T12:
+  +10.2 / +2.5). The test clock mux input was hung 12 ps before the core
+  registers (T12: 58 ps after), and 16 leaf nets gave their tree loads to
+  a copy of the driver.
+- Global route: 913 trunk nets, 2 made CLOCK (``clk_stream`` and one net
+  of the test clock path), 4 still mixed; 34 extra congestion iterations
+  against T12's 5, then no overflow; -222.5 ps setup at SS and -24.6 ps
+  hold at FF before repair (T12: -199.8 / -95.5). The repair rounds had
+  not finished when this record was written.
+
+Whether the extra congestion comes from the port channel pushing u_part2's
+port stages into the hub's north band was not looked into.

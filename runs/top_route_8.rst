@@ -106,8 +106,8 @@ It is not T13, which must read P14's views.
 - Global route: 913 trunk nets, 2 made CLOCK (``clk_stream`` and one net
   of the test clock path), 4 still mixed; 34 extra congestion iterations
   against T12's 5, then no overflow; -222.5 ps setup at SS and -24.6 ps
-  hold at FF before repair (T12: -199.8 / -95.5). The repair rounds had
-  not finished when this record was written.
+  hold at FF before repair (T12: -199.8 / -95.5). The probe was stopped
+  in its first repair round, to leave the machine to the tests.
 
 Whether the extra congestion comes from the port channel pushing u_part2's
 port stages into the hub's north band was not looked into.

@@ -143,9 +143,9 @@ $(PART_BUILD)/route.odb: $(PART_BUILD)/route.stamp
 # repaired on the routed database in two rounds. Each round reads a SPEF
 # written by extract.tcl in a session of its own, since a detailed route
 # after extraction in the same session sees the routed wires broken.
-# Each round routes the whole partition again from its guides (about 70
-# minutes and 25 GB), so it does not fit beside the top's detailed route
-# (23 GB) on this machine. It runs alone on fourteen threads, always
+# Each round routes the whole partition again from its guides (about 20
+# minutes and 22 GB in run P14), so it does not fit beside the top's
+# detailed route (28 GB) on this machine. It runs alone on fourteen threads, always
 # fourteen, so that its results repeat.
 ECO_TCL := flow/$(PART)/eco.tcl flow/$(PART)/extract.tcl flow/common/eco.tcl flow/common/trunks.tcl
 ECO_THREADS := 14
@@ -258,3 +258,6 @@ include flow/checks.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
+
+# RELEASE BUILD
+include flow/release.mk

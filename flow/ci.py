@@ -29,6 +29,11 @@ STEPS = [
     ("planted-floorplan-targets",
      "openroad -python -exit -no_splash flow/checks/floorplan_check.py -- "
      "build/sde_part/place.odb tests/cases/sde_part_targets_wrong.json", 1),
+    # A sign-off run that is not SIGNOFF PASS, one without a report and a
+    # failing own check must each fail the release summary.
+    ("planted-release-summary",
+     "python3 flow/checks/release_summary.py --release tests/cases/release/status "
+     "--runtimes tests/cases/release/runtimes.txt --signoff tests/cases/release/signoff --levels sde_part sde", 1),
 ]
 
 

@@ -143,16 +143,15 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
 # GDS
 # Streamed by the platform's layer map with ORFS's merge script, the cells
 # kept as instances. The KLayout technology finds its LEFs relative to the
-# DEF's folder. The SRAMs have no layout, and neither has the partition
-# until its own GDS exists.
-PART_GDS := $(wildcard $(PART_BUILD)/final.gds)
-GDS_EMPTY := fakeram.*$(if $(PART_GDS),,|$(PART))
+# DEF's folder. The SRAMs have no layout.
+PART_GDS := $(PART_BUILD)/final.gds
+GDS_EMPTY := fakeram.*
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PART_LEF)
 TOP_GDS_IN := $(foreach flavour,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(PART_GDS)
 
-$(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.odb FORCE
+$(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.odb $(PART_GDS) FORCE
 	$(call refresh_stamp,$(TOP_BUILD)/final.stamp $(PART_GDS) $(PART_LEF),$(GDS_EMPTY))
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp

@@ -181,8 +181,12 @@ foreach index {0 1 2 3} {
 # every M4 track of a 51 um stretch of its east edge. With the fence 1 um
 # from those pins, T12's detailed route kept 492 of its 527 violations at
 # the twelfth iteration within 20 by 10 um of the copy's southeast corner.
+# The strip also starts at the notch's south edge. Below it the fence would
+# reach east under the notch in a sliver 6 um tall, whose members all
+# connect back round the notch's corner: T13's first global route ended with
+# 691 overflow there, in the gcells that the notch cuts.
 set strip_x0 [snap [expr {$part2_x + $part_width + $channel}] $site_width up]
-set strip_y0 [snap $part2_y $row_height up]
+set strip_y0 $notch_y
 set region [odb::dbRegion_create $block sequencer_strip]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region $strip_x0 $strip_y0 $die_width $die_height

@@ -49,7 +49,14 @@ mark_clock_trunk_nets
 # ended its 50 iterations with 227 edges over by one or two, 206 of them on
 # M5 to M7. M2 to M4 keep 90% for pin access; M5 to M7, which carry the
 # channel's long vertical runs and the crossings above the copies, keep all.
-set_global_routing_layer_adjustment M2-M4 0.10
+# M3 keeps all too: every wire between the sequencer strip and the hub, and
+# u_part2's port wiring, runs vertically through the 54 um neck between the
+# copy's southeast corner and the notch, since the copies' views block M6
+# above them except the reserved tracks. T13 ended its 50 iterations with
+# 23 gcells along that neck over by one vertical track.
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M3 0.0
+set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5-M7 0.0
 
 # GLOBAL ROUTE

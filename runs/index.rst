@@ -116,3 +116,9 @@ M1, mutants at both levels: ``mutants_1.rst``.
 B1, the bench's reset runs at the clocks' own periods, the rounding case
 that catches the surviving top mutant, and the bench's run times:
 ``bench_resets_1.rst``.
+
+E1 and E2, the partition's first ECO round repeated on P14's routed
+database with the clock's wires kept, with and without moving the clock
+leaf buffers: ``part_eco_probe_1.rst``. Moving 226 leaf buffers onto their
+registers took the spread from 84.5 to 99.6 ps at SS; without the moves it
+read 80.7 ps.

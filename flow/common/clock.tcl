@@ -97,13 +97,20 @@ proc net_driver_pin {net} {
   return {}
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, hung from the net
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
 # of the ungated tree whose arrival brings the pin closest to the target: the
 # registers' mean latency less an offset. An early SRAM clock gives the SRAM
 # inputs the hold time that the macro needs and its outputs more setup time.
-proc attach_macro_clock_pins {detached clock_name offset_ps} {
+# A feed buffer beside that net's driver carries the long wire to the SRAM,
+# so that the wire becomes a trunk net on M5 and M6. Hung straight from the
+# tree net, the wire delayed the clock gates on that net by up to 30 ps at
+# SS. Driven as a leaf net from a buffer beside the tree, it came out up to
+# 50 ps off the tree's estimate after the global route.
+proc attach_macro_clock_pins {detached clock_name offset_ps {pad_name BUFx2_ASAP7_75t_L} {tolerance_ps 9}} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set feed_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set pad_master [[ord::get_db] findMaster $pad_name]
   estimate_parasitics -placement
   set target [expr {[register_latency $clock_name] - $offset_ps * 1e-12}]
   set count 0
@@ -115,47 +122,82 @@ proc attach_macro_clock_pins {detached clock_name offset_ps} {
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$count"]
+    set leaf_buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$count"]
     set leaf_net [odb::dbNet_create $block "clknet_sram_$count"]
     $leaf_net setSigType CLOCK
-    [$buffer findITerm Y] connect $leaf_net
+    [$leaf_buffer findITerm Y] connect $leaf_net
     $iterm connect $leaf_net
     set inst_box [$inst getBBox]
     set x [expr {$pin_x <= [$inst_box xMin] + 1000 ? [$inst_box xMin] - 2000 : [$inst_box xMax] + 500}]
-    $buffer setLocation $x $pin_y
+    $leaf_buffer setLocation $x $pin_y
+    $leaf_buffer setPlacementStatus PLACED
+
+    set buffer [odb::dbInst_create $block $feed_master "clkbuf_sram_feed_$count"]
+    set feed_net [odb::dbNet_create $block "clknet_sram_feed_$count"]
+    $feed_net setSigType CLOCK
+    [$buffer findITerm Y] connect $feed_net
+    [$leaf_buffer findITerm A] connect $feed_net
     $buffer setPlacementStatus PLACED
 
-    # The ten nets whose drivers' arrivals, plus one buffer and about 0.6 ps
-    # a micron of wire, come closest to the target are tried, and the one
-    # that brings the pin closest is kept.
+    # The nets are ranked by their driver's arrival plus one buffer and
+    # about 0.6 ps a micron of wire to the SRAM. The first guess is measured,
+    # and its error corrects the ranking for the rest, since two buffers and
+    # the SRAM's pin load lie on the way. The ten nets ranked closest are
+    # tried.
     set sram_pin [get_pins $inst_name/clk]
     set ranked {}
     foreach net [ungated_tree_nets $net_name] {
       set driver [net_driver_pin $net]
-      if {$driver eq ""} {
+      if {$driver eq "" || [string match clkbuf_pad_* [get_full_name [$driver instance]]]
+          || [string match clkbuf_sram_* [get_full_name [$driver instance]]]} {
         continue
       }
       set arrival [pin_latency $clock_name $driver]
       lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
       set wire [expr {0.6e-12 * (abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-      lappend ranked [list [expr {abs($arrival + 25e-12 + $wire - $target)}] $net]
+      lappend ranked [list [expr {$arrival + 25e-12 + $wire}] $net $x $y]
     }
+    set ranked [lsort -real -index 0 [lmap candidate $ranked {
+      linsert $candidate 0 [expr {abs([lindex $candidate 0] - $target)}]
+    }]]
+    lassign [lindex $ranked 0] error predicted net x y
+    $buffer setLocation $x $y
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set bias [expr {[pin_latency $clock_name $sram_pin] - $predicted}]
+    [$buffer findITerm A] disconnect
+    set ranked [lsort -real -index 0 [lmap candidate $ranked {
+      lset candidate 0 [expr {abs([lindex $candidate 1] + $bias - $target)}]
+    }]]
+
+    # A pin that comes out late cannot be mended, so an early one is
+    # preferred and padded up afterwards.
     set best {}
     set best_error {}
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 9] {
-      set net [lindex $candidate 1]
+    foreach candidate [lrange $ranked 0 9] {
+      lassign $candidate error predicted net x y
+      $buffer setLocation $x $y
       [$buffer findITerm A] connect $net
       estimate_parasitics -placement
-      set error [expr {abs([pin_latency $clock_name $sram_pin] - $target)}]
+      set error [expr {[pin_latency $clock_name $sram_pin] - $target}]
+      set error [expr {$error > $tolerance_ps * 1e-12 ? $error + 1e-9 : abs($error)}]
       if {$best eq "" || $error < $best_error} {
         set best $net
         set best_error $error
+        set best_location [list $x $y]
       }
       [$buffer findITerm A] disconnect
     }
+    $buffer setLocation {*}$best_location
     [$buffer findITerm A] connect $best
     estimate_parasitics -placement
-    puts [format "clock: %s clk from %s at %.1f ps, target %.1f ps" $inst_name [$best getName] \
+    set pads 0
+    while {$target - [pin_latency $clock_name $sram_pin] > $tolerance_ps * 1e-12 && $pads < 6} {
+      add_branch_pad [list pin [$buffer findITerm A]] $pad_master sram_${count}_$pads
+      estimate_parasitics -placement
+      incr pads
+    }
+    puts [format "clock: %s clk from %s and %d pads at %.1f ps, target %.1f ps" $inst_name [$best getName] $pads \
       [expr {[pin_latency $clock_name $sram_pin] * 1e12}] [expr {$target * 1e12}]]
     incr count
   }
@@ -269,5 +311,153 @@ proc split_wide_leaf_nets {max_span_um} {
     }
   }
   puts "clock: $split leaf nets wider than $max_span_um um split, $added buffers added"
+  return $added
+}
+
+# GATED BRANCH BALANCING
+# The tree builder balances the clock gates' branches only by their number
+# of levels. On P14's tree their mean latencies spread over 75 ps at SS,
+# while the registers behind one gate stayed within 5 ps (median). Each
+# early branch gets a chain of buffers in front of its gate's clock pin, one
+# buffer a round, until its mean at the slow corner lies within tolerance_ps
+# of the latest branch's mean before padding. Registers with no gate above
+# them are grouped by their leaf buffer and padded between that buffer and
+# its registers. The target stays fixed, since a floating one rises with
+# each overshoot. The SRAMs must still be detached here, and the SDC is
+# read again afterwards so that the port budgets take the new mean latency.
+
+proc branch_key {iterm} {
+  set net [$iterm getNet]
+  set leaf ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list gate $driver]
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      break
+    }
+    if {$leaf eq "" && ![string match clkbuf_pad_* [$driver getName]]} {
+      set leaf $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list leaf $leaf]
+}
+
+proc branch_means {clock_name} {
+  estimate_parasitics -placement
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock_name] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set key [branch_key $iterm]
+    if {[lindex $key 1] eq ""} {
+      continue
+    }
+    dict update sums $key entry {
+      lassign [expr {[info exists entry] ? $entry : {0 0 0}}] count slow fast
+      set entry [list [incr count] [expr {$slow + [dict get $corners slow]}] [expr {$fast + [dict get $corners fast]}]]
+    }
+  }
+  return [dict map {key entry} $sums {
+    lassign $entry count slow fast
+    list [expr {$slow / $count * 1e12}] [expr {$fast / $count * 1e12}] $count
+  }]
+}
+
+proc add_branch_pad {key master index} {
+  set block [ord::get_db_block]
+  lassign $key kind driver
+  set pad [odb::dbInst_create $block $master "clkbuf_pad_$index"]
+  set net [odb::dbNet_create $block "clknet_pad_$index"]
+  $net setSigType CLOCK
+  if {$kind in {gate pin}} {
+    set clock_pin [expr {$kind eq "gate" ? [$driver findITerm CLK] : $driver}]
+    set input [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    set loads [list $clock_pin]
+  } else {
+    # The registers may hang from a pad already, so the chain is followed
+    # down to the net that drives them.
+    set input [[$driver findITerm Y] getNet]
+    while {1} {
+      set next ""
+      set loads {}
+      foreach iterm [$input getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set load_master [[$load getMaster] getName]
+        if {[string match clkbuf_pad_* [$load getName]]} {
+          set next [[$load findITerm Y] getNet]
+        } elseif {![string match BUF* $load_master] && ![string match INV* $load_master] && ![string match ICG* $load_master]} {
+          lappend loads $iterm
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      set input $next
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$pad findITerm A] connect $input
+  [$pad findITerm Y] connect $net
+  set points [lmap iterm $loads {
+    set box [$iterm getBBox]
+    list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }]
+  lassign [group_centre $points] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+}
+
+proc balance_gated_branches {clock_name buffer_name tolerance_ps max_rounds} {
+  set master [[ord::get_db] findMaster $buffer_name]
+  set_propagated_clock [get_clocks $clock_name]
+  set added 0
+  for {set round 1} {$round <= $max_rounds + 1} {incr round} {
+    set means [branch_means $clock_name]
+    set slow [dict values [dict map {key value} $means {lindex $value 0}]]
+    set fast [dict values [dict map {key value} $means {lindex $value 1}]]
+    if {$round == 1} {
+      set target [tcl::mathfunc::max {*}$slow]
+    }
+    puts [format "clock: round %d, %d branches, means %.1f to %.1f ps at SS, %.1f to %.1f ps at FF, target %.1f ps" \
+      $round [dict size $means] [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
+      [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] $target]
+    if {$round > $max_rounds} {
+      break
+    }
+    set padded 0
+    dict for {key value} $means {
+      if {$target - [lindex $value 0] > $tolerance_ps} {
+        add_branch_pad $key $master $added
+        incr added
+        incr padded
+      }
+    }
+    if {$padded == 0} {
+      break
+    }
+  }
+  puts "clock: $added buffers pad the branches of $clock_name"
   return $added
 }

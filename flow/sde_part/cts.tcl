@@ -30,8 +30,14 @@ clock_tree_synthesis \
 
 set ::clock_tree_built 1
 split_wide_leaf_nets 24
+
+# GATED BRANCHES
+# Half a BUFx2 delay at SS as tolerance, so that a branch ends within about
+# 10 ps of the latest one either way. The SRAMs are hung 10 ps ahead of the
+# registers' mean, at the early edge of the balanced window.
+balance_gated_branches clk_core BUFx2_ASAP7_75t_L 9 6
 read_sdc $::flow/sdc/sde_part.func.sdc
-attach_macro_clock_pins $sram_pins clk_core 30
+attach_macro_clock_pins $sram_pins clk_core 10
 
 # CONSTRAINTS WITH THE TREE
 unset_case_analysis [get_ports scan_en]

@@ -139,11 +139,11 @@ $(PART_BUILD)/route.stamp: $(PART_BUILD)/grepair.odb FORCE
 $(PART_BUILD)/route.odb: $(PART_BUILD)/route.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/route.log flow/$(PART)/route.tcl
 
-# Clock leaf placement, slow data nets and hold left after routing are
-# repaired on the routed database in two rounds. Each round reads a SPEF
+# Slow data nets and hold left after routing are repaired on the routed
+# database in two rounds. Each round reads a SPEF
 # written by extract.tcl in a session of its own, since a detailed route
 # after extraction in the same session sees the routed wires broken.
-# Each round routes the whole partition again from its guides (about 20
+# Each round routes every signal net again from its guides (about 20
 # minutes and 22 GB in run P14), so it does not fit beside the top's
 # detailed route (28 GB) on this machine. It runs alone on fourteen threads, always
 # fourteen, so that its results repeat.

@@ -2,60 +2,6 @@
 # legalization of the changed cells only, and the wires that must be routed
 # again.
 
-# A leaf buffer of a clock tree can end far from its registers when later
-# legalization moves either of them. Each clock buffer whose loads are all
-# registers or macros, and whose load centre lies more than max_distance_um
-# from it (Manhattan), goes back to that centre. Returns the moved buffers.
-proc recentre_leaf_drivers {max_distance_um} {
-  set block [ord::get_db_block]
-  set limit [expr {round($max_distance_um * [$block getDefUnits])}]
-  set moved {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set loads 0
-    set x 0
-    set y 0
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        set name [[[$iterm getInst] getMaster] getName]
-        if {[string match BUF* $name] || [string match INV* $name]} {
-          set leaf 0
-        }
-        set box [$iterm getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-        incr loads
-      }
-    }
-    if {$driver eq "" || !$leaf || $loads == 0} {
-      continue
-    }
-    set master [$driver getMaster]
-    if {![string match BUF* [$master getName]] || [$driver getPlacementStatus] in {FIRM LOCKED COVER}} {
-      continue
-    }
-    set x [expr {$x / $loads}]
-    set y [expr {$y / $loads}]
-    set box [$driver getBBox]
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {abs($cx - $x) + abs($cy - $y) > $limit} {
-      puts [format "eco: %s moved %.1f um to its %d loads" [$driver getName] \
-        [expr {(abs($cx - $x) + abs($cy - $y)) / double([$block getDefUnits])}] $loads]
-      $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-      $driver setPlacementStatus PLACED
-      lappend moved $driver
-    }
-  }
-  return $moved
-}
-
 # A data net whose far loads see a slow edge on the routed wire gets a buffer
 # of the driver's size at the centre of the loads whose slew at the slow
 # corner exceeds limit_ns. Returns the new buffers.
@@ -163,19 +109,37 @@ proc legalize_only {cells} {
   }
 }
 
-# The wires of every signal and clock net are destroyed, so that the router
-# takes the whole design again from its guides. An incremental route of only
-# the changed cells' nets stopped in its third iteration with DRT-1231 (a pin
-# without access point) on flops whose nets it had not touched, twice (run
-# P12), so the whole partition is routed again. Returns the number of nets.
-proc destroy_all_wires {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
+# The wires of every signal net are destroyed, so that the router takes
+# them again from their guides, and a clock net keeps its wires unless a
+# changed cell sits on it. An incremental route of only the changed cells'
+# nets stopped in its third iteration with DRT-1231 (a pin without access
+# point) on flops whose nets it had not touched, twice (run P12). Routed
+# again with the signals, the clock moved: P14's sign-off skew read
+# 100.4 ps against 84.5 ps before its ECO. Returns the number of nets.
+proc destroy_signal_wires {changed} {
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
     }
   }
+  set count 0
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    set type [$net getSigType]
+    if {$type ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {$type eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  puts "eco: $kept clock nets keep their wires"
   return $count
 }
 

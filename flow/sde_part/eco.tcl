@@ -8,12 +8,12 @@ set_thread_count $::env(THREADS)
 # ECO ON THE ROUTED PARTITION
 # Two rounds, each on the extracted parasitics of the wiring it starts from
 # (written by extract.tcl in a session of its own). Round 1 starts from the
-# routed database: clock leaf buffers go back beside their registers and the
-# far loads of slow data nets get a buffer. Round 2 starts from round 1's
-# database and repairs hold. Unchanged cells stay where they are. Every net
-# is routed again from the guides of a fresh global route: an incremental
-# detailed route of the changed nets alone stopped on pins that it had not
-# touched (run P12).
+# routed database: the far loads of slow data nets get a buffer. Round 2
+# starts from round 1's database and repairs hold. Unchanged cells stay
+# where they are. Every signal net is routed again from the guides of a
+# fresh global route, since an incremental detailed route of the changed
+# nets alone stopped on pins that it had not touched (run P12). The clock
+# keeps its wires.
 set round $::env(ROUND)
 set start [dict get {1 route 2 eco_1} $round]
 load_stage $start {SS FF}
@@ -39,9 +39,11 @@ global_route -congestion_iterations 100 -allow_congestion
 global_route -start_incremental
 
 if {$round == 1} {
-  # 6 um is a quarter of the leaf span that the tree stage allows. The slew
+  # Clock leaf buffers are no longer moved to their registers here. On
+  # P14's routed database the 226 moves made their branches up to 26 ps
+  # later and the spread 99.6 ps against 84.5 ps (probe E1). The slew
   # threshold of 0.30 ns at SS keeps 20 ps below the limit of 0.32 ns.
-  set changed [concat [recentre_leaf_drivers 6] [buffer_slow_loads 0.30]]
+  set changed [buffer_slow_loads 0.30]
 } else {
   # The margin of 3 ps covers the difference between this extraction and
   # sign-off's; setup keeps a margin of 0.
@@ -51,9 +53,16 @@ if {$round == 1} {
   set changed [changed_cells $before]
 }
 
+# A round with nothing to change keeps the routed database as it is.
+if {![llength $changed]} {
+  puts "eco round $round: nothing to change, no route"
+  save_stage [dict get {1 eco_1 2 eco} $round]
+  exit
+}
+
 legalize_only $changed
 puts "eco round $round: [llength $changed] cells new, moved or resized,\
-  [destroy_all_wires] nets to route again"
+  [destroy_signal_wires $changed] nets to route again"
 global_route -end_incremental -allow_congestion
 global_connect
 keep_guides_of_unrouted_nets

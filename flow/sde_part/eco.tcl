@@ -45,10 +45,12 @@ if {$round == 1} {
   # threshold of 0.30 ns at SS keeps 20 ps below the limit of 0.32 ns.
   set changed [buffer_slow_loads 0.30]
 } else {
-  # The margin of 3 ps covers the difference between this extraction and
-  # sign-off's; setup keeps a margin of 0.
+  # The margin of 6 ps covers the difference between this extraction and
+  # sign-off's, and the change of coupling when the round routes the signal
+  # nets again: P15 repaired to 3 ps and signed off at -1.3 ps. Setup keeps
+  # a margin of 0.
   set before [cell_masters]
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 5
   repair_timing -setup -setup_margin 0
   set changed [changed_cells $before]
 }

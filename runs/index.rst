@@ -54,6 +54,11 @@ S2     sde_part    cts       +2.1       0          +0.2      not run   not    no
 S2     sde_part    grt       +5.5       0          +4.7      0         not    not read   part_stitch_probe_1.rst
 T12    sde         cts       +10.2      0          +2.5      not run   not    not read   top_route_7.rst
 T12    sde         grt       +1.4       0          +2.2      0         not    52,244     top_route_7.rst
+P15    sde_part    grt       +6.4       0          +3.2      0         not    not run    part_route_5.rst
+P15    sde_part    signoff   +26.4      0          +3.7      0         0      51,409     part_route_5.rst
+T13    sde         place     -46.1      -0.17      not run   not run   not    not read   top_route_9.rst
+T13    sde         cts       +11.0      0          +4.0      not run   not    not read   top_route_9.rst
+T13    sde         grt       -6.2       -0.01      -12.8     0         not    not read   top_route_9.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -122,3 +127,10 @@ database with the clock's wires kept, with and without moving the clock
 leaf buffers: ``part_eco_probe_1.rst``. Moving 226 leaf buffers onto their
 registers took the spread from 84.5 to 99.6 ps at SS; without the moves it
 read 80.7 ps.
+
+P15 is the partition with its gated branches balanced at the tree stage
+and an ECO that keeps the clock's wires: clock skew 73.7 ps in sign-off
+against P14's 100.4 ps. T13 is the top on P14's views; its first two
+global routes ended with overflow at the notch's corner and in the neck
+between u_part2 and the notch, and its third had none:
+``top_route_9.rst``.

@@ -1,0 +1,87 @@
+T13: the top on P14's views, through global route
+==================================================
+
+T13 rebuilds the top from its floorplan on P14's views (LEF with every
+unreserved M6 track blocked, timing models with the kit's 320 ps slew
+limit), with T12's fixes: the sequencer strip one 10 um channel east of
+u_part2 with a soft blockage over the channel, global-route repair with a
+30% slew margin and test_mode free, repair again after hold repair, trunk
+nets held CLOCK, and leaf nets' tree loads moved to a copy of their
+driver. It was built with ``make grt-sde`` and then ``make route-sde``,
+four threads up to global route and twelve in detailed route. Two global
+routes failed with overflow and were fixed at their cause before the
+third.
+
+First global route: the notch's corner
+--------------------------------------
+
+::
+
+    M7             1260853         76576            6.07%             0 /  4 / 643
+    Total          8958123       1575053           17.58%             7 / 10 / 691
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report named 12 gcells, all between x = 334.6 and 336.9 um
+and y = 176.1 and 179.0 um, at the notch's inner corner (335.934,
+177.660), four of them with no capacity where the notch cuts them. The
+strip's fence was a box from u_part2's bottom edge to the die's northeast
+corner, so it took a 6 um sliver of rows under the notch as well as the
+strip beside it, and the placer spread 559 fence members east along that
+sliver. All their wiring to the strip turned the notch's corner. The
+narrower strip of T13 also read -246.0 ps at placement, where the paths
+from ``u_seq.stream_step`` to ``seq_cmd_word`` crossed it.
+
+Fix (commit 0a72cec): the fence starts at the notch's south edge. The
+placement then read -46.1 ps (tns -171.2 ps).
+
+Second global route: the neck between u_part2 and the notch
+-----------------------------------------------------------
+
+::
+
+    M7             1260853         90292            7.16%             1 /  3 / 710
+    Total          8958082       1594843           17.80%             2 /  6 / 743
+
+Now 23 gcells were over, each by one vertical track, all on a line at
+y = 176.7 to 179.6 um from x = 282.7 to 333.5 um. That is the 54 um neck
+between u_part2's southeast corner and the notch: every wire between the
+strip and the hub, and u_part2's port wiring beside it, runs vertically
+through it. P14's views block M6 above the copies except the reserved
+tracks (P13's left some tracks open), so no route leaves the strip west
+over u_part2 any more. The global route kept 10% of M2 to M4 for pin
+access; 10% of M3 is about 1.5 tracks a gcell.
+
+Fix (commit c18d6fa): M3 keeps its whole capacity, M2 and M4 keep the 10%.
+
+Third global route
+------------------
+
+No overflow after 6 extra iterations (usage 16.9%, M3 19.6%).
+
+===========================  ==================  ==================
+Stage                        T13                 T12
+===========================  ==================  ==================
+placement                    -46.1 ps            -57.6 ps
+tree, after repair           +11.0 / +4.0 ps     not recorded
+global route, before repair  -171.9 / -32.1 ps   not recorded
+after first repair           -32.8 / -7.8 ps     not recorded
+after second repair          -6.2 / -12.8 ps     +1.4 / +2.2 ps
+  hold tns at FF             -429.4 ps           not recorded
+design area                  101,808 um2, 61%    not recorded
+stage time                   94 min              not recorded
+===========================  ==================  ==================
+
+Setup at SS / hold at FF, estimated parasitics. The worst hold path at FF
+runs from ``u_xbar.copy_grant[51]_reg`` on the register tree (clock at
+392.8 ps) to ``u_xbar.bank_wdata[460]_reg`` behind the bank gate
+``u_xbar.g_bank[3]`` (clock at 492.9 ps), whose branch passes a BUFx2 of
+the flow's own balancing with 81.3 ps on a long wire: the top's gated
+branches come 100 ps after its register tree there, and hold repair left
+those paths. The global-route stage took 94 minutes, most of it in repair.
+
+Detailed route
+--------------
+
+``make route-sde`` started at 13:07 at twelve threads with nothing else
+routing. It had not finished when this record was written; its result,
+fill, GDS and sign-off are not part of this record.

@@ -13,34 +13,30 @@ The picture is the routed top of run T11 on the partition of run P13.
 
 ## Status
 
-The partition is signed off and the top is not. The figures below come
-from the commit that adds `runs/part_route_4.rst` (partition, run P14)
-and from the runs each row names. The flow at that commit also carries
-fixes for the top that no routed top has been through yet, so the top's
-figures are T11's sign-off and T12's global route.
+Neither level is signed off as the flow now stands together: the
+partition is, and the top is not. The figures below come from the commit
+that adds `runs/part_route_5.rst` (partition, run P15) and from the runs
+each row names.
 
-Partition, run P14 (`runs/part_route_4.rst`): the global route keeps the
-clock trunks on M5 and M6 (no spare capacity taken from those layers,
-the tree's non-default rule off) and the scan chains go by clock branch.
-`signoff run signoff/sde_part.toml --record` ends SIGNOFF PASS with 28
-checks passing: setup +15.1 ps at SS, hold +2.0 ps at FF, static drop
-0.625% and 32.46 mW (estimates on the SRAMs' locked powers). Its padded
-utilization is 55.9% by the own script, inside the specification's band,
-with 1,971 hold instances against P13's 9,899. The detailed route took
-29 minutes and each ECO round about 20, against 98, 71 and 66 for the
-runs before. P13, signed off before it with +4.9 and +0.6 ps, is
-replaced.
+Partition, run P15 (`runs/part_route_5.rst`): the tree stage balances
+the clock gates' branches with pad buffers and the ECO keeps the clock's
+wires. `signoff run signoff/sde_part.toml --record` ends SIGNOFF PASS
+with 27 checks passing: setup +26.4 ps at SS, hold +3.7 ps at FF, clock
+skew 73.7 ps (P14 100.4 ps), static drop 0.639% and 33.06 mW (estimates
+on the SRAMs' locked powers). Its padded utilization is 56.3% by the own
+script, 0.3 points above the specification's band, and its rule report
+has 333 clock-layer violations (P14 672). P15 was built in a second
+checkout beside the top's run; run P14 (`runs/part_route_4.rst`,
+utilization 55.9%) is the partition whose views the top last used.
 
 Top: run T11 (`runs/top_route_6.rst`) is the last routed top and the
 last sign-off run, SIGNOFF FAIL with 19 checks passing, on P13's views.
-Run T12 (`runs/top_route_7.rst`) carried fixes for most of its misses to
-global route (+1.4 ps setup at SS, +2.2 ps hold at FF, no overflow), but
-its detailed route stalled at u_part2's port corner and was stopped
-(`runs/top_route_8.rst`). The flow now keeps a 10 um channel free beside
-those ports, repairs slew at global route with a margin taken from T11,
-frees test_mode for that repair, gives the copies' inputs a slew limit
-and keeps the top's clock trunks on their layers. None of this has been
-routed, and the top has not been rebuilt on P14's views.
+Run T13 (`runs/top_route_9.rst`) rebuilt the top on P14's views with
+T12's fixes. Its global route needed two more fixes, a sequencer fence
+that no longer reaches under the notch and the full M3 capacity through
+the neck between u_part2 and the notch, and then ended without overflow
+at -6.2 ps setup at SS and -12.8 ps hold at FF (estimates). Its detailed
+route was running when this status was written and has no result here.
 
 The RTL is frozen as of commit 872a189. Coverage of lines and branches is
 100% at both levels and runs in CI. Paths through the SRAMs rest on their
@@ -52,26 +48,26 @@ sign-off report is under `build/signoff/LEVEL/` after
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +15.1 ps in sign-off | P14 | met |
-| Partition hold at FF | >= 0 | +2.0 ps in sign-off | P14 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | routed: -113.7 ps in sign-off (crossbar return data); +1.4 ps at global route | T11, T12 | open |
-| Top hold at FF | >= 0 | routed: -15.8 ps in func mode, -787.5 ps in shift mode at SS; +2.2 ps at global route (func) | T11, T12 | open |
+| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +26.4 ps in sign-off | P15 | met |
+| Partition hold at FF | >= 0 | +3.7 ps in sign-off | P15 | met |
+| Top setup at SS | WNS >= 0 at 909 ps | routed: -113.7 ps in sign-off (crossbar return data); -6.2 ps at global route | T11, T13 | open |
+| Top hold at FF | >= 0 | routed: -15.8 ps in func mode, -787.5 ps in shift mode at SS; -12.8 ps at global route (func, bank-gate branches 100 ps after the register tree) | T11, T13 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
-| Partition utilization, padding counted | 54%, band 52 to 56% | 55.9% routed | P14 | met |
-| Partition die area | <= 20,543 um2 | 20,542.6 um2 | P14 | met |
+| Partition utilization, padding counted | 54%, band 52 to 56% | 56.3% routed (P14 55.9%) | P15 | open |
+| Partition die area | <= 20,543 um2 | 20,542.6 um2 | P15 | met |
 | Top die area (bounding box) | <= 166,961 um2 | 166,960 um2 | T11 | met |
 | Partition size | about 26,000 cells | 46,698 synthesized | P14 | far above the estimate |
 | Top size | about 18,000 cells, 36,000 ceiling | 42,829 synthesized | T11 | above the ceiling |
-| SLVT share | <= 35% per level | 0% at both levels, routed | P14, T11 | met |
+| SLVT share | <= 35% per level | 0% at both levels, routed | P15, T11 | met |
 | Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T11 | met |
-| Core clock skew across levels | <= 100 ps | 172.8 ps at SS, 109.5 ps at FF (own check, T11 on P13's copies); the partition alone 100.4 ps in P14's sign-off | T11, P14 | open |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.625%; top 7.38% VDD, 8.94% VSS in sign-off, 1.38% and 1.48% by OpenROAD's own estimate with the new grid on T11's placement (estimates) | P14, T11 | met at partition, open at top |
-| Rule report (own script) | zero violations | partition 672 clock-layer, 0 padding, 0 reserved-track; top 1,546 clock-layer, 0, 0 | P14, T11 | open |
-| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P14, T11 | met |
+| Core clock skew across levels | <= 100 ps | 172.8 ps at SS, 109.5 ps at FF (own check, T11 on P13's copies); the partition alone 73.7 ps in P15's sign-off against its 60 ps budget | T11, P15 | open |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.639%; top 7.38% VDD, 8.94% VSS in sign-off, 1.38% and 1.48% by OpenROAD's own estimate with the new grid on T11's placement (estimates) | P15, T11 | met at partition, open at top |
+| Rule report (own script) | zero violations | partition 333 clock-layer, 0 padding, 0 reserved-track; top 1,546 clock-layer, 0, 0 | P15, T11 | open |
+| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P15, T11 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 19 checks pass | P14, T11 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 19 checks pass | P15, T11 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -105,16 +101,29 @@ of their inputs changes, never on a date alone.
     make handoff              # hand-off views in build/handoff, read back; handoff-planted
     make scan-shift-sde_part  # own checks on routed results: scan-shift-sde, rules-LEVEL,
     make xcheck               # targets-LEVEL, skew, flat-timing and their planted targets
+    make signoff              # everything above, both sign-off runs and a summary (build/release)
 
 The partition's back end runs on eight threads, its ECO alone on
 fourteen, the top's detailed route on twelve and the rest on four, always at
 those counts, so that results repeat. The top's stages read the partition's views as make finds them;
 runs T7 and T8 were made while the partition's own stages were current.
 `make eco-sde_part` runs the partition's ECO on its routed database (two
-rounds, each on a SPEF extracted in a session of its own, each routing
-the whole partition again from its guides); fill and the views follow
-it. Each round's detailed route took about 20 minutes and 22 GB at
-fourteen threads in P14 and does not fit beside the top's.
+rounds, each on a SPEF extracted in a session of its own; a round routes
+every signal net again and keeps the clock's wires, and a round with
+nothing to change does not route); fill and the views follow it. The
+second round took 18 minutes and 24 GB at fourteen threads in P15 and
+does not fit beside the top's detailed route.
+
+`make signoff` builds both levels to GDS, runs `signoff run` on each
+level (`build/signoff/LEVEL`), the own checks of routed results and the
+hand-off views, and writes `build/release/summary.txt`: the verdict and
+time of each, and every stage's time and memory. It runs make with three
+jobs, so that the partition's sign-off and checks run beside the top's
+stages up to global route; the top's detailed route waits for them. It
+fails unless both levels end SIGNOFF PASS and every check exits 0.
+`SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`. No
+full `make signoff` has been run yet; from the stage times of P15 and
+T13 it would take about eight hours (the top's detailed route over three, its global-route stage 94 minutes, its sign-off over 90).
 
 ## Testing
 
@@ -131,7 +140,7 @@ runs, and counts as one line `ci: N passed, N failed`:
   and scan target check;
 - `signoff run --early` on the placed partition and on the synthesized top;
 - the project's own checks on planted bad inputs and on missing inputs,
-  which must fail.
+  which must fail, the release summary among them.
 
 `signoff` is the project's sign-off command; only SIGNOFF PASS signs a level
 off. Items that are not met yet stand in `signoff/pending` with their figures;
@@ -141,32 +150,36 @@ rows whose key has no colon are the project's own checks.
 
 Each sign-off miss has a row in `signoff/pending`.
 
-- The top is not signed off (T11). T12's detailed route stalled at
-  u_part2's port corner, where its 515 ports on M4 faced the sequencer
-  strip 1 um away; the next top run (T13) starts a 10 um channel there,
-  and its global route repairs slew with a 30% margin and with test_mode
-  free. A probe of T13's flow on P13's views reached the tree stage at
-  +8.1 ps setup and +1.6 ps hold; its global route did not finish in
-  this round. The top must be rebuilt on P14's views, whose timing model
-  now carries a slew limit on the copies' inputs (they reached 850 ps at
-  T12's global route with no limit).
-- The top has no repair after its detailed route. An ECO round routes the
-  whole die again, because a global route in a fresh session does not see
-  the kept wires (`runs/part_clock_layer_probe_1.rst`); at the top that is
-  over three hours. An ECO that reroutes only its nets needs their guides
-  from a global route that knows the kept wires.
+- The top is not signed off (T11). T13 reached global route on P14's
+  views without overflow once the sequencer fence stopped at the notch's
+  south edge and M3 kept its whole capacity through the neck beside
+  u_part2; its detailed route has no result yet. T13's global route
+  leaves -12.8 ps of hold at FF where the bank gates' branches come
+  100 ps after the top's register tree. No top has been built on P15's
+  views.
+- The top has no repair after its detailed route. The partition's ECO
+  now keeps the clock's wires but still routes every signal net again,
+  because an incremental route of the changed nets alone stopped on
+  DRT-1231 (P12); at the top that would be over three hours.
 - Core clock skew across the hierarchy: 172.8 ps at SS (T11) against
   100 ps. The specification's budget (section 11.1) gives the partition
-  60 ps; P14 reads 100.4 ps in sign-off, 84.5 ps on its detailed route
-  before the ECO rounds moved the clock again. The top's registers come
-  about 70 ps after the copies' mean.
-- Clock-layer violations: 672 in P14, from the detailed router's M4 jogs
-  outside the guides, which it does not hold to the clock layer range,
-  and from the ECO's whole reroutes; 1,546 at the top (T11).
+  60 ps; P15 reads 73.7 ps in sign-off (P14 100.4 ps). Its tails are a
+  few branches whose long leaf wires the tree stage underestimates: the
+  tree builder leaves 226 leaf buffers more than 6 um from their
+  registers. The top's registers came about 70 ps after the copies' mean
+  in T11.
+- Partition utilization: 56.3% in P15, above the band of 52 to 56%,
+  from its 357 clock pad buffers and 527 more hold instances than P14.
+- Clock-layer violations: 333 in P15, from the detailed router's jogs on
+  M2 to M4 outside the guides, which it does not hold to the clock layer
+  range; 1,546 at the top (T11).
+- `make signoff` has not been run from a clean checkout; by the stage
+  times it would take about eight hours against the six that a release
+  build must fit in.
 - Three clock-gate clock pins in the partition saw slow edges at TT in
   P13 (138, 93 and 62 ps on `u_merge_gate`, `u_rd_gate` and
   `u_r_word_gate`), on one BUFx8 leaf net that spreads over 76 um; P14
-  has not been measured for them. Sign-off's clock-pin check counts
+  and P15 have not been measured for them. Sign-off's clock-pin check counts
   registers only.
 - The partition is 1.8 times its cell estimate and the top 2.4 times
   (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells

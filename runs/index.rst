@@ -59,6 +59,7 @@ P15    sde_part    signoff   +26.4      0          +3.7      0         0      51
 T13    sde         place     -46.1      -0.17      not run   not run   not    not read   top_route_9.rst
 T13    sde         cts       +11.0      0          +4.0      not run   not    not read   top_route_9.rst
 T13    sde         grt       -6.2       -0.01      -12.8     0         not    not read   top_route_9.rst
+T13    sde         route     not read   not read   not read  0         6,827  not read   top_route_9.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -132,5 +133,6 @@ P15 is the partition with its gated branches balanced at the tree stage
 and an ECO that keeps the clock's wires: clock skew 73.7 ps in sign-off
 against P14's 100.4 ps. T13 is the top on P14's views; its first two
 global routes ended with overflow at the notch's corner and in the neck
-between u_part2 and the notch, and its third had none:
-``top_route_9.rst``.
+between u_part2 and the notch, and its third had none. Its detailed route
+was stopped in the fifth iteration with 6,827 violations, 6,387 of them
+in that neck: ``top_route_9.rst``.

@@ -1,5 +1,5 @@
-T13: the top on P14's views, through global route
-==================================================
+T13: the top on P14's views, stopped in detailed route at the neck
+==================================================================
 
 T13 rebuilds the top from its floorplan on P14's views (LEF with every
 unreserved M6 track blocked, timing models with the kit's 320 ps slew
@@ -82,6 +82,52 @@ those paths. The global-route stage took 94 minutes, most of it in repair.
 Detailed route
 --------------
 
-``make route-sde`` started at 13:07 at twelve threads with nothing else
-routing. It had not finished when this record was written; its result,
-fill, GDS and sign-off are not part of this record.
+``make route-sde`` started at twelve threads with nothing else routing
+(P15's sign-off ran beside it for its first half hour at three threads).
+It was stopped by hand in its fifth iteration, about 65 minutes in:
+
+=========  ============  ============  ============
+Iteration  T13           T12           T11
+=========  ============  ============  ============
+0          31,655        26,971        23,762
+1          13,551        7,733         5,321
+2          13,219        6,337         4,421
+3          7,899         2,021         not recorded
+4          6,827         not recorded  not recorded
+=========  ============  ============  ============
+
+The report written after the fourth iteration holds 6,827 markers, 6,387
+of them inside x = 280 to 340 um, y = 160 to 200 um: the neck between
+u_part2's southeast corner and the notch. By layer they are M3 2,987,
+M5 1,129, M4 985 and M2 782; by rule end-of-line keep-out 2,483, shorts
+2,350 and spacing 783. At T12's rate such a region takes tens of minutes
+an iteration, so the route could not have ended, let alone been signed
+off, within the session, and it is not converging where the demand is.
+
+The global route's guides show why. 2,481 nets cross the line y = 176.5 to
+178.0 um between u_part2 and the notch, on M3 (1,081 guides), M5 (890)
+and M7 (511). 402 of them connect u_part2's ports to the hub and 2,078
+connect the strip to the hub; by driver, 728 come from the kernel
+coefficient registers ``coef[*]``, 320 from ``u_regfile``, and 673 from
+the resizer's wire and placement buffers. That is about 46 wires a micron
+through a gap of 54 um. With 10% of M3 held back the global router
+overflowed there; with all of M3 it fitted, but the detailed router
+cannot use the last tracks of a layer between dense pins. In T11, on P13's
+views, some M6 tracks above u_part2 were still open, and the strip's
+wiring to the west could leave over the copy instead.
+
+Open
+----
+
+The neck's demand has to come down, or the top has to get wiring over
+the copies again. Two ways, neither tried yet:
+
+- the partition keeps a second M6 track in five free (as it keeps the
+  reserved one) and its view leaves it open for the top, so that the
+  strip's wiring to the west and to u_part0 and u_part1 crosses above
+  u_part2;
+- the coefficient registers and the register file leave the strip for
+  the hub, beside the copies' inputs, so that only the sequencer's own
+  command wiring crosses the neck.
+
+T13 has no routed database, fill, GDS or sign-off run.

@@ -36,7 +36,8 @@ T12's fixes. Its global route needed two more fixes, a sequencer fence
 that no longer reaches under the notch and the full M3 capacity through
 the neck between u_part2 and the notch, and then ended without overflow
 at -6.2 ps setup at SS and -12.8 ps hold at FF (estimates). Its detailed
-route was running when this status was written and has no result here.
+route did not converge in that neck (6,827 violations in the fifth
+iteration, 6,387 of them there) and was stopped; T13 has no sign-off.
 
 The RTL is frozen as of commit 872a189. Coverage of lines and branches is
 100% at both levels and runs in CI. Paths through the SRAMs rest on their
@@ -153,7 +154,10 @@ Each sign-off miss has a row in `signoff/pending`.
 - The top is not signed off (T11). T13 reached global route on P14's
   views without overflow once the sequencer fence stopped at the notch's
   south edge and M3 kept its whole capacity through the neck beside
-  u_part2; its detailed route has no result yet. T13's global route
+  u_part2, but its detailed route stalled in that neck: 2,481 nets cross
+  54 um there since P14's views block M6 above the copies. The neck's
+  demand must come down (coefficient registers and register file in the
+  hub) or the copies must leave the top a second M6 track in five. T13's global route
   leaves -12.8 ps of hold at FF where the bank gates' branches come
   100 ps after the top's register tree. No top has been built on P15's
   views.

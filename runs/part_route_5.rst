@@ -114,14 +114,30 @@ scan shift                     PASS, 2 x 5,125     PASS, 2 x 5,125
 SLVT share                     0%                  0%
 =============================  ==================  ==================
 
+Probe L1: leaf buffers moved before balancing
+---------------------------------------------
+
+A probe on P15's stitched database moved the 230 leaf buffers that lay
+more than 6 um from their registers' centre onto it, right after the tree
+was built and before the balancing, and ran the tree, global-route and
+second-repair stages at eight threads. The balancing's first round read
+the same branch means as P15's (319.2 to 396.3 ps at SS), since the
+placement estimate gives about the same wire either way, and it placed
+352 pads. At the second repair, by the branch script of the probe runs
+(global-route parasitics), the spread read 76.9 ps at SS and 37.1 ps at
+FF against P15's 53.6 and 31.7 ps, with setup +5.6 ps and hold +4.4 ps.
+The move was not taken into the flow. Nothing of L1 was routed.
+
 Open
 ----
 
 - The spread is 73.7 ps in sign-off (80.6 ps by the probe script, which
   takes every sink's latency midway between early and late) against the
-  60 ps that the specification's budget gives the partition. The far leaf buffers are the next lever: placed on
-  their registers before balancing, their wires would be estimated as
-  routed, and the ECO would have no reason to move them.
+  60 ps that the specification's budget gives the partition. Moving the
+  far leaf buffers before balancing made the estimate worse (L1); the
+  balancing has to see the routed leaf wires. A probe that balanced on a
+  global route inside the tree stage read 88.4 ps at the second repair,
+  with 553 pads, so that is not the way either.
 - Padded utilization is 56.3% (8,725 um2 over 15,488 um2), above the band
   of 52 to 56%: 357 pad buffers, 3 feed buffers and 527 more hold
   instances than P14. The row in ``signoff/pending`` is open again.

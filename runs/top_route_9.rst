@@ -131,3 +131,32 @@ the copies again. Two ways, neither tried yet:
   command wiring crosses the neck.
 
 T13 has no routed database, fill, GDS or sign-off run.
+
+Probe T14 at placement
+----------------------
+
+The second way was tried at placement, in a second checkout of commit
+97e62a2 with P15's views: the fence takes only ``u_seq`` and the
+``seq_cmd_`` registers, so that the coefficient registers and the
+register file are placed in the hub. The nets that have pins both in the
+strip (u_part2's east ports above the notch's edge included) and south of
+y = 176 um, counted on the placed database, stand for the neck's demand;
+on T13 they were 2,562 at placement and 2,580 at global route, against
+2,481 nets in the global route's guides across the neck.
+
+=====================================  ==================  ==================
+Figure (placement)                     T14 probe           T13
+=====================================  ==================  ==================
+fence members                          3,724               7,667
+nets across the neck                   1,525               2,562
+  of them on u_part2's ports           346                 475
+setup at SS (ideal clocks)             -46.6 ps            -46.1 ps
+setup tns                              -1.16 ns            -0.17 ns
+design area                            100,580 um2, 60%    100,750 um2, 60%
+=====================================  ==================  ==================
+
+``sde_t14_place.png`` shows the placement: the sequencer in red in the
+strip, the register file and coefficient registers in purple along the
+hub's north band. The change is in the flow (commit after 97e62a2) for
+the next top run, T14 on P15's views. It has been judged at placement
+only; its global route was started at the end of the round.

@@ -170,11 +170,16 @@ foreach index {0 1 2 3} {
 }
 
 # SEQUENCER STRIP
-# The sequencer and the kernel registers are fenced into the strip between
-# u_part2 and the notch. The fence reaches over the notch to the die's east
-# and north edges, because the global placer counts every stretch without
-# rows as fixed area inside each fence, and a fence over the strip alone
-# would hold more fixed area than its own. No row lies in the notch, so no
+# The sequencer is fenced into the strip between u_part2 and the notch.
+# The kernel coefficient registers and the register file stay in the hub,
+# beside the copies' inputs. In the strip, their wiring to the copies had
+# to pass the 54 um neck between u_part2 and the notch, which 2,481 nets
+# crossed in T13's global route and where its detailed route stalled; at
+# placement the nets across the neck fall from 2,562 to 1,525.
+# The fence reaches over the notch to the die's east and north edges,
+# because the global placer counts every stretch without rows as fixed area
+# inside each fence, and a fence over the strip alone would hold more fixed
+# area than its own. No row lies in the notch, so no
 # cell is placed there. Besides the named registers, the fence takes every
 # cell whose outputs load only fence members.
 # The strip starts one channel east of u_part2, whose 515 ports face it on
@@ -194,7 +199,7 @@ set group [odb::dbGroup_create $region sequencer_strip]
 
 set members [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(u_seq[./]|u_regfile[./]|coef\[|seq_cmd_)} [$inst getName]]} {
+  if {[regexp {^(u_seq[./]|seq_cmd_)} [$inst getName]]} {
     dict set members [$inst getName] 1
   }
 }

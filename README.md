@@ -155,9 +155,10 @@ Each sign-off miss has a row in `signoff/pending`.
   views without overflow once the sequencer fence stopped at the notch's
   south edge and M3 kept its whole capacity through the neck beside
   u_part2, but its detailed route stalled in that neck: 2,481 nets cross
-  54 um there since P14's views block M6 above the copies. The neck's
-  demand must come down (coefficient registers and register file in the
-  hub) or the copies must leave the top a second M6 track in five. T13's global route
+  54 um there since P14's views block M6 above the copies. The flow now
+  places the coefficient registers and the register file in the hub,
+  which takes the nets across the neck from 2,562 to 1,525 at placement
+  (probe T14 on P15's views, placement only). T13's global route
   leaves -12.8 ps of hold at FF where the bank gates' branches come
   100 ps after the top's register tree. No top has been built on P15's
   views.

@@ -157,6 +157,6 @@ design area                            100,580 um2, 60%    100,750 um2, 60%
 
 ``sde_t14_place.png`` shows the placement: the sequencer in red in the
 strip, the register file and coefficient registers in purple along the
-hub's north band. The change is in the flow (commit after 97e62a2) for
+hub's north band. The change is in the flow (commit eea2e09) for
 the next top run, T14 on P15's views. It has been judged at placement
 only; its global route was started at the end of the round.

@@ -159,4 +159,9 @@ design area                            100,580 um2, 60%    100,750 um2, 60%
 strip, the register file and coefficient registers in purple along the
 hub's north band. The change is in the flow (commit eea2e09) for
 the next top run, T14 on P15's views. It has been judged at placement
-only; its global route was started at the end of the round.
+only. Its global route (tree +7.2 / +2.6 ps after repair) ended without
+overflow after 6 extra iterations, with M5 at 8.2% and M7 at 2.9% of
+their capacity against T13's 12.6% and 7.3%, and read -221.6 ps setup at
+SS and -21.8 ps hold at FF before repair (T13: -171.9 and -32.1 ps). The
+repair rounds had not ended when the round closed, so T14 has no saved
+global-route database and the guides across the neck were not counted.

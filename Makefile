@@ -116,19 +116,19 @@ $(PART_BUILD)/stitch.odb: $(PART_BUILD)/stitch.stamp
 	  $(BACK_OPENROAD) -log $(@D)/stitch.log flow/common/stitch.tcl
 
 $(PART_BUILD)/cts.stamp: $(PART_BUILD)/stitch.odb FORCE
-	$(call refresh_stamp,$(PART_BUILD)/stitch.stamp flow/$(PART)/cts.tcl flow/common/clock.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+	$(call refresh_stamp,$(PART_BUILD)/stitch.stamp flow/$(PART)/cts.tcl flow/common/clock.tcl flow/common/hold.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
 
 $(PART_BUILD)/cts.odb: $(PART_BUILD)/cts.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/cts.log flow/$(PART)/cts.tcl
 
 $(PART_BUILD)/groute.stamp: $(PART_BUILD)/cts.odb FORCE
-	$(call refresh_stamp,$(PART_BUILD)/cts.stamp flow/$(PART)/groute.tcl flow/common/trunks.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+	$(call refresh_stamp,$(PART_BUILD)/cts.stamp flow/$(PART)/groute.tcl flow/common/trunks.tcl flow/common/hold.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
 
 $(PART_BUILD)/groute.odb: $(PART_BUILD)/groute.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/groute.log flow/$(PART)/groute.tcl
 
 $(PART_BUILD)/grepair.stamp: $(PART_BUILD)/groute.odb FORCE
-	$(call refresh_stamp,$(PART_BUILD)/groute.stamp flow/$(PART)/grepair.tcl flow/common/trunks.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
+	$(call refresh_stamp,$(PART_BUILD)/groute.stamp flow/$(PART)/grepair.tcl flow/common/trunks.tcl flow/common/hold.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc)
 
 $(PART_BUILD)/grepair.odb: $(PART_BUILD)/grepair.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -log $(@D)/grepair.log flow/$(PART)/grepair.tcl
@@ -147,7 +147,7 @@ $(PART_BUILD)/route.odb: $(PART_BUILD)/route.stamp
 # minutes and 22 GB in run P14), so it does not fit beside the top's
 # detailed route (28 GB) on this machine. It runs alone on fourteen threads, always
 # fourteen, so that its results repeat.
-ECO_TCL := flow/$(PART)/eco.tcl flow/$(PART)/extract.tcl flow/common/eco.tcl flow/common/trunks.tcl
+ECO_TCL := flow/$(PART)/eco.tcl flow/$(PART)/extract.tcl flow/common/eco.tcl flow/common/trunks.tcl flow/common/hold.tcl
 ECO_THREADS := 14
 ECO_OPENROAD := openroad -threads $(ECO_THREADS) -no_init -no_splash -exit
 

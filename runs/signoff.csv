@@ -14,15 +14,15 @@ sde,synth_cells,42829
 sde,timed_endpoints,41992
 sde,wire_length_um,786138
 sde_part,bench_iteration_cycles,46009
-sde_part,cell_area_um2,8262.12
+sde_part,cell_area_um2,8185.12
 sde_part,core_area_um2,20233.8
 sde_part,die_area_um2,20542.6
 sde_part,excepted_endpoints,0
 sde_part,exceptions,4
-sde_part,hold_slack_ns,0.003749
+sde_part,hold_slack_ns,0.004361
 sde_part,period_ns,0.909
-sde_part,power_mw,33.0645
-sde_part,setup_slack_ns,0.026353
+sde_part,power_mw,33.0326
+sde_part,setup_slack_ns,0.008108
 sde_part,synth_cells,46698
 sde_part,timed_endpoints,42718
-sde_part,wire_length_um,317934
+sde_part,wire_length_um,314011

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/kit.tcl
 source $::flow/common/rules.tcl
 source $::flow/common/clock.tcl
+source $::flow/common/hold.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -44,11 +45,15 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # REPAIR
-# Hold is repaired at FF with a small margin, since most hold paths are scan
-# paths between neighbouring flops.
+# Hold is repaired at FF without margin here, on placement's parasitic
+# estimate; the global-route stage repairs it again with a 5 ps margin on
+# the routed guides. With a 5 ps margin here, P15 inserted 2,195 hold
+# buffers in this stage; without it, and with the hold buffers of
+# flow/common/hold.tcl, the probe on P15's stitched database inserted 948
+# (design area 12,459 against 12,550 um2).
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_hold 0 30
 
 # LEGALIZATION
 detailed_placement

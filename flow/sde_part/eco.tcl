@@ -2,6 +2,7 @@ source [file dirname [info script]]/../common/kit.tcl
 source $::flow/common/rules.tcl
 source $::flow/common/eco.tcl
 source $::flow/common/trunks.tcl
+source $::flow/common/hold.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -50,7 +51,7 @@ if {$round == 1} {
   # nets again: P15 repaired to 3 ps and signed off at -1.3 ps. Setup keeps
   # a margin of 0.
   set before [cell_masters]
-  repair_timing -hold -hold_margin 6 -max_buffer_percent 5
+  repair_hold 6 5
   repair_timing -setup -setup_margin 0
   set changed [changed_cells $before]
 }

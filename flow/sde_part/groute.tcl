@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/kit.tcl
 source $::flow/common/rules.tcl
 source $::flow/common/trunks.tcl
+source $::flow/common/hold.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -44,7 +45,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_hold 5 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $::build/groute_incremental.rpt
 global_connect

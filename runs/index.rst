@@ -60,6 +60,8 @@ T13    sde         place     -46.1      -0.17      not run   not run   not    no
 T13    sde         cts       +11.0      0          +4.0      not run   not    not read   top_route_9.rst
 T13    sde         grt       -6.2       -0.01      -12.8     0         not    not read   top_route_9.rst
 T13    sde         route     not read   not read   not read  0         6,827  not read   top_route_9.rst
+P16    sde_part    grt       +6.5       0          +2.6      0         not    not run    part_route_6.rst
+P16    sde_part    signoff   +8.1       0          +4.4      0         0      50,353     part_route_6.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -136,3 +138,8 @@ global routes ended with overflow at the notch's corner and in the neck
 between u_part2 and the notch, and its third had none. Its detailed route
 was stopped in the fifth iteration with 6,827 violations, 6,387 of them
 in that neck: ``top_route_9.rst``.
+
+P16 is P15's tree with hold repaired by the kit's hold buffers HB1xp67 and
+HB2xp67 and without margin at the tree stage: 1,441 hold instances against
+2,498, padded utilization 55.8% against 56.3%, SIGNOFF PASS:
+``part_route_6.rst``.

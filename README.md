@@ -15,19 +15,22 @@ The picture is the routed top of run T11 on the partition of run P13.
 
 Neither level is signed off as the flow now stands together: the
 partition is, and the top is not. The figures below come from the commit
-that adds `runs/part_route_5.rst` (partition, run P15) and from the runs
+that adds `runs/part_route_6.rst` (partition, run P16) and from the runs
 each row names.
 
-Partition, run P15 (`runs/part_route_5.rst`): the tree stage balances
-the clock gates' branches with pad buffers and the ECO keeps the clock's
-wires. `signoff run signoff/sde_part.toml --record` ends SIGNOFF PASS
-with 27 checks passing: setup +26.4 ps at SS, hold +3.7 ps at FF, clock
-skew 73.7 ps (P14 100.4 ps), static drop 0.639% and 33.06 mW (estimates
-on the SRAMs' locked powers). Its padded utilization is 56.3% by the own
-script, 0.3 points above the specification's band, and its rule report
-has 333 clock-layer violations (P14 672). P15 was built in a second
-checkout beside the top's run; run P14 (`runs/part_route_4.rst`,
-utilization 55.9%) is the partition whose views the top last used.
+Partition, run P16 (`runs/part_route_6.rst`): the tree stage balances
+the clock gates' branches with pad buffers (since P15), the ECO keeps
+the clock's wires, and hold is repaired with the kit's hold buffers
+HB1xp67 and HB2xp67, without margin at the tree stage.
+`signoff run signoff/sde_part.toml --record` ends SIGNOFF PASS with 27
+checks passing: setup +8.1 ps at SS, hold +4.4 ps at FF, clock skew
+52.9 ps (P15 73.7 ps, same tree; the difference arose in routing and is
+not traced), static drop 0.643% and 33.03 mW (estimates on the SRAMs'
+locked powers). Its padded utilization is 55.8% by the own script
+(P15 56.3%), inside the band, with 1,441 hold instances (P15 2,498). Its
+rule report has 340 clock-layer violations. P16 was built in a second
+checkout beside the top's run; the top has not been routed on P15's or
+P16's views.
 
 Top: run T11 (`runs/top_route_6.rst`) is the last routed top and the
 last sign-off run, SIGNOFF FAIL with 19 checks passing, on P13's views.
@@ -49,26 +52,26 @@ sign-off report is under `build/signoff/LEVEL/` after
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +26.4 ps in sign-off | P15 | met |
-| Partition hold at FF | >= 0 | +3.7 ps in sign-off | P15 | met |
+| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P16 | met |
+| Partition hold at FF | >= 0 | +4.4 ps in sign-off | P16 | met |
 | Top setup at SS | WNS >= 0 at 909 ps | routed: -113.7 ps in sign-off (crossbar return data); -6.2 ps at global route | T11, T13 | open |
 | Top hold at FF | >= 0 | routed: -15.8 ps in func mode, -787.5 ps in shift mode at SS; -12.8 ps at global route (func, bank-gate branches 100 ps after the register tree) | T11, T13 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
-| Partition utilization, padding counted | 54%, band 52 to 56% | 56.3% routed (P14 55.9%) | P15 | open |
-| Partition die area | <= 20,543 um2 | 20,542.6 um2 | P15 | met |
+| Partition utilization, padding counted | 54%, band 52 to 56% | 55.8% routed (P15 56.3%) | P16 | met |
+| Partition die area | <= 20,543 um2 | 20,542.6 um2 | P16 | met |
 | Top die area (bounding box) | <= 166,961 um2 | 166,960 um2 | T11 | met |
 | Partition size | about 26,000 cells | 46,698 synthesized | P14 | far above the estimate |
 | Top size | about 18,000 cells, 36,000 ceiling | 42,829 synthesized | T11 | above the ceiling |
-| SLVT share | <= 35% per level | 0% at both levels, routed | P15, T11 | met |
+| SLVT share | <= 35% per level | 0% at both levels, routed | P16, T11 | met |
 | Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T11 | met |
-| Core clock skew across levels | <= 100 ps | 172.8 ps at SS, 109.5 ps at FF (own check, T11 on P13's copies); the partition alone 73.7 ps in P15's sign-off against its 60 ps budget | T11, P15 | open |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.639%; top 7.38% VDD, 8.94% VSS in sign-off, 1.38% and 1.48% by OpenROAD's own estimate with the new grid on T11's placement (estimates) | P15, T11 | met at partition, open at top |
-| Rule report (own script) | zero violations | partition 333 clock-layer, 0 padding, 0 reserved-track; top 1,546 clock-layer, 0, 0 | P15, T11 | open |
-| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P15, T11 | met |
+| Core clock skew across levels | <= 100 ps | 172.8 ps at SS, 109.5 ps at FF (own check, T11 on P13's copies); the partition alone 52.9 ps in P16's sign-off against its 60 ps budget (P15 73.7 ps with the same tree) | T11, P16 | open |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.643%; top 7.38% VDD, 8.94% VSS in sign-off, 1.38% and 1.48% by OpenROAD's own estimate with the new grid on T11's placement (estimates) | P16, T11 | met at partition, open at top |
+| Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,546 clock-layer, 0, 0 | P16, T11 | open |
+| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P16, T11 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 19 checks pass | P15, T11 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 19 checks pass | P16, T11 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -168,14 +171,13 @@ Each sign-off miss has a row in `signoff/pending`.
   DRT-1231 (P12); at the top that would be over three hours.
 - Core clock skew across the hierarchy: 172.8 ps at SS (T11) against
   100 ps. The specification's budget (section 11.1) gives the partition
-  60 ps; P15 reads 73.7 ps in sign-off (P14 100.4 ps). Its tails are a
-  few branches whose long leaf wires the tree stage underestimates: the
-  tree builder leaves 226 leaf buffers more than 6 um from their
-  registers. The top's registers came about 70 ps after the copies' mean
-  in T11.
-- Partition utilization: 56.3% in P15, above the band of 52 to 56%,
-  from its 357 clock pad buffers and 527 more hold instances than P14.
-- Clock-layer violations: 333 in P15, from the detailed router's jogs on
+  60 ps; P16 reads 52.9 ps in sign-off, P15 73.7 ps with the same tree
+  (P14 100.4 ps), so one run does not show that the budget holds. P15's
+  tails were a few branches whose long leaf wires the tree stage
+  underestimates: the tree builder leaves 226 leaf buffers more than
+  6 um from their registers. The top's registers came about 70 ps after
+  the copies' mean in T11.
+- Clock-layer violations: 340 in P16, from the detailed router's jogs on
   M2 to M4 outside the guides, which it does not hold to the clock layer
   range; 1,546 at the top (T11).
 - `make signoff` has not been run from a clean checkout; by the stage
@@ -184,7 +186,7 @@ Each sign-off miss has a row in `signoff/pending`.
 - Three clock-gate clock pins in the partition saw slow edges at TT in
   P13 (138, 93 and 62 ps on `u_merge_gate`, `u_rd_gate` and
   `u_r_word_gate`), on one BUFx8 leaf net that spreads over 76 um; P14
-  and P15 have not been measured for them. Sign-off's clock-pin check counts
+  to P16 have not been measured for them. Sign-off's clock-pin check counts
   registers only.
 - The partition is 1.8 times its cell estimate and the top 2.4 times
   (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells

@@ -95,6 +95,13 @@ scan shift                     PASS, 2 x 5,125     PASS, 2 x 5,125
 SLVT share                     0%                  0%
 =============================  ==================  ==================
 
+Clock gates: sign-off's clock-pin check counts registers only. An own
+probe on P16's final database and extraction at TT (``report`` of each
+ICG's clock-pin slew with the functional SDC) read at most 30.7 ps over
+the 181 gates (``u_buffer.g_column_entry[11]``), against the 60 ps limit;
+``u_merge_gate``, ``u_rd_gate`` and ``u_r_word_gate``, which read 138, 93
+and 62 ps in P13, read 12.1, 12.0 and 12.2 ps.
+
 Utilization (``make targets-sde_part``): 55.8%, 8,648 um2 of padded cells
 over 15,488 um2, inside the band of 52 to 56%. The worst setup path runs
 from ``g_lane[3].u_lane/acc_q[8]_reg`` to

@@ -183,11 +183,6 @@ Each sign-off miss has a row in `signoff/pending`.
 - `make signoff` has not been run from a clean checkout; by the stage
   times it would take about eight hours against the six that a release
   build must fit in.
-- Three clock-gate clock pins in the partition saw slow edges at TT in
-  P13 (138, 93 and 62 ps on `u_merge_gate`, `u_rd_gate` and
-  `u_r_word_gate`), on one BUFx8 leaf net that spreads over 76 um; P14
-  to P16 have not been measured for them. Sign-off's clock-pin check counts
-  registers only.
 - The partition is 1.8 times its cell estimate and the top 2.4 times
   (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells
   at 5, 46,021 at 6, 51,469 at 7 at first synthesis). Nothing was padded

@@ -133,9 +133,24 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	  { test -f $(@D)/route_failed.odb && grep -a '^route: [0-9]* violations left' $(@D)/route.log > $(@D)/route_violations.txt; }
 	test -f $@ || cp $(@D)/route_failed.odb $@
 
+# ECO
+# Slew, hold and setup are repaired on the routed top, on a SPEF extracted
+# in a session of its own, and every signal net is routed again with the
+# clock's wires kept (flow/sde/eco.tcl). Twelve threads, alone, as the
+# route.
+TOP_ECO_TCL := flow/sde/eco.tcl flow/sde/extract.tcl flow/sde/timing.tcl flow/common/eco.tcl flow/common/trunks.tcl flow/common/hold.tcl
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/route.stamp $(TOP_PART_LIBS) $(TOP_ECO_TCL) $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) STAGE=route openroad -threads $(TOP_ROUTE_THREADS) -no_init -no_splash -exit \
+	  -log $(@D)/extract_route.log flow/sde/extract.tcl
+	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) $(TOP_PART_ENV) openroad -threads $(TOP_ROUTE_THREADS) -no_init -no_splash -exit \
+	  -log $(@D)/eco.log flow/sde/eco.tcl
+
 # FILL, VIEWS AND PARASITICS
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/route.stamp flow/sde/final.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/eco.stamp flow/sde/final.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/final.log flow/sde/final.tcl
@@ -162,10 +177,11 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
 	! grep -q ERROR $(@D)/gds.log
 
-.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP)
+.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP)
 cts-$(TOP): $(TOP_BUILD)/cts.odb
 grt-$(TOP): $(TOP_BUILD)/grt.odb
 route-$(TOP): $(TOP_BUILD)/route.odb
+eco-$(TOP): $(TOP_BUILD)/eco.odb
 final-$(TOP): $(TOP_BUILD)/final.gds
 
 # The feed points replace the sources lines of signoff/sde.toml.

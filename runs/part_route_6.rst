@@ -96,8 +96,8 @@ SLVT share                     0%                  0%
 =============================  ==================  ==================
 
 Clock gates: sign-off's clock-pin check counts registers only. An own
-probe on P16's final database and extraction at TT (``report`` of each
-ICG's clock-pin slew with the functional SDC) read at most 30.7 ps over
+probe on P16's final database and extraction at TT (the slew at each
+ICG's clock pin, with the functional SDC) read at most 30.7 ps over
 the 181 gates (``u_buffer.g_column_entry[11]``), against the 60 ps limit;
 ``u_merge_gate``, ``u_rd_gate`` and ``u_r_word_gate``, which read 138, 93
 and 62 ps in P13, read 12.1, 12.0 and 12.2 ps.

@@ -1,0 +1,88 @@
+source [file dirname [info script]]/../common/kit.tcl
+source $::flow/common/rules.tcl
+source $::flow/sde/timing.tcl
+source $::flow/common/eco.tcl
+source $::flow/common/trunks.tcl
+source $::flow/common/hold.tcl
+
+set_thread_count $::env(THREADS)
+
+# ECO ON THE ROUTED TOP
+# One round on the extracted parasitics of the routed top (written by
+# extract.tcl in a session of its own): slew, hold at FF and setup at SS
+# are repaired, unchanged cells stay where they are, and every signal net
+# is routed again from the guides of a fresh global route, as in the
+# partition's ECO (flow/sde_part/eco.tcl): an incremental detailed route
+# of the changed nets alone swept the whole die on T11's routed database
+# and never finished. The clock keeps its wires. T14's detailed route of
+# the whole top took 47 minutes at twelve threads.
+load_stage route {SS FF}
+read_liberty -corner slow $::env(PART_LIB_SS)
+read_liberty -corner fast $::env(PART_LIB_FF)
+set ::clock_tree_built 1
+read_sdc $::flow/sdc/sde.func.sdc
+# As in the global-route stage: scan enable free, so that shift paths get
+# hold repair, and no setup repair on scan inputs, which shift mode times.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -to [get_pins */SI]
+set_cell_padding
+read_spef -corner slow $::build/route.spef
+read_spef -corner fast $::build/route.spef
+corner_figures "eco start"
+
+# GLOBAL ROUTE
+# Layers and adjustments of the global-route stage. The global route of the
+# whole database gives every net a route and the incremental route its
+# usage.
+set ::signal_layers M2-M7
+set ::clock_trunk_layers M6-M7
+set_clock_trunk_layers M6
+mark_clock_trunk_nets
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M3 0.0
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5-M7 0.0
+global_route -congestion_iterations 50 -allow_congestion
+global_route -start_incremental
+
+# REPAIR
+# Slew first, with test_mode and scan_in freed as in the global-route stage;
+# then hold at FF with the hold buffers and a 10 ps margin (the stage's
+# margin at global route) and setup at SS without margin; slew again.
+proc repair_electrical {} {
+  set held [get_ports {test_mode scan_in[*]}]
+  unset_case_analysis $held
+  repair_design -slew_margin 10
+  set_case_analysis 0 $held
+}
+set before [cell_masters]
+repair_electrical
+repair_hold 10 5
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_electrical
+set changed [changed_cells $before]
+corner_figures "eco repaired"
+
+if {![llength $changed]} {
+  puts "eco: nothing to change, no route"
+  save_stage eco
+  exit
+}
+
+legalize_only $changed
+puts "eco: [llength $changed] cells new, moved or resized,\
+  [destroy_signal_wires $changed] nets to route again"
+global_route -end_incremental -allow_congestion
+global_connect
+keep_guides_of_unrouted_nets
+
+# DETAILED ROUTE
+# The layers of the route stage (flow/sde/route.tcl).
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+  -output_drc $::build/eco_drc.rpt \
+  -droute_end_iter 40 \
+  -drc_report_iter_step 4 \
+  -verbose 1
+puts "eco: [detailed_route_num_drvs] router violations left"
+save_stage eco

@@ -101,7 +101,7 @@ of their inputs changes, never on a date alone.
     make check-sde_part       # placement gate, SLVT share, floorplan and scan targets
     make synth-sde            # top synthesis with the partition as a black box
     make place-sde            # top: floorplan, grid, placement
-    make final-sde            # top: scan stitch, clock tree, global route, detailed route, fill, GDS
+    make final-sde            # top: scan stitch, clock tree, global route, detailed route, ECO, fill, GDS
     make handoff              # hand-off views in build/handoff, read back; handoff-planted
     make scan-shift-sde_part  # own checks on routed results: scan-shift-sde, rules-LEVEL,
     make xcheck               # targets-LEVEL, skew, flat-timing and their planted targets
@@ -115,8 +115,12 @@ runs T7 and T8 were made while the partition's own stages were current.
 rounds, each on a SPEF extracted in a session of its own; a round routes
 every signal net again and keeps the clock's wires, and a round with
 nothing to change does not route); fill and the views follow it. The
-second round took 18 minutes and 24 GB at fourteen threads in P15 and
-does not fit beside the top's detailed route.
+second round took 14 minutes and 22 GB at fourteen threads in P16 and
+does not fit beside the top's detailed route. `make eco-sde` runs the
+top's ECO on its routed database at twelve threads: slew, hold and setup
+repair on a SPEF extracted in a session of its own, then every signal net
+routed again with the clock's wires kept (46 minutes and 30.5 GB in T14);
+fill and GDS follow it.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on each
 level (`build/signoff/LEVEL`), the own checks of routed results and the

@@ -62,6 +62,10 @@ T13    sde         grt       -6.2       -0.01      -12.8     0         not    no
 T13    sde         route     not read   not read   not read  0         6,827  not read   top_route_9.rst
 P16    sde_part    grt       +6.5       0          +2.6      0         not    not run    part_route_6.rst
 P16    sde_part    signoff   +8.1       0          +4.4      0         0      50,353     part_route_6.rst
+T14    sde         grt       -6.5       -0.01      +9.9      0         not    not read   top_route_10.rst
+T14    sde         route     -48.6      -0.91      -17.3     0         1      not read   top_route_10.rst
+T14    sde         eco       -35.9      -0.22      +1.6      0         1      52,563     top_route_10.rst
+T14    sde         signoff   -35.9      -0.22      -247.7    0         1      52,563     top_route_10.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -143,3 +147,10 @@ P16 is P15's tree with hold repaired by the kit's hold buffers HB1xp67 and
 HB2xp67 and without margin at the tree stage: 1,441 hold instances against
 2,498, padded utilization 55.8% against 56.3%, SIGNOFF PASS:
 ``part_route_6.rst``.
+
+T14 is the top on P15's views with only the sequencer fenced into the strip:
+its detailed route converged in 47 minutes to one short at u_part2's east
+edge, and the new ECO stage took setup to -35.9 ps and func-mode hold to
++1.6 ps; its sign-off (SIGNOFF FAIL, 18 checks pass) now passes drc, lvs,
+clocks, constrained and ir. The signoff row's hold is shift mode's at SS;
+func mode's is met. ``top_route_10.rst``.

@@ -1,18 +1,18 @@
 name,figure,value
 sde,bench_iteration_cycles,46009
-sde,cell_area_um2,7918.09
+sde,cell_area_um2,7857.03
 sde,core_area_um2,166756
 sde,die_area_um2,166960
 sde,excepted_endpoints,462
-sde,exceptions,31
-sde,hold_slack_ns,-0.78754
+sde,exceptions,32
+sde,hold_slack_ns,-0.2477
 sde,max_delays_ns,0.9
 sde,period_ns,0.909
-sde,power_mw,211.142
-sde,setup_slack_ns,-0.113705
-sde,synth_cells,42829
-sde,timed_endpoints,41992
-sde,wire_length_um,786138
+sde,power_mw,79.0331
+sde,setup_slack_ns,-0.035921
+sde,synth_cells,42869
+sde,timed_endpoints,42282
+sde,wire_length_um,835160
 sde_part,bench_iteration_cycles,46009
 sde_part,cell_area_um2,8185.12
 sde_part,core_area_um2,20233.8

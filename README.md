@@ -7,16 +7,16 @@ runs two to six passes of S(k+1) = K * (M - S(k)) with a rank-two separable
 ISP can subtract it. The design is closed on ASAP7 at 1.1 GHz as four copies
 of one hardened partition `sde_part` under a top `sde`.
 
-<img src="runs/sde_final.png" width="520" alt="Routed top T11: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer strip beside u_part2 and the empty notch at the northeast">
+<img src="runs/sde_final.png" width="520" alt="Routed top T14: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
 
-The picture is the routed top of run T11 on the partition of run P13.
+The picture is the routed top of run T14, after its ECO, on the partition of run P15.
 
 ## Status
 
-Neither level is signed off as the flow now stands together: the
-partition is, and the top is not. The figures below come from the commit
-that adds `runs/part_route_6.rst` (partition, run P16) and from the runs
-each row names.
+The partition is signed off (run P16) and the top is not (run T14). The
+figures below come from the commit
+that adds `runs/top_route_10.rst` (top, run T14; partition, run P16 in
+`runs/part_route_6.rst`) and from the runs each row names.
 
 Partition, run P16 (`runs/part_route_6.rst`): the tree stage balances
 the clock gates' branches with pad buffers (since P15), the ECO keeps
@@ -32,15 +32,20 @@ rule report has 340 clock-layer violations. P16 was built in a second
 checkout beside the top's run; the top has not been routed on P15's or
 P16's views.
 
-Top: run T11 (`runs/top_route_6.rst`) is the last routed top and the
-last sign-off run, SIGNOFF FAIL with 19 checks passing, on P13's views.
-Run T13 (`runs/top_route_9.rst`) rebuilt the top on P14's views with
-T12's fixes. Its global route needed two more fixes, a sequencer fence
-that no longer reaches under the notch and the full M3 capacity through
-the neck between u_part2 and the notch, and then ended without overflow
-at -6.2 ps setup at SS and -12.8 ps hold at FF (estimates). Its detailed
-route did not converge in that neck (6,827 violations in the fifth
-iteration, 6,387 of them there) and was stopped; T13 has no sign-off.
+Top, run T14 (`runs/top_route_10.rst`), on P15's views: only the
+sequencer is fenced into the strip beside u_part2, so 1,464 nets cross the
+neck between u_part2 and the notch (T13 2,481), and the detailed route
+converged in 47 minutes to one short on M6 at u_part2's east edge. A new
+ECO stage after the route (`make eco-sde`) repairs slew, hold and setup
+on the routed wires and routes every signal net again with the clock's
+wires kept. `signoff run signoff/sde.toml --record` on the result ends
+SIGNOFF FAIL with 18 checks passing; drc, lvs, clocks, constrained and ir
+(1.19% and 1.46%, estimates) now pass. Left: setup -35.9 ps at SS on the
+bank-select fan-out, shift-mode hold -247.7 ps, 6 slew misses, the one
+short, and a gate-simulation failure of the final netlist in the done
+crossing (all in `signoff/pending`). T14 ran in a second checkout, whose
+build held no partition sign-off report, so its levels check failed
+there. No top has been built on P16's views.
 
 The RTL is frozen as of commit 872a189. Coverage of lines and branches is
 100% at both levels and runs in CI. Paths through the SRAMs rest on their
@@ -54,24 +59,24 @@ sign-off report is under `build/signoff/LEVEL/` after
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P16 | met |
 | Partition hold at FF | >= 0 | +4.4 ps in sign-off | P16 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | routed: -113.7 ps in sign-off (crossbar return data); -6.2 ps at global route | T11, T13 | open |
-| Top hold at FF | >= 0 | routed: -15.8 ps in func mode, -787.5 ps in shift mode at SS; -12.8 ps at global route (func, bank-gate branches 100 ps after the register tree) | T11, T13 | open |
+| Top setup at SS | WNS >= 0 at 909 ps | -35.9 ps in sign-off after the ECO (bank-select fan-out into the crossbar's return data; T11 -113.7 ps) | T14 | open |
+| Top hold at FF | >= 0 | func mode met in sign-off (+1.6 ps at FF by the flow's report); shift mode -247.7 ps at SS (T11 -787.5 ps); flat timing -10.5 ps at SS across the copies' boundary | T14 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54%, band 52 to 56% | 55.8% routed (P15 56.3%) | P16 | met |
 | Partition die area | <= 20,543 um2 | 20,542.6 um2 | P16 | met |
-| Top die area (bounding box) | <= 166,961 um2 | 166,960 um2 | T11 | met |
+| Top die area (bounding box) | <= 166,961 um2 | 166,960 um2 | T14 | met |
 | Partition size | about 26,000 cells | 46,698 synthesized | P14 | far above the estimate |
-| Top size | about 18,000 cells, 36,000 ceiling | 42,829 synthesized | T11 | above the ceiling |
-| SLVT share | <= 35% per level | 0% at both levels, routed | P16, T11 | met |
-| Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T11 | met |
-| Core clock skew across levels | <= 100 ps | 172.8 ps at SS, 109.5 ps at FF (own check, T11 on P13's copies); the partition alone 52.9 ps in P16's sign-off against its 60 ps budget (P15 73.7 ps with the same tree) | T11, P16 | open |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.643%; top 7.38% VDD, 8.94% VSS in sign-off, 1.38% and 1.48% by OpenROAD's own estimate with the new grid on T11's placement (estimates) | P16, T11 | met at partition, open at top |
-| Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,546 clock-layer, 0, 0 | P16, T11 | open |
-| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P16, T11 | met |
+| Top size | about 18,000 cells, 36,000 ceiling | 42,869 synthesized | T14 | above the ceiling |
+| SLVT share | <= 35% per level | 0% at both levels, routed | P16, T14 | met |
+| Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T14 | met |
+| Core clock skew across levels | <= 100 ps | 150.5 ps at SS, 110.7 ps at FF (own check, T14 on P15's copies; T11 172.8 and 109.5 ps); the partition alone 52.9 ps in P16's sign-off against its 60 ps budget (P15 73.7 ps with the same tree) | T14, P16 | open |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.643%; top 1.19% VDD, 1.46% VSS in sign-off (T11 7.38% and 8.94%), estimates | P16, T14 | met |
+| Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,459 clock-layer, 0, 0 | P16, T14 | open |
+| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P16, T14 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 19 checks pass | P16, T11 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 18 checks pass | P16, T14 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -130,8 +135,8 @@ jobs, so that the partition's sign-off and checks run beside the top's
 stages up to global route; the top's detailed route waits for them. It
 fails unless both levels end SIGNOFF PASS and every check exits 0.
 `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`. No
-full `make signoff` has been run yet; from the stage times of P15 and
-T13 it would take about eight hours (the top's detailed route over three, its global-route stage 94 minutes, its sign-off over 90).
+full `make signoff` has been run yet; by the stage times of P16 and T14
+it would take over five hours (see Open items).
 
 ## Testing
 
@@ -158,23 +163,22 @@ rows whose key has no colon are the project's own checks.
 
 Each sign-off miss has a row in `signoff/pending`.
 
-- The top is not signed off (T11). T13 reached global route on P14's
-  views without overflow once the sequencer fence stopped at the notch's
-  south edge and M3 kept its whole capacity through the neck beside
-  u_part2, but its detailed route stalled in that neck: 2,481 nets cross
-  54 um there since P14's views block M6 above the copies. The flow now
-  places the coefficient registers and the register file in the hub,
-  which takes the nets across the neck from 2,562 to 1,525 at placement
-  (probe T14 on P15's views, placement only). T13's global route
-  leaves -12.8 ps of hold at FF where the bank gates' branches come
-  100 ps after the top's register tree. No top has been built on P15's
-  views.
-- The top has no repair after its detailed route. The partition's ECO
-  now keeps the clock's wires but still routes every signal net again,
-  because an incremental route of the changed nets alone stopped on
-  DRT-1231 (P12); at the top that would be over three hours.
-- Core clock skew across the hierarchy: 172.8 ps at SS (T11) against
-  100 ps. The specification's budget (section 11.1) gives the partition
+- The top is not signed off (T14, SIGNOFF FAIL, 18 checks pass). Its
+  setup misses by 35.9 ps at SS on the bank-select fan-out into the
+  crossbar's return data: the ECO repaired it to +0.2 ps without margin
+  and routing every signal net again took back 36 ps. Its hold misses by
+  247.7 ps in shift mode (clk_reg registers into the register file),
+  which the ECO, repairing func mode only, does not see; the flat timing
+  also reads -10.5 ps of func-mode hold across the copies' boundary. Six
+  pins exceed the slew limit, and one short on M6 at u_part2's east edge
+  outlived both routes. No top has been built on P16's views.
+- The routed top's final netlist fails one gate-simulation run
+  (`test=commit,seed=1,lock_clocks`, done crossing) that its synthesised
+  netlist passes; a race of the zero-delay simulation between clock
+  edges that coincide when the bench locks the clocks is suspected and
+  not shown.
+- Core clock skew across the hierarchy: 150.5 ps at SS (T14; T11
+  172.8 ps) against 100 ps. The specification's budget (section 11.1) gives the partition
   60 ps; P16 reads 52.9 ps in sign-off, P15 73.7 ps with the same tree
   (P14 100.4 ps), so one run does not show that the budget holds. P15's
   tails were a few branches whose long leaf wires the tree stage
@@ -183,10 +187,13 @@ Each sign-off miss has a row in `signoff/pending`.
   the copies' mean in T11.
 - Clock-layer violations: 340 in P16, from the detailed router's jogs on
   M2 to M4 outside the guides, which it does not hold to the clock layer
-  range; 1,546 at the top (T11).
-- `make signoff` has not been run from a clean checkout; by the stage
-  times it would take about eight hours against the six that a release
-  build must fit in.
+  range; 1,459 at the top (T14).
+- `make signoff` has not been run from a clean checkout. The top's
+  stages from floorplan to sign-off took about 3.9 hours in T14 (global
+  route 78 minutes, detailed route 47, ECO 46, sign-off 33 at twelve
+  cores); with synthesis and the partition's stages ahead of the top's
+  tree it would take over five hours by those times, against the six
+  that a release build must fit in.
 - The partition is 1.8 times its cell estimate and the top 2.4 times
   (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells
   at 5, 46,021 at 6, 51,469 at 7 at first synthesis). Nothing was padded

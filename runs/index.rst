@@ -66,6 +66,7 @@ T14    sde         grt       -6.5       -0.01      +9.9      0         not    no
 T14    sde         route     -48.6      -0.91      -17.3     0         1      not read   top_route_10.rst
 T14    sde         eco       -35.9      -0.22      +1.6      0         1      52,563     top_route_10.rst
 T14    sde         signoff   -35.9      -0.22      -247.7    0         1      52,563     top_route_10.rst
+E3     sde         eco       -199.8     -3.40      +3.2      0         1      not read   top_route_10.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -153,4 +154,6 @@ its detailed route converged in 47 minutes to one short at u_part2's east
 edge, and the new ECO stage took setup to -35.9 ps and func-mode hold to
 +1.6 ps; its sign-off (SIGNOFF FAIL, 18 checks pass) now passes drc, lvs,
 clocks, constrained and ir. The signoff row's hold is shift mode's at SS;
-func mode's is met. ``top_route_10.rst``.
+func mode's is met. E3 repeated T14's ECO with a 40 ps setup margin and
+read -199.8 ps (a gate clone left with a 615.8 ps input slew); not taken:
+``top_route_10.rst``.

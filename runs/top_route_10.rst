@@ -162,12 +162,30 @@ reserved-track; routed targets pass (SLVT 0%, channels 10.080 and
 
 ``sde_final.png`` shows the routed top.
 
+Probe E3: the ECO with a 40 ps setup margin
+-------------------------------------------
+
+The same ECO with a 40 ps setup margin, run again on T14's routed
+database (the ECO's result above was overwritten by it), repaired setup
+to +39.9 ps on the old wires with 455 cells new, moved or resized, two
+of them gate clones. Its route went 25,417, 3,005, 1,838 ... 1 violation
+(the same short) in 53 minutes beside CI, and the final database read
+-199.8 ps setup at SS (tns -3.40 ns), hold +2.2 / +3.2 ps at SS / FF.
+The worst path runs from ``u_xbar.field_bank[102]_reg`` through
+``place9576`` and the clone ``clone17145`` (386.8 ps, 615.8 ps slew at
+its input) into ``u_xbar.return_data[486]_reg``: the clone and two
+buffers beside it sit on a net whose slew the last slew repair had not
+seen, since the cells were legalized after it. The margin was not taken;
+the flow keeps the ECO without margin.
+
 Open
 ----
 
 - Setup at SS: the bank-select fan-out into the crossbar's return data.
-  The ECO repaired it to +0.2 ps and the reroute took back 36 ps; a
-  second round, or a setup margin for the reroute, was not tried.
+  The ECO repaired it to +0.2 ps and the reroute took back 36 ps; with a
+  40 ps margin the repair cloned gates whose legalized positions left a
+  615.8 ps slew (probe above). Slew repair after legalization, or no gate
+  cloning in the ECO, were not tried.
 - Hold in shift mode: the ECO repairs hold in func mode only, and
   ``hold_addr[*]`` (clk_reg) into ``u_regfile.access_addr[*]`` misses by
   up to 247.7 ps when both clocks are the test clock.

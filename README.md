@@ -166,7 +166,9 @@ Each sign-off miss has a row in `signoff/pending`.
 - The top is not signed off (T14, SIGNOFF FAIL, 18 checks pass). Its
   setup misses by 35.9 ps at SS on the bank-select fan-out into the
   crossbar's return data: the ECO repaired it to +0.2 ps without margin
-  and routing every signal net again took back 36 ps. Its hold misses by
+  and routing every signal net again took back 36 ps; with a 40 ps
+  margin (probe E3) it cloned gates whose legalized positions left a
+  615.8 ps slew, and read -199.8 ps. Its hold misses by
   247.7 ps in shift mode (clk_reg registers into the register file),
   which the ECO, repairing func mode only, does not see; the flat timing
   also reads -10.5 ps of func-mode hold across the copies' boundary. Six

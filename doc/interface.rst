@@ -99,6 +99,13 @@ functional output (``in_ready``, ``out_valid``, ``out_sof``, ``out_eof``,
 tester sees constants on them during shift, and the functional inputs must
 be held low.
 
+Shift mode is left with the three resets asserted. Since every synchronized
+reset is inactive in ``test_mode``, the resets act only after ``test_mode``
+falls, and until then the outputs show the content that the chains left in
+their registers. ``done`` and ``reg_ack`` are valid from the second rising
+``clk_reg`` edge after ``test_mode`` falls, and the stream outputs once the
+core and stream resets have acted.
+
 3. Frame input
 ==============
 

@@ -940,13 +940,18 @@ module sde_tb;
     end
   end
 
+  // Leaving shift mode, the register outputs show the chains' content until
+  // the register reset acts, two clk_reg edges later (Interface, section 2).
+  bit shift_exit = 1'b0;
+
   always @(negedge clk_reg) begin
+    if (shift_exit && reg_rises - fall_reg_edge[REG_PIN] >= 2) shift_exit = 1'b0;
     if (armed && !test_mode) begin
       if (!rst_reg_n && reg_rises - fall_reg_edge[REG_PIN] >= 2) begin
         if (reg_ack) fail($sformatf("reg_ack high at clk_reg edge %0d of a register reset", reg_rises - fall_reg_edge[REG_PIN] + 1));
         if (done) fail("done high during a register reset");
       end
-      if (reg_ack && !reg_req_seen) fail("reg_ack high with reg_req low at the last clk_reg edge");
+      if (reg_ack && !reg_req_seen && !shift_exit) fail("reg_ack high with reg_req low at the last clk_reg edge");
     end
   end
 
@@ -972,7 +977,8 @@ module sde_tb;
 
   always @(negedge clk_reg) begin
     longint since;
-    if (armed) begin
+    if (shift_exit && reg_rises - fall_reg_edge[REG_PIN] >= 2) shift_exit = 1'b0;
+    if (armed && !shift_exit) begin
       if (done && done_seen) fail("done high for more than one clk_reg cycle");
       if (done && !done_seen) begin
         done_count++;
@@ -1885,6 +1891,7 @@ module sde_tb;
     @(negedge clk_core);
     scan_en = 1'b0;
     test_mode = 1'b0;
+    shift_exit = 1'b1;
     mark_fall(CORE_PIN);
     mark_fall(STREAM_PIN);
     mark_fall(REG_PIN);

@@ -51,6 +51,47 @@ proc detach_test_clock_pins {} {
   return $detached
 }
 
+# Synthesis shares one AND gate between the two muxes' test inputs, so the
+# stream and register domains, whose trees differ by about 150 ps, could
+# only be hung together (T14: register flops 654 ps, stream flops 805 ps
+# against the core registers' 811 ps in shift mode at SS). Each mux gets a
+# gate of its own.
+proc split_test_clock_gates {} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm clk_core] getNet]
+  set count 0
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {![regexp {^AND} [[$gate getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach load [[[$gate findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    foreach load [lrange $loads 1 end] {
+      set clone [odb::dbInst_create $block [$gate getMaster] "test_clock_gate_$count"]
+      set clone_net [odb::dbNet_create $block "test_clock_net_$count"]
+      foreach input [$gate getITerms] {
+        if {[$input isInputSignal]} {
+          [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        }
+      }
+      [$clone findITerm Y] connect $clone_net
+      $load disconnect
+      $load connect $clone_net
+      lassign [[$load getInst] getLocation] x y
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "clock: $count test clock gates added"
+}
+
+split_test_clock_gates
 set test_pins [detach_test_clock_pins]
 
 # CLOCK TREE
@@ -182,16 +223,24 @@ proc hang_sram_clocks {detached rounds} {
 }
 
 # Each test mux input hangs from the ungated core tree net within 60 um whose
-# arrival brings the shift-mode mean of the stream and register flops nearest
-# the core registers' mean at SS. The delay from the mux input to those flops
-# is measured with test_mode at 1, and the choice made again.
-proc shift_arrivals {pin_name} {
+# arrival brings the shift-mode mean of its domain's flops nearest a target
+# 130 ps after the core registers' mean at SS. The delay from the mux input
+# to those flops is measured with test_mode at 1, and the choice made again.
+# In shift mode every path between those domains and the core runs from the
+# domain into the core's synchronizers and register file (none the other
+# way within 2 ns of slack on T14's routed top), and those missed hold by up
+# to 247 ps with the register flops 157 ps ahead of the core mean. A late
+# domain costs only scan port skew, which the specification allows up to
+# 250 ps around the core mean.
+set ::shift_offset_ps 130.0
+
+proc shift_arrivals {pin_name shifted_pins} {
   unset_case_analysis [get_ports test_mode]
   set_case_analysis 1 [get_ports test_mode]
   estimate_parasitics -placement
   set latencies [dict get [::clock_arrival::latencies] clk_core]
   set values {}
-  foreach pin $::shifted_clock_pins {
+  foreach pin $shifted_pins {
     lappend values [expr {[dict get $latencies $pin slow] * 1e12}]
   }
   set input [clock_arrival_ps [get_pins $pin_name]]
@@ -201,26 +250,40 @@ proc shift_arrivals {pin_name} {
   return [list $input [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
 
+# The functional clock of the mux that a test gate drives.
+proc test_mux_clock {gate} {
+  foreach load [[[$gate findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    foreach pin [[$load getInst] getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [regexp {^(clk_stream|clk_reg)(_int)?$} [$net getName] -> clock]} {
+        return $clock
+      }
+    }
+  }
+  error "no functional clock behind [$gate getName]"
+}
+
 proc hang_test_clocks {detached rounds} {
   set block [ord::get_db_block]
   set reach [expr {60 * [$block getDefUnits]}]
   estimate_parasitics -placement
   set latencies [::clock_arrival::latencies]
-  set ::shifted_clock_pins {}
-  foreach clock {clk_stream clk_reg} {
-    lappend ::shifted_clock_pins {*}[dict keys [dict get $latencies $clock]]
-  }
   set values {}
   dict for {pin corners} [dict get $latencies clk_core] {
     if {![[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
       lappend values [expr {[dict get $corners slow] * 1e12}]
     }
   }
-  set target [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set target [expr {[tcl::mathop::+ {*}$values] / [llength $values] + $::shift_offset_ps}]
 
   foreach entry $detached {
     lassign $entry inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set clock [test_mux_clock [$block findInst $inst_name]]
+    set shifted_pins [dict keys [dict get $latencies $clock]]
     lassign [$iterm getAvgXY] placed x y
     set candidates [nearby_tree_nets clk_core $x $y $reach]
     if {[llength $candidates] == 0} {
@@ -249,10 +312,10 @@ proc hang_test_clocks {detached rounds} {
         $iterm disconnect
       }
       $iterm connect $best
-      lassign [shift_arrivals $inst_name/$pin_name] input mean
+      lassign [shift_arrivals $inst_name/$pin_name $shifted_pins] input mean
       set delay [expr {$mean - $input}]
-      puts [format "clock round %d: %s/%s on %s at %.1f ps, shifted flops %.1f ps, core registers %.1f ps" \
-        $round $inst_name $pin_name [$best getName] $input $mean $target]
+      puts [format "clock round %d: %s/%s on %s at %.1f ps, %s flops %.1f ps, target %.1f ps" \
+        $round $inst_name $pin_name [$best getName] $input $clock $mean $target]
     }
   }
 }

@@ -56,7 +56,9 @@
    "+test=commit +seed=1 +lock_clocks",
    "+test=stream_reset +seed=1 +lock_clocks",
    "+test=resets +seed=1 +lock_clocks",
-   "+test=frame_resets +seed=1 +lock_clocks"
+   "+test=frame_resets +seed=1 +lock_clocks",
+   "+test=crossings +seed=1",
+   "+test=frame_crossings +seed=11"
   ],
   "instance": "dut.u_part0",
   "timescale": "1ns/1ps"

@@ -323,15 +323,25 @@ module sde_tb;
 
   // SCOREBOARD
   // Loop bounds are variables so that Verilator does not unroll the plane loops.
+  // The residual and row-stage planes carry zero margins of TAPS - 1 on the
+  // filtered axis, so the tap loops need no edge tests.
+  localparam int MARGIN = TAPS - 1;
   int plane_rows = ROWS;
   int plane_columns = COLUMNS;
   int tap_count = TAPS;
   longint plane_m[2][ROWS][COLUMNS];
-  longint plane_r[2][ROWS][COLUMNS];
   longint plane_s[2][ROWS][COLUMNS];
-  longint plane_t[2][2][ROWS][COLUMNS];
-  logic [15:0] model_coef[64];
+  longint padded_r[ROWS][COLUMNS + 2 * MARGIN];
+  longint padded_t[2][ROWS + 2 * MARGIN][COLUMNS];
+  longint tap_value[4][TAPS];
   logic [63:0] expected_beats[2][OUTPUT_BEATS];
+
+  // Each slot keeps the frame and kernel that its expected beats came from,
+  // so that a case frame checked at the start is not modelled again at readout.
+  logic [31:0] slot_seed[2];
+  int slot_pattern[2] = '{-1, -1};
+  int slot_passes[2];
+  logic [15:0] slot_coef[2][64];
 
   function automatic longint saturate(longint value, int bits);
     longint high;
@@ -343,25 +353,11 @@ module sde_tb;
     return value;
   endfunction
 
-  function automatic longint tap(int filter, int index);
-    return longint'($signed(model_coef[filter * TAPS + index]));
-  endfunction
-
   function automatic longint round_stage(longint acc);
     if (acc >= (longint'(1) <<< 31) || acc < -(longint'(1) <<< 31)) begin
       fail("scoreboard accumulator leaves 32 bits: kernel outside the tap-sum bound");
     end
     return saturate((acc + 256) >>> 9, 21);
-  endfunction
-
-  function automatic longint residual(int component, int row, int column);
-    if (column < 0 || column >= COLUMNS) return 0;
-    return plane_r[component][row][column];
-  endfunction
-
-  function automatic longint row_result(int component, int filter, int row, int column);
-    if (row < 0 || row >= ROWS) return 0;
-    return plane_t[component][filter][row][column];
   endfunction
 
   task automatic decimate(logic [31:0] frame_seed, int pattern);
@@ -384,19 +380,16 @@ module sde_tb;
 
   task automatic model_pass(int component);
     longint acc;
-    longint pre;
 
     // row stage
     for (int filter = 0; filter < 2; filter++) begin
       for (int row = 0; row < plane_rows; row++) begin
         for (int column = 0; column < plane_columns; column++) begin
-          acc = 0;
-          for (int i = 0; i < tap_count; i++) begin
-            pre = residual(component, row, column - i);
-            if (i > 0) pre += residual(component, row, column + i);
-            acc += (pre * tap(filter, i)) >>> 6;
+          acc = (padded_r[row][column + MARGIN] * tap_value[filter][0]) >>> 6;
+          for (int i = 1; i < tap_count; i++) begin
+            acc += ((padded_r[row][column + MARGIN - i] + padded_r[row][column + MARGIN + i]) * tap_value[filter][i]) >>> 6;
           end
-          plane_t[component][filter][row][column] = round_stage(acc);
+          padded_t[filter][row + MARGIN][column] = round_stage(acc);
         end
       end
     end
@@ -406,10 +399,9 @@ module sde_tb;
       for (int column = 0; column < plane_columns; column++) begin
         acc = 0;
         for (int filter = 0; filter < 2; filter++) begin
-          for (int i = 0; i < tap_count; i++) begin
-            pre = row_result(component, filter, row - i, column);
-            if (i > 0) pre += row_result(component, filter, row + i, column);
-            acc += (pre * tap(2 + filter, i)) >>> 6;
+          acc += (padded_t[filter][row + MARGIN][column] * tap_value[2 + filter][0]) >>> 6;
+          for (int i = 1; i < tap_count; i++) begin
+            acc += ((padded_t[filter][row + MARGIN - i][column] + padded_t[filter][row + MARGIN + i][column]) * tap_value[2 + filter][i]) >>> 6;
           end
         end
         plane_s[component][row][column] = round_stage(acc);
@@ -419,7 +411,7 @@ module sde_tb;
     // residual
     for (int row = 0; row < plane_rows; row++) begin
       for (int column = 0; column < plane_columns; column++) begin
-        plane_r[component][row][column] = saturate(plane_m[component][row][column] - plane_s[component][row][column], 21);
+        padded_r[row][column + MARGIN] = saturate(plane_m[component][row][column] - plane_s[component][row][column], 21);
       end
     end
   endtask
@@ -428,15 +420,44 @@ module sde_tb;
     return 16'(saturate((value * SCALE + (longint'(1) <<< 19)) >>> 20, 16));
   endfunction
 
-  task automatic model_frame(int slot, logic [31:0] frame_seed, int pattern, int version);
+  function automatic bit slot_holds(int slot, logic [31:0] frame_seed, int pattern, int version);
+    if (slot_pattern[slot] != pattern || slot_seed[slot] != frame_seed || slot_passes[slot] != version_passes[version]) return 1'b0;
     for (int i = 0; i < 64; i++) begin
-      model_coef[i] = version_coef[version][i];
+      if (slot_coef[slot][i] !== version_coef[version][i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic model_frame(int slot, logic [31:0] frame_seed, int pattern, int version);
+    if (slot_holds(slot, frame_seed, pattern, version)) return;
+    slot_seed[slot] = frame_seed;
+    slot_pattern[slot] = pattern;
+    slot_passes[slot] = version_passes[version];
+    for (int i = 0; i < 64; i++) begin
+      slot_coef[slot][i] = version_coef[version][i];
+    end
+    if (slot_holds(1 - slot, frame_seed, pattern, version)) begin
+      for (int b = 0; b < OUTPUT_BEATS; b++) expected_beats[slot][b] = expected_beats[1 - slot][b];
+      return;
+    end
+
+    for (int i = 0; i < 64; i++) begin
+      tap_value[i / TAPS][i % TAPS] = longint'($signed(version_coef[version][i]));
     end
     decimate(frame_seed, pattern);
+    for (int row = 0; row < ROWS + 2 * MARGIN; row++) begin
+      for (int column = 0; column < COLUMNS + 2 * MARGIN; column++) begin
+        if (row < ROWS) padded_r[row][column] = 0;
+        if (column < COLUMNS) begin
+          padded_t[0][row][column] = 0;
+          padded_t[1][row][column] = 0;
+        end
+      end
+    end
     for (int component = 0; component < 2; component++) begin
       for (int row = 0; row < plane_rows; row++) begin
         for (int column = 0; column < plane_columns; column++) begin
-          plane_r[component][row][column] = plane_m[component][row][column];
+          padded_r[row][column + MARGIN] = plane_m[component][row][column];
           plane_s[component][row][column] = 0;
         end
       end
@@ -757,18 +778,37 @@ module sde_tb;
     end
   endtask
 
+  // The kernel version that a frame was read out with, once its beats leave one candidate
+  bit version_known = 1'b0;
+
+  function automatic void settle_version(int used);
+    last_frame_version = out_version[used];
+    version_known = 1'b1;
+    passes_ended(version_passes[out_version[used]]);
+    if (out_version[used] == pending_version) begin
+      applied_version = pending_version;
+      pending_version = -1;
+    end
+  endfunction
+
   // A frame cut by a reset is judged on the beats it delivered
   task automatic judge_cut_frame();
-    bit matched;
-    matched = 1'b0;
+    int matched;
+    int used;
+    matched = 0;
+    used = -1;
     for (int c = 0; c < out_candidates; c++) begin
-      if (out_match[c]) matched = 1'b1;
+      if (out_match[c]) begin
+        matched++;
+        used = c;
+      end
     end
     if (out_frame.case_index >= 0 && !out_case_match) begin
       fail($sformatf("frame %0d differs from the stored expected beats of case %0d before a reset", out_frame.id, out_frame.case_index));
     end
-    if (matched) begin
+    if (matched > 0) begin
       $display("frame %0d: %0d beats correct before a reset", out_frame.id, out_index);
+      if (matched == 1 && out_index > 0) settle_version(used);
     end else begin
       report_mismatch();
     end
@@ -783,12 +823,7 @@ module sde_tb;
     if (used < 0) begin
       report_mismatch();
     end else begin
-      last_frame_version = out_version[used];
-      passes_ended(version_passes[out_version[used]]);
-      if (out_version[used] == pending_version) begin
-        applied_version = pending_version;
-        pending_version = -1;
-      end
+      settle_version(used);
     end
     if (out_frame.case_index >= 0) begin
       if (!out_case_match) begin
@@ -1704,8 +1739,10 @@ module sde_tb;
   // Commit written around the start event of the frame now loading, then shadow
   // writes that race it. A write before the start is locked, one after it lands.
   // The offset counts from the last input beat, predicted from the beat rate
-  // shortly before, which includes any stalls from in_ready.
-  task automatic commit_race(input realtime offset, input int passes, input int done_kinds);
+  // shortly before, which includes any stalls from in_ready. With cut_kinds
+  // set, those resets cut the readout at a cycle of the output FIFO crossing,
+  // and the beats read out by then show which kernel the frame took.
+  task automatic commit_race(input realtime offset, input int passes, input int done_kinds, input int cut_kinds);
     logic [15:0] coef[64];
     logic [15:0] previous[6];
     logic [15:0] written[6];
@@ -1717,6 +1754,7 @@ module sde_tb;
     int mark_count;
     realtime beat_period;
     realtime commit_time;
+    realtime delay;
     int locked;
     bit landed;
     bit order_ok;
@@ -1731,7 +1769,7 @@ module sde_tb;
       written[j] = previous[j] ^ 16'h0155;
     end
 
-    wait_input_beats(FRAME_BEATS - 2000);
+    wait_input_beats(FRAME_BEATS - 1300);
     real_clocks();
     wait_input_beats(FRAME_BEATS - 1200);
     mark_time = $realtime;
@@ -1739,7 +1777,10 @@ module sde_tb;
     wait_input_beats(FRAME_BEATS - 400);
     beat_period = stream_period;
     if (in_count > mark_count) beat_period = ($realtime - mark_time) / real'(in_count - mark_count);
-    #(real'(FRAME_BEATS - in_count) * beat_period + offset);
+    // A start dated wrongly before can put the target in the past.
+    delay = real'(FRAME_BEATS - in_count) * beat_period + offset;
+    if (delay < 0.0) fail("bench error: commit race aimed before the present");
+    if (delay > 0.0) #(delay);
     write_ctrl(1'b1, 1'b1, passes);
     version = pending_version;
     commit_time = last_req_time;
@@ -1752,7 +1793,14 @@ module sde_tb;
     commit_time -= expect_queue[expect_queue.size() - 1].last_in_time;
     fast_clocks();
     real_before_readout(passes < version_passes[applied_version] ? passes : version_passes[applied_version]);
-    finish_frames(done_kinds);
+    version_known = 1'b0;
+    if (cut_kinds != 0) begin
+      after_output_beat(200 + below(1000), below(8));
+      hit(cut_kinds, 1'b1);
+    end else begin
+      finish_frames(done_kinds);
+    end
+    if (!version_known) fail("bench error: the kernel of the racing frame is not known");
 
     // resolve the race from what the frame used and what the shadow holds
     locked = 0;
@@ -1815,15 +1863,8 @@ module sde_tb;
     check_case(CASE_ROUNDING);
     case_kernel(CASE_EDGES, coef);
     setup(coef, case_passes(CASE_EDGES));
-    check_coefficients("outer-tap kernel");
 
-    // unmapped addresses
-    reg_write_raw(16'h0004, 32'hFFFF_FFFF);
-    reg_write_raw(16'h003F, 32'hFFFF_FFFF);
-    reg_write_raw(16'h0080, 32'hFFFF_FFFF);
-    expect_reg(16'h0004, 32'hFFFF_FFFF, 32'h0, "unmapped 0004");
-    expect_reg(16'hFFFF, 32'hFFFF_FFFF, 32'h0, "unmapped FFFF");
-
+    // Register checks run while the frames load and pass.
     in_stall_pct = 10;
     out_stall_pct = 25;
     fork
@@ -1832,24 +1873,37 @@ module sde_tb;
         send_frame(case_seed(CASE_ROUNDING), case_pattern(CASE_ROUNDING), CASE_ROUNDING);
       end
       begin
+        check_coefficients("outer-tap kernel");
+
+        // unmapped addresses
+        reg_write_raw(16'h0004, 32'hFFFF_FFFF);
+        reg_write_raw(16'h003F, 32'hFFFF_FFFF);
+        reg_write_raw(16'h0080, 32'hFFFF_FFFF);
+        expect_reg(16'h0004, 32'hFFFF_FFFF, 32'h0, "unmapped 0004");
+        expect_reg(16'hFFFF, 32'hFFFF_FFFF, 32'h0, "unmapped FFFF");
+
         wait_output_beats(1);
         case_kernel(CASE_ROUNDING, coef);
         program_kernel(coef);
         write_ctrl(1'b1, 1'b1, case_passes(CASE_ROUNDING));
+
+        // the first frame has left, so the second has taken the commit
+        wait (frames_out == 1);
+        #(100.0);
+        check_coefficients("in the passes of the second frame");
       end
       begin
         wait_frames_in(1);
         wait_output_beats(OUTPUT_BEATS / 2);
         out_hold = 1'b1;
         wait_frames_in(2);
-        #(3000.0);
+        #(1000.0);
         out_hold = 1'b0;
       end
     join
     wait_outputs();
     in_stall_pct = 0;
     out_stall_pct = 0;
-    check_coefficients("after kernels");
     check_registers("after kernels");
 
     // beats after a whole frame and before the next in_sof
@@ -1917,9 +1971,8 @@ module sde_tb;
   // ENABLE low for a while during a load, a commit racing the start of that
   // frame against the reset kernel from well before it, a stream reset while
   // the frame's done pulse crosses and another at rest with the done toggle
-  // high, a commit racing the start of the next frame from around it, shadow
-  // writes while a commit waits with no frame, and at rest a spell in shift
-  // mode.
+  // high, shadow writes while a commit waits with no frame, and at rest a
+  // spell in shift mode.
   task automatic test_commit();
     logic [15:0] coef[64];
     int count;
@@ -1930,9 +1983,9 @@ module sde_tb;
       begin
         wait_input_beats(5000 + below(20000));
         write_ctrl(1'b0, 1'b0, 2);
-        #(2000.0 + phase(1000.0));
+        #(500.0 + phase(500.0));
         write_ctrl(1'b1, 1'b0, 2);
-        commit_race(start_estimate - 100.0 - phase(200.0), 2, STREAM);
+        commit_race(start_estimate - 100.0 - phase(200.0), 2, STREAM, 0);
       end
     join
     wait_outputs();
@@ -1946,11 +1999,6 @@ module sde_tb;
     check_registers("after stream resets with the done toggle high");
 
     fast_clocks();
-    fork
-      send_frame(seed * 17 + 2, PATTERN_RANDOM, -1);
-      commit_race(start_estimate - 20.0 - phase(40.0), 2, 0);
-    join
-    wait_outputs();
 
     if (pending_version < 0) begin
       random_kernel(coef, 20000, 1'b1, 1'b1);
@@ -1976,8 +2024,9 @@ module sde_tb;
   endtask
 
   // A stream reset during load, in the passes and in readout at a cycle of the
-  // output FIFO crossing. The beats read out before the last one show that the
-  // frame after the reset in the passes loaded whole.
+  // output FIFO crossing, on a frame whose start a commit races from around it.
+  // The beats read out before the last reset show that this frame loaded whole
+  // after the reset in the passes, and which kernel it took.
   task automatic test_stream_reset();
     logic [15:0] coef[64];
 
@@ -2000,11 +2049,10 @@ module sde_tb;
     check_registers("after a stream reset in the passes");
 
     fast_clocks();
-    send_frame(seed * 19 + 3, PATTERN_SMALL, -1);
-    real_before_readout(version_passes[applied_version]);
-    after_output_beat(200 + below(1000), below(8));
-    hit(STREAM, 1'b1);
-    check_registers("after a stream reset in readout");
+    fork
+      send_frame(seed * 19 + 3, PATTERN_SMALL, -1);
+      commit_race(start_estimate - 20.0 - phase(40.0), 2, 0, STREAM);
+    join
     check_coefficients("after stream resets");
   endtask
 
@@ -2117,14 +2165,12 @@ module sde_tb;
     end
   endtask
 
-  // Each reset alone and all together in each cycle of a register write and
-  // in each core cycle after a beat enters the input FIFO, accesses as the
-  // register and core resets end, all resets at rest with a commit pending,
-  // core and all resets during load, framing errors up to a frame one beat
-  // short, then six passes on saturating input with register resets in each
-  // core cycle after a beat enters the input FIFO, in the passes, in each core
-  // cycle after an output beat and while the done pulse crosses, and a core
-  // reset at rest with the done toggle high.
+  // Accesses as the register and core resets end, all resets at rest with a
+  // commit pending, core and all resets during load, framing errors up to a
+  // frame one beat short, then six passes on saturating input with register
+  // resets in each core cycle after a beat enters the input FIFO, in the
+  // passes, in each core cycle after an output beat and while the done pulse
+  // crosses, and a core reset at rest with the done toggle high.
   task automatic test_resets();
     logic [15:0] coef[64];
     int target;
@@ -2136,24 +2182,11 @@ module sde_tb;
       if (i % TAPS >= 4) coef[i] = '0;
     end
     program_kernel(coef);
-    for (int kinds = 1; kinds <= ALL; kinds++) begin
-      if (kinds == CORE || kinds == STREAM || kinds == REG || kinds == ALL) begin
-        for (int cycle = 0; cycle < 10; cycle++) reset_during_write(kinds, cycle);
-      end
-    end
-    check_coefficients("after resets during writes");
-    check_registers("after resets during writes");
-
     access_after_reg_reset(1'b0);
     access_after_reg_reset(1'b1);
     access_across_core_reset(1'b0);
     access_across_core_reset(1'b1);
     check_registers("after accesses at the end of resets");
-
-    write_ctrl(1'b1, 1'b0, 2);
-    input_crossing_hits(STREAM);
-    input_crossing_hits(CORE);
-    input_crossing_hits(ALL);
 
     // all resets together at rest, with a commit pending and sticky bits set
     program_kernel(coef);
@@ -2247,6 +2280,77 @@ module sde_tb;
     check_coefficients("after a core reset with the done toggle high");
   endtask
 
+  // A random register and stream state before a reset: ENABLE and PASSES,
+  // beats outside a frame, or a commit waiting with no frame where a core
+  // reset among the resets will clear it.
+  task automatic random_state(int kinds);
+    case (below(4))
+      0: write_ctrl(below(2) == 1, 1'b0, 2 + below(5));
+      1: begin
+        if (!enable_bit) write_ctrl(1'b1, 1'b0, shadow_passes);
+        resume_stream();
+        send_orphans(1 + below(4));
+      end
+      2: if ((kinds & CORE) != 0 && pending_version < 0) write_ctrl(enable_bit, 1'b1, shadow_passes);
+      default: clear_sticky(ORPHAN | LOCKED_WRITE | BAD_PASSES);
+    endcase
+  endtask
+
+  // A frame with resets in the passes, at a cycle of the output FIFO crossing
+  // in readout, or while its done pulse crosses
+  int crossing_frames = 1;
+
+  task automatic frame_crossing(int kinds);
+    logic [15:0] coef[64];
+    random_kernel(coef, 20000, 1'b1, 1'b1);
+    if (pending_version < 0) program_kernel(coef);
+    write_ctrl(1'b1, 1'b1, 2);
+    send_dated_frame(rand32(), PATTERN_RANDOM, 2);
+    case (below(3))
+      0: begin
+        wait_in_passes(fraction_between(0.05, 0.95), 2);
+        $display("resets %0d in the passes", kinds);
+        hit(kinds, 1'b1);
+      end
+      1: begin
+        after_output_beat(1 + below(OUTPUT_BEATS - 2), below(8));
+        $display("resets %0d in readout", kinds);
+        hit(kinds, 1'b1);
+      end
+      default: finish_frames(kinds);
+    endcase
+    resync_commit();
+    check_registers($sformatf("after resets %0d on a frame", kinds));
+  endtask
+
+  // Each reset alone, in pairs and all three together, from a random state,
+  // in each clk_reg cycle of a register write and in each core cycle after a
+  // beat enters the input FIFO, with a beat offered and a register access in
+  // the first cycle after the resets end. Without +lock_clocks every clock
+  // keeps its own period throughout, from phases that the seed draws.
+  task automatic test_crossings();
+    logic [15:0] coef[64];
+    random_kernel(coef, 20000, 1'b1, 1'b1);
+    program_kernel(coef);
+    for (int kinds = 1; kinds <= ALL; kinds++) begin
+      for (int cycle = 0; cycle < 10; cycle++) begin
+        if (below(2) == 0) random_state(0);
+        reset_during_write(kinds, cycle);
+      end
+      random_state(kinds);
+      input_crossing_hits(kinds);
+    end
+    check_coefficients("after the crossing sweeps");
+    check_registers("after the crossing sweeps");
+  endtask
+
+  // Frames at the clocks' own periods, each with resets that the seed draws,
+  // one frame unless +frames=N gives more
+  task automatic test_frame_crossings();
+    for (int frame = 0; frame < crossing_frames; frame++) frame_crossing(1 + below(ALL));
+    wait_outputs();
+  endtask
+
   // A core reset in the passes, all resets together in the passes or in
   // readout, and a core reset in readout at a cycle of the output FIFO
   // crossing, each on a frame of its own. The beats read out before the last
@@ -2300,6 +2404,7 @@ module sde_tb;
     if ($value$plusargs("stream_ns=%f", period)) stream_period = period;
     if ($value$plusargs("reg_ns=%f", period)) reg_period = period;
     lock_allowed = $test$plusargs("lock_clocks");
+    if ($value$plusargs("frames=%d", crossing_frames)) begin end
     // each run draws its own numbers, and the seed and test name repeat them
     for (int i = 0; i < test_name.len(); i++) name_hash = name_hash * 32'd31 + 32'(test_name[i]);
     rng = rng ^ {32'(seed) * 32'h9E37_79B9, 32'(seed) ^ name_hash};
@@ -2348,6 +2453,8 @@ module sde_tb;
       "stream_reset": test_stream_reset();
       "resets": test_resets();
       "frame_resets": test_frame_resets();
+      "crossings": test_crossings();
+      "frame_crossings": test_frame_crossings();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

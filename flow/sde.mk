@@ -114,7 +114,7 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
 
 # DETAILED ROUTE
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/grt.stamp flow/sde/route.tcl $(COMMON_TCL))
+	$(call refresh_stamp,$(TOP_BUILD)/grt.stamp flow/sde/route.tcl flow/sde/edges.tcl $(COMMON_TCL))
 
 # The detailed route runs on twelve threads with no partition run beside it,
 # leaving three cores for checks; two detailed routes at once do not fit in
@@ -138,7 +138,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 # in a session of its own, and every signal net is routed again with the
 # clock's wires kept (flow/sde/eco.tcl). Twelve threads, alone, as the
 # route.
-TOP_ECO_TCL := flow/sde/eco.tcl flow/sde/extract.tcl flow/sde/timing.tcl flow/common/eco.tcl flow/common/trunks.tcl flow/common/hold.tcl
+TOP_ECO_TCL := flow/sde/eco.tcl flow/sde/edges.tcl flow/sde/extract.tcl flow/sde/timing.tcl flow/common/eco.tcl flow/common/trunks.tcl flow/common/hold.tcl
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb FORCE
 	$(call refresh_stamp,$(TOP_BUILD)/route.stamp $(TOP_PART_LIBS) $(TOP_ECO_TCL) $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
 

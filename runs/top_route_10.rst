@@ -178,6 +178,48 @@ buffers beside it sit on a net whose slew the last slew repair had not
 seen, since the cells were legalized after it. The margin was not taken;
 the flow keeps the ECO without margin.
 
+Probe E4: the ECO with a 30 ps margin, no gate cloning and edge strips
+----------------------------------------------------------------------
+
+The ECO of the next round (``flow/sde/eco.tcl`` with a 30 ps setup
+margin, no gate cloning, a 20% slew margin, slew repaired again after
+legalization, and M7 held off a strip along each copy's east and west
+edges during the route, ``flow/sde/edges.tcl``) was run on T14's routed
+database and SPEF at eight threads beside T15's global route.
+
+::
+
+    timing eco start SS: setup -48.6 ps, tns -912.7 ps, hold -13.8 ps
+    timing eco repaired SS: setup 30.2 ps, tns 0.0 ps, hold 11.7 ps
+    timing eco repaired FF: setup 256.9 ps, hold 10.0 ps
+    eco: 388 cells new, moved or resized, 51678 nets to route again
+    eco: 0 router violations left
+
+The route went 3,214 ... 91, 68, 66, 23 ... 14, 0 violations in 63
+minutes at eight threads (peak 27.0 GB): the short at u_part2's east
+edge did not come back. On its own extraction (``extract.tcl``, then
+OpenSTA with one corner loaded) the result reads setup -39.0 ps at SS
+(three endpoints of ``u_xbar.return_data`` under -20 ps), hold +6.5 ps at
+SS and -12.5 ps at FF in func mode (``hold_wdata[6]_reg``, clk_reg, to
+``scan_out[9]``, whose output budget refers to clk_core), 5 slew misses
+(343.5 ps worst on ``u_xbar.field_bank[98]_reg/SI``), and shift-mode hold
+-248.1 ps at SS on T14's tree.
+
+The worst path runs from ``u_xbar.field_bank[96]_reg`` through ``split``,
+a BUFx2 that the ECO's repair inserted, driving five loads on 30.9 fF of
+routed wire (274 ps slew, 157.7 ps). A placement estimate of that net
+gives 17.6 fF of wire, and two other nets on the path read 8.0 against
+13.9 fF and 10.1 against 10.7 fF. Sizing ``split`` up to BUFx4f on the
+extracted wires alone takes the path from -39.0 to +29.2 ps. After
+``read_spef`` the resizer holds no estimated parasitics
+(``est::have_estimated_parasitics`` is 0), so the nets it creates are
+timed with no wire at all; giving it a placement or global-routing
+source after the SPEF made ``repair_timing`` stop with RSZ-0074 (no tree
+from the global routes of ``field_bank[96]``'s net), and a sizing-only
+``repair_timing -sequence sizeup,swap,vt_swap`` on the extracted
+database ended with a segmentation fault. A margin does not cure this,
+as T14 (0 ps, -35.9 ps after the route) and E4 (30 ps, -39.0 ps) show.
+
 Open
 ----
 

@@ -4,6 +4,7 @@ source $::flow/sde/timing.tcl
 source $::flow/common/eco.tcl
 source $::flow/common/trunks.tcl
 source $::flow/common/hold.tcl
+source $::flow/sde/edges.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -48,17 +49,22 @@ global_route -start_incremental
 # REPAIR
 # Slew first, with test_mode and scan_in freed as in the global-route stage;
 # then hold at FF with the hold buffers and a 10 ps margin (the stage's
-# margin at global route) and setup at SS without margin; slew again.
+# margin at global route) and setup at SS; slew again.
+# Setup is repaired to a 30 ps margin, because routing every signal net
+# again took back 36 ps of the setup repaired without margin in T14. Gate
+# cloning is left out: in probe E3 (40 ps margin) a clone legalized after
+# the last slew repair reached 615.8 ps of input slew and setup fell to
+# -199.8 ps after the route.
 proc repair_electrical {} {
   set held [get_ports {test_mode scan_in[*]}]
   unset_case_analysis $held
-  repair_design -slew_margin 10
+  repair_design -slew_margin 20
   set_case_analysis 0 $held
 }
 set before [cell_masters]
 repair_electrical
 repair_hold 10 5
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_gate_cloning
 repair_electrical
 set changed [changed_cells $before]
 corner_figures "eco repaired"
@@ -70,6 +76,22 @@ if {![llength $changed]} {
 }
 
 legalize_only $changed
+global_route -end_incremental -allow_congestion
+
+# SLEW AFTER LEGALIZATION
+# The moved cells' nets are routed globally again, and slew is repaired on
+# them once more, so that a cell that legalization put far from its loads
+# is buffered or sized before the detailed route.
+global_route -start_incremental
+set legalized [cell_masters]
+repair_electrical
+set added [changed_cells $legalized]
+if {[llength $added]} {
+  legalize_only $added
+}
+corner_figures "eco legalized"
+
+set changed [changed_cells $before]
 puts "eco: [llength $changed] cells new, moved or resized,\
   [destroy_signal_wires $changed] nets to route again"
 global_route -end_incremental -allow_congestion
@@ -79,10 +101,12 @@ keep_guides_of_unrouted_nets
 # DETAILED ROUTE
 # The layers of the route stage (flow/sde/route.tcl).
 set_routing_layers -signal M2-M7 -clock M4-M7
+set strips [block_edge_drops]
 detailed_route \
   -output_drc $::build/eco_drc.rpt \
   -droute_end_iter 40 \
   -drc_report_iter_step 4 \
   -verbose 1
 puts "eco: [detailed_route_num_drvs] router violations left"
+release_edge_drops $strips
 save_stage eco

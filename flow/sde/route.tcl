@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/kit.tcl
 source $::flow/common/rules.tcl
+source $::flow/sde/edges.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -19,6 +20,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the count fell to 5 by the 40th iteration, after 3 h 17 min, and then
 # held at 5 to 6 while each stubborn-tiles iteration took over 20 minutes;
 # the violations left are judged by fill, GDS and sign-off downstream.
+set strips [block_edge_drops]
 detailed_route \
   -output_drc $::build/route_drc.rpt \
   -droute_end_iter 40 \
@@ -27,6 +29,7 @@ detailed_route \
   -verbose 1
 
 set violations [detailed_route_num_drvs]
+release_edge_drops $strips
 puts "route: $violations violations left"
 
 # A route with violations left is kept under another name for inspection

@@ -96,7 +96,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 repair_electrical
 detailed_placement
-global_route -end_incremental -congestion_report_file $::build/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::build/congestion_repair.rpt
 check_placement -verbose
 global_connect
 
@@ -115,9 +115,20 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 repair_electrical
 detailed_placement -max_displacement {20 5}
-global_route -end_incremental -congestion_report_file $::build/congestion_repair2.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::build/congestion_repair2.rpt
 check_placement -verbose
 global_connect
+
+# FINAL GLOBAL ROUTE
+# The incremental route keeps the repaired nets' old neighbours and has no
+# congestion iterations of its own: in T15 the second round's route ended
+# with overflow (GRT-0116) after 110 minutes of stage. The whole database
+# is routed again with the congestion iterations, and the stage fails if
+# overflow is left.
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $::build/congestion_final.rpt -verbose} message]} {
+  save_stage grt_failed
+  error "global route after repair failed: $message"
+}
 
 save_stage grt
 

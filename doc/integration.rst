@@ -182,9 +182,15 @@ the block and does not enter the SoC's clock balance, but it is a miss
 
 In shift mode ``clk_core`` also clocks the stream and register domains
 through the test clock muxes. In T11 those flops clocked 1,481 ps after the
-pin against 628 ps for the core tree's launch. T12 hangs the mux input from
-the core tree after the tree is built: at placement the shifted flops came
-740.0 ps after the pin against 682.0 ps for the core registers (T12).
+pin against 628 ps for the core tree's launch. Since T12 the mux input is
+hung from the core tree after the tree is built. In T14 one gate fed both
+muxes, and the routed register-domain flops clocked at 654 ps against the
+core registers' 811 ps at SS (shift hold -247.7 ps into the core). Each mux
+now has its own gate, and each domain is hung 130 ps after the core
+registers' mean, since every shift path between those domains and the core
+runs into the core: at T15's tree stage the register flops came at 958 ps
+and the stream flops at 909 ps against a target of 904 ps (placement
+estimates, not yet routed).
 
 **Open:** the model's insertion arcs and pin loads at SS and
 FF, the mean register latencies in func and shift mode, and the own skew

@@ -67,6 +67,9 @@ T14    sde         route     -48.6      -0.91      -17.3     0         1      no
 T14    sde         eco       -35.9      -0.22      +1.6      0         1      52,563     top_route_10.rst
 T14    sde         signoff   -35.9      -0.22      -247.7    0         1      52,563     top_route_10.rst
 E3     sde         eco       -199.8     -3.40      +3.2      0         1      not read   top_route_10.rst
+E4     sde         eco       -39.0      -0.12      +5.8      0         0      not read   top_route_10.rst
+E4     sde         signoff   -39.0      -0.12      -248.1    0         0      not read   top_route_10.rst
+T15    sde         cts       +7.6       0          +2.2      not run   not    not read   top_route_11.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -157,3 +160,12 @@ clocks, constrained and ir. The signoff row's hold is shift mode's at SS;
 func mode's is met. E3 repeated T14's ECO with a 40 ps setup margin and
 read -199.8 ps (a gate clone left with a 615.8 ps input slew); not taken:
 ``top_route_10.rst``.
+
+E4 is the ECO of commit a6ae85e (30 ps margin, no gate cloning, slew
+again after legalization, M7 strips along the copies' edges) on T14's
+routed database: no router violation, setup -39.0 ps, and its sign-off
+(SIGNOFF FAIL, 20 checks pass) now passes routing, gatesim and levels.
+The signoff row's hold is shift mode's; func mode's is met. T15 is the
+top on P16's views with a test gate for each clock mux; its global route
+stopped with overflow after the second repair and was started again with
+a final global route: ``top_route_11.rst``.

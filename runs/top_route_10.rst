@@ -220,6 +220,31 @@ from the global routes of ``field_bank[96]``'s net), and a sizing-only
 database ended with a segmentation fault. A margin does not cure this,
 as T14 (0 ps, -35.9 ps after the route) and E4 (30 ps, -39.0 ps) show.
 
+E4's result was taken through fill and GDS (``make final-sde`` with the
+ECO's database held) and signed off in the second checkout with the bench
+of commit dbe5992 and P15's partition report beside it
+(``signoff run signoff/sde.toml -j 10``, 38 minutes): SIGNOFF FAIL, 20
+checks pass.
+
+=============  =======  =====================================================
+Check          State    T14 with E4 (T14 with its own ECO)
+=============  =======  =====================================================
+routing        pass     no router violation (one M6 short)
+gatesim        pass     16 of 16 runs, the final netlist included (fail)
+levels         pass     P15's partition report judged the GDS (fail)
+slack          open     setup -39.0 ps at SS on 9 endpoints (-35.9 ps on 23); shift hold -248.1 ps at SS on 84 endpoints (-247.7 ps); func hold met
+electrical     open     5 slew pins, 343.5 ps worst (6, 360.2 ps)
+record         fail     power 211.29 mW against the 79.03 mW recorded for T14
+=============  =======  =====================================================
+
+The checkout was made at commit 97e62a2, whose ``signoff/pending`` still
+lists rows for drc, lvs, clocks, constrained, ir and routing. Each of
+those checks passed every item of its own and failed only with "nothing
+fails under the pending row: remove the row"; the project's pending list
+no longer has them. Power read 211.29 mW, as in T11 (211.1 mW), so T14's
+79.0 mW is the outlier; the cause was not looked into. The picture
+``sde_final.png`` is this result.
+
 Open
 ----
 

@@ -7,45 +7,55 @@ runs two to six passes of S(k+1) = K * (M - S(k)) with a rank-two separable
 ISP can subtract it. The design is closed on ASAP7 at 1.1 GHz as four copies
 of one hardened partition `sde_part` under a top `sde`.
 
-<img src="runs/sde_final.png" width="520" alt="Routed top T14: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
+<img src="runs/sde_final.png" width="520" alt="Routed top T14 with ECO E4: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
 
-The picture is the routed top of run T14, after its ECO, on the partition of run P15.
+The picture is the routed top of run T14 after ECO E4, on the partition of run P15.
 
 ## Status
 
-The partition is signed off (run P16) and the top is not (run T14). The
-figures below come from the commit
-that adds `runs/top_route_10.rst` (top, run T14; partition, run P16 in
-`runs/part_route_6.rst`) and from the runs each row names.
+The partition is signed off (run P16) and the top is not (run T14 with
+ECO E4). The figures below come from the commit that adds
+`runs/top_route_11.rst` (top, run T14 with ECO E4 in
+`runs/top_route_10.rst`; partition, run P16 in `runs/part_route_6.rst`)
+and from the runs each row names.
 
 Partition, run P16 (`runs/part_route_6.rst`): the tree stage balances
 the clock gates' branches with pad buffers (since P15), the ECO keeps
 the clock's wires, and hold is repaired with the kit's hold buffers
 HB1xp67 and HB2xp67, without margin at the tree stage.
-`signoff run signoff/sde_part.toml --record` ends SIGNOFF PASS with 27
-checks passing: setup +8.1 ps at SS, hold +4.4 ps at FF, clock skew
+`signoff run signoff/sde_part.toml --record` ends SIGNOFF PASS with 28
+checks passing in the project folder, with the bench of commit dbe5992: setup +8.1 ps at SS, hold +4.4 ps at FF, clock skew
 52.9 ps (P15 73.7 ps, same tree; the difference arose in routing and is
 not traced), static drop 0.643% and 33.03 mW (estimates on the SRAMs'
 locked powers). Its padded utilization is 55.8% by the own script
 (P15 56.3%), inside the band, with 1,441 hold instances (P15 2,498). Its
 rule report has 340 clock-layer violations. P16 was built in a second
-checkout beside the top's run; the top has not been routed on P15's or
-P16's views.
+checkout beside the top's run; the top has not been routed on P16's views.
 
 Top, run T14 (`runs/top_route_10.rst`), on P15's views: only the
 sequencer is fenced into the strip beside u_part2, so 1,464 nets cross the
 neck between u_part2 and the notch (T13 2,481), and the detailed route
-converged in 47 minutes to one short on M6 at u_part2's east edge. A new
-ECO stage after the route (`make eco-sde`) repairs slew, hold and setup
-on the routed wires and routes every signal net again with the clock's
-wires kept. `signoff run signoff/sde.toml --record` on the result ends
-SIGNOFF FAIL with 18 checks passing; drc, lvs, clocks, constrained and ir
-(1.19% and 1.46%, estimates) now pass. Left: setup -35.9 ps at SS on the
-bank-select fan-out, shift-mode hold -247.7 ps, 6 slew misses, the one
-short, and a gate-simulation failure of the final netlist in the done
-crossing (all in `signoff/pending`). T14 ran in a second checkout, whose
-build held no partition sign-off report, so its levels check failed
-there. No top has been built on P16's views.
+converged in 47 minutes. The ECO stage after the route (`make eco-sde`)
+repairs slew, hold and setup on the routed wires and routes every signal
+net again with the clock's wires kept. Its second form, ECO E4 (30 ps
+setup margin, no gate cloning, slew repaired again after legalization,
+M7 held off the copies' east and west edges during the route), left no
+router violation on T14's route, where T14's own ECO had kept one short
+at u_part2's east edge. `signoff run signoff/sde.toml` on E4's result,
+in a second checkout, ends SIGNOFF FAIL with 20 checks passing; routing,
+gatesim and levels now pass as well as drc, lvs, clocks, constrained and
+ir, whose failures there came only from the older checkout's pending
+rows. Left: setup -39.0 ps at SS on the bank-select fan-out, shift-mode
+hold -248.1 ps and 5 slew misses (`signoff/pending`). The gate-simulation
+failure of T14's first sign-off was the bench's: leaving shift mode, the
+scanned done flops show the chains' content until the register reset
+acts, which Interface, section 2 now states.
+
+Top, run T15 (`runs/top_route_11.rst`), on P16's views: each test clock
+mux gets its own gate and each domain is hung 130 ps after the core
+registers' mean, for the shift-mode hold miss. Its global route stopped
+with overflow after the second repair and was started again with a final
+whole global route; it was not finished at this commit.
 
 The RTL is frozen as of commit 872a189. Coverage of lines and branches is
 100% at both levels and runs in CI. Paths through the SRAMs rest on their
@@ -59,8 +69,8 @@ sign-off report is under `build/signoff/LEVEL/` after
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P16 | met |
 | Partition hold at FF | >= 0 | +4.4 ps in sign-off | P16 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | -35.9 ps in sign-off after the ECO (bank-select fan-out into the crossbar's return data; T11 -113.7 ps) | T14 | open |
-| Top hold at FF | >= 0 | func mode met in sign-off (+1.6 ps at FF by the flow's report); shift mode -247.7 ps at SS (T11 -787.5 ps); flat timing -10.5 ps at SS across the copies' boundary | T14 | open |
+| Top setup at SS | WNS >= 0 at 909 ps | -39.0 ps in sign-off after ECO E4 (bank-select fan-out into the crossbar's return data; T14's own ECO -35.9 ps, T11 -113.7 ps) | T14 with E4 | open |
+| Top hold at FF | >= 0 | func mode met in sign-off (+5.8 ps at FF by the flow's report); shift mode -248.1 ps at SS (T11 -787.5 ps); flat timing -10.5 ps at SS across the copies' boundary (T14's own ECO) | T14 with E4 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54%, band 52 to 56% | 55.8% routed (P15 56.3%) | P16 | met |
@@ -72,11 +82,12 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T14 | met |
 | Core clock skew across levels | <= 100 ps | 150.5 ps at SS, 110.7 ps at FF (own check, T14 on P15's copies; T11 172.8 and 109.5 ps); the partition alone 52.9 ps in P16's sign-off against its 60 ps budget (P15 73.7 ps with the same tree) | T14, P16 | open |
 | Static IR drop | 1.0% partition, 1.5% top | partition 0.643%; top 1.19% VDD, 1.46% VSS in sign-off (T11 7.38% and 8.94%), estimates | P16, T14 | met |
+| Top router violations | zero | 0 after ECO E4 (T14's own ECO: one M6 short at u_part2's east edge) | T14 with E4 | met |
 | Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,459 clock-layer, 0, 0 | P16, T14 | open |
 | Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P16, T14 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 18 checks pass | P16, T14 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 20 checks pass, open slack and electrical | P16, T14 with E4 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -123,9 +134,10 @@ nothing to change does not route); fill and the views follow it. The
 second round took 14 minutes and 22 GB at fourteen threads in P16 and
 does not fit beside the top's detailed route. `make eco-sde` runs the
 top's ECO on its routed database at twelve threads: slew, hold and setup
-repair on a SPEF extracted in a session of its own, then every signal net
-routed again with the clock's wires kept (46 minutes and 30.5 GB in T14);
-fill and GDS follow it.
+repair on a SPEF extracted in a session of its own, slew again after
+legalization, then every signal net routed again with the clock's wires
+kept (46 minutes and 30.5 GB in T14; E4 took 63 minutes and 27.0 GB at
+eight threads); fill and GDS follow it.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on each
 level (`build/signoff/LEVEL`), the own checks of routed results and the
@@ -163,22 +175,21 @@ rows whose key has no colon are the project's own checks.
 
 Each sign-off miss has a row in `signoff/pending`.
 
-- The top is not signed off (T14, SIGNOFF FAIL, 18 checks pass). Its
-  setup misses by 35.9 ps at SS on the bank-select fan-out into the
-  crossbar's return data: the ECO repaired it to +0.2 ps without margin
-  and routing every signal net again took back 36 ps; with a 40 ps
-  margin (probe E3) it cloned gates whose legalized positions left a
-  615.8 ps slew, and read -199.8 ps. Its hold misses by
-  247.7 ps in shift mode (clk_reg registers into the register file),
-  which the ECO, repairing func mode only, does not see; the flat timing
-  also reads -10.5 ps of func-mode hold across the copies' boundary. Six
-  pins exceed the slew limit, and one short on M6 at u_part2's east edge
-  outlived both routes. No top has been built on P16's views.
-- The routed top's final netlist fails one gate-simulation run
-  (`test=commit,seed=1,lock_clocks`, done crossing) that its synthesised
-  netlist passes; a race of the zero-delay simulation between clock
-  edges that coincide when the bench locks the clocks is suspected and
-  not shown.
+- The top is not signed off (T14 with ECO E4, SIGNOFF FAIL, 20 checks
+  pass). Its setup misses by 39.0 ps at SS on the bank-select fan-out
+  into the crossbar's return data. The ECO repairs to a 30 ps margin,
+  but the nets that its own buffers create are timed with no wire, since
+  the resizer holds no estimated parasitics after reading the SPEF; on
+  E4's worst path a new BUFx2 drives 30.9 fF of routed wire, and sizing
+  it up alone reads +29.2 ps. Setting an estimate source stopped the
+  repair (RSZ-0074), and a sizing-only repair on the extracted database
+  crashed; a post-route sizing round is the next attempt. Hold misses by
+  248.1 ps in shift mode (clk_reg registers into the register file, the
+  register domain clocked 157 ps ahead of the core registers through a
+  test gate shared with the stream domain); T15 gives each mux its own
+  gate and is not yet routed. The flat timing reads -10.5 ps of
+  func-mode hold across the copies' boundary (T14's own ECO). Five pins
+  exceed the slew limit. No top has been routed on P16's views.
 - Core clock skew across the hierarchy: 150.5 ps at SS (T14; T11
   172.8 ps) against 100 ps. The specification's budget (section 11.1) gives the partition
   60 ps; P16 reads 52.9 ps in sign-off, P15 73.7 ps with the same tree
@@ -193,7 +204,7 @@ Each sign-off miss has a row in `signoff/pending`.
 - `make signoff` has not been run from a clean checkout. The top's
   stages from floorplan to sign-off took about 3.9 hours in T14 (global
   route 78 minutes, detailed route 47, ECO 46, sign-off 33 at twelve
-  cores); with synthesis and the partition's stages ahead of the top's
+  cores), and T15's first global route ran 110 minutes before it stopped; with synthesis and the partition's stages ahead of the top's
   tree it would take over five hours by those times, against the six
   that a release build must fit in.
 - The partition is 1.8 times its cell estimate and the top 2.4 times
@@ -208,8 +219,14 @@ Each sign-off miss has a row in `signoff/pending`.
   Interface does not allow, kept as listed misses in `signoff/pending`:
   the input port takes 9 beats with ENABLE at 0 after a core reset, and
   a register reset shortly after an out_eof transfer drops that frame's
-  done pulse. The RTL is frozen; the runs total about 27 s on a quiet
-  machine but read 48 s once under load against the 40 s budget.
+  done pulse. The RTL is frozen. Two runs with no clock locking now
+  apply each reset, each pair and all three in every cycle of a register
+  write and an input-FIFO transfer (`crossings`), and a core reset while
+  done crosses (`frame_crossings`); resets are still not applied in every
+  cycle of the output FIFO's and the done crossing, one drawn cycle a
+  frame, and register reads are not swept under resets. The eight runs
+  took 32.0 to 37.2 s against the 40 s budget (the six older ones 27.8 s,
+  were 40.5 to 47.8 s).
 - The hand-off views (`make handoff`, `make handoff-planted`) were built
   and read back on T11 and P13 only; they need final databases and are
   not part of CI.

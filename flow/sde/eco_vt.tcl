@@ -1,0 +1,94 @@
+source [file dirname [info script]]/../common/kit.tcl
+source $::flow/sde/timing.tcl
+
+set_thread_count $::env(THREADS)
+
+# FLAVOUR SWAPS ON THE ROUTED TOP
+# The ECO's repair times the nets that its own buffers create with no wire
+# (the resizer holds no estimated parasitics after read_spef), so the top
+# left it 39.0 ps short at SS (probe E4). The last misses are taken here
+# on the extracted wires of the ECO's result, by swapping cells on the
+# worst path from RVT to LVT. An LVT cell has the RVT cell's footprint and
+# pins, so nothing is placed or routed again. On E4's result 33 swaps took
+# setup from -39.0 to +20.4 ps and cleared its five slew misses (probe).
+load_stage eco {SS FF}
+read_liberty -corner slow $::env(PART_LIB_SS)
+read_liberty -corner fast $::env(PART_LIB_FF)
+set ::clock_tree_built 1
+read_sdc $::flow/sdc/sde.func.sdc
+read_spef -corner slow $::build/eco.spef
+read_spef -corner fast $::build/eco.spef
+corner_figures "swaps start"
+
+proc path_slack_ps {path_end} {
+  return [expr {[$path_end slack] * 1e12}]
+}
+
+# A swap is kept when it gains the most on the worst path without making
+# the design's worst setup worse, and never takes hold at FF below zero
+# or below where it stood.
+set margin_ps 20.0
+set hold_floor [expr {min(0.0, [sta::worst_slack -corner fast -min])}]
+set swaps {}
+for {set step 0} {$step < 100} {incr step} {
+  set worst_path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set slack [path_slack_ps $worst_path]
+  if {$slack >= $margin_ps} {
+    break
+  }
+  set endpoint [get_full_name [$worst_path pin]]
+  set pin_names {}
+  foreach pin [[$worst_path path] pins] {
+    lappend pin_names [get_full_name $pin]
+  }
+
+  set best {}
+  set best_gain 0.0
+  foreach pin_name $pin_names {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst_name [get_full_name [get_cells -of_objects $pin]]
+    set cell [get_property [get_cells $inst_name] ref_name]
+    if {![regexp {^([A-Z0-9]+?x[0-9p]+f?)_ASAP7_75t_R$} $cell -> size]} {
+      continue
+    }
+    if {[string match SDF* $cell] || [string match ICG* $cell]} {
+      continue
+    }
+    # The clock tree keeps its cells.
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set candidate ${size}_ASAP7_75t_L
+    if {[get_lib_cells -quiet */$candidate] eq ""} {
+      continue
+    }
+    replace_cell [get_cells $inst_name] $candidate
+    set gain [expr {min([path_slack_ps [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]] - $slack,
+                        [sta::worst_slack -corner slow -max] - $slack)}]
+    set hold [sta::worst_slack -corner fast -min]
+    replace_cell [get_cells $inst_name] $cell
+    if {$gain > $best_gain && $hold >= $hold_floor} {
+      set best_gain $gain
+      set best [list $inst_name $candidate]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "swaps: nothing gains on %s at %.1f ps" $endpoint $slack]
+    break
+  }
+  lassign $best inst_name candidate
+  replace_cell [get_cells $inst_name] $candidate
+  lappend swaps "$inst_name $candidate"
+  puts [format "swaps: %s to %s, worst setup %.1f ps" $inst_name $candidate [sta::worst_slack -corner slow -max]]
+}
+corner_figures "swaps end"
+
+set handle [open $::build/eco_vt.txt w]
+puts $handle [join $swaps \n]
+close $handle
+puts "swaps: [llength $swaps] cells from RVT to LVT"
+save_stage eco_vt

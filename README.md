@@ -137,7 +137,10 @@ top's ECO on its routed database at twelve threads: slew, hold and setup
 repair on a SPEF extracted in a session of its own, slew again after
 legalization, then every signal net routed again with the clock's wires
 kept (46 minutes and 30.5 GB in T14; E4 took 63 minutes and 27.0 GB at
-eight threads); fill and GDS follow it.
+eight threads). `make eco-vt-sde` then extracts the ECO's result and
+swaps cells on the worst setup paths from RVT to LVT on those wires,
+which needs no new placement or route (`flow/sde/eco_vt.tcl`); fill and
+GDS follow it.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on each
 level (`build/signoff/LEVEL`), the own checks of routed results and the

@@ -69,7 +69,9 @@ T14    sde         signoff   -35.9      -0.22      -247.7    0         1      52
 E3     sde         eco       -199.8     -3.40      +3.2      0         1      not read   top_route_10.rst
 E4     sde         eco       -39.0      -0.12      +5.8      0         0      not read   top_route_10.rst
 E4     sde         signoff   -39.0      -0.12      -248.1    0         0      not read   top_route_10.rst
+E5     sde         signoff   +20.4      0          -248.1    0         0      not read   top_route_10.rst
 T15    sde         cts       +7.6       0          +2.2      not run   not    not read   top_route_11.rst
+T15    sde         grt       -74.0      -0.92      -6.1      0         not    not read   top_route_11.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -165,7 +167,11 @@ E4 is the ECO of commit a6ae85e (30 ps margin, no gate cloning, slew
 again after legalization, M7 strips along the copies' edges) on T14's
 routed database: no router violation, setup -39.0 ps, and its sign-off
 (SIGNOFF FAIL, 20 checks pass) now passes routing, gatesim and levels.
-The signoff row's hold is shift mode's; func mode's is met. T15 is the
+The signoff row's hold is shift mode's; func mode's is met. E5 swapped
+33 cells on E4's result from RVT to LVT with no new route: setup and slew
+pass in its sign-off, and LVS found one open net at a swapped buffer.
+T15 is the
 top on P16's views with a test gate for each clock mux; its global route
-stopped with overflow after the second repair and was started again with
-a final global route: ``top_route_11.rst``.
+stopped with overflow after the second repair and, started again with a
+final whole global route, ended with no overflow at -74.0 ps:
+``top_route_11.rst``.

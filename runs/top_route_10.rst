@@ -245,8 +245,55 @@ no longer has them. Power read 211.29 mW, as in T11 (211.1 mW), so T14's
 79.0 mW is the outlier; the cause was not looked into. The picture
 ``sde_final.png`` is this result.
 
+Probe E5: flavour swaps on E4's wires
+-------------------------------------
+
+Sizing ``split`` alone showed that the wires were not the limit. A
+greedy loop on E4's extraction (one corner, SS) swapped, on the worst
+path, the cell that gained most without making the worst setup worse,
+until setup stood 20 ps clear. With every equivalent cell allowed, 20
+changes took setup from -39.0 to +17.9 ps, most of them larger buffers
+that legalization would have to place again. With only cells of the same
+footprint, that is RVT to LVT, 33 swaps took it from -39.0 to +20.4 ps:
+
+::
+
+    step 0: _50963_ -> AO21x1_ASAP7_75t_L, worst -24.3 ps
+    step 1: split17176 -> BUFx2_ASAP7_75t_L, worst -17.9 ps
+    step 2: place6601 -> BUFx4f_ASAP7_75t_L, worst -6.7 ps
+    ...
+    step 32: _53378_ -> NOR2x1_ASAP7_75t_L, worst 20.4 ps
+
+An LVT cell has the RVT cell's outline and pins, so the swaps need no
+placement or routing. On the swapped database with E4's extraction,
+OpenSTA with one corner reads setup +20.4 ps at SS, no slew miss at SS
+(E4: five), and hold unchanged (+6.5 ps at SS; -12.5 ps at FF on
+``scan_out[9]``, which sign-off passed on E4). The loop became the stage
+``flow/sde/eco_vt.tcl`` (commit c84b2f1), which works on both corners,
+refuses a swap that takes hold at FF below where it stood, and leaves
+clock cells alone; on E4's result it made 32 swaps, setup +20.4 ps at SS
+and hold +5.8 ps at FF.
+
+The probe's 33 swaps were written into E4's database by ``swapMaster``
+(widths checked equal), taken through fill and GDS and signed off in the
+second checkout with the project's pending list (``signoff run
+signoff/sde.toml -j 9``, beside CI and T15's global route). Setup at SS
+in func mode now passes, and so does electrical (no slew miss; it failed
+only on its pending row, which asks for the row to be removed). Shift
+hold is unchanged (-248.1 ps at SS). LVS found one open net,
+``net6601``: the V1 on ``u_xbar.return_data[191]_reg/D`` at
+(160.353, 138.627) um does not reach ``place6601/Y``, a BUFx4f swapped
+from RVT to LVT; parasitics fails on the same net. The two cells'
+LEF pins and GDS layers are identical, and E4's own sign-off found no
+open, so the swap or the database's rewrite broke that connection; the
+cause was not traced in this round.
+
 Open
 ----
+
+- E5's open net after the flavour swaps (``net6601`` at
+  ``place6601/Y``): the stage ``flow/sde/eco_vt.tcl`` swaps the same
+  way, so its first build must be read in LVS.
 
 - Setup at SS: the bank-select fan-out into the crossbar's return data.
   The ECO repaired it to +0.2 ps and the reroute took back 36 ps; with a

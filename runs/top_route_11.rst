@@ -69,13 +69,24 @@ The first round inserted 1,015 hold buffers (T14 1,030). The error came
 from the incremental route that follows the second repair, which has no
 congestion iterations of its own. The stage now lets both incremental
 routes end with overflow and then routes the whole database again with
-the congestion iterations, failing if overflow is left (commit b10c74c). The stage was started again with that change; it had not
-finished when this record was written.
+the congestion iterations, failing if overflow is left (commit b10c74c).
+
+The second attempt, with that change, took 121 minutes (beside E4's and
+E5's sign-offs and CI). Its final whole global route took 2 minutes and
+left no overflow (15.24% of the capacity used), and the stage's report
+reads setup -74.0 ps at SS (tns -0.92 ns), hold -5.8 ps at SS and
+-6.1 ps at FF, within the stage's -100 ps gate but worse than T14's
+-6.5 ps at the same stage: the repairs were judged on the incremental
+routes, and the whole route changed the wires they were judged on.
+``grt.odb`` is kept; the detailed route was not started in this round.
 
 Open
 ----
 
-- The global route with the final whole route, then the detailed route,
-  the ECO (E4's, ``top_route_10.rst``) and sign-off of T15.
+- The detailed route, the ECO, the flavour swaps and sign-off of T15,
+  from its kept global route.
+- Setup at global route: -74.0 ps after the final whole route against
+  the repairs' own -124.2 ps after the first round; a repair round after
+  the whole route was not tried.
 - Whether the routed register and stream domains land after the core
   registers in shift mode as the tree stage aimed.

@@ -14,7 +14,7 @@ The picture is the routed top of run T14 after ECO E4, on the partition of run P
 ## Status
 
 The partition is signed off (run P16) and the top is not (run T14 with
-ECO E4). The figures below come from the commit that adds
+ECO E4 and flavour swaps E5). The figures below come from the commit that adds
 `runs/top_route_11.rst` (top, run T14 with ECO E4 in
 `runs/top_route_10.rst`; partition, run P16 in `runs/part_route_6.rst`)
 and from the runs each row names.
@@ -46,7 +46,14 @@ in a second checkout, ends SIGNOFF FAIL with 20 checks passing; routing,
 gatesim and levels now pass as well as drc, lvs, clocks, constrained and
 ir, whose failures there came only from the older checkout's pending
 rows. Left: setup -39.0 ps at SS on the bank-select fan-out, shift-mode
-hold -248.1 ps and 5 slew misses (`signoff/pending`). The gate-simulation
+hold -248.1 ps and 5 slew misses. The ECO's repair times the nets that
+its own buffers create with no wire; on E4's extracted wires, 33 cells on
+the worst paths swapped from RVT to LVT (same footprint, no new route,
+probe E5) took setup to +20.4 ps and cleared the slew misses, and E5's
+sign-off passes setup and electrical. LVS then found one open net at a
+swapped buffer (`net6601`), whose cause was not traced. The swaps are now
+a flow stage after the ECO (`make eco-vt-sde`). Open: shift-mode hold and
+the LVS open (`signoff/pending`). The gate-simulation
 failure of T14's first sign-off was the bench's: leaving shift mode, the
 scanned done flops show the chains' content until the register reset
 acts, which Interface, section 2 now states.
@@ -69,8 +76,8 @@ sign-off report is under `build/signoff/LEVEL/` after
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P16 | met |
 | Partition hold at FF | >= 0 | +4.4 ps in sign-off | P16 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | -39.0 ps in sign-off after ECO E4 (bank-select fan-out into the crossbar's return data; T14's own ECO -35.9 ps, T11 -113.7 ps) | T14 with E4 | open |
-| Top hold at FF | >= 0 | func mode met in sign-off (+5.8 ps at FF by the flow's report); shift mode -248.1 ps at SS (T11 -787.5 ps); flat timing -10.5 ps at SS across the copies' boundary (T14's own ECO) | T14 with E4 | open |
+| Top setup at SS | WNS >= 0 at 909 ps | met in sign-off after 33 RVT-to-LVT swaps (+20.4 ps by OpenSTA on the same wires), with one LVS open at a swapped buffer; -39.0 ps after ECO E4 alone (T14's own ECO -35.9 ps, T11 -113.7 ps) | T14 with E4 and E5 | met, LVS open |
+| Top hold at FF | >= 0 | func mode met in sign-off (+5.8 ps at FF by the flow's report); shift mode -248.1 ps at SS (T11 -787.5 ps); flat timing -10.5 ps at SS across the copies' boundary (T14's own ECO) | T14 with E4 and E5 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54%, band 52 to 56% | 55.8% routed (P15 56.3%) | P16 | met |
@@ -87,7 +94,7 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P16, T14 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 20 checks pass, open slack and electrical | P16, T14 with E4 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL: E4 20 checks pass, open slack and electrical; E5 passes setup and electrical, fails lvs and parasitics on one open net, shift hold open | P16, T14 with E4 and E5 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -178,21 +185,24 @@ rows whose key has no colon are the project's own checks.
 
 Each sign-off miss has a row in `signoff/pending`.
 
-- The top is not signed off (T14 with ECO E4, SIGNOFF FAIL, 20 checks
-  pass). Its setup misses by 39.0 ps at SS on the bank-select fan-out
-  into the crossbar's return data. The ECO repairs to a 30 ps margin,
-  but the nets that its own buffers create are timed with no wire, since
-  the resizer holds no estimated parasitics after reading the SPEF; on
-  E4's worst path a new BUFx2 drives 30.9 fF of routed wire, and sizing
-  it up alone reads +29.2 ps. Setting an estimate source stopped the
-  repair (RSZ-0074), and a sizing-only repair on the extracted database
-  crashed; a post-route sizing round is the next attempt. Hold misses by
+- The top is not signed off (T14 with ECO E4 and swaps E5). The ECO
+  repairs to a 30 ps margin, but the nets that its own buffers create
+  are timed with no wire, since the resizer holds no estimated
+  parasitics after reading the SPEF, and E4 read -39.0 ps after its
+  route. Setting an estimate source stopped the repair (RSZ-0074), and a
+  repair without buffering on the extracted database stopped with
+  RSZ-0074 or a segmentation fault. RVT-to-LVT swaps on the routed wires
+  then met setup and slew in E5's sign-off, but one net
+  (`net6601`, at the swapped `place6601`) is open in the layout, cause
+  not traced; `flow/sde/eco_vt.tcl` swaps the same way. Hold misses by
   248.1 ps in shift mode (clk_reg registers into the register file, the
   register domain clocked 157 ps ahead of the core registers through a
   test gate shared with the stream domain); T15 gives each mux its own
-  gate and is not yet routed. The flat timing reads -10.5 ps of
-  func-mode hold across the copies' boundary (T14's own ECO). Five pins
-  exceed the slew limit. No top has been routed on P16's views.
+  gate. The flat timing reads -10.5 ps of func-mode hold across the
+  copies' boundary (T14's own ECO).
+- T15, the top on P16's views, has a global route with no overflow at
+  -74.0 ps setup (after a final whole route that the stage now runs;
+  T14 -6.5 ps at the same stage) and is not routed.
 - Core clock skew across the hierarchy: 150.5 ps at SS (T14; T11
   172.8 ps) against 100 ps. The specification's budget (section 11.1) gives the partition
   60 ps; P16 reads 52.9 ps in sign-off, P15 73.7 ps with the same tree

@@ -286,7 +286,11 @@ hold is unchanged (-248.1 ps at SS). LVS found one open net,
 from RVT to LVT; parasitics fails on the same net. The two cells'
 LEF pins and GDS layers are identical, and E4's own sign-off found no
 open, so the swap or the database's rewrite broke that connection; the
-cause was not traced in this round.
+cause was not traced in this round. The routing check finds the same
+open and one M1 minimum-area marker on ``net6601`` at the swapped
+driver, (159.201, 57.735) um, so the M1 piece at ``place6601/Y`` was
+lost in the database, not in the GDS. The drc check of E5's sign-off
+had not ended when this record was written.
 
 Open
 ----

@@ -14,9 +14,9 @@ The picture is the routed top of run T14 after ECO E4, on the partition of run P
 ## Status
 
 The partition is signed off (run P16) and the top is not (run T14 with
-ECO E4 and flavour swaps E5). The figures below come from the commit that adds
-`runs/top_route_11.rst` (top, run T14 with ECO E4 in
-`runs/top_route_10.rst`; partition, run P16 in `runs/part_route_6.rst`)
+ECO E4 and flavour swaps E5). The figures below come from the commit that
+adds E5's sign-off to `runs/top_route_10.rst` (top, run T14 with ECO E4
+and swaps E5; partition, run P16 in `runs/part_route_6.rst`)
 and from the runs each row names.
 
 Partition, run P16 (`runs/part_route_6.rst`): the tree stage balances
@@ -50,8 +50,9 @@ hold -248.1 ps and 5 slew misses. The ECO's repair times the nets that
 its own buffers create with no wire; on E4's extracted wires, 33 cells on
 the worst paths swapped from RVT to LVT (same footprint, no new route,
 probe E5) took setup to +20.4 ps and cleared the slew misses, and E5's
-sign-off passes setup and electrical. LVS then found one open net at a
-swapped buffer (`net6601`), whose cause was not traced. The swaps are now
+sign-off passes setup and electrical. LVS and the routing check then
+found one open net at a swapped buffer (`net6601`, with an M1
+minimum-area marker at the driver), whose cause was not traced. The swaps are now
 a flow stage after the ECO (`make eco-vt-sde`). Open: shift-mode hold and
 the LVS open (`signoff/pending`). The gate-simulation
 failure of T14's first sign-off was the bench's: leaving shift mode, the
@@ -61,8 +62,9 @@ acts, which Interface, section 2 now states.
 Top, run T15 (`runs/top_route_11.rst`), on P16's views: each test clock
 mux gets its own gate and each domain is hung 130 ps after the core
 registers' mean, for the shift-mode hold miss. Its global route stopped
-with overflow after the second repair and was started again with a final
-whole global route; it was not finished at this commit.
+with overflow after the second repair; started again with a final whole
+global route, it ended with no overflow at -74.0 ps setup and is kept.
+T15 has not been routed.
 
 The RTL is frozen as of commit 872a189. Coverage of lines and branches is
 100% at both levels and runs in CI. Paths through the SRAMs rest on their
@@ -94,7 +96,7 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P16, T14 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL: E4 20 checks pass, open slack and electrical; E5 passes setup and electrical, fails lvs and parasitics on one open net, shift hold open | P16, T14 with E4 and E5 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL: E4 20 checks pass, open slack and electrical; E5 passes setup and electrical, fails lvs, routing and parasitics on one open net, shift hold open | P16, T14 with E4 and E5 | met at partition, open at top |
 
 ## Layout of the repository
 

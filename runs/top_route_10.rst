@@ -289,8 +289,12 @@ open, so the swap or the database's rewrite broke that connection; the
 cause was not traced in this round. The routing check finds the same
 open and one M1 minimum-area marker on ``net6601`` at the swapped
 driver, (159.201, 57.735) um, so the M1 piece at ``place6601/Y`` was
-lost in the database, not in the GDS. The drc check of E5's sign-off
-had not ended when this record was written.
+lost in the database, not in the GDS. The drc check finds one marker,
+M1.A.1 (minimum M1 area) at the same place. E5's sign-off ends SIGNOFF
+FAIL with 22 checks passing, setup +20.4 ps at SS (0.020425 ns), and
+fails routing, drc, lvs and parasitics on that one net, electrical only
+on its pending row, and record on the older checkout's figures (power
+211.29 against 79.03 mW, setup).
 
 Open
 ----

@@ -52,7 +52,8 @@ the worst paths swapped from RVT to LVT (same footprint, no new route,
 probe E5) took setup to +20.4 ps and cleared the slew misses, and E5's
 sign-off passes setup and electrical. LVS and the routing check then
 found one open net at a swapped buffer (`net6601`, with an M1
-minimum-area marker at the driver), whose cause was not traced. The swaps are now
+minimum-area marker at the driver that drc reports too), whose cause was
+not traced; E5's sign-off passes 22 checks. The swaps are now
 a flow stage after the ECO (`make eco-vt-sde`). Open: shift-mode hold and
 the LVS open (`signoff/pending`). The gate-simulation
 failure of T14's first sign-off was the bench's: leaving shift mode, the
@@ -96,7 +97,7 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P16, T14 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL: E4 20 checks pass, open slack and electrical; E5 passes setup and electrical, fails lvs, routing and parasitics on one open net, shift hold open | P16, T14 with E4 and E5 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL: E4 20 checks pass, open slack and electrical; E5 SIGNOFF FAIL, 22 checks pass, setup +20.4 ps and electrical met, lvs, routing, drc and parasitics fail on one open net, shift hold open | P16, T14 with E4 and E5 | met at partition, open at top |
 
 ## Layout of the repository
 

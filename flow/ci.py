@@ -29,6 +29,11 @@ STEPS = [
     ("planted-floorplan-targets",
      "openroad -python -exit -no_splash flow/checks/floorplan_check.py -- "
      "build/sde_part/place.odb tests/cases/sde_part_targets_wrong.json", 1),
+    # The flavour-swap stage needs each RVT cell's LVT twin to have its pins;
+    # a pair of different cells must fail the same check.
+    ("same-pins", "openroad -no_init -no_splash -exit flow/checks/same_pins.tcl", 0),
+    ("planted-same-pins",
+     "env PAIRS='BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_L' openroad -no_init -no_splash -exit flow/checks/same_pins.tcl", 1),
     # A sign-off run that is not SIGNOFF PASS, one without a report and a
     # failing own check must each fail the release summary.
     ("planted-release-summary",

@@ -153,7 +153,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 # worst setup paths go from RVT to LVT on those wires, with no new
 # placement or routing (flow/sde/eco_vt.tcl).
 $(TOP_BUILD)/eco_vt.stamp: $(TOP_BUILD)/eco.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/eco.stamp $(TOP_PART_LIBS) flow/sde/eco_vt.tcl flow/sde/extract.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+	$(call refresh_stamp,$(TOP_BUILD)/eco.stamp $(TOP_PART_LIBS) flow/sde/eco_vt.tcl flow/common/pins.tcl flow/sde/extract.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
 
 $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco_vt.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) STAGE=eco $(OPENROAD) -log $(@D)/extract_eco.log flow/sde/extract.tcl

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/kit.tcl
 source $::flow/sde/timing.tcl
+source $::flow/common/pins.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -9,8 +10,12 @@ set_thread_count $::env(THREADS)
 # left it 39.0 ps short at SS (probe E4). The last misses are taken here
 # on the extracted wires of the ECO's result, by swapping cells on the
 # worst path from RVT to LVT. An LVT cell has the RVT cell's footprint and
-# pins, so nothing is placed or routed again. On E4's result 33 swaps took
-# setup from -39.0 to +20.4 ps and cleared its five slew misses (probe).
+# pins, so nothing is placed or routed again. A hand-made list of 33
+# changes on E4's result (probe E5) took setup from -39.0 to +20.4 ps, but
+# two of them went from BUFx5 to BUFx4f, whose output pin starts 54 nm
+# further in: one routed via then missed its pin and LVS found the net
+# open. This stage changes only the flavour, and checks that the two
+# masters' pin shapes are the same before it swaps.
 load_stage eco {SS FF}
 read_liberty -corner slow $::env(PART_LIB_SS)
 read_liberty -corner fast $::env(PART_LIB_FF)
@@ -64,6 +69,10 @@ for {set step 0} {$step < 100} {incr step} {
     }
     set candidate ${size}_ASAP7_75t_L
     if {[get_lib_cells -quiet */$candidate] eq ""} {
+      continue
+    }
+    if {![same_pins $cell $candidate]} {
+      puts "swaps: $cell and $candidate differ in their pins, $inst_name kept"
       continue
     }
     replace_cell [get_cells $inst_name] $candidate

@@ -962,9 +962,15 @@ Each part has its own lever. Inside the partition, the gated branches are
 balanced at the tree, where the tree builder balances only their number of
 levels; loads per gate, gate placement beside its sinks and latency padding
 act there. The copies' windows follow from the top's tree to the four
-clk_core pins, which it balances with the copies' own insertion delay, read
-from the clock tree path arcs of their timing views. The top's registers and
-SRAMs are brought to the copies' mean register latency at the tree stage.
+clk_core pins, which it balances with the copies' mean register latency from
+the pin, measured on the routed partition with its extracted wires. Before run
+T16 it read the latest register's latency from the clock tree path arcs of
+the timing views (341.9 ps at SS for P16, whose mean is 311.5 ps), so the
+copies' register means landed about 35 ps ahead of the top's registers. Each
+copy's pin is driven by a buffer of its own beside the pin, since one leaf
+buffer up to 145 um away gave a copy's pin 255.6 ps of clock slew at SS on
+T14's routed top. The top's registers and SRAMs are brought to the copies'
+mean register latency at the tree stage.
 
 12. Size
 ========

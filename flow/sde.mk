@@ -71,23 +71,24 @@ $(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/stitch.stamp
 
 # PARTITION INSERTION DELAY
 # The partition's registers clock later than its clk_core pin by the delay of
-# its own tree. The routed partition's model carries that delay as clock tree
-# path arcs. Until then the figure is measured on the partition's tree when
-# one exists, or taken as 250 ps at SS, and written into a copy of the model
-# that the top reads. PART_INSERTION_PS on make's command line overrides both.
+# its own tree. The figure is measured on the routed partition with its
+# extracted wires (flow/sde/part_insertion.tcl). The top's clock balancing
+# brings each copy's pin that much ahead of the top's registers. The
+# partition's views carry their own clock tree path arcs (earliest and
+# latest register) and are copied unchanged; a view written with ideal
+# clocks is shifted by the figure (flow/sde/partition_model.py).
+# PART_INSERTION_PS (ps at SS) on make's command line
+# overrides the measurement.
 PART_INSERTION_PS ?=
-PART_CTS := $(wildcard $(PART_BUILD)/cts.odb)
 
-$(TOP_BUILD)/part_insertion.stamp: FORCE
-	$(call refresh_stamp,$(PART_CTS) flow/sde/part_insertion.tcl flow/sdc/$(PART).func.sdc,$(PART_INSERTION_PS))
+$(TOP_BUILD)/part_insertion.stamp: $(if $(PART_INSERTION_PS),,$(PART_BUILD)/final.odb) FORCE
+	$(call refresh_stamp,$(if $(PART_INSERTION_PS),,$(PART_BUILD)/final.stamp) flow/sde/part_insertion.tcl flow/sdc/$(PART).func.sdc,$(PART_INSERTION_PS))
 
 $(TOP_BUILD)/part_insertion.txt: $(TOP_BUILD)/part_insertion.stamp
 	if [ -n "$(PART_INSERTION_PS)" ]; then \
 	  printf 'SS %s\nFF %s\n' $(PART_INSERTION_PS) $$(python3 -c 'print(round(0.6 * $(PART_INSERTION_PS), 1))') > $@; \
-	elif [ -n "$(PART_CTS)" ]; then \
-	  env BUILD=$(PART_BUILD) OUT=$@ $(OPENROAD) -log $(TOP_BUILD)/part_insertion.log flow/sde/part_insertion.tcl; \
 	else \
-	  printf 'SS 250\nFF 150\n' > $@; \
+	  env BUILD=$(PART_BUILD) OUT=$@ $(OPENROAD) -log $(TOP_BUILD)/part_insertion.log flow/sde/part_insertion.tcl; \
 	fi
 	cat $@
 
@@ -98,8 +99,8 @@ TOP_PART_LIBS := $(TOP_BUILD)/$(PART)_SS.lib $(TOP_BUILD)/$(PART)_FF.lib
 TOP_PART_ENV = PART_LIB_SS=$(TOP_BUILD)/$(PART)_SS.lib PART_LIB_FF=$(TOP_BUILD)/$(PART)_FF.lib
 
 # CLOCK TREE
-$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/stitch.odb $(TOP_PART_LIBS) FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/stitch.stamp $(TOP_PART_LIBS) flow/sde/cts.tcl flow/sde/clock_balance.tcl flow/common/clock.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/stitch.odb $(TOP_PART_LIBS) $(TOP_BUILD)/part_insertion.txt FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/stitch.stamp $(TOP_PART_LIBS) $(TOP_BUILD)/part_insertion.txt flow/sde/cts.tcl flow/sde/clock_balance.tcl flow/common/clock.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/cts.log flow/sde/cts.tcl

@@ -148,6 +148,12 @@ proc nearby_tree_nets {root_name x y reach} {
         set near 1
       }
     }
+    # A copy's own clock pin net is no tree net for other loads.
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sde_part"} {
+        set near 0
+      }
+    }
     if {$driver ne "" && $near} {
       lappend found [list $net [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
     }
@@ -320,8 +326,63 @@ proc hang_test_clocks {detached rounds} {
   }
 }
 
+# COPY CLOCK PINS
+# The tree builder drove each copy's clock pin from a leaf buffer up to
+# 145 um away, u_part0 and u_part3 from one BUFx8 between them (T14, T15):
+# on T14's routed top u_part0's pin had 255.6 ps of slew at SS (402.0 ps
+# at the tree stage's estimate), where the copy's insertion delay is
+# measured with a sharp edge, and its register means spread 47 ps across
+# the four copies. Each copy's pin gets a BUFx12f of its own just outside
+# the copy beside the pin, so that the long wire ends at a buffer input and
+# the copy sees the edge that its model assumes; the balancing below then
+# times the copies through those buffers.
+proc buffer_copy_clock_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sde_part"} {
+      continue
+    }
+    set iterm [$inst findITerm clk_core]
+    lassign [$iterm getAvgXY] placed x y
+    set box [$inst getBBox]
+    # Below a pin on the copy's bottom edge, else above one on its top edge.
+    if {abs($y - [$box yMin]) <= abs([$box yMax] - $y)} {
+      set y [expr {[$box yMin] - 2 * $dbu}]
+    } else {
+      set y [expr {[$box yMax] + 2 * $dbu}]
+    }
+    set name clkcopy_[$inst getName]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk_core] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+    [$iterm getNet] setSigType CLOCK
+    set driver [[net_driver [$iterm getNet]] getInst]
+    puts [format "copy clock pin: %s/clk_core driven by %s at (%.1f, %.1f) um" [$inst getName] [$driver getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+
+# The copies are balanced on their registers' mean latency from the pin,
+# measured on the routed partition (part_insertion.txt). The model's
+# max_clock_tree_path arc, used before run T16, is its latest register's
+# (341.9 ps at SS for P16, mean 311.5 ps), and so the copies' register means
+# landed about 35 ps ahead of the top's registers (T14 routed, flat: copy
+# means 739.0 to 786.5 ps, top registers 817.4 ps).
+proc part_insertion_ps {corner} {
+  set handle [open $::build/part_insertion.txt]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line "^$corner (\[-0-9.\]+)\$" $text -> value]} {
+    error "no $corner figure in $::build/part_insertion.txt"
+  }
+  return $value
+}
+
 source $::flow/sde/clock_balance.tcl
-set insertion_ss [clock_tree_path_delay $::env(PART_LIB_SS)]
+buffer_copy_clock_pins
+set insertion_ss [part_insertion_ps SS]
+puts [format "copies balanced on an insertion delay of %.1f ps at SS (model's latest register %.1f ps)" \
+  $insertion_ss [clock_tree_path_delay $::env(PART_LIB_SS)]]
 balance_clock $insertion_ss 3
 hang_sram_clocks $sram_pins 2
 hang_test_clocks $test_pins 2

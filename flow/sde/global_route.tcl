@@ -130,6 +130,26 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $::bu
   error "global route after repair failed: $message"
 }
 
+# THIRD REPAIR
+# The whole route changes the wires that the repairs were judged on: T15
+# read -124.2 ps after the first round and -74.0 ps after the whole route,
+# T16 -124.3 and -115.1 ps, each time on the crossbar return select. A
+# setup round on the whole route's wires, legalized within 20 sites and 5
+# rows, is routed incrementally, and the whole database once more.
+estimate_parasitics -global_routing
+corner_figures "after whole route"
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_electrical
+detailed_placement -max_displacement {20 5}
+global_route -end_incremental -allow_congestion -congestion_report_file $::build/congestion_repair3.rpt
+check_placement -verbose
+global_connect
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $::build/congestion_final3.rpt -verbose} message]} {
+  save_stage grt_failed
+  error "global route after the third repair failed: $message"
+}
+
 save_stage grt
 
 # GATE FOR DETAILED ROUTING

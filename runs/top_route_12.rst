@@ -1,0 +1,145 @@
+T16: the copies balanced on their mean latency, a buffer on each copy's clock pin
+==================================================================================
+
+T16 is the top on P16's views with two changes to the tree stage (commit
+845856b), built in a second checkout from T15's placement (the stages
+before the tree are unchanged, so T15's ``stitch.odb`` was reused), with
+``make cts-sde`` and ``make grt-sde`` at four threads beside T15's route
+and ECO.
+
+Diagnosis
+---------
+
+The skew across the hierarchy read 150.5 ps at SS on T14 (flat, own
+check). Its groups, as mean register latency at SS from the flat check:
+
+=================  ===========  ===========
+Group              Mean         Range
+=================  ===========  ===========
+top registers      817.4 ps     772.2 to 861.4 ps
+u_part0 registers  756.0 ps     734.7 to 808.4 ps
+u_part1 registers  786.5 ps     765.2 to 839.0 ps
+u_part2 registers  739.0 ps     717.8 to 791.5 ps
+u_part3 registers  749.5 ps     728.2 to 801.9 ps
+=================  ===========  ===========
+
+Two causes were found by probes on T14's and T15's databases (OpenROAD,
+the top with the copies' models, SS):
+
+- The tree stage balanced each copy's pin against the top's registers
+  with the model's ``max_clock_tree_path`` arc, which is the copy's latest
+  register (363.3 ps in P15's model, 341.9 ps in P16's). The copies' mean
+  from the pin on the routed P16 is 300.9 ps from an ideal edge and
+  311.5 ps driven by a BUFx12f (its SPEF, ``flow/sde/part_insertion.tcl``).
+  So the copies' means were set 30 to 50 ps ahead of the top's registers.
+  The figure in ``part_insertion.txt`` was measured on the partition's tree
+  stage (344.6 ps) and no longer used, since the views carry their own
+  arcs.
+- The tree builder drove the copies' pins from leaf buffers far away:
+  on T15's tree one BUFx8 at (256.0, 19.7) um drove both u_part0's and
+  u_part3's pins, 132 and 137 um away; u_part1's leaf sat 54 um away and
+  u_part2's 22 um. On T14's routed top u_part0's pin had 255.6 ps of clock
+  slew at SS (402.0 ps by the tree stage's estimate), and the wire to it
+  read 75.0 ps routed against 119.2 ps estimated.
+
+The tree-stage estimates of the copies' pins were later than the routed
+ones by 13 to 60 ps on T15 (u_part3 60 ps, the pin at the end of the
+shared leaf), and those of the top's registers by 11 ps:
+
+=================  ==================  ==================
+Sink (pin + 344.6  T15 tree stage      T15 routed (before
+ps for a copy)     (estimate)          the ECO, SPEF)
+=================  ==================  ==================
+top registers      769.7 (731.6 to     758.5 (722.7 to
+                   831.7)              816.5)
+u_part0            788.9               766.7
+u_part1            773.9               749.9
+u_part2            767.7               754.7
+u_part3            793.8               733.5
+=================  ==================  ==================
+
+With the copies' mean at 311.5 ps in place of 344.6 ps, T15's routed
+copies sit 25 to 58 ps ahead of its top registers' mean. The top's own
+registers spread over 93.8 ps routed (722.7 to 816.5 ps; 5% to 95%
+734.7 to 785.3 ps): of the registers before 735 ps, 252 are
+crossbar return-data and 163 bank write-data registers, and the 110
+after 800 ps are spread over the crossbar grants, the
+register file, the frame control and the partition load samples.
+
+Changes (commit 845856b)
+------------------------
+
+- ``flow/sde/part_insertion.tcl`` measures the partition's mean register
+  latency on the routed partition with its SPEF, driven by a BUFx12f, and
+  the tree stage balances the copies with it.
+- Each copy's clock pin gets a BUFx12f of its own 2 um outside the copy
+  beside the pin, after the tree is built and before balancing; a copy's
+  pin net is no longer offered to the SRAM and test clock hangers.
+
+Tree stage
+----------
+
+::
+
+    copy clock pin: u_part0/clk_core driven by clkcopy_u_part010865 at (132.8, 8.6) um
+    copy clock pin: u_part1/clk_core driven by clkcopy_u_part110866 at (132.8, 169.8) um
+    copy clock pin: u_part2/clk_core driven by clkcopy_u_part210867 at (278.7, 169.8) um
+    copy clock pin: u_part3/clk_core driven by clkcopy_u_part310868 at (384.0, 8.6) um
+    copies balanced on an insertion delay of 311.5 ps at SS (model's latest register 341.9 ps)
+    clock balance round 3: sinks 753.7 to 803.6 ps at SS, target 775.6 ps
+
+Estimates at the tree stage's end (copies as pin plus 311.5 ps):
+
+=================  ==========
+Sink               T16 tree
+=================  ==========
+top registers      770.8 (731.7 to 831.7)
+u_part0            765.8
+u_part1            803.4
+u_part2            768.6
+u_part3            767.4
+=================  ==========
+
+Setup +7.6 ps and hold +2.2 ps after the stage's repair (T15 the same),
+8 min.
+
+Global route
+------------
+
+The stage took 23 minutes (T15 121 minutes): before repair hold read
++5.2 ps at SS and -7.3 ps at FF (T15 -29.8 and -12.9 ps; hold tns at FF
+-126.8 ps against -393.6 ps), so the hold repair had far less to do.
+
+::
+
+    timing global route SS: setup -272.4 ps, tns -13345.4 ps, hold 5.2 ps, hold tns 0.0 ps
+    timing after first repair SS: setup -124.3 ps, tns -2369.8 ps, hold 9.7 ps, hold tns 0.0 ps
+    timing after repair SS: setup -115.1 ps, tns -679.4 ps, hold 9.9 ps, hold tns 0.0 ps
+    timing after repair FF: setup 223.4 ps, tns 0.0 ps, hold -21.7 ps, hold tns -21.7 ps
+    Error: global_route.tcl, 154 setup at SS is -115.1 ps after global route, worse than -100 ps
+
+No overflow (15.25% used). The stage's gate stopped it at -115.1 ps
+setup (T15 -74.0 ps), the crossbar return select again:
+``u_xbar.field_bank[76]_reg`` (SDFHx4) drives 67.2 fF with 289.2 ps of
+slew into a BUFx3 with 18 loads (289.4 ps), which the second repair left
+(RSZ-0062). Both T15 and T16 lost or kept little of their second round:
+the whole route that ends the stage changes the wires the repairs were
+judged on.
+
+The stage now ends with a third, setup-only round on the whole route's
+wires, legalized within 20 sites and 5 rows, routed incrementally, and
+then the whole database once more (commit of this record). T16 again
+with it (29 min):
+
+::
+
+    timing after whole route SS: setup -115.1 ps, tns -679.4 ps, hold 9.9 ps, hold tns 0.0 ps
+    timing after whole route FF: setup 223.4 ps, tns 0.0 ps, hold -21.7 ps, hold tns -21.7 ps
+    timing after repair SS: setup -47.1 ps, tns -233.9 ps, hold 10.1 ps, hold tns 0.0 ps
+    timing after repair FF: setup 189.3 ps, tns 0.0 ps, hold -29.5 ps, hold tns -29.5 ps
+
+No overflow after the final whole route, setup -47.1 ps at SS (T15
+-74.0 ps, T14 -6.5 ps), inside the gate, and ``grt.odb`` is kept. The one
+hold miss at FF is the func-mode path from ``hold_addr[8]_reg`` (clk_reg)
+to the port ``scan_out[9]``, which the ECO's hold repair sees. T16 was
+not routed in this round.

@@ -135,17 +135,20 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	test -f $@ || cp $(@D)/route_failed.odb $@
 
 # ECO
-# Slew, hold and setup are repaired on the routed top, on a SPEF extracted
-# in a session of its own, and every signal net is routed again with the
-# clock's wires kept (flow/sde/eco.tcl). Twelve threads, alone, as the
-# route.
-TOP_ECO_TCL := flow/sde/eco.tcl flow/sde/edges.tcl flow/sde/extract.tcl flow/sde/timing.tcl flow/common/eco.tcl flow/common/trunks.tcl flow/common/hold.tcl
+# Shift-mode hold is repaired first, in a session with the shift-mode
+# constraints (flow/sde/eco_shift.tcl); then slew, hold and setup in the
+# functional mode on a SPEF extracted in a session of its own, and every
+# signal net is routed again with the clock's wires kept (flow/sde/eco.tcl).
+# Twelve threads, alone, as the route.
+TOP_ECO_TCL := flow/sde/eco.tcl flow/sde/eco_shift.tcl flow/sde/edges.tcl flow/sde/extract.tcl flow/sde/timing.tcl flow/common/eco.tcl flow/common/trunks.tcl flow/common/hold.tcl
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/route.stamp $(TOP_PART_LIBS) $(TOP_ECO_TCL) $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+	$(call refresh_stamp,$(TOP_BUILD)/route.stamp $(TOP_PART_LIBS) $(TOP_ECO_TCL) $(COMMON_TCL) flow/sdc/$(TOP).func.sdc flow/sdc/$(TOP).shift.sdc)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) STAGE=route openroad -threads $(TOP_ROUTE_THREADS) -no_init -no_splash -exit \
 	  -log $(@D)/extract_route.log flow/sde/extract.tcl
+	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) $(TOP_PART_ENV) openroad -threads $(TOP_ROUTE_THREADS) -no_init -no_splash -exit \
+	  -log $(@D)/eco_shift.log flow/sde/eco_shift.tcl
 	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) $(TOP_PART_ENV) openroad -threads $(TOP_ROUTE_THREADS) -no_init -no_splash -exit \
 	  -log $(@D)/eco.log flow/sde/eco.tcl
 

@@ -80,13 +80,34 @@ reads setup -74.0 ps at SS (tns -0.92 ns), hold -5.8 ps at SS and
 routes, and the whole route changed the wires they were judged on.
 ``grt.odb`` is kept; the detailed route was not started in this round.
 
-Open
-----
+Detailed route
+--------------
 
-- The detailed route, the ECO, the flavour swaps and sign-off of T15,
-  from its kept global route.
-- Setup at global route: -74.0 ps after the final whole route against
-  the repairs' own -124.2 ps after the first round; a repair round after
-  the whole route was not tried.
-- Whether the routed register and stream domains land after the core
-  registers in shift mode as the tree stage aimed.
+The second checkout was brought to the flow of commit 3915d23 (the
+flavour-swap stage with its pin check) without changing any input of
+the route stage, and ``make eco-sde`` ran the route from the kept
+``grt.odb`` at twelve threads: 24,260 / 5,607 / 4,439 / 627 / 386 ...
+violations, 1 from iteration 20 to 29 and 0 after 31 iterations, in
+69 minutes at 25.1 GB (T14 47 minutes, 40 iterations).
+
+ECO
+---
+
+On the route's extracted wires (``route.spef``, own session):
+
+::
+
+    timing eco start SS: setup -156.1 ps, tns -5543.4 ps, hold -14.1 ps, hold tns -273.2 ps
+    timing eco start FF: setup 213.4 ps, tns 0.0 ps, hold -13.1 ps, hold tns -740.1 ps
+    timing eco repaired SS: setup 30.1 ps, tns 0.0 ps, hold 18.5 ps, hold tns 0.0 ps
+    timing eco repaired FF: setup 249.4 ps, tns 0.0 ps, hold 7.8 ps, hold tns 0.0 ps
+    eco: 2363 clock nets keep their wires
+    eco: 855 cells new, moved or resized, 50252 nets to route again
+
+Setup lost 82 ps from the global route's estimate (-74.0 ps) to the
+routed wires (-156.1 ps); T14 lost 42 ps (-6.5 to -48.6 ps). The ECO's
+reroute converged more slowly than E4's on T14: 26,407 / 3,266 / 1,995 /
+398 / 263 ... 70 to 87 violations from iteration 13 to 18, at the south
+edge's port pins on M5 beside the power stripes (``in_data``,
+``out_data``, ``scan_out``), at u_part2's southeast corner (crossbar
+request and return nets, M2 to M7) and beside bank 0's west edge.

@@ -16,8 +16,10 @@ set_thread_count $::env(THREADS)
 # partition's ECO (flow/sde_part/eco.tcl): an incremental detailed route
 # of the changed nets alone swept the whole die on T11's routed database
 # and never finished. The clock keeps its wires. T14's detailed route of
-# the whole top took 47 minutes at twelve threads.
-load_stage route {SS FF}
+# the whole top took 47 minutes at twelve threads. It starts from the
+# shift-mode hold repair (flow/sde/eco_shift.tcl), whose new nets have no
+# wires in the route's SPEF.
+load_stage route_shift {SS FF}
 read_liberty -corner slow $::env(PART_LIB_SS)
 read_liberty -corner fast $::env(PART_LIB_FF)
 set ::clock_tree_built 1

@@ -59,7 +59,11 @@ for {set step 0} {$step < 100} {incr step} {
     if {![regexp {^([A-Z0-9]+?x[0-9p]+f?)_ASAP7_75t_R$} $cell -> size]} {
       continue
     }
-    if {[string match SDF* $cell] || [string match ICG* $cell]} {
+    # Clock gates stay. A scan flop is swapped only as the path's launch
+    # flop (its output is on the path): on T15 the last miss, -6.0 ps, had
+    # only its RVT launch flop left, SDFHx4, with the capture flop 88 ps
+    # earlier on the clock. The hold check below covers the paths into it.
+    if {[string match ICG* $cell]} {
       continue
     }
     # The clock tree keeps its cells.

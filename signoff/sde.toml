@@ -114,9 +114,11 @@ reason = "FIFO words, read only behind the synchronised Gray write pointer"
 
 # The last flop of chain 9 is a clk_reg register, and its scan output is timed
 # against clk_core in the functional mode (below), where nothing samples it.
+# Which register ends the chain follows the placement's scan order: a
+# hold_wdata register in T14, hold_addr[8] in T15.
 [[crossing]]
 scheme = "other"
-from = ["hold_wdata[*]_reg"]
+from = ["hold_write_reg", "hold_addr[*]_reg", "hold_wdata[*]_reg"]
 to = ["scan_out"]
 reason = "scan output: only the tester samples it, in shift mode"
 

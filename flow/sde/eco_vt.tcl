@@ -100,8 +100,127 @@ for {set step 0} {$step < 100} {incr step} {
 }
 corner_figures "swaps end"
 
+# SLEW
+# The ECO repairs slew before its reroute, and the new wires can take a pin
+# back over the limit: T15's sign-off failed electrical on
+# cmd_word[113]_reg/SI (376.9 ps at SS) and place10130/A (320.8 ps). The
+# driver of each pin over the limit at SS goes to LVT, whose stronger drive
+# gives a sharper edge on the same wire (E5's swaps cleared five slew
+# misses), when the two masters' pins match and neither hold at FF nor the
+# worst setup at SS gets worse than before.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set violators [slew_violators]
+  puts "swaps: slew round $round, [llength $violators] pins over the limit at SS"
+  set swapped 0
+  foreach pin_name $violators {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst_name [get_full_name [get_cells -of_objects $driver]]
+    set cell [get_property [get_cells $inst_name] ref_name]
+    if {![regexp {^([A-Z0-9]+?x[0-9p]+f?)_ASAP7_75t_R$} $cell -> size] || [string match ICG* $cell]} {
+      continue
+    }
+    set candidate ${size}_ASAP7_75t_L
+    if {[get_lib_cells -quiet */$candidate] eq "" || ![same_pins $cell $candidate]} {
+      continue
+    }
+    set setup_before [sta::worst_slack -corner slow -max]
+    replace_cell [get_cells $inst_name] $candidate
+    if {[sta::worst_slack -corner fast -min] < $hold_floor || [sta::worst_slack -corner slow -max] < $setup_before} {
+      replace_cell [get_cells $inst_name] $cell
+      continue
+    }
+    lappend swaps "$inst_name $candidate"
+    incr swapped
+    puts "swaps: $inst_name to $candidate for the slew at $pin_name"
+  }
+  if {!$swapped} {
+    break
+  }
+}
+puts "swaps: [llength [slew_violators]] pins over the slew limit at SS left"
+corner_figures "slew end"
+
+# HOLD
+# The reroute can also take a hold path at FF just below zero (T15: -0.2 ps
+# on u_xbar.field_bank[101]_reg to u_xbar.return_data[467]_reg, after the
+# ECO's 10 ps margin). Cells on the worst hold path go from LVT to RVT, the
+# slower twin, when it gains on that path and leaves the worst setup at SS
+# no worse than before, until hold at FF has a 3 ps margin.
+set hold_margin_ps 3.0
+for {set step 0} {$step < 50} {incr step} {
+  set worst_path [lindex [find_timing_paths -path_delay min -corner fast -group_path_count 1 -sort_by_slack] 0]
+  if {$worst_path eq ""} {
+    break
+  }
+  set slack [path_slack_ps $worst_path]
+  if {$slack >= $hold_margin_ps} {
+    break
+  }
+  set endpoint [get_full_name [$worst_path pin]]
+  set setup_before [sta::worst_slack -corner slow -max]
+  set best {}
+  set best_gain 0.0
+  foreach path_pin [[$worst_path path] pins] {
+    set pin_name [get_full_name $path_pin]
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst_name [get_full_name [get_cells -of_objects $pin]]
+    set cell [get_property [get_cells $inst_name] ref_name]
+    if {![regexp {^([A-Z0-9]+?x[0-9p]+f?)_ASAP7_75t_L$} $cell -> size] || [string match ICG* $cell]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set candidate ${size}_ASAP7_75t_R
+    if {[get_lib_cells -quiet */$candidate] eq "" || ![same_pins $cell $candidate]} {
+      continue
+    }
+    replace_cell [get_cells $inst_name] $candidate
+    set gain [expr {[path_slack_ps [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $endpoint]] 0]] - $slack}]
+    set setup [sta::worst_slack -corner slow -max]
+    replace_cell [get_cells $inst_name] $cell
+    if {$gain > $best_gain && $setup >= $setup_before} {
+      set best_gain $gain
+      set best [list $inst_name $candidate]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "swaps: nothing gains hold on %s at %.1f ps" $endpoint $slack]
+    break
+  }
+  lassign $best inst_name candidate
+  replace_cell [get_cells $inst_name] $candidate
+  lappend swaps "$inst_name $candidate"
+  puts [format "swaps: %s to %s, worst hold at FF %.1f ps" $inst_name $candidate [sta::worst_slack -corner fast -min]]
+}
+corner_figures "hold end"
+
 set handle [open $::build/eco_vt.txt w]
 puts $handle [join $swaps \n]
 close $handle
-puts "swaps: [llength $swaps] cells from RVT to LVT"
+puts "swaps: [llength $swaps] cells swapped between RVT and LVT"
 save_stage eco_vt

@@ -115,10 +115,12 @@ reason = "FIFO words, read only behind the synchronised Gray write pointer"
 # The last flop of chain 9 is a clk_reg register, and its scan output is timed
 # against clk_core in the functional mode (below), where nothing samples it.
 # Which register ends the chain follows the placement's scan order: a
-# hold_wdata register in T14, hold_addr[8] in T15.
+# hold_wdata register in T14, hold_addr[8] from T15 on. Sign-off requires
+# every name listed here to match a crossing, so the entry names the
+# register of the current order only.
 [[crossing]]
 scheme = "other"
-from = ["hold_write_reg", "hold_addr[*]_reg", "hold_wdata[*]_reg"]
+from = ["hold_addr[*]_reg"]
 to = ["scan_out"]
 reason = "scan output: only the tester samples it, in shift mode"
 

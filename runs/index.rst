@@ -72,6 +72,11 @@ E4     sde         signoff   -39.0      -0.12      -248.1    0         0      no
 E5     sde         signoff   +20.4      0          -248.1    0         0      not read   top_route_10.rst
 T15    sde         cts       +7.6       0          +2.2      not run   not    not read   top_route_11.rst
 T15    sde         grt       -74.0      -0.92      -6.1      0         not    not read   top_route_11.rst
+T15    sde         route     -156.1     -5.54      -13.1     0         0      not read   top_route_11.rst
+T15    sde         eco       -58.8      -0.44      -0.2      0         1      not read   top_route_11.rst
+T15    sde         signoff   -6.0       -0.02      -93.0     0         1      52,107     top_route_11.rst
+T16    sde         cts       +7.6       0          +2.2      not run   not    not read   top_route_12.rst
+T16    sde         grt       -47.1      -0.23      -29.5     0         not    not read   top_route_12.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -173,5 +178,13 @@ pass in its sign-off, and LVS found one open net at a swapped buffer.
 T15 is the
 top on P16's views with a test gate for each clock mux; its global route
 stopped with overflow after the second repair and, started again with a
-final whole global route, ended with no overflow at -74.0 ps:
-``top_route_11.rst``.
+final whole global route, ended with no overflow at -74.0 ps. Its ECO
+row is after the reroute and before the flavour swaps (19 cells), which
+took setup to -6.0 ps; the ECO's route left one short. Its sign-off
+(SIGNOFF FAIL, 23 checks pass) has shift-mode hold in the hold column
+(-93.0 ps at SS, now core registers into the register domain's
+synchronizers) and func hold -0.16 ps at FF: ``top_route_11.rst``. T16
+is the top on P16's views with the copies balanced on their mean latency
+and a buffer on each copy's clock pin; its grt row is after the stage's
+new third repair, and its hold is the func-mode port path to
+``scan_out[9]`` at FF: ``top_route_12.rst``.

@@ -141,5 +141,15 @@ with it (29 min):
 No overflow after the final whole route, setup -47.1 ps at SS (T15
 -74.0 ps, T14 -6.5 ps), inside the gate, and ``grt.odb`` is kept. The one
 hold miss at FF is the func-mode path from ``hold_addr[8]_reg`` (clk_reg)
-to the port ``scan_out[9]``, which the ECO's hold repair sees. T16 was
-not routed in this round.
+to the port ``scan_out[9]``, which the ECO's hold repair sees.
+
+Detailed route
+--------------
+
+Started at 06:38 after T15's sign-off, at twelve threads beside T15's
+own checks and CI, with the checkout brought to the ECO of commit 131973c
+(shift-mode hold session) and the swap stage of commit c8c58f7, so that
+its ECO, swaps and sign-off follow in one chain. Violations 24,139 /
+5,328 / 4,533 / 812 / 483 / 419 / 303 / 201 / 181 in the first nine
+iterations (T15 24,260 / 5,607 / 4,439 / 627 / 386 / 366 / 347 / 273 /
+190). Not finished when this record was written.

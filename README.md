@@ -7,17 +7,16 @@ runs two to six passes of S(k+1) = K * (M - S(k)) with a rank-two separable
 ISP can subtract it. The design is closed on ASAP7 at 1.1 GHz as four copies
 of one hardened partition `sde_part` under a top `sde`.
 
-<img src="runs/sde_final.png" width="520" alt="Routed top T14 with ECO E4: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
+<img src="runs/sde_final.png" width="520" alt="Routed top T15 after its ECO and flavour swaps: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
 
-The picture is the routed top of run T14 after ECO E4, on the partition of run P15.
+The picture is the routed top of run T15 after its ECO and flavour swaps, on the partition of run P16.
 
 ## Status
 
-The partition is signed off (run P16) and the top is not (run T14 with
-ECO E4 and flavour swaps E5). The figures below come from the commit that
-adds E5's sign-off to `runs/top_route_10.rst` (top, run T14 with ECO E4
-and swaps E5; partition, run P16 in `runs/part_route_6.rst`)
-and from the runs each row names.
+The partition is signed off (run P16) and the top is not (run T15, SIGNOFF
+FAIL with 23 checks passing). The figures below come from the commit that
+adds T15's sign-off to `runs/top_route_11.rst` (top, run T15; partition,
+run P16 in `runs/part_route_6.rst`) and from the runs each row names.
 
 Partition, run P16 (`runs/part_route_6.rst`): the tree stage balances
 the clock gates' branches with pad buffers (since P15), the ECO keeps
@@ -29,43 +28,50 @@ checks passing in the project folder, with the bench of commit dbe5992: setup +8
 not traced), static drop 0.643% and 33.03 mW (estimates on the SRAMs'
 locked powers). Its padded utilization is 55.8% by the own script
 (P15 56.3%), inside the band, with 1,441 hold instances (P15 2,498). Its
-rule report has 340 clock-layer violations. P16 was built in a second
-checkout beside the top's run; the top has not been routed on P16's views.
+rule report has 340 clock-layer violations.
 
-Top, run T14 (`runs/top_route_10.rst`), on P15's views: only the
-sequencer is fenced into the strip beside u_part2, so 1,464 nets cross the
-neck between u_part2 and the notch (T13 2,481), and the detailed route
-converged in 47 minutes. The ECO stage after the route (`make eco-sde`)
-repairs slew, hold and setup on the routed wires and routes every signal
-net again with the clock's wires kept. Its second form, ECO E4 (30 ps
-setup margin, no gate cloning, slew repaired again after legalization,
-M7 held off the copies' east and west edges during the route), left no
-router violation on T14's route, where T14's own ECO had kept one short
-at u_part2's east edge. `signoff run signoff/sde.toml` on E4's result,
-in a second checkout, ends SIGNOFF FAIL with 20 checks passing; routing,
-gatesim and levels now pass as well as drc, lvs, clocks, constrained and
-ir, whose failures there came only from the older checkout's pending
-rows. Left: setup -39.0 ps at SS on the bank-select fan-out, shift-mode
-hold -248.1 ps and 5 slew misses. The ECO's repair times the nets that
-its own buffers create with no wire; on E4's extracted wires, 33 cells on
-the worst paths swapped from RVT to LVT (same footprint, no new route,
-probe E5) took setup to +20.4 ps and cleared the slew misses, and E5's
-sign-off passes setup and electrical. LVS and the routing check then
-found one open net at a swapped buffer (`net6601`, with an M1
-minimum-area marker at the driver that drc reports too), whose cause was
-not traced; E5's sign-off passes 22 checks. The swaps are now
-a flow stage after the ECO (`make eco-vt-sde`). Open: shift-mode hold and
-the LVS open (`signoff/pending`). The gate-simulation
-failure of T14's first sign-off was the bench's: leaving shift mode, the
-scanned done flops show the chains' content until the register reset
-acts, which Interface, section 2 now states.
+Top, run T15 (`runs/top_route_11.rst`), on P16's views, built in a
+second checkout: each test clock mux has its own gate and each of the
+stream and register domains hangs 130 ps after the core registers'
+mean. The detailed route ended with no violation (69 minutes); the ECO
+(`make eco-sde`) repaired setup to +30.1 ps on the routed wires, and
+its reroute of every signal net took it back to -58.8 ps and left one
+M5 short beside bank 0 at iteration 40 (103 minutes); the flavour swaps
+(`make eco-vt-sde`, 19 cells from RVT to LVT, same pins) brought setup
+to -6.0 ps. `signoff run signoff/sde.toml --record` ends SIGNOFF FAIL
+with 23 checks passing (gatesim 16 of 16, drc, ir, power, clocks,
+constrained and equiv among them). Open: slack (setup -6.0 ps at SS on
+4 endpoints, func hold -0.16 ps at FF on 1, and shift hold -93.0 ps at
+SS on 36 endpoints, now from core registers into the register domain's
+synchronizers, the other direction from T14's -248.1 ps); routing and
+lvs (the one short); electrical (two pins over 320 ps of slew at SS);
+crossings (chain 9 now ends at `hold_addr[8]_reg`, which the scan-output
+entry did not name; mended and passing alone on T15's netlist). The
+open net of probe E5 is explained: its hand-made list changed two
+buffers from BUFx5 to BUFx4f, whose output pin starts 54 nm further in;
+the flow's swap stage changes only the flavour and now checks that both
+masters' pins match (`flow/common/pins.tcl`, with a CI step over all
+212 RVT/LVT pairs and a planted pair that must fail).
 
-Top, run T15 (`runs/top_route_11.rst`), on P16's views: each test clock
-mux gets its own gate and each domain is hung 130 ps after the core
-registers' mean, for the shift-mode hold miss. Its global route stopped
-with overflow after the second repair; started again with a final whole
-global route, it ended with no overflow at -74.0 ps setup and is kept.
-T15 has not been routed.
+Flow changes after T15, judged on T15's databases by probes and not yet
+signed off: shift-mode hold is repaired on the routed wires in a session
+of its own before the functional ECO (`flow/sde/eco_shift.tcl`: -95.4 to
++22.4 ps at SS with 186 hold buffers); the swap stage may swap a path's
+launch flop, swaps the driver of a pin over the slew limit to LVT and the
+cells of a hold path below 3 ps to RVT (T15's ECO result: setup +1.3 ps,
+hold +3.1 ps, one slew pin left).
+
+Top, run T16 (`runs/top_route_12.rst`): the skew across the hierarchy
+(130.2 ps at SS on T15, 150.5 ps on T14) has two causes found on T14 and
+T15: the tree balanced each copy on its model's latest register (341.9 ps
+for P16) where the copies' mean is 311.5 ps, so their registers came
+about 35 ps ahead of the top's; and one leaf buffer drove two copies'
+clock pins from up to 137 um away (255.6 ps of slew at a copy's pin on
+T14). The tree stage now balances the copies on their measured mean and
+puts a BUFx12f beside each copy's clock pin, and the global-route stage
+ends with a third repair on the whole route's wires (T16: -115.1 to
+-47.1 ps, no overflow, 29 minutes against T15's 121). T16's detailed route
+was started at the end of this round and is not recorded.
 
 The RTL is frozen as of commit 872a189. Coverage of lines and branches is
 100% at both levels and runs in CI. Paths through the SRAMs rest on their
@@ -79,25 +85,25 @@ sign-off report is under `build/signoff/LEVEL/` after
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P16 | met |
 | Partition hold at FF | >= 0 | +4.4 ps in sign-off | P16 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | met in sign-off after 33 RVT-to-LVT swaps (+20.4 ps by OpenSTA on the same wires), with one LVS open at a swapped buffer; -39.0 ps after ECO E4 alone (T14's own ECO -35.9 ps, T11 -113.7 ps) | T14 with E4 and E5 | met, LVS open |
-| Top hold at FF | >= 0 | func mode met in sign-off (+5.8 ps at FF by the flow's report); shift mode -248.1 ps at SS (T11 -787.5 ps); flat timing -10.5 ps at SS across the copies' boundary (T14's own ECO) | T14 with E4 and E5 | open |
+| Top setup at SS | WNS >= 0 at 909 ps | -6.0 ps in sign-off on 4 endpoints after 19 RVT-to-LVT swaps (-58.8 ps after the ECO's reroute); +1.3 ps by probe with launch flops swapped too, not signed off; T14 with E4 and E5 met it in sign-off with a hand-made list that opened one net | T15 | open |
+| Top hold at FF | >= 0 | func mode -0.16 ps at FF on 1 endpoint in sign-off; shift mode -93.0 ps at SS on 36 endpoints (T14 -248.1 ps, T11 -787.5 ps); +3.1 ps func and +22.4 ps shift by probes on T15, not signed off | T15 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54%, band 52 to 56% | 55.8% routed (P15 56.3%) | P16 | met |
 | Partition die area | <= 20,543 um2 | 20,542.6 um2 | P16 | met |
-| Top die area (bounding box) | <= 166,961 um2 | 166,960 um2 | T14 | met |
+| Top die area (bounding box) | <= 166,961 um2 | 166,960 um2 | T15 | met |
 | Partition size | about 26,000 cells | 46,698 synthesized | P14 | far above the estimate |
 | Top size | about 18,000 cells, 36,000 ceiling | 42,869 synthesized | T14 | above the ceiling |
-| SLVT share | <= 35% per level | 0% at both levels, routed | P16, T14 | met |
-| Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T14 | met |
-| Core clock skew across levels | <= 100 ps | 150.5 ps at SS, 110.7 ps at FF (own check, T14 on P15's copies; T11 172.8 and 109.5 ps); the partition alone 52.9 ps in P16's sign-off against its 60 ps budget (P15 73.7 ps with the same tree) | T14, P16 | open |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.643%; top 1.19% VDD, 1.46% VSS in sign-off (T11 7.38% and 8.94%), estimates | P16, T14 | met |
-| Top router violations | zero | 0 after ECO E4 (T14's own ECO: one M6 short at u_part2's east edge) | T14 with E4 | met |
-| Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,459 clock-layer, 0, 0 | P16, T14 | open |
-| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P16, T14 | met |
+| SLVT share | <= 35% per level | 0% at both levels, routed (top 13,762 LVT of 52,107 cells) | P16, T15 | met |
+| Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T15 | met |
+| Core clock skew across levels | <= 100 ps | 130.2 ps at SS, 81.0 ps at FF (own check, T15 on P16's copies; T14 150.5 and 110.7 ps); the partition alone 52.9 ps in P16's sign-off against its 60 ps budget (P15 73.7 ps with the same tree) | T15, P16 | open |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.643%; top 1.37% VDD, 1.48% VSS in sign-off (T14 1.19% and 1.46%), estimates; VSS within 0.1 points of the limit | P16, T15 | met, thin |
+| Top router violations | zero | 1 M5 short beside bank 0 after the ECO's reroute (the route itself 0; E4 on T14 0) | T15 | open |
+| Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,395 clock-layer, 0, 0 (T14 1,459) | P16, T15 | open |
+| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P16, T15 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL: E4 20 checks pass, open slack and electrical; E5 SIGNOFF FAIL, 22 checks pass, setup +20.4 ps and electrical met, lvs, routing, drc and parasitics fail on one open net, shift hold open | P16, T14 with E4 and E5 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 23 checks pass, failed crossings (mended since), routing, lvs, electrical, open slack | P16, T15 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -188,41 +194,54 @@ rows whose key has no colon are the project's own checks.
 
 Each sign-off miss has a row in `signoff/pending`.
 
-- The top is not signed off (T14 with ECO E4 and swaps E5). The ECO
-  repairs to a 30 ps margin, but the nets that its own buffers create
-  are timed with no wire, since the resizer holds no estimated
-  parasitics after reading the SPEF, and E4 read -39.0 ps after its
-  route. Setting an estimate source stopped the repair (RSZ-0074), and a
-  repair without buffering on the extracted database stopped with
-  RSZ-0074 or a segmentation fault. RVT-to-LVT swaps on the routed wires
-  then met setup and slew in E5's sign-off, but one net
-  (`net6601`, at the swapped `place6601`) is open in the layout, cause
-  not traced; `flow/sde/eco_vt.tcl` swaps the same way. Hold misses by
-  248.1 ps in shift mode (clk_reg registers into the register file, the
-  register domain clocked 157 ps ahead of the core registers through a
-  test gate shared with the stream domain); T15 gives each mux its own
-  gate. The flat timing reads -10.5 ps of func-mode hold across the
-  copies' boundary (T14's own ECO).
-- T15, the top on P16's views, has a global route with no overflow at
-  -74.0 ps setup (after a final whole route that the stage now runs;
-  T14 -6.5 ps at the same stage) and is not routed.
-- Core clock skew across the hierarchy: 150.5 ps at SS (T14; T11
-  172.8 ps) against 100 ps. The specification's budget (section 11.1) gives the partition
-  60 ps; P16 reads 52.9 ps in sign-off, P15 73.7 ps with the same tree
-  (P14 100.4 ps), so one run does not show that the budget holds. P15's
-  tails were a few branches whose long leaf wires the tree stage
-  underestimates: the tree builder leaves 226 leaf buffers more than
-  6 um from their registers. The top's registers came about 70 ps after
-  the copies' mean in T11.
+- The top is not signed off (T15). Its ECO repairs to a 30 ps margin,
+  but the nets that its own buffers create are timed with no wire, since
+  the resizer holds no estimated parasitics after reading the SPEF, and
+  the reroute of every signal net takes much of it back (T15: +30.1 to
+  -58.8 ps; E4 on T14: -39.0 ps). Setting an estimate source stopped the
+  repair (RSZ-0074), and a repair without buffering on the extracted
+  database stopped with RSZ-0074 or a segmentation fault. The flavour
+  swaps recover most of it on the same wires (T15: -6.0 ps; with launch
+  flops allowed, +1.3 ps by probe). The ECO's reroute also left one M5
+  short beside bank 0 at its last iteration in T15, between a clock
+  trunk whose wires it keeps and a signal net.
+- Shift-mode hold: T15 moved the miss from the register domain into the
+  core (-248.1 ps, T14) to the core into the register domain's
+  synchronizers (-93.0 ps). The shift-mode hold session before the ECO
+  (commit 131973c) is judged by probe only, and T16 is the first run to
+  carry it.
+- Slew at `cmd_word[113]_reg/SI` (376.9 ps at SS in T15): a long scan
+  hop behind an LVT BUFx16f, which the swaps cannot mend.
+- Static drop at the top: VSS reads 1.48% in T15 against 1.5% (VDD
+  1.37%), within 0.1 points of the limit; the grid has not been
+  strengthened where the drop is.
+- Core clock skew across the hierarchy: 130.2 ps at SS and 81.0 ps at FF
+  (T15; T14 150.5 and 110.7 ps) against 100 ps. In T15 the copies'
+  register means lie 713.0 to 744.4 ps and the top's registers' 755.5 ps
+  (719.3 to 810.2 ps). The specification's budget (section 11.1) gives
+  the partition 60 ps; P16 reads 52.9 ps in sign-off, P15 73.7 ps with
+  the same tree (P14 100.4 ps), so one run does not show that the budget
+  holds. T16 carries the fixes for the copies' offset and their pin
+  slew; the top's own registers still spread over about 90 ps (T15
+  routed), with crossbar return-data and bank write-data registers
+  early and grants, register file and frame control late.
+- Flat timing (own check, T15): func hold -7.9 ps at FF inside u_part0
+  and -4.1 ps inside u_part3, the two copies whose clock pins one far
+  leaf buffer drove, where P16 alone passes +4.4 ps; across the copies'
+  boundary hold now passes (+2.3 ps at FF, T14 -10.5 ps at SS).
 - Clock-layer violations: 340 in P16, from the detailed router's jogs on
   M2 to M4 outside the guides, which it does not hold to the clock layer
-  range; 1,459 at the top (T14).
+  range; 1,395 at the top (T15; T14 1,459). On T15's route 1,389 shapes
+  on 905 trunk nets: 553 vias from M5 to M6 and 492 M5 wires (1,455 um,
+  most of them jogs under 10 um), and the rest M2 to M4 pieces; the
+  detailed router takes M5 for short jogs of M6-M7 trunks.
 - `make signoff` has not been run from a clean checkout. The top's
-  stages from floorplan to sign-off took about 3.9 hours in T14 (global
-  route 78 minutes, detailed route 47, ECO 46, sign-off 33 at twelve
-  cores), and T15's first global route ran 110 minutes before it stopped; with synthesis and the partition's stages ahead of the top's
-  tree it would take over five hours by those times, against the six
-  that a release build must fit in.
+  stages took 5 (tree), 121 (global route), 69 (detailed route), 103
+  (ECO), 2 (swaps) and 3 minutes (final and GDS) in T15, and its
+  sign-off 40 minutes at twelve jobs; T16's global route took 29 minutes.
+  With synthesis and the partition's stages ahead of the top's tree it
+  would still take over five hours by those times, against the six that
+  a release build must fit in.
 - The partition is 1.8 times its cell estimate and the top 2.4 times
   (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells
   at 5, 46,021 at 6, 51,469 at 7 at first synthesis). Nothing was padded

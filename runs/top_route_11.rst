@@ -240,4 +240,8 @@ Open
   69 minutes) and can leave violations at iteration 40.
 - The setup that the reroute takes back after the ECO (-58.8 ps here).
 - The slew at ``cmd_word[113]_reg/SI``.
-- VSS drop at 1.48% is within 0.1 points of the 1.5% limit.
+- VSS drop at 1.48% is within 0.1 points of the 1.5% limit. The worst
+  nodes are the column-sum SRAMs' VSS pins, 10.36 mV at (162.781, 20.016)
+  um on ``u_decim.u_colsum_i`` and 9.86 mV on ``u_decim.u_colsum_q``
+  (sign-off's ``ir/VSS.voltage.csv``); next come u_part2 and u_part1
+  (8.70 and 7.14 mV). The worst VDD node is u_part3's (9.60 mV).

@@ -213,8 +213,12 @@ Each sign-off miss has a row in `signoff/pending`.
 - Slew at `cmd_word[113]_reg/SI` (376.9 ps at SS in T15): a long scan
   hop behind an LVT BUFx16f, which the swaps cannot mend.
 - Static drop at the top: VSS reads 1.48% in T15 against 1.5% (VDD
-  1.37%), within 0.1 points of the limit; the grid has not been
-  strengthened where the drop is.
+  1.37%), within 0.1 points of the limit. The worst VSS nodes are the
+  two column-sum SRAMs' pins (10.4 and 9.9 mV at (162.8, 20.0) and
+  (162.8, 28.2) um), which already have M5 pairs every 1.08 um and M6
+  groups of their own; the grid there has not been strengthened further.
+  The SRAMs' currents rest on their locked powers, so these are
+  estimates.
 - Core clock skew across the hierarchy: 130.2 ps at SS and 81.0 ps at FF
   (T15; T14 150.5 and 110.7 ps) against 100 ps. In T15 the copies'
   register means lie 713.0 to 744.4 ps and the top's registers' 755.5 ps

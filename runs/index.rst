@@ -77,6 +77,7 @@ T15    sde         eco       -58.8      -0.44      -0.2      0         1      no
 T15    sde         signoff   -6.0       -0.02      -93.0     0         1      52,107     top_route_11.rst
 T16    sde         cts       +7.6       0          +2.2      not run   not    not read   top_route_12.rst
 T16    sde         grt       -47.1      -0.23      -29.5     0         not    not read   top_route_12.rst
+T16    sde         route     -104.2     -3.50      -40.0     0         0      not read   top_route_12.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -187,4 +188,5 @@ synchronizers) and func hold -0.16 ps at FF: ``top_route_11.rst``. T16
 is the top on P16's views with the copies balanced on their mean latency
 and a buffer on each copy's clock pin; its grt row is after the stage's
 new third repair, and its hold is the func-mode port path to
-``scan_out[9]`` at FF: ``top_route_12.rst``.
+``scan_out[9]`` at FF; its route row is the ECO's start, after the
+shift-mode hold session (204 cells): ``top_route_12.rst``.

@@ -150,6 +150,66 @@ Started at 06:38 after T15's sign-off, at twelve threads beside T15's
 own checks and CI, with the checkout brought to the ECO of commit 131973c
 (shift-mode hold session) and the swap stage of commit c8c58f7, so that
 its ECO, swaps and sign-off follow in one chain. Violations 24,139 /
-5,328 / 4,533 / 812 / 483 / 419 / 303 / 201 / 181 in the first nine
-iterations (T15 24,260 / 5,607 / 4,439 / 627 / 386 / 366 / 347 / 273 /
-190). Not finished when this record was written.
+5,328 / 4,533 / 812 / 483 / 419 / 303 / 201 / 181 ... 3 / 3 / 0: no
+violation after 23 iterations, 58.6 minutes at 25.6 GB (T15 69 minutes,
+31 iterations).
+
+Clock arrivals on the routed wires (probe, OpenROAD with the copies'
+models and the route's SPEF, SS, each copy as its pin plus the 311.5 ps
+mean):
+
+=================  ==========================  ==========================
+Sink               T15 routed                  T16 routed
+=================  ==========================  ==========================
+top registers      758.5 (722.7 to 816.5)      750.4 (711.8 to 811.8)
+top SRAMs          745.6 (710.6 to 766.6)      744.6 (706.4 to 765.5)
+u_part0            733.6                       739.6
+u_part1            716.8                       772.3
+u_part2            721.6                       753.9
+u_part3            700.4                       738.2
+=================  ==========================  ==========================
+
+(T15's copies are its probe figures less 33.1 ps, the difference between
+the 344.6 ps it was read with and the 311.5 ps mean.) The copies now lie
+from 12 ps before to 22 ps after the top's registers' mean, where they
+lay 25 to 58 ps before it. With P16's own spread around each copy's mean
+(21 ps before, 32 ps after, from T15's flat check) the whole spread would
+be about 700 to 812 ps, still above 100 ps: the top's own registers now
+span 100 ps by themselves and set the skew.
+
+ECO
+---
+
+The shift-mode hold session (``flow/sde/eco_shift.tcl``), first run in
+the flow:
+
+::
+
+    timing shift start SS: setup 2072.8 ps, tns 0.0 ps, hold -85.9 ps, hold tns -898.3 ps
+    timing shift start FF: setup 2240.8 ps, tns 0.0 ps, hold -67.3 ps, hold tns -1014.6 ps
+    timing shift repaired SS: setup 2072.8 ps, tns 0.0 ps, hold 12.0 ps, hold tns 0.0 ps
+    timing shift repaired FF: setup 2240.8 ps, tns 0.0 ps, hold 10.0 ps, hold tns 0.0 ps
+    eco shift: 204 cells added or resized
+
+The functional ECO then starts from setup -104.2 ps at SS (T15
+-156.1 ps) and hold -40.0 ps at FF on one endpoint:
+
+::
+
+    timing eco start SS: setup -104.2 ps, tns -3501.2 ps, hold 6.7 ps, hold tns 0.0 ps
+    timing eco start FF: setup 178.1 ps, tns 0.0 ps, hold -40.0 ps, hold tns -40.0 ps
+
+The ECO, the swaps and the sign-off were running when this record was
+written.
+
+Next
+----
+
+- The top's own register spread (100 ps routed): the early crossbar
+  return-data and bank write-data registers and the late grants,
+  register file and frame control, balanced on global-route parasitics
+  or after the route.
+- The setup that the ECO's reroute takes back: its new nets could get a
+  wire load from their pins' spread before the repair is judged.
+- A scripted repair of the ECO route's last violations that reroutes only
+  the nets in them.

@@ -71,7 +71,12 @@ T14). The tree stage now balances the copies on their measured mean and
 puts a BUFx12f beside each copy's clock pin, and the global-route stage
 ends with a third repair on the whole route's wires (T16: -115.1 to
 -47.1 ps, no overflow, 29 minutes against T15's 121). T16's detailed route
-was started at the end of this round and is not recorded.
+ended with no violation in 59 minutes; on its routed wires the copies lie
+from 12 ps before to 22 ps after the top's registers' mean (T15: 25 to
+58 ps before it), and the top's own registers span 100 ps, which now
+sets the skew (probe). Its shift-mode hold session took shift hold from
+-85.9 to +12.0 ps at SS with 204 cells; its ECO, swaps and sign-off were
+running at the end of this round.
 
 The RTL is frozen as of commit 872a189. Coverage of lines and branches is
 100% at both levels and runs in CI. Paths through the SRAMs rest on their

@@ -189,4 +189,5 @@ is the top on P16's views with the copies balanced on their mean latency
 and a buffer on each copy's clock pin; its grt row is after the stage's
 new third repair, and its hold is the func-mode port path to
 ``scan_out[9]`` at FF; its route row is the ECO's start, after the
-shift-mode hold session (204 cells): ``top_route_12.rst``.
+shift-mode hold session (204 cells); its functional ECO stopped in the
+hold repair (RSZ-0060): ``top_route_12.rst``.

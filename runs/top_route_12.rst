@@ -199,8 +199,26 @@ The functional ECO then starts from setup -104.2 ps at SS (T15
     timing eco start SS: setup -104.2 ps, tns -3501.2 ps, hold 6.7 ps, hold tns 0.0 ps
     timing eco start FF: setup 178.1 ps, tns 0.0 ps, hold -40.0 ps, hold tns -40.0 ps
 
-The ECO, the swaps and the sign-off were running when this record was
-written.
+The functional ECO stopped in its hold repair:
+
+::
+
+    [INFO RSZ-0046] Found 2404 endpoints with hold violations.
+        final |       0 |    3046 |            0 |    +0.2% |  -1.878 |  -3.182 | u_xbar.bank_addr[51]_reg/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 3046 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+    Error: eco.tcl, 68 RSZ-0060
+
+The repair counts endpoints below its 10 ps margin. On T15's route the
+ECO found 359, and an OpenSTA probe with the same database, constraints
+and SPEF finds the same 359 at FF. On T16's ``route_shift.odb`` the same
+probe finds 201 at FF and 3 at SS, against the repair's 2,404: the cause
+of the difference was not found in this round. It may lie in what the
+shift-mode session leaves for the next one (its 204 new nets have no
+SPEF, and the nets it split keep parasitics whose pins have moved: 708
+STA-1651 warnings), which T15's ECO did not have. ``route.odb`` and
+``route_shift.odb`` are kept; no T16 ECO, swaps or sign-off exist.
 
 Next
 ----

@@ -75,8 +75,10 @@ ended with no violation in 59 minutes; on its routed wires the copies lie
 from 12 ps before to 22 ps after the top's registers' mean (T15: 25 to
 58 ps before it), and the top's own registers span 100 ps, which now
 sets the skew (probe). Its shift-mode hold session took shift hold from
--85.9 to +12.0 ps at SS with 204 cells; its ECO, swaps and sign-off were
-running at the end of this round.
+-85.9 to +12.0 ps at SS with 204 cells; the functional ECO after it then
+stopped in its hold repair (RSZ-0060, maximum buffer count, 2,404
+endpoints under its 10 ps margin where a probe on the same database
+finds 201), cause not found, so T16 has no ECO or sign-off.
 
 The RTL is frozen as of commit 872a189. Coverage of lines and branches is
 100% at both levels and runs in CI. Paths through the SRAMs rest on their
@@ -213,8 +215,11 @@ Each sign-off miss has a row in `signoff/pending`.
 - Shift-mode hold: T15 moved the miss from the register domain into the
   core (-248.1 ps, T14) to the core into the register domain's
   synchronizers (-93.0 ps). The shift-mode hold session before the ECO
-  (commit 131973c) is judged by probe only, and T16 is the first run to
-  carry it.
+  (commit 131973c) worked in T16 (-85.9 to +12.0 ps at SS), but the
+  functional ECO after it stopped with RSZ-0060 in its hold repair, which
+  counted 2,404 endpoints under its margin where OpenSTA on the same
+  database counts 201; until that is understood the ECO stage as
+  committed does not complete on T16.
 - Slew at `cmd_word[113]_reg/SI` (376.9 ps at SS in T15): a long scan
   hop behind an LVT BUFx16f, which the swaps cannot mend.
 - Static drop at the top: VSS reads 1.48% in T15 against 1.5% (VDD

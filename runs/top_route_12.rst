@@ -213,12 +213,17 @@ The functional ECO stopped in its hold repair:
 The repair counts endpoints below its 10 ps margin. On T15's route the
 ECO found 359, and an OpenSTA probe with the same database, constraints
 and SPEF finds the same 359 at FF. On T16's ``route_shift.odb`` the same
-probe finds 201 at FF and 3 at SS, against the repair's 2,404: the cause
-of the difference was not found in this round. It may lie in what the
-shift-mode session leaves for the next one (its 204 new nets have no
-SPEF, and the nets it split keep parasitics whose pins have moved: 708
-STA-1651 warnings), which T15's ECO did not have. ``route.odb`` and
-``route_shift.odb`` are kept; no T16 ECO, swaps or sign-off exist.
+probe finds 201 at FF and 3 at SS, against the repair's 2,404. The same hold
+repair (``repair_hold 10 5``) run directly after reading the SPEF, in a
+session of its own, finds 203 endpoints on ``route_shift.odb`` and 228
+on ``route.odb`` and completes with 218 and 106 buffers, hold +10.0 ps
+at FF (probes). So the shift-mode session's leftovers are not the cause;
+what differs is the ECO's steps before its repair: the whole global
+route, its incremental start and the marking of clock trunk nets, which
+on T16 include the four new copy pin nets (``clock layers: 891 trunk
+nets ... 4 also drive register clock pins``). Not traced further in this
+round. ``route.odb`` and ``route_shift.odb`` are kept; no T16 ECO, swaps
+or sign-off exist.
 
 Next
 ----

@@ -217,13 +217,20 @@ probe finds 201 at FF and 3 at SS, against the repair's 2,404. The same hold
 repair (``repair_hold 10 5``) run directly after reading the SPEF, in a
 session of its own, finds 203 endpoints on ``route_shift.odb`` and 228
 on ``route.odb`` and completes with 218 and 106 buffers, hold +10.0 ps
-at FF (probes). So the shift-mode session's leftovers are not the cause;
-what differs is the ECO's steps before its repair: the whole global
-route, its incremental start and the marking of clock trunk nets, which
-on T16 include the four new copy pin nets (``clock layers: 891 trunk
-nets ... 4 also drive register clock pins``). Not traced further in this
-round. ``route.odb`` and ``route_shift.odb`` are kept; no T16 ECO, swaps
-or sign-off exist.
+at FF (probes). The ECO's own script cut after its hold repair and run
+on ``route_shift.odb`` reproduces the 2,404 and the stop; without the
+marking of clock trunk nets it still does; without the whole global route
+and the incremental start that precede the repair it finds 203 endpoints
+and completes with 218 buffers (probes, four to eight threads). T15's ECO
+ran the same global routes and matched the probe at 359, so the global
+route changes the repair's timing only on a database with nets that the
+route's SPEF does not describe: the 204 nets the shift-mode session added
+and the nets it split (708 STA-1651 warnings). Which parasitics the
+repair then uses for them, or for the rest, was not traced. A way out is
+to run the shift-mode repair after the functional ECO's repair, or to
+start the incremental route before it; neither was tried.
+``route.odb`` and ``route_shift.odb`` are kept; no T16 ECO, swaps or
+sign-off exist.
 
 Next
 ----

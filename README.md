@@ -78,8 +78,10 @@ sets the skew (probe). Its shift-mode hold session took shift hold from
 -85.9 to +12.0 ps at SS with 204 cells; the functional ECO after it then
 stopped in its hold repair (RSZ-0060, maximum buffer count, 2,404
 endpoints under its 10 ps margin, where the same repair run directly on
-the same database finds 203 and completes), cause not traced beyond the
-ECO's steps before its repair, so T16 has no ECO or sign-off.
+the same database finds 203 and completes). Probes tie it to the ECO's
+whole global route before its repair on a database with the shift
+session's nets, which the route's SPEF does not describe; T16 has no ECO
+or sign-off.
 
 The RTL is frozen as of commit 872a189. Coverage of lines and branches is
 100% at both levels and runs in CI. Paths through the SRAMs rest on their

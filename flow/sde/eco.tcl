@@ -33,21 +33,6 @@ read_spef -corner slow $::build/route.spef
 read_spef -corner fast $::build/route.spef
 corner_figures "eco start"
 
-# GLOBAL ROUTE
-# Layers and adjustments of the global-route stage. The global route of the
-# whole database gives every net a route and the incremental route its
-# usage.
-set ::signal_layers M2-M7
-set ::clock_trunk_layers M6-M7
-set_clock_trunk_layers M6
-mark_clock_trunk_nets
-set_global_routing_layer_adjustment M2 0.10
-set_global_routing_layer_adjustment M3 0.0
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5-M7 0.0
-global_route -congestion_iterations 50 -allow_congestion
-global_route -start_incremental
-
 # REPAIR
 # Slew first, with test_mode and scan_in freed as in the global-route stage;
 # then hold at FF with the hold buffers and a 10 ps margin (the stage's
@@ -78,7 +63,26 @@ if {![llength $changed]} {
 }
 
 legalize_only $changed
-global_route -end_incremental -allow_congestion
+
+# GLOBAL ROUTE
+# Layers and adjustments of the global-route stage. The global route of the
+# whole database, after the repair and its legalization, gives every net a
+# route and the incremental route below its usage. It comes after the
+# repair: on T16's database, whose shift-mode hold cells have no wires in
+# the route's SPEF, the repair after this global route found 2,404 hold
+# endpoints under the 10 ps margin and stopped at the buffer limit
+# (RSZ-0060), where the same repair before it found 203 and completed
+# with 218 buffers (probes on T16's route_shift database).
+set ::signal_layers M2-M7
+set ::clock_trunk_layers M6-M7
+set_clock_trunk_layers M6
+mark_clock_trunk_nets
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M3 0.0
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5-M7 0.0
+global_route -congestion_iterations 50 -allow_congestion
+
 
 # SLEW AFTER LEGALIZATION
 # The moved cells' nets are routed globally again, and slew is repaired on
@@ -101,12 +105,13 @@ global_connect
 keep_guides_of_unrouted_nets
 
 # DETAILED ROUTE
-# The layers of the route stage (flow/sde/route.tcl).
+# The layers of the route stage (flow/sde/route.tcl). Up to 64 iterations:
+# T15's ECO route stopped at the former limit of 40 with one M5 short left.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set strips [block_edge_drops]
 detailed_route \
   -output_drc $::build/eco_drc.rpt \
-  -droute_end_iter 40 \
+  -droute_end_iter 64 \
   -drc_report_iter_step 4 \
   -verbose 1
 puts "eco: [detailed_route_num_drvs] router violations left"

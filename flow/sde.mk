@@ -152,15 +152,26 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) $(TOP_PART_ENV) openroad -threads $(TOP_ROUTE_THREADS) -no_init -no_splash -exit \
 	  -log $(@D)/eco.log flow/sde/eco.tcl
 
+# REPAIR OF THE ECO ROUTE'S LAST MARKERS
+# The signal nets named in the ECO route's final marker report are routed
+# again among the other nets' wires (flow/sde/eco_fix.tcl); with no marker
+# the database passes through. Twelve threads, as the route.
+$(TOP_BUILD)/eco_fix.stamp: $(TOP_BUILD)/eco.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/eco.stamp flow/sde/eco_fix.tcl flow/sde/edges.tcl flow/common/eco.tcl flow/common/trunks.tcl $(COMMON_TCL))
+
+$(TOP_BUILD)/eco_fix.odb: $(TOP_BUILD)/eco_fix.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) openroad -threads $(TOP_ROUTE_THREADS) -no_init -no_splash -exit \
+	  -log $(@D)/eco_fix.log flow/sde/eco_fix.tcl
+
 # FLAVOUR SWAPS
-# The ECO's result is extracted in a session of its own, and cells on the
-# worst setup paths go from RVT to LVT on those wires, with no new
-# placement or routing (flow/sde/eco_vt.tcl).
-$(TOP_BUILD)/eco_vt.stamp: $(TOP_BUILD)/eco.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/eco.stamp $(TOP_PART_LIBS) flow/sde/eco_vt.tcl flow/common/pins.tcl flow/sde/extract.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+# The repaired ECO's result is extracted in a session of its own, and
+# cells on the worst setup paths go from RVT to LVT on those wires, with
+# no new placement or routing (flow/sde/eco_vt.tcl).
+$(TOP_BUILD)/eco_vt.stamp: $(TOP_BUILD)/eco_fix.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/eco_fix.stamp $(TOP_PART_LIBS) flow/sde/eco_vt.tcl flow/common/pins.tcl flow/sde/extract.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
 
 $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco_vt.stamp
-	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) STAGE=eco $(OPENROAD) -log $(@D)/extract_eco.log flow/sde/extract.tcl
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) STAGE=eco_fix $(OPENROAD) -log $(@D)/extract_eco_fix.log flow/sde/extract.tcl
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/eco_vt.log flow/sde/eco_vt.tcl
 
 # FILL, VIEWS AND PARASITICS
@@ -192,11 +203,12 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
 	! grep -q ERROR $(@D)/gds.log
 
-.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) eco-$(TOP) eco-vt-$(TOP) final-$(TOP)
+.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) eco-$(TOP) eco-fix-$(TOP) eco-vt-$(TOP) final-$(TOP)
 cts-$(TOP): $(TOP_BUILD)/cts.odb
 grt-$(TOP): $(TOP_BUILD)/grt.odb
 route-$(TOP): $(TOP_BUILD)/route.odb
 eco-$(TOP): $(TOP_BUILD)/eco.odb
+eco-fix-$(TOP): $(TOP_BUILD)/eco_fix.odb
 eco-vt-$(TOP): $(TOP_BUILD)/eco_vt.odb
 final-$(TOP): $(TOP_BUILD)/final.gds
 

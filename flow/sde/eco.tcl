@@ -105,13 +105,16 @@ global_connect
 keep_guides_of_unrouted_nets
 
 # DETAILED ROUTE
-# The layers of the route stage (flow/sde/route.tcl). Up to 64 iterations:
-# T15's ECO route stopped at the former limit of 40 with one M5 short left.
+# The layers of the route stage (flow/sde/route.tcl). The route ends after
+# 40 iterations: T16's ECO route held 2 shorts from iteration 24 to 40,
+# and its iteration 40 alone ran for more than 8 minutes (T10's
+# stubborn-tiles iterations after 40 over 20 minutes each). Markers left
+# are repaired net by net in the next stage (flow/sde/eco_fix.tcl).
 set_routing_layers -signal M2-M7 -clock M4-M7
 set strips [block_edge_drops]
 detailed_route \
   -output_drc $::build/eco_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter 40 \
   -drc_report_iter_step 4 \
   -verbose 1
 puts "eco: [detailed_route_num_drvs] router violations left"

@@ -15,14 +15,15 @@ set_thread_count $::env(THREADS)
 # two of them went from BUFx5 to BUFx4f, whose output pin starts 54 nm
 # further in: one routed via then missed its pin and LVS found the net
 # open. This stage changes only the flavour, and checks that the two
-# masters' pin shapes are the same before it swaps.
-load_stage eco {SS FF}
+# masters' pin shapes are the same before it swaps. It starts from the
+# ECO's route with its last markers repaired (flow/sde/eco_fix.tcl).
+load_stage eco_fix {SS FF}
 read_liberty -corner slow $::env(PART_LIB_SS)
 read_liberty -corner fast $::env(PART_LIB_FF)
 set ::clock_tree_built 1
 read_sdc $::flow/sdc/sde.func.sdc
-read_spef -corner slow $::build/eco.spef
-read_spef -corner fast $::build/eco.spef
+read_spef -corner slow $::build/eco_fix.spef
+read_spef -corner fast $::build/eco_fix.spef
 corner_figures "swaps start"
 
 proc path_slack_ps {path_end} {

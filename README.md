@@ -159,11 +159,14 @@ every signal net again and keeps the clock's wires, and a round with
 nothing to change does not route); fill and the views follow it. The
 second round took 14 minutes and 22 GB at fourteen threads in P16 and
 does not fit beside the top's detailed route. `make eco-sde` runs the
-top's ECO on its routed database at twelve threads: slew, hold and setup
-repair on a SPEF extracted in a session of its own, slew again after
-legalization, then every signal net routed again with the clock's wires
-kept (46 minutes and 30.5 GB in T14; E4 took 63 minutes and 27.0 GB at
-eight threads). `make eco-vt-sde` then extracts the ECO's result and
+top's ECO on its routed database at twelve threads: shift-mode hold
+repair in a session with the shift constraints, then slew, hold and setup
+repair on a SPEF extracted in a session of its own, a whole global route,
+slew again after legalization, then every signal net routed again with
+the clock's wires kept (46 minutes and 30.5 GB in T14; E4 took 63 minutes
+and 27.0 GB at eight threads). `make eco-fix-sde` routes again only the
+signal nets named in the ECO route's last markers, among the wires of
+every other net (`flow/sde/eco_fix.tcl`). `make eco-vt-sde` then extracts that result and
 swaps cells on the worst setup paths from RVT to LVT on those wires,
 which needs no new placement or route (`flow/sde/eco_vt.tcl`); fill and
 GDS follow it.

@@ -229,17 +229,63 @@ and the nets it split (708 STA-1651 warnings). Which parasitics the
 repair then uses for them, or for the rest, was not traced. A way out is
 to run the shift-mode repair after the functional ECO's repair, or to
 start the incremental route before it; neither was tried.
-``route.odb`` and ``route_shift.odb`` are kept; no T16 ECO, swaps or
-sign-off exist.
+``route.odb`` and ``route_shift.odb`` were kept for the second attempt.
 
-Next
-----
+ECO, second attempt (commits 419c699 and a8bde4f)
+-------------------------------------------------
 
-- The top's own register spread (100 ps routed): the early crossbar
-  return-data and bank write-data registers and the late grants,
-  register file and frame control, balanced on global-route parasitics
-  or after the route.
-- The setup that the ECO's reroute takes back: its new nets could get a
-  wire load from their pins' spread before the repair is judged.
-- A scripted repair of the ECO route's last violations that reroutes only
-  the nets in them.
+The ECO now repairs on the SPEF first and runs its whole global route
+after the repair and its legalization. Run in the second checkout with
+``make final-sde`` (shift session, ECO, marker repair, swaps, fill and
+GDS), twelve threads for the ECO and the marker repair:
+
+::
+
+    [INFO RSZ-0046] Found 203 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 218 hold buffers.
+    [INFO RSZ-0094] Found 265 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 508 instances: 186 up, 0 up match, 0 down, 322 VT
+    timing eco repaired SS: setup 30.2 ps, tns 0.0 ps, hold 10.1 ps, hold tns 0.0 ps
+    timing eco repaired FF: setup 198.6 ps, tns 0.0 ps, hold 10.0 ps, hold tns 0.0 ps
+    timing eco legalized SS: setup 95.3 ps, tns 0.0 ps, hold -58.6 ps, hold tns -15282.4 ps
+    timing eco legalized FF: setup 332.5 ps, tns 0.0 ps, hold -46.6 ps, hold tns -17816.9 ps
+    eco: 646 cells new, moved or resized, 51451 nets to route again
+
+The figures after the whole global route ("legalized") no longer
+describe the routed wires: from there on the timer takes every net's
+parasitics from the global route, the clock's included, which is also
+why the first attempt's repair, placed after that route, counted 2,404
+hold endpoints. T15's figures after the same route matched its SPEF;
+why T16's do not was not traced.
+
+The ECO's detailed route went from 26,470 markers to 2 by iteration 24
+and held 2 shorts to iteration 40 (103 minutes for the whole ECO, 27.9
+GB). A first run with 64 iterations allowed was stopped by hand during
+its iteration 40, which had run over 8 minutes, and the limit went back
+to 40. The two shorts lie beside bank 0's pins, where T15's one short
+lay too:
+
+::
+
+    violation type: Short
+        srcs: net:u_xbar.u_bank2.rdata\[58\] net:clknet_2_0_1_clk_core_regs
+        bbox = (173.7360, 34.3570) - (173.7540, 34.4570) on Layer M3
+    violation type: Short
+        srcs: net:u_xbar.u_bank0.rdata\[30\] net:net9484
+        bbox = (174.8640, 34.3570) - (174.8880, 34.5470) on Layer M5
+
+The new stage ``eco_fix`` (``flow/sde/eco_fix.tcl``) destroyed the
+wires of the three signal nets, gave them alone guides from a global
+route and routed them among every other net's wires: 91, 3, 1 and 0
+markers in four iterations, 19 minutes and 25.9 GB at twelve threads.
+Its first iteration still walks the whole die.
+
+The swaps then took setup from -82.3 ps to -29.7 ps at SS with 28 cells
+(T15: -58.8 to -6.0 ps with 19), and stopped where no swap gains on
+``u_xbar.return_data[482]_reg/D``. The ECO's reroute took back 112.5 ps
+of its repaired +30.2 ps (T15 88.9 ps). Hold is +10.0 ps at SS and
++5.7 ps at FF; one pin stays over the slew limit.
+
+Sign-off and own checks
+-----------------------
+

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/kit.tcl
+source $::flow/common/rules.tcl
 source $::flow/sde/timing.tcl
 source $::flow/common/eco.tcl
 source $::flow/common/hold.tcl
@@ -24,6 +25,9 @@ read_liberty -corner slow $::env(PART_LIB_SS)
 read_liberty -corner fast $::env(PART_LIB_FF)
 set ::clock_tree_built 1
 read_sdc $::flow/sdc/sde.shift.sdc
+# Padding as in the ECO: T16's session legalized its hold buffers without
+# it and left 20 flops abutting them (rule report).
+set_cell_padding
 read_spef -corner slow $::build/route.spef
 read_spef -corner fast $::build/route.spef
 corner_figures "shift start"

@@ -78,6 +78,9 @@ T15    sde         signoff   -6.0       -0.02      -93.0     0         1      52
 T16    sde         cts       +7.6       0          +2.2      not run   not    not read   top_route_12.rst
 T16    sde         grt       -47.1      -0.23      -29.5     0         not    not read   top_route_12.rst
 T16    sde         route     -104.2     -3.50      -40.0     0         0      not read   top_route_12.rst
+T16    sde         eco       not read   not read   not read  0         2      not read   top_route_12.rst
+T16    sde         eco_fix   -82.3      -0.89      +5.7      0         0      not read   top_route_12.rst
+T16    sde         signoff   -29.7      -0.46      -0.2      0         0      52,229     top_route_12.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -189,5 +192,9 @@ is the top on P16's views with the copies balanced on their mean latency
 and a buffer on each copy's clock pin; its grt row is after the stage's
 new third repair, and its hold is the func-mode port path to
 ``scan_out[9]`` at FF; its route row is the ECO's start, after the
-shift-mode hold session (204 cells); its functional ECO stopped in the
-hold repair (RSZ-0060): ``top_route_12.rst``.
+shift-mode hold session (204 cells); its first functional ECO stopped in
+the hold repair (RSZ-0060), and the second, which repairs before its
+whole global route, left 2 shorts that the new marker repair stage
+removed; the eco_fix row is on that stage's extraction before the
+flavour swaps (28 cells), and the sign-off row has shift-mode hold at SS
+in the hold column (func hold met): ``top_route_12.rst``.

@@ -289,3 +289,67 @@ of its repaired +30.2 ps (T15 88.9 ps). Hold is +10.0 ps at SS and
 Sign-off and own checks
 -----------------------
 
+``signoff run signoff/sde.toml --record -j 11`` in the second checkout
+(47 minutes, beside the own checks):
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst _53148_/A2 0.3581 ns (at most 0.32)
+    OPEN  slack        36 of 39 items passed
+        fail setup/func/SS: -0.029695 ns (at least 0), u_xbar.field_bank[102]_reg/QN to u_xbar.return_data[482]_reg/D; 24 of 21070 endpoints miss
+        fail hold/shift/SS: -0.000206 ns (at least 0), core_rdata[1]_reg/QN to port_rdata[1]_reg/D; 1 of 21076 endpoints miss
+        fail hold/shift/FF: -8.2e-05 ns (at least 0), scan_in[8] to u_xbar.rdata[13]_reg/SI; 1 of 21076 endpoints miss
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF FAIL sde (not signed off): 26 passed; failed: electrical; open: slack
+
+IR drop 1.37% on VDD (9.6 mV at u_part3) and 1.48% on VSS (10.4 mV at
+the column-sum SRAM's pins), power 210.99 mW; both rest on the SRAMs'
+locked powers and are estimates. In the flat check the worst setup path
+launches at 807.7 ps and captures at 696.2 ps, so the capture flop
+clocks 111.5 ps ahead of the launch flop.
+
+=========================  =============  =============
+Figure                     T15            T16
+=========================  =============  =============
+Setup at SS, sign-off      -6.0 ps        -29.7 ps
+Func hold at FF            -0.16 ps       met (+5.7 ps)
+Shift hold at SS           -93.0 ps       -0.21 ps
+Router violations          1 short        0
+LVS                        fail           pass
+Pins over 320 ps slew      2              1
+Skew at SS / FF (own)      130.2 / 81.0   113.2 / 62.9 ps
+Flat func hold at FF       -7.9 ps        -0.5 ps
+Clock-layer rules          1,395          1,265
+Padding rules              0              20
+IR VDD / VSS               1.37 / 1.48%   1.37 / 1.48%
+=========================  =============  =============
+
+Own checks on T16's final database (``make`` in the second checkout):
+skew 113.2 ps at SS (FAIL, limit 100 ps) and 62.9 ps at FF (pass); the
+copies' register means lie 729.3 to 762.5 ps and the top's registers
+713.9 to 809.5 ps. Targets pass (SLVT 0%, channels 10.080 and 10.008 um).
+The rule report has 1,265 clock-layer and 20 padding violations: the 20
+are flops abutting hold buffers (HB2xp67, names hold16568 to hold16626)
+that the shift-mode session legalized without the cell padding, which it
+now sets (commit 2713512, not yet run). Flat timing: func setup -29.7 ps
+at SS, func hold -0.5 ps at FF across the boundary (u_part3's
+``xb_wdata[98]_reg`` at 392.4 ps into the crossbar's
+``prior_wdata[476]_reg`` at 475.4 ps), shift hold -0.2 ps at SS.
+
+Next
+----
+
+- Setup: the ECO's reroute takes back more than its 30 ps margin (T16
+  112.5 ps, T15 88.9 ps) and the worst paths are crossbar return paths
+  that the tree clocks 111.5 ps early at capture. The top's own register
+  spread (713.9 to 809.5 ps) is the lever for both setup and skew.
+- Shift hold: the shift-mode session's margin of 10 ps at FF and 12 ps
+  at SS was taken back by the ECO's reroute to -0.2 ps; a shift-mode
+  hold check after the swaps, in the swap stage, would close it without
+  a route.
+- The one slew pin needs a driver change with a route; the marker repair
+  stage can route the touched nets alone.

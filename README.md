@@ -7,16 +7,19 @@ runs two to six passes of S(k+1) = K * (M - S(k)) with a rank-two separable
 ISP can subtract it. The design is closed on ASAP7 at 1.1 GHz as four copies
 of one hardened partition `sde_part` under a top `sde`.
 
-<img src="runs/sde_final.png" width="520" alt="Routed top T15 after its ECO and flavour swaps: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
+<img src="runs/sde_final.png" width="520" alt="Routed top T16 after its ECO, marker repair and flavour swaps: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
 
-The picture is the routed top of run T15 after its ECO and flavour swaps, on the partition of run P16.
+The picture is the routed top of run T16 after its ECO, marker repair and flavour swaps, on the partition of run P16.
 
 ## Status
 
-The partition is signed off (run P16) and the top is not (run T15, SIGNOFF
-FAIL with 23 checks passing). The figures below come from the commit that
-adds T15's sign-off to `runs/top_route_11.rst` (top, run T15; partition,
-run P16 in `runs/part_route_6.rst`) and from the runs each row names.
+The partition is signed off (run P16) and the top is not (run T16, SIGNOFF
+FAIL with 26 checks passing: setup -29.7 ps at SS, shift hold -0.21 ps
+at SS, one pin over the slew limit). The figures below come from the
+commit that adds T16's sign-off to `runs/top_route_12.rst` (top, run T16;
+partition, run P16 in `runs/part_route_6.rst`) and from the runs each row
+names. T16 was built with the flow of commit a8bde4f; commit 2713512,
+which sets the cell padding in the shift-mode hold session, has not run.
 
 Partition, run P16 (`runs/part_route_6.rst`): the tree stage balances
 the clock gates' branches with pad buffers (since P15), the ECO keeps
@@ -30,58 +33,34 @@ locked powers). Its padded utilization is 55.8% by the own script
 (P15 56.3%), inside the band, with 1,441 hold instances (P15 2,498). Its
 rule report has 340 clock-layer violations.
 
-Top, run T15 (`runs/top_route_11.rst`), on P16's views, built in a
-second checkout: each test clock mux has its own gate and each of the
-stream and register domains hangs 130 ps after the core registers'
-mean. The detailed route ended with no violation (69 minutes); the ECO
-(`make eco-sde`) repaired setup to +30.1 ps on the routed wires, and
-its reroute of every signal net took it back to -58.8 ps and left one
-M5 short beside bank 0 at iteration 40 (103 minutes); the flavour swaps
-(`make eco-vt-sde`, 19 cells from RVT to LVT, same pins) brought setup
-to -6.0 ps. `signoff run signoff/sde.toml --record` ends SIGNOFF FAIL
-with 23 checks passing (gatesim 16 of 16, drc, ir, power, clocks,
-constrained and equiv among them). Open: slack (setup -6.0 ps at SS on
-4 endpoints, func hold -0.16 ps at FF on 1, and shift hold -93.0 ps at
-SS on 36 endpoints, now from core registers into the register domain's
-synchronizers, the other direction from T14's -248.1 ps); routing and
-lvs (the one short); electrical (two pins over 320 ps of slew at SS);
-crossings (chain 9 now ends at `hold_addr[8]_reg`, which the scan-output
-entry did not name; mended and passing alone on T15's netlist). The
-open net of probe E5 is explained: its hand-made list changed two
-buffers from BUFx5 to BUFx4f, whose output pin starts 54 nm further in;
-the flow's swap stage changes only the flavour and now checks that both
-masters' pins match (`flow/common/pins.tcl`, with a CI step over all
-212 RVT/LVT pairs and a planted pair that must fail).
+Top, run T16 (`runs/top_route_12.rst`), on P16's views: the tree
+balances the copies on their measured mean latency (311.5 ps) and puts a
+BUFx12f beside each copy's clock pin, and the global-route stage ends with
+a third repair on the whole route's wires (-47.1 ps, no overflow, 29
+minutes). The detailed route ended with no violation (59 minutes). The
+shift-mode hold session took shift hold from -85.9 to +12.0 ps at SS
+(204 cells). The ECO now repairs before its whole global route (its
+first T16 attempt, with the route before the repair, timed hold on the
+global route's estimates and stopped with RSZ-0060): +30.2 ps setup at
+SS and +10.0 ps hold at FF on the routed wires; its reroute of every
+signal net took setup to -82.3 ps and left 2 shorts beside bank 0 (103
+minutes). The new marker repair stage routed the three signal nets of
+those shorts again among every other net's wires (19 minutes, 0 left),
+and 28 RVT-to-LVT swaps brought setup to -29.7 ps.
+`signoff run signoff/sde.toml --record` ends SIGNOFF FAIL with 26 checks
+passing (routing, lvs, drc, gatesim 16 of 16, crossings, ir, power,
+clocks and equiv among them). Open: slack (setup -29.7 ps at SS on 24
+crossbar return endpoints whose capture flop clocks 111.5 ps ahead of
+its launch flop; shift hold -0.21 ps at SS and -0.08 ps at FF, one
+endpoint each; func hold met) and electrical (one pin, 358.1 ps of slew
+at SS). Own checks on T16: skew 113.2 ps at SS and 62.9 ps at FF (T15
+130.2 and 81.0 ps), flat func hold -0.5 ps at FF across the copies'
+boundary (T15 -7.9 ps inside u_part0), 1,265 clock-layer and 20 padding
+violations in the rule report.
 
-Flow changes after T15, judged on T15's databases by probes and not yet
-signed off: shift-mode hold is repaired on the routed wires in a session
-of its own before the functional ECO (`flow/sde/eco_shift.tcl`: -95.4 to
-+22.4 ps at SS with 186 hold buffers); the swap stage may swap a path's
-launch flop, swaps the driver of a pin over the slew limit to LVT and the
-cells of a hold path below 3 ps to RVT (T15's ECO result: setup +1.3 ps,
-hold +3.1 ps, one slew pin left).
-
-Top, run T16 (`runs/top_route_12.rst`): the skew across the hierarchy
-(130.2 ps at SS on T15, 150.5 ps on T14) has two causes found on T14 and
-T15: the tree balanced each copy on its model's latest register (341.9 ps
-for P16) where the copies' mean is 311.5 ps, so their registers came
-about 35 ps ahead of the top's; and one leaf buffer drove two copies'
-clock pins from up to 137 um away (255.6 ps of slew at a copy's pin on
-T14). The tree stage now balances the copies on their measured mean and
-puts a BUFx12f beside each copy's clock pin, and the global-route stage
-ends with a third repair on the whole route's wires (T16: -115.1 to
--47.1 ps, no overflow, 29 minutes against T15's 121). T16's detailed route
-ended with no violation in 59 minutes; on its routed wires the copies lie
-from 12 ps before to 22 ps after the top's registers' mean (T15: 25 to
-58 ps before it), and the top's own registers span 100 ps, which now
-sets the skew (probe). Its shift-mode hold session took shift hold from
--85.9 to +12.0 ps at SS with 204 cells; the functional ECO after it then
-stopped in its hold repair (RSZ-0060, maximum buffer count, 2,404
-endpoints under its 10 ps margin, where the same repair run directly on
-the same database finds 203 and completes). Probes tie it to the ECO's
-whole global route before its repair on a database with the shift
-session's nets, which the route's SPEF does not describe; T16 has no ECO
-or sign-off.
+Top, run T15 (`runs/top_route_11.rst`), the run before: SIGNOFF FAIL with
+23 checks passing, setup -6.0 ps at SS after 19 swaps, shift hold -93.0
+ps at SS, one M5 short beside bank 0 (routing and lvs), two slew pins.
 
 The RTL is frozen as of commit 872a189. Coverage of lines and branches is
 100% at both levels and runs in CI. Paths through the SRAMs rest on their
@@ -95,25 +74,25 @@ sign-off report is under `build/signoff/LEVEL/` after
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P16 | met |
 | Partition hold at FF | >= 0 | +4.4 ps in sign-off | P16 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | -6.0 ps in sign-off on 4 endpoints after 19 RVT-to-LVT swaps (-58.8 ps after the ECO's reroute); +1.3 ps by probe with launch flops swapped too, not signed off; T14 with E4 and E5 met it in sign-off with a hand-made list that opened one net | T15 | open |
-| Top hold at FF | >= 0 | func mode -0.16 ps at FF on 1 endpoint in sign-off; shift mode -93.0 ps at SS on 36 endpoints (T14 -248.1 ps, T11 -787.5 ps); +3.1 ps func and +22.4 ps shift by probes on T15, not signed off | T15 | open |
+| Top setup at SS | WNS >= 0 at 909 ps | -29.7 ps in sign-off on 24 endpoints after 28 RVT-to-LVT swaps (-82.3 ps after the ECO's reroute, +30.2 ps repaired before it); T15 -6.0 ps; T14 with E4 and E5 met it in sign-off with a hand-made list that opened one net | T16 | open |
+| Top hold at FF | >= 0 | func mode met in sign-off (+5.7 ps at FF); shift mode -0.21 ps at SS and -0.08 ps at FF, one endpoint each (T15 -93.0 ps, T14 -248.1 ps, T11 -787.5 ps) | T16 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54%, band 52 to 56% | 55.8% routed (P15 56.3%) | P16 | met |
 | Partition die area | <= 20,543 um2 | 20,542.6 um2 | P16 | met |
-| Top die area (bounding box) | <= 166,961 um2 | 166,960 um2 | T15 | met |
+| Top die area (bounding box) | <= 166,961 um2 | 166,960 um2 | T16 | met |
 | Partition size | about 26,000 cells | 46,698 synthesized | P14 | far above the estimate |
 | Top size | about 18,000 cells, 36,000 ceiling | 42,869 synthesized | T14 | above the ceiling |
-| SLVT share | <= 35% per level | 0% at both levels, routed (top 13,762 LVT of 52,107 cells) | P16, T15 | met |
-| Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T15 | met |
-| Core clock skew across levels | <= 100 ps | 130.2 ps at SS, 81.0 ps at FF (own check, T15 on P16's copies; T14 150.5 and 110.7 ps); the partition alone 52.9 ps in P16's sign-off against its 60 ps budget (P15 73.7 ps with the same tree) | T15, P16 | open |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.643%; top 1.37% VDD, 1.48% VSS in sign-off (T14 1.19% and 1.46%), estimates; VSS within 0.1 points of the limit | P16, T15 | met, thin |
-| Top router violations | zero | 1 M5 short beside bank 0 after the ECO's reroute (the route itself 0; E4 on T14 0) | T15 | open |
-| Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,395 clock-layer, 0, 0 (T14 1,459) | P16, T15 | open |
+| SLVT share | <= 35% per level | 0% at both levels, routed (top 13,832 LVT of 52,229 cells) | P16, T16 | met |
+| Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T16 | met |
+| Core clock skew across levels | <= 100 ps | 113.2 ps at SS, 62.9 ps at FF (own check, T16 on P16's copies; T15 130.2 and 81.0 ps); the top's own registers span 713.9 to 809.5 ps at SS; the partition alone 52.9 ps in P16's sign-off against its 60 ps budget | T16, P16 | open |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.643%; top 1.37% VDD, 1.48% VSS in sign-off (T15 the same), estimates; VSS within 0.1 points of the limit | P16, T16 | met, thin |
+| Top router violations | zero | 0 in sign-off after the marker repair stage (the ECO's reroute left 2 shorts; T15 1) | T16 | met |
+| Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,265 clock-layer, 20 padding (hold buffers of the shift-mode session, fixed in the flow, not yet run), 0 reserved-track (T15 1,395, 0, 0) | P16, T16 | open |
 | Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P16, T15 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 23 checks pass, failed crossings (mended since), routing, lvs, electrical, open slack | P16, T15 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 26 checks pass, failed electrical (one slew pin), open slack | P16, T16 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -207,58 +186,54 @@ rows whose key has no colon are the project's own checks.
 
 Each sign-off miss has a row in `signoff/pending`.
 
-- The top is not signed off (T15). Its ECO repairs to a 30 ps margin,
+- The top is not signed off (T16). Its ECO repairs to a 30 ps margin,
   but the nets that its own buffers create are timed with no wire, since
   the resizer holds no estimated parasitics after reading the SPEF, and
-  the reroute of every signal net takes much of it back (T15: +30.1 to
-  -58.8 ps; E4 on T14: -39.0 ps). Setting an estimate source stopped the
-  repair (RSZ-0074), and a repair without buffering on the extracted
-  database stopped with RSZ-0074 or a segmentation fault. The flavour
-  swaps recover most of it on the same wires (T15: -6.0 ps; with launch
-  flops allowed, +1.3 ps by probe). The ECO's reroute also left one M5
-  short beside bank 0 at its last iteration in T15, between a clock
-  trunk whose wires it keeps and a signal net.
-- Shift-mode hold: T15 moved the miss from the register domain into the
-  core (-248.1 ps, T14) to the core into the register domain's
-  synchronizers (-93.0 ps). The shift-mode hold session before the ECO
-  (commit 131973c) worked in T16 (-85.9 to +12.0 ps at SS), but the
-  functional ECO after it stopped with RSZ-0060 in its hold repair, which
-  counted 2,404 endpoints under its margin where OpenSTA on the same
-  database counts 201; until that is understood the ECO stage as
-  committed does not complete on T16.
-- Slew at `cmd_word[113]_reg/SI` (376.9 ps at SS in T15): a long scan
-  hop behind an LVT BUFx16f, which the swaps cannot mend.
-- Static drop at the top: VSS reads 1.48% in T15 against 1.5% (VDD
+  the reroute of every signal net takes back more than the margin (T16:
+  +30.2 to -82.3 ps; T15: +30.1 to -58.8 ps). The flavour swaps recover
+  part of it on the same wires (T16: -29.7 ps, T15: -6.0 ps). The worst
+  paths are crossbar return paths whose capture flop the tree clocks
+  111.5 ps ahead of the launch flop.
+- Shift-mode hold: the session before the ECO left +12.0 ps at SS, and
+  the ECO's reroute took it to -0.21 ps at SS and -0.08 ps at FF on one
+  endpoint each (T16). No shift-mode hold check follows the reroute yet.
+- The ECO's reroute ends with a few shorts beside bank 0's pins, where
+  signal pins crowd under a clock trunk whose wires it keeps (T15 1, T16
+  2). The marker repair stage (`flow/sde/eco_fix.tcl`) removed T16's two
+  in 19 minutes; its first iteration still walks the whole die.
+- Slew at `_53148_/A2` (358.1 ps at SS in T16), which the swap stage
+  cannot mend by flavour.
+- Static drop at the top: VSS reads 1.48% in T15 and T16 against 1.5% (VDD
   1.37%), within 0.1 points of the limit. The worst VSS nodes are the
   two column-sum SRAMs' pins (10.4 and 9.9 mV at (162.8, 20.0) and
   (162.8, 28.2) um), which already have M5 pairs every 1.08 um and M6
   groups of their own; the grid there has not been strengthened further.
   The SRAMs' currents rest on their locked powers, so these are
   estimates.
-- Core clock skew across the hierarchy: 130.2 ps at SS and 81.0 ps at FF
-  (T15; T14 150.5 and 110.7 ps) against 100 ps. In T15 the copies'
-  register means lie 713.0 to 744.4 ps and the top's registers' 755.5 ps
-  (719.3 to 810.2 ps). The specification's budget (section 11.1) gives
-  the partition 60 ps; P16 reads 52.9 ps in sign-off, P15 73.7 ps with
-  the same tree (P14 100.4 ps), so one run does not show that the budget
-  holds. T16 carries the fixes for the copies' offset and their pin
-  slew; the top's own registers still spread over about 90 ps (T15
-  routed), with crossbar return-data and bank write-data registers
-  early and grants, register file and frame control late.
-- Flat timing (own check, T15): func hold -7.9 ps at FF inside u_part0
-  and -4.1 ps inside u_part3, the two copies whose clock pins one far
-  leaf buffer drove, where P16 alone passes +4.4 ps; across the copies'
-  boundary hold now passes (+2.3 ps at FF, T14 -10.5 ps at SS).
+- Core clock skew across the hierarchy: 113.2 ps at SS and 62.9 ps at FF
+  (T16; T15 130.2 and 81.0 ps) against 100 ps. With the copies balanced
+  on their mean and a buffer at each copy's pin, the copies' register
+  means lie 729.3 to 762.5 ps and the top's own registers span 713.9 to
+  809.5 ps, with crossbar bank write-data registers early and grants,
+  register file and frame control late; that spread now sets the skew.
+  The specification's budget (section 11.1) gives the partition 60 ps;
+  P16 reads 52.9 ps in sign-off, P15 73.7 ps with the same tree.
+- Flat timing (own check, T16): func hold -0.5 ps at FF across the
+  copies' boundary (u_part3 into the crossbar's request stage), where
+  sign-off with the copies' Liberty views passes (+5.7 ps); the misses
+  inside u_part0 and u_part3 of T15 are gone.
 - Clock-layer violations: 340 in P16, from the detailed router's jogs on
   M2 to M4 outside the guides, which it does not hold to the clock layer
-  range; 1,395 at the top (T15; T14 1,459). On T15's route 1,389 shapes
+  range; 1,265 at the top (T16; T15 1,395). T16 also has 20 padding
+  violations from the shift-mode session's hold buffers, fixed in the
+  flow since (commit 2713512) and not yet run. On T15's route 1,389 shapes
   on 905 trunk nets: 553 vias from M5 to M6 and 492 M5 wires (1,455 um,
   most of them jogs under 10 um), and the rest M2 to M4 pieces; the
   detailed router takes M5 for short jogs of M6-M7 trunks.
 - `make signoff` has not been run from a clean checkout. The top's
-  stages took 5 (tree), 121 (global route), 69 (detailed route), 103
-  (ECO), 2 (swaps) and 3 minutes (final and GDS) in T15, and its
-  sign-off 40 minutes at twelve jobs; T16's global route took 29 minutes.
+  stages took about 8 (tree), 29 (global route), 59 (detailed route),
+  103 (ECO), 19 (marker repair), 2 (swaps) and 3 minutes (final and GDS)
+  in T16, and its sign-off 47 minutes at eleven jobs.
   With synthesis and the partition's stages ahead of the top's tree it
   would still take over five hours by those times, against the six that
   a release build must fit in.

@@ -338,7 +338,8 @@ that the shift-mode session legalized without the cell padding, which it
 now sets (commit 2713512, not yet run). Flat timing: func setup -29.7 ps
 at SS, func hold -0.5 ps at FF across the boundary (u_part3's
 ``xb_wdata[98]_reg`` at 392.4 ps into the crossbar's
-``prior_wdata[476]_reg`` at 475.4 ps), shift hold -0.2 ps at SS.
+``prior_wdata[476]_reg`` at 475.4 ps), shift hold -0.2 ps at SS and
++1.1 ps at FF. The scan-shift simulation flushes all 10 chains (PASS).
 
 Next
 ----

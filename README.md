@@ -89,7 +89,7 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Static IR drop | 1.0% partition, 1.5% top | partition 0.643%; top 1.37% VDD, 1.48% VSS in sign-off (T15 the same), estimates; VSS within 0.1 points of the limit | P16, T16 | met, thin |
 | Top router violations | zero | 0 in sign-off after the marker repair stage (the ECO's reroute left 2 shorts; T15 1) | T16 | met |
 | Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,265 clock-layer, 20 padding (hold buffers of the shift-mode session, fixed in the flow, not yet run), 0 reserved-track (T15 1,395, 0, 0) | P16, T16 | open |
-| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P16, T15 | met |
+| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P16, T16 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
 | Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 26 checks pass, failed electrical (one slew pin), open slack | P16, T16 | met at partition, open at top |

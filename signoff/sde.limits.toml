@@ -88,6 +88,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [power]
+corner = "SS"                  # every target holds at SS, 0.63 V, 100 C, the static drop too
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_64x28 = 1.0
 

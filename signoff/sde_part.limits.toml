@@ -23,6 +23,7 @@ period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
 
 [power]
+corner = "SS"                  # every target holds at SS, 0.63 V, 100 C, the static drop too
 macro_mw.fakeram_256x128 = 4.0
 
 # Outline frozen with the RTL: 135.864 x 151.200 um, the outline that 54%

@@ -106,7 +106,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/cts.log flow/sde/cts.tcl
 
 # GLOBAL ROUTE
-# The stage stops when overflow remains or setup at SS is worse than -30 ps.
+# The stage stops when overflow remains or setup at SS is worse than -100 ps.
 $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb FORCE
 	$(call refresh_stamp,$(TOP_BUILD)/cts.stamp flow/sde/global_route.tcl flow/sde/timing.tcl flow/common/trunks.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
 

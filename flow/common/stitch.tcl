@@ -12,32 +12,11 @@ set db [ord::get_db]
 set dbu [$block getDefUnits]
 
 # RESET SYNCHRONIZERS
-# Their flops stay off the chains and go back to plain flops, so that shifting
-# never moves a reset.
-set unchained 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
-    continue
-  }
-  if {![string match *reset_sync* [$inst getName]] && ![regexp {[./]rst_q_reg$} [$inst getName]]} {
-    continue
-  }
-  set name [$inst getName]
-  set location [$inst getLocation]
-  set data [[$inst findITerm D] getNet]
-  set clock [[$inst findITerm CLK] getNet]
-  set output [[$inst findITerm QN] getNet]
-  odb::dbInst_destroy $inst
-  set plain [odb::dbInst_create $block [$db findMaster DFFHQNx${drive}_ASAP7_75t_${flavour}] $name]
-  [$plain findITerm D] connect $data
-  [$plain findITerm CLK] connect $clock
-  [$plain findITerm QN] connect $output
-  $plain setLocation {*}$location
-  $plain setPlacementStatus PLACED
-  incr unchained
-}
-puts "stitch: $unchained reset synchronizer flops left off the chains"
+# The first two stages of each reset synchronizer clear asynchronously, so
+# they map to flops without a scan twin and stay off the chains. Their
+# retiming flop (rst_q) is a scan flop and is stitched like every other:
+# the synchronizer drives rst = rst_q & ~test_mode, so shifting through it
+# moves no reset.
 
 # CLOCK GROUPS
 # Flops are ordered by functional clock, so that a chain changes clock tree

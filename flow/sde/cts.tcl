@@ -232,12 +232,13 @@ proc hang_sram_clocks {detached rounds} {
 # arrival brings the shift-mode mean of its domain's flops nearest a target
 # 130 ps after the core registers' mean at SS. The delay from the mux input
 # to those flops is measured with test_mode at 1, and the choice made again.
-# In shift mode every path between those domains and the core runs from the
-# domain into the core's synchronizers and register file (none the other
-# way within 2 ns of slack on T14's routed top), and those missed hold by up
-# to 247 ps with the register flops 157 ps ahead of the core mean. A late
-# domain costs only scan port skew, which the specification allows up to
-# 250 ps around the core mean.
+# In shift mode the domains' crossings with the core are timed paths both
+# ways. Those from the domains into the core's synchronizers and register
+# file missed hold by up to 247 ps with the register flops 157 ps ahead of
+# the core mean (T14), so the domains are hung late. The paths the other
+# way, from core registers into the domains' synchronizers and port_rdata,
+# then lose that margin, and the shift-mode hold session after routing
+# (flow/sde/eco_shift.tcl) repairs them.
 set ::shift_offset_ps 130.0
 
 proc shift_arrivals {pin_name shifted_pins} {

@@ -39,8 +39,10 @@ foreach {net period} {VDD 0 VSS 8} {
 }
 
 # M7 to M9 mesh
-# M7 and M8 carry no signals, so they are twice as dense as M9. At M9's
-# pitch the partitions read 17 to 20 mV at the top (run T11).
+# M7 and M8 are twice as dense as M9, since the copies' own drop leaves the
+# top little of its share (Specification, section 10.6): at M9's pitch the
+# copies read 17 to 20 mV at the top (run T11). The M7 straps take a tenth
+# of M7, which also carries signals and the clock trunks.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.176 -pitch 5.44 -offset 2.72
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.125
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.125

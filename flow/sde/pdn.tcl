@@ -58,15 +58,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAMS
 # The M4 supply pins of the banks take vias from the M5 straps that cross
 # them. The column sum SRAMs draw about ten times the banks' current per um2
-# and read 7 to 9% drop on the core straps alone (run T11), so they get their
-# own M5 pairs every 1.08 um.
+# and read 7 to 9% drop on the core straps alone (run T11). With their own M5
+# pairs every 1.08 um their VSS pins were still the top's worst nodes (10.4
+# mV, T16), so the pairs stand every 0.54 um, which halves the run along each
+# 96 nm M4 pin line to the next cut.
 define_pdn_grid -name srams -macro -cells fakeram_256x128 \
   -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid srams -layers {M4 M5}
 
 define_pdn_grid -name column_sums -macro -cells fakeram7_64x28 \
   -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_stripe -grid column_sums -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid column_sums -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid column_sums -layers {M4 M5}
 
 pdngen

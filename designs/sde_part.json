@@ -58,7 +58,11 @@
    "+test=resets +seed=1 +lock_clocks",
    "+test=frame_resets +seed=1 +lock_clocks",
    "+test=crossings +seed=1",
-   "+test=frame_crossings +seed=11"
+   "+test=frame_crossings +seed=11",
+   "+test=done_reset +seed=1 +first_offset=0 +last_offset=5",
+   "+test=done_reset +seed=2 +first_offset=6 +last_offset=10",
+   "+test=done_reset +seed=3 +first_offset=11 +last_offset=15",
+   "+test=done_reset +seed=4 +first_offset=16 +last_offset=20"
   ],
   "instance": "dut.u_part0",
   "timescale": "1ns/1ps"

@@ -209,7 +209,7 @@ Pin                Minimum low     Clears
 =================  ==============  ==============================================
 ``rst_core_n``     20 ns           all core state, registers and kernel included
 ``rst_stream_n``   12 ns           the frame in flight, registers kept
-``rst_reg_n``      40 ns           the register handshake and the done toggle
+``rst_reg_n``      40 ns           the register handshake, ``done`` held low
 =================  ==============  ==============================================
 
 The lengths are three cycles of the slowest clock that each pin reaches
@@ -221,7 +221,7 @@ clocks running. A bring-up sequence is then:
 #. Write CTRL with COMMIT and ENABLE set.
 #. Start the input stream.
 
-ENABLE is 0 after a core reset, and up to 8 beats sent before it is set
+ENABLE is 0 after a core reset, and up to 9 beats sent before it is set
 wait in the input FIFO. The stream reset alone drops a frame and
 resynchronizes the streams without touching the kernel. What each reset
 does at the ports is given in Interface, section 8. The reset pins are
@@ -268,12 +268,12 @@ edge than its budget alone says (T11).
      - P13
    * - top chain 8
      - ``scan_in[8]``, ``scan_out[8]``
-     - 4,671
-     - T11
+     - 4,712
+     - T17
    * - top chain 9
      - ``scan_in[9]``, ``scan_out[9]``
-     - 4,671 and two lockup latches
-     - T11
+     - 4,712 and two lockup latches
+     - T17
 
 - Shift mode has ``test_mode`` = 1 and ``scan_en`` = 1, with ``clk_core``
   at 200 MHz (5 ns) driving every domain. The longest chain takes 5,125
@@ -290,11 +290,8 @@ edge than its budget alone says (T11).
   chain. Chain 9 passes from one functional clock to the next through two
   lockup latches.
 - The scan shift simulation of the routed netlists flushes all ten chains
-  (T11).
-
-**Open:** the top's chain lengths from the next top's stitch (the scan
-order by clock branch and the crossbar's select copies change the top's
-chains) and the scan shift simulation on its routed netlist.
+  (T16, with the seven retiming flops of the reset synchronizers still off
+  the chains; not yet run on T17).
 
 7. Power
 ========
@@ -333,10 +330,10 @@ pad must lie inside the outline and clear of the notch. The SoC's bump plan
 must give at least these sites.
 
 The static IR limit of 2.5% a rail is shared between the levels, 1.0% for
-the partition and 1.5% for the top (7.0 and 10.5 mV), with an ideal supply
-at the bump sites, so the SoC grid's drop to the bumps adds to it. Every
-figure below is an estimate on the SRAMs' locked powers (4 mW for each
-256x128 SRAM, 1 mW for each 64x28 SRAM).
+the partition and 1.5% for the top (6.3 and 9.45 mV at 0.63 V, the SS
+corner), with an ideal supply at the bump sites, so the SoC grid's drop to
+the bumps adds to it. Every figure below is an estimate on the SRAMs' locked
+powers (4 mW for each 256x128 SRAM, 1 mW for each 64x28 SRAM).
 
 .. list-table::
    :header-rows: 1

@@ -22,8 +22,14 @@ Port               Edge   Dir       Description
 ``rst_reg_n``      west   in        register reset, asynchronous, active low
 =================  =====  ========  ===============================================
 
-The three clocks are mutually asynchronous. Each reset pin must stay low for at
-least its minimum length with every clock running.
+The three clocks are mutually asynchronous. Each clock may run up to 5% slower
+than its nominal period, with up to 5% cycle-to-cycle jitter, and ``clk_reg``
+up to 50% slower. Other periods are not supported. ``clk_stream`` and
+``clk_reg`` may stop low while no frame, register access or done pulse is in
+flight. ``clk_core`` runs throughout functional mode.
+
+Each reset pin must stay low for at least its minimum length with every clock
+running. The minimum lengths grow in proportion with a slower clock.
 
 ================  ==============
 Reset pin         Minimum length
@@ -126,20 +132,20 @@ Framing errors are handled as follows, and each sets a sticky STATUS bit.
 - An ``in_sof`` before beat 38,400 drops the partial frame, sets EARLY_SOF,
   and starts a new frame with that beat.
 
-``in_ready`` is low for long stretches. The input FIFO holds 8 beats, and the
-core takes no beat from it while ENABLE is 0, nor from the last beat of a
-frame until the passes of that frame have ended (45,970 core cycles at
-four passes in the pass-engine simulation of run P7). ``in_ready`` is also
-low while the input FIFO is in reset (section 8).
+``in_ready`` is low for long stretches. The input FIFO holds 9 beats, 8
+entries and a registered head. The core takes no beat from it while ENABLE is
+0, nor from the last beat of a frame until the passes of that frame have ended
+(45,970 core cycles at four passes in the pass-engine simulation of run P7).
+``in_ready`` is also low while the input FIFO is in reset (section 8).
 
 4. Scatter output
 =================
 
 A beat is transferred at a rising ``clk_stream`` edge with ``out_valid`` and
 ``out_ready`` both high. While ``out_valid`` is high and ``out_ready`` low,
-``out_data``, ``out_sof`` and ``out_eof`` hold their values. While
-``out_valid`` is low, ``out_sof`` and ``out_eof`` read 0 and ``out_data`` is
-undefined.
+``out_valid``, ``out_data``, ``out_sof`` and ``out_eof`` hold their values
+until a reset closes the port. While ``out_valid`` is low, ``out_sof`` and
+``out_eof`` read 0 and ``out_data`` is undefined.
 
 - A beat holds two samples, column 2b in bits 31:0 and column 2b+1 in bits
   63:32. Each sample is {Q[15:0], I[15:0]} in input pixel units, that is S/25
@@ -164,13 +170,14 @@ The register port is a four-phase handshake on ``clk_reg``.
 #. The block performs the access in the core and raises ``reg_ack``. For a
    read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 #. The master drops ``reg_req``.
-#. ``reg_ack`` falls in the cycle after ``reg_req`` is seen low.
+#. ``reg_ack`` falls at the first rising ``clk_reg`` edge that samples
+   ``reg_req`` low, and rises only while ``reg_req`` is high.
 
-``reg_ack`` is only high while ``reg_req`` is high. A new request is taken
-only after the core end has dropped its acknowledge of the last one, which is
-2 or 3 ``clk_reg`` cycles after ``reg_req`` falls. The access takes 3 or 4
-``clk_reg`` cycles from the first edge that sees ``reg_req`` high to
-``reg_ack``, and longer while the core is in reset (section 8).
+A new request is taken only after the core end has dropped its acknowledge
+of the last one, which is 2 or 3 ``clk_reg`` cycles after ``reg_req`` falls.
+The access takes 3 or 4 ``clk_reg`` cycles from the first edge that sees
+``reg_req`` high to ``reg_ack``, and longer while the core is in reset
+(section 8).
 
 6. Registers
 ============
@@ -242,7 +249,7 @@ until the first commit.
 Bits that a write does not define are ignored. BUSY rises when the first beat
 of a frame is taken from the input FIFO and falls when the last output beat of
 the frame has been written into the output FIFO. FRAME_COUNT counts up at the
-same point, so it can count a frame whose last beats (at most 8) still wait
+same point, so it can count a frame whose last beats (at most 9) still wait
 in the output FIFO.
 
 6.2 Write rules
@@ -275,9 +282,23 @@ section 6).
 =============
 
 ``done`` is high for one ``clk_reg`` cycle for each output frame whose beat
-with ``out_eof`` has been transferred. It rises 3 or 4 ``clk_reg`` cycles after
-that transfer. A frame dropped by a reset gives no pulse. A pulse is lost only
-for a frame whose last beat is transferred while the register reset is active.
+with ``out_eof`` has been transferred. It rises at the 3rd or 4th rising
+``clk_reg`` edge after the ``clk_stream`` edge of that transfer. A frame
+dropped by a core or stream reset gives no pulse, and those resets alone do not
+touch the crossing.
+
+A register reset holds ``done`` low and gives no pulse itself. A pulse due
+during the reset, for a frame whose ``out_eof`` was transferred before or
+during it, comes at the 4th rising ``clk_reg`` edge after ``rst_reg_n`` rises,
+or the 5th where the synchronizer misses the rise. Where the reset began less
+than four ``clk_reg`` cycles after an earlier pulse, it comes up to three
+edges later. If two or more frames end during one register reset, which then
+lasts longer than a frame, pulses after the first may be lost.
+
+Apart from that, a pulse is lost only for a frame whose ``out_eof`` is
+transferred before its pulse has risen and while, or just before, all three
+resets are low together. For this each reset counts as low until the third
+rising ``clk_stream`` edge after its pin rises.
 
 8. Resets at the ports
 ======================
@@ -297,12 +318,15 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``rst_reg_n``
    * - ``in_ready``, ``out_valid``
      - low from the first or second ``clk_stream`` edge after the fall, before
-       any core state is cleared. They stay low until 2 ``clk_stream`` cycles
-       after the stream side's view of the reset has released, and
-       ``in_ready`` one cycle more.
-     - low from the first or second ``clk_stream`` edge after the fall. They
-       stay low until the stream side leaves reset, and ``in_ready`` one
-       cycle more.
+       any core state is cleared. ``in_ready`` rises after the 6th rising
+       ``clk_stream`` edge, counting as the first the edge that first samples
+       ``rst_core_n`` high, one edge later where the synchronizer misses the
+       rise. ``out_valid`` stays low until a new frame is read out.
+     - low from the first or second ``clk_stream`` edge after the fall.
+       ``in_ready`` rises after the 4th rising ``clk_stream`` edge, counting
+       as the first the edge that first samples ``rst_stream_n`` high, one
+       edge later where the synchronizer misses the rise. ``out_valid`` stays
+       low until a new frame is read out.
      - not affected
    * - Frames in flight
      - dropped, both FIFOs emptied
@@ -316,14 +340,19 @@ No port accepts a transfer while the logic behind it is in reset.
      - not affected. A request performed before the reset is cleared with the
        other registers. One that arrives later waits until the core has left
        reset and is then performed on the reset values. Both are acknowledged.
+       For a request first seen by ``clk_reg`` less than one ``clk_reg`` cycle
+       before ``rst_core_n`` falls, either outcome may occur.
      - not affected
      - low from the first or second ``clk_reg`` edge after the fall. A pending
        request is not acknowledged. A write in flight is either performed whole
        or dropped.
    * - ``done``
-     - no pulse for the dropped frame
-     - no pulse for the dropped frame
-     - both ends cleared, no pulse from the reset itself
+     - no pulse for the dropped frame, a pulse due for an earlier frame still
+       comes
+     - no pulse for the dropped frame, a pulse due for an earlier frame still
+       comes
+     - held low. A pulse due during the reset comes after it (section 7). No
+       pulse from the reset itself.
 
 8.2 Cases
 ---------
@@ -361,7 +390,7 @@ resource.
        leave complete and correct, in order. ``in_ready`` then stays low after
        the next frame's last beat until its passes end.
    * - Beats offered while passes run
-     - Up to 8 beats enter the input FIFO, then ``in_ready`` is low.
+     - Up to 9 beats enter the input FIFO, then ``in_ready`` is low.
    * - Two partitions on one shared bank
      - Does not occur in the schedule. If it does, COLLISION is set and the
        lower-numbered partition is served.
@@ -389,7 +418,7 @@ resource.
    * - Beat offered as the stream side leaves reset
      - ``in_ready`` rises one ``clk_stream`` cycle after the input FIFO leaves
        reset, and the first beat is taken then. After a core reset ENABLE is 0,
-       so up to 8 beats wait in the FIFO until software sets it.
+       so up to 9 beats wait in the FIFO until software sets it.
    * - ``out_ready`` as the stream side leaves reset
      - No effect. ``out_valid`` stays low until a new frame is read out.
    * - Register request in the first ``clk_reg`` cycle after a register reset

@@ -51,14 +51,18 @@ subtracts in.
 Frame timing at the nominal clocks follows from the rates and the measured
 cycle counts:
 
-==========================================  ==================================  ===========================================
-Step                                        Time                                Source of the cycle count
-==========================================  ==================================  ===========================================
-Load, 38,400 beats at one per clk_stream    64.0 us                             the frame size
-Four passes, 45,970 clk_core (LANES = 5)    41.8 us (limit 56,000, 50.9 us)     pass-engine simulation of run P7
-Readout, 1,536 beats, 3,524 clk_core        3.2 us, overlapped with next load   top-level simulation, no run record
-Frame period with a gapless source          about 106 us                        sum of the above
-==========================================  ==================================  ===========================================
+==============================================  ==================================  ==============================================
+Step                                            Time                                Source of the cycle count
+==============================================  ==================================  ==============================================
+Load, 38,400 beats at one per clk_stream        64.0 us                             the frame size
+Four passes, 45,970 clk_core (LANES = 5)        41.8 us (limit 56,000, 50.9 us)     pass-engine simulation of run P7
+Readout, 1,536 beats, about 3,750 clk_core      3.4 us, overlapped with next load   testbench run workload, seed 1 (readout line)
+Frame period with a gapless source              about 106 us                        sum of the above
+==============================================  ==================================  ==============================================
+
+The readout runs at about 2.44 core cycles a beat. The output unit starts a
+beat only against credit for the output FIFO's 8 storage entries, and that
+credit returns through the FIFO's pointer crossing.
 
 2. Arithmetic
 =============
@@ -443,10 +447,10 @@ frame into the rest of the old one.
        partitions, FIFO core sides
    * - ``clk_stream``
      - 1666.7 ps
-     - FIFO stream sides, stream ports, done toggle
+     - FIFO stream sides, stream ports, done request
    * - ``clk_reg``
      - 10 ns
-     - register front end, ``done``
+     - register front end, done acknowledge, ``done``
 
 The three clocks are asynchronous. Every crossing uses one of the schemes
 below. Every crossing path is bounded to 0.9 ns (within one core period),
@@ -455,15 +459,28 @@ clock latency ignored, and has no hold check.
 =====================  ==================  ==============================================
 Crossing               Direction           Scheme
 =====================  ==================  ==============================================
-Input FIFO             stream to core      8 entries, Gray pointers, two-flop synchronizers
+Input FIFO             stream to core      8 entries and a registered head (9 beats),
+                                           Gray pointers, two-flop synchronizers
 Output FIFO            core to stream      the same
 Register request       reg to core         four-phase, request level through two flops,
                                            held address, data and write captured with it
 Register acknowledge   core to reg         acknowledge level through two flops, held read
                                            data captured with it
-Done                   stream to reg       toggle, two flops, edge detect
+Done                   stream to reg       four-phase, request level through two flops
+                                           that are never cleared, acknowledge level
+                                           back through two flops
 Resets                 pin to each domain  ``sde_reset_sync`` per pin and domain
 =====================  ==================  ==============================================
+
+The done request rises in ``clk_stream`` at the transfer of a beat with
+``out_eof`` while the handshake is idle, and falls when the acknowledge is
+seen back. A frame that ends while the handshake is busy sets a pending flag
+and raises the request once it is idle again. In ``clk_reg`` the acknowledge
+follows the synchronized request except while the register domain is in
+reset, when it holds, and ``done`` is registered as the synchronized request
+with neither the acknowledge nor ``reg_rst`` set. The round trip takes about
+six ``clk_reg`` cycles, far less than the microseconds between output frames,
+so each frame has its own handshake.
 
 8. Resets
 =========
@@ -488,7 +505,8 @@ clk_core      handshake core end clear             ``rst_reg_n``
 clk_stream    ``stream_rst``                       ``rst_stream_n``
 clk_stream    ``core_rst_s``, released 2 cycles    ``rst_core_n``
               late
-clk_stream    done toggle clear                    ``rst_reg_n``
+clk_stream    done handshake clear, only together  ``rst_reg_n``
+              with the two above
 clk_reg       ``reg_rst``                          ``rst_reg_n``
 ============  ===================================  ============================
 
@@ -520,7 +538,7 @@ ports reopen.
 It clears the decimator, sequencer, partitions, output unit, register file
 (shadow and working kernel to zero, passes to 4, ENABLE to 0, status and
 counters) and both sides of both FIFOs. It keeps the register front end in
-``clk_reg``, the core end of the register handshake and the done toggle.
+``clk_reg``, the core end of the register handshake and the done handshake.
 
 8.3 Stream reset
 ----------------
@@ -528,19 +546,21 @@ counters) and both sides of both FIFOs. It keeps the register front end in
 It flushes the stream sides of both FIFOs. In the core it acts as a frame
 abort and clears the frame parser, decimator, sequencer, partition
 controllers, output unit and the core sides of both FIFOs. The register file
-is kept, and the done toggle is not touched, so an aborted frame gives no done
-pulse.
+and the done handshake are kept. An aborted frame gives no done pulse, because
+its ``out_eof`` is never transferred.
 
 8.4 Register reset
 ------------------
 
 It clears the ``clk_reg`` front end (a pending request is dropped and
-``reg_ack`` is low), the core end of the request handshake and both ends of
-the done toggle. It is the only reset of the done toggle. A request in flight
-is either performed whole in the core or dropped, and is not acknowledged. It
-is never executed with partial address or data, because the held address and
-data registers are not reset and the core captures them together with the
-request.
+``reg_ack`` is low) and the core end of the request handshake. It clears
+nothing in the done handshake and only holds ``done`` low, so a pulse due
+during the reset comes after it (Interface, section 7). The done handshake is
+cleared only while the ``clk_stream`` views of all three resets are low
+together, as at power-up. A request in flight is either performed whole in
+the core or dropped, and is not acknowledged. It is never executed with
+partial address or data, because the held address and data registers are not
+reset and the core captures them together with the request.
 
 8.5 Partition reset
 -------------------
@@ -784,8 +804,9 @@ these rules and the floorplan check asserts them.
 -----------------------------
 
 The static IR limit of 2.5% per rail is shared between the levels, since their
-drops add: 1.0% for the partition and 1.5% for the top (7.0 mV and 10.5 mV at
-0.7 V). Each 256x128 SRAM counts as 4 mW and each 64x28 SRAM as 1 mW.
+drops add: 1.0% for the partition and 1.5% for the top. They are judged at the
+SS corner, so the shares are 6.3 mV and 9.45 mV at 0.63 V. Each 256x128 SRAM
+counts as 4 mW and each 64x28 SRAM as 1 mW.
 
 M6 power wires must stay off the reserved tracks. The width table of M6 allows
 0.032, 0.16, 0.288 um and wider, and a wire wider than 0.032 um needs
@@ -851,7 +872,7 @@ the kit's.
    * - Via stacks M2 to M6
      - single cuts, 9.6 uA at each rail crossing
      - about 0.5 mV
-   * - Partition (limit 7.0 mV)
+   * - Partition (limit 6.3 mV)
      -
      - about 1 mV
    * - M6 groups inside the partition, between M7 straps
@@ -863,7 +884,7 @@ the kit's.
    * - M8 and M9 to the bumps
      - depends on the bump sites
      - open
-   * - Top (limit 10.5 mV)
+   * - Top (limit 9.45 mV)
      -
      - open
 

@@ -375,13 +375,18 @@ module sde import sde_pkg::*; (
   // DONE PULSE
   logic frame_pulse;
 
+  // The done handshake is cleared only while all three resets are low
+  // together, as at power-up (sde_done).
+  logic done_clear_stream;
+  assign done_clear_stream = done_rst_stream & stream_rst & core_rst_stream;
+
   sde_done u_done (
-    .clk_stream   (clk_stream_int),
-    .stream_rst   (done_rst_stream),
-    .eof_accepted (stream_valid & out_ready & out_word[65]),
-    .clk_reg      (clk_reg_int),
-    .reg_rst      (reg_rst),
-    .done         (frame_pulse)
+    .clk_stream      (clk_stream_int),
+    .full_rst_stream (done_clear_stream),
+    .eof_accepted    (stream_valid & out_ready & out_word[65]),
+    .clk_reg         (clk_reg_int),
+    .reg_rst         (reg_rst),
+    .done            (frame_pulse)
   );
 
   // OUTPUTS IN SHIFT

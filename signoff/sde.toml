@@ -58,7 +58,7 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "re
 reason = "no register field lies above bit 15, and undefined bits of a write are ignored"
 
 # CLOCK-DOMAIN CROSSINGS (Specification, sections 7 and 8)
-# The register handshake passes one level each way, the done event a toggle,
+# The register handshake and the done handshake pass one level each way,
 # and each FIFO a Gray pointer each way; the top bit of a FIFO's binary read
 # count equals its Gray bit, and synthesis keeps one register for both.
 [[crossing]]
@@ -68,8 +68,8 @@ reason = "register handshake levels, synchronised into the core and back into cl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_done.toggle_reg"]
-reason = "done toggle from the core into clk_reg"
+from = ["u_done.req_reg", "u_done.ack_reg"]
+reason = "done handshake levels: the request from clk_stream into clk_reg, and the acknowledge back into clk_stream"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -903,7 +903,6 @@ module sde_tb;
   longint rise_stream_edge[3];
   longint fall_reg_edge[3];
   realtime pin_change_time = 0.0;
-  realtime reg_fall_time = -1.0;
   longint reopen_edge = -1;
   int reopen_count = 0;
   logic reg_req_seen = 1'b0;
@@ -991,53 +990,172 @@ module sde_tb;
   end
 
   // DONE PULSES
-  // One pulse is due at the third or fourth rising clk_reg edge after each
-  // transfer with out_eof. Only a frame whose last beat crosses while the
-  // register reset is active may lose its pulse (Interface, section 7).
-  longint done_due[$];
-  bit done_may_drop[$];
-  realtime done_eof_time[$];
+  // A pulse is due at the third or fourth rising clk_reg edge after each
+  // transfer with out_eof (Interface, section 7). Once the register domain
+  // enters reset with a pulse still due, the pulse comes at the fourth or
+  // fifth edge after rst_reg_n rises instead, and a transfer in the three
+  // edges after the rise waits for that edge too. Only the three resets low
+  // together may clear a pulse still due. Windows are given as the numbers of
+  // the rising clk_reg edges at which done may rise.
+  localparam longint NEVER = 64'sh7FFF_FFFF_FFFF_FFFF;
+
+  typedef struct {
+    longint eof_edge;
+    longint before_first;   // window before a register reset acted
+    longint before_last;
+    longint first;
+    longint last;
+    bit held;               // a register reset came before the pulse
+    bit may_drop;
+    realtime eof_time;
+    realtime reset_time;
+  } pulse_t;
+
+  pulse_t pulses_due[$];
+  longint reg_rise_edge = -100;
+  longint last_pulse_edge = -1;
   int done_count = 0;
   int eof_count = 0;
   logic done_seen = 1'b0;
 
+  function automatic longint later(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Every transfer at the port counts, also one in the cycle after a stream
+  // side pin falls.
   always @(posedge clk_stream) begin
-    if (armed && out_valid && out_ready && out_eof && rst_stream_n && rst_core_n) begin
+    pulse_t pulse;
+    if (armed && out_valid && out_ready && out_eof) begin
       eof_count++;
-      done_due.push_back(reg_rises);
-      done_may_drop.push_back(!rst_reg_n);
-      done_eof_time.push_back($realtime);
+      pulse.eof_edge = reg_rises;
+      pulse.before_first = 0;
+      pulse.before_last = -1;
+      pulse.held = !rst_reg_n;
+      pulse.may_drop = 1'b0;
+      pulse.eof_time = $realtime;
+      pulse.reset_time = rst_reg_n ? $realtime : -1.0;
+      if (rst_reg_n) begin
+        pulse.first = later(reg_rises + 3, reg_rise_edge + 4);
+        pulse.last = later(reg_rises + 4, reg_rise_edge + 5);
+      end else begin
+        pulse.first = NEVER;
+        pulse.last = NEVER;
+      end
+      pulses_due.push_back(pulse);
     end
   end
 
+  // The register domain enters reset at the first rising edge after the fall,
+  // and done may still rise at that edge.
+  function automatic void done_reg_fall();
+    pulse_t pulse;
+    foreach (pulses_due[i]) begin
+      pulse = pulses_due[i];
+      if (pulse.last >= reg_rises + 1) begin
+        if (pulse.last != NEVER) begin
+          pulse.before_first = pulse.first;
+          pulse.before_last = (pulse.last < reg_rises + 1) ? pulse.last : reg_rises + 1;
+          pulse.reset_time = $realtime;
+        end
+        pulse.held = 1'b1;
+        pulse.first = NEVER;
+        pulse.last = NEVER;
+      end
+      pulses_due[i] = pulse;
+    end
+  endfunction
+
+  function automatic void done_reg_rise();
+    pulse_t pulse;
+    reg_rise_edge = reg_rises;
+    foreach (pulses_due[i]) begin
+      pulse = pulses_due[i];
+      if (pulse.last == NEVER) begin
+        pulse.first = later(pulse.eof_edge + 3, reg_rises + 4);
+        pulse.last = later(pulse.eof_edge + 4, reg_rises + 5);
+      end
+      pulses_due[i] = pulse;
+    end
+  endfunction
+
+  function automatic void done_all_low();
+    foreach (pulses_due[i]) pulses_due[i].may_drop = 1'b1;
+  endfunction
+
   always @(negedge clk_reg) begin
-    longint since;
+    pulse_t pulse;
+    longint edge_number;
     if (shift_exit && reg_rises - fall_reg_edge[REG_PIN] >= 2) shift_exit = 1'b0;
     if (armed && !shift_exit) begin
+      edge_number = reg_rises;
       if (done && done_seen) fail("done high for more than one clk_reg cycle");
       if (done && !done_seen) begin
         done_count++;
-        if (done_due.size() == 0) begin
+        last_pulse_edge = edge_number;
+        if (pulses_due.size() == 0) begin
           fail("done pulse with no frame finished");
         end else begin
-          since = reg_rises - done_due[0];
-          if (since < 3 || since > 4) fail($sformatf("done pulse at clk_reg edge %0d after out_eof, expected 3 or 4", since));
-          void'(done_due.pop_front());
-          void'(done_may_drop.pop_front());
-          void'(done_eof_time.pop_front());
+          pulse = pulses_due.pop_front();
+          if (!(edge_number >= pulse.first && edge_number <= pulse.last)
+              && !(edge_number >= pulse.before_first && edge_number <= pulse.before_last)) begin
+            if (pulse.held) begin
+              fail($sformatf("done pulse at clk_reg edge %0d after out_eof and %0d after rst_reg_n rose, expected %0d to %0d after out_eof",
+                             edge_number - pulse.eof_edge, edge_number - reg_rise_edge, pulse.first - pulse.eof_edge, pulse.last - pulse.eof_edge));
+            end else begin
+              fail($sformatf("done pulse at clk_reg edge %0d after out_eof, expected %0d to %0d",
+                             edge_number - pulse.eof_edge, pulse.first - pulse.eof_edge, pulse.last - pulse.eof_edge));
+            end
+          end
         end
-      end else if (done_due.size() != 0 && reg_rises - done_due[0] > 4) begin
-        if (!done_may_drop[0] && reg_fall_time > done_eof_time[0]) begin
-          miss("done_pulse_lost", $sformatf("no done pulse for an out_eof %0.1f ns before rst_reg_n fell", reg_fall_time - done_eof_time[0]));
-        end else if (!done_may_drop[0]) begin
-          fail("no done pulse 4 clk_reg edges after out_eof");
+      end else if (pulses_due.size() != 0 && edge_number >= pulses_due[0].last) begin
+        pulse = pulses_due.pop_front();
+        if (pulse.may_drop) begin
+          $display("no done pulse for the out_eof at %0.3f ns, cleared with the three resets low together", pulse.eof_time);
+        end else if (pulse.held && pulse.reset_time < 0.0) begin
+          fail($sformatf("no done pulse by clk_reg edge %0d after rst_reg_n rose, for an out_eof during the register reset", edge_number - reg_rise_edge));
+        end else if (pulse.held) begin
+          fail($sformatf("no done pulse by clk_reg edge %0d after rst_reg_n rose, for an out_eof %0.1f ns before rst_reg_n fell",
+                         edge_number - reg_rise_edge, pulse.reset_time - pulse.eof_time));
+        end else begin
+          fail($sformatf("no done pulse by clk_reg edge %0d after out_eof", edge_number - pulse.eof_edge));
         end
-        void'(done_due.pop_front());
-        void'(done_may_drop.pop_front());
-        void'(done_eof_time.pop_front());
       end
     end
     done_seen = done;
+  end
+
+  // READOUT TIME
+  // From the clk_stream edge after which out_valid rises for the first beat of
+  // a frame to the edge that transfers its beat with out_eof. A readout that
+  // ran on locked clocks is not printed.
+  bit readout_open = 1'b0;
+  bit readout_locked = 1'b0;
+  bit valid_before = 1'b0;
+  longint readout_cycle = 0;
+  realtime readout_time = 0.0;
+  longint stream_edge_cycle = 0;
+  realtime stream_edge_time = 0.0;
+
+  always @(posedge clk_stream) begin
+    longint cycles;
+    if (armed && out_valid && !valid_before && out_sof) begin
+      readout_open = 1'b1;
+      readout_locked = 1'b0;
+      readout_cycle = stream_edge_cycle;
+      readout_time = stream_edge_time;
+    end
+    if (clocks_locked) readout_locked = 1'b1;
+    if (armed && readout_open && out_valid && out_ready && out_eof) begin
+      cycles = core_cycles - readout_cycle;
+      if (!readout_locked) begin
+        $display("readout: frame %0d, %0d core cycles, %0.2f us", out_frame.id, cycles, ($realtime - readout_time) / 1000.0);
+      end
+      readout_open = 1'b0;
+    end
+    valid_before = out_valid;
+    stream_edge_cycle = core_cycles;
+    stream_edge_time = $realtime;
   end
 
   // WATCHDOG
@@ -1263,17 +1381,6 @@ module sde_tb;
     return pending_version >= 0 && expect_queue.size() != 0;
   endfunction
 
-  // LISTED MISSES
-  // Checks that the design fails against the specification. Each prints a MISS
-  // line under a key of the list of open items and is counted, and none
-  // changes the verdict.
-  int misses = 0;
-
-  function automatic void miss(string key, string text);
-    misses++;
-    $display("MISS %s %0.3f ns: %s", key, $realtime, text);
-  endfunction
-
   task automatic check_status(string what);
     logic [31:0] data;
     logic [31:0] expected;
@@ -1382,7 +1489,8 @@ module sde_tb;
     fall_reg_edge[pin] = reg_rises;
     rise_stream_edge[pin] = -1;
     if (pin != REG_PIN) reopen_edge = -1;
-    if (pin == REG_PIN) reg_fall_time = $realtime;
+    if (pin == REG_PIN) done_reg_fall();
+    if (!rst_core_n && !rst_stream_n && !rst_reg_n) done_all_low();
     pin_change_time = $realtime;
   endfunction
 
@@ -1390,6 +1498,7 @@ module sde_tb;
     longint due;
     rise_stream_edge[pin] = stream_rises;
     pin_rise_time[pin] = $realtime;
+    if (pin == REG_PIN) done_reg_rise();
     pin_change_time = $realtime;
     if (pin != REG_PIN && rst_core_n && rst_stream_n) begin
       due = -1;
@@ -1442,14 +1551,13 @@ module sde_tb;
   endtask
 
   // A short frame offered from the first clk_stream cycle after the stream
-  // side's release. After a core reset ENABLE is 0, so at most the 8 beats of
-  // the input FIFO may be taken (Interface, section 8.3).
+  // side's release. After a core reset ENABLE is 0, so exactly 9 beats must
+  // be taken, the 8 entries of the input FIFO and its registered head.
   task automatic first_beats(int kinds);
     int taken;
     offer_beats(rand32(), 24, 48, taken);
-    if ((kinds & CORE) != 0 && taken == 0) fail("no beat taken after a core reset");
-    if ((kinds & CORE) != 0 && taken > 8) begin
-      miss("input_fifo_beats", $sformatf("%0d beats taken after a core reset, with ENABLE 0 and an input FIFO of 8", taken));
+    if ((kinds & CORE) != 0 && taken != 9) begin
+      fail($sformatf("%0d beats taken after a core reset with ENABLE 0, expected 9", taken));
     end
     if ((kinds & CORE) == 0 && enable_bit && taken != 24) begin
       fail($sformatf("%0d of 24 beats taken after a stream reset, with ENABLE 1", taken));
@@ -1970,9 +2078,9 @@ module sde_tb;
 
   // ENABLE low for a while during a load, a commit racing the start of that
   // frame against the reset kernel from well before it, a stream reset while
-  // the frame's done pulse crosses and another at rest with the done toggle
-  // high, shadow writes while a commit waits with no frame, and at rest a
-  // spell in shift mode.
+  // the frame's done pulse crosses and another at rest after that pulse,
+  // shadow writes while a commit waits with no frame, and at rest a spell in
+  // shift mode.
   task automatic test_commit();
     logic [15:0] coef[64];
     int count;
@@ -1990,13 +2098,12 @@ module sde_tb;
     join
     wait_outputs();
 
-    // one frame read out, so the done toggle is high: a stream reset must not pulse done
-    if (eof_count % 2 != 1) fail("bench error: expected an odd number of frames");
+    // a stream reset after the frame's pulse must give none
     count = done_count;
     hit(STREAM, 1'b1);
     repeat (10) @(negedge clk_reg);
     if (done_count != count) fail("done pulse after a stream reset");
-    check_registers("after stream resets with the done toggle high");
+    check_registers("after a stream reset at rest after a done pulse");
 
     fast_clocks();
 
@@ -2170,7 +2277,7 @@ module sde_tb;
   // frame one beat short, then six passes on saturating input with register
   // resets in each core cycle after a beat enters the input FIFO, in the
   // passes, in each core cycle after an output beat and while the done pulse
-  // crosses, and a core reset at rest with the done toggle high.
+  // crosses, and a core reset at rest after the done pulse.
   task automatic test_resets();
     logic [15:0] coef[64];
     int target;
@@ -2271,13 +2378,13 @@ module sde_tb;
     finish_frames(REG);
     check_registers("after a register reset in the done crossing");
 
-    // one frame read out, so the done toggle is high: a core reset must not pulse done
+    // a core reset after the frame's pulse must give none
     count = done_count;
     hit(CORE, 1'b1);
     repeat (10) @(negedge clk_reg);
     if (done_count != count) fail("done pulse after a core reset");
-    check_registers("after a core reset with the done toggle high");
-    check_coefficients("after a core reset with the done toggle high");
+    check_registers("after a core reset at rest after a done pulse");
+    check_coefficients("after a core reset at rest after a done pulse");
   endtask
 
   // A random register and stream state before a reset: ENABLE and PASSES,
@@ -2393,10 +2500,69 @@ module sde_tb;
     check_registers("after a core reset in readout");
   endtask
 
+  // Frames back to back at the clocks' own periods. After the clk_stream edge
+  // that transfers each frame's out_eof, rst_reg_n falls a whole number of
+  // nanoseconds later, one offset per frame from +first_offset to
+  // +last_offset, and is held for its minimum length. Exactly one done pulse
+  // must follow within 500 ns.
+  int first_offset = 0;
+  int last_offset = 20;
+
+  task automatic reset_after_eof(int offset);
+    int count;
+    int pulses;
+    realtime eof_time;
+    realtime fall_time;
+    realtime rise_time;
+    longint eof_edge;
+    longint rise_edge;
+    count = eof_count;
+    wait (eof_count != count);
+    eof_time = $realtime;
+    eof_edge = reg_rises;
+    pulses = done_count;
+    #(real'(offset));
+    if (reg_lock) fail("bench error: register access in flight at a register reset");
+    hits++;
+    set_pin(REG_PIN, 1'b0);
+    fall_time = $realtime;
+    #(REG_RESET_NS);
+    set_pin(REG_PIN, 1'b1);
+    rise_time = $realtime;
+    rise_edge = reg_rises;
+    #(eof_time + 500.0 - $realtime);
+    pulses = done_count - pulses;
+    if (pulses != 1) begin
+      fail($sformatf("offset %0d ns: %0d done pulses within 500 ns of out_eof, rst_reg_n low from %0.3f to %0.3f ns after it, expected exactly 1",
+                     offset, pulses, fall_time - eof_time, rise_time - eof_time));
+    end else if (last_pulse_edge > rise_edge) begin
+      $display("offset %0d ns: rst_reg_n low from %0.3f to %0.3f ns after out_eof, done at clk_reg edge %0d after rst_reg_n rose",
+               offset, fall_time - eof_time, rise_time - eof_time, last_pulse_edge - rise_edge);
+    end else begin
+      $display("offset %0d ns: rst_reg_n low from %0.3f to %0.3f ns after out_eof, done at clk_reg edge %0d after out_eof",
+               offset, fall_time - eof_time, rise_time - eof_time, last_pulse_edge - eof_edge);
+    end
+  endtask
+
+  task automatic test_done_reset();
+    logic [15:0] coef[64];
+    int frames;
+    random_kernel(coef, 20000, 1'b1, 1'b1);
+    setup(coef, 2);
+    frames = last_offset - first_offset + 1;
+    fork
+      for (int frame = 0; frame < frames; frame++) send_frame(rand32(), PATTERN_RANDOM, -1);
+      for (int offset = first_offset; offset <= last_offset; offset++) reset_after_eof(offset);
+    join
+    wait_outputs();
+    check_registers("after register resets behind out_eof");
+  endtask
+
   // RUN
   initial begin
     realtime period;
     logic [31:0] name_hash;
+    longint first_edge;
     name_hash = '0;
     if ($value$plusargs("test=%s", test_name)) begin end
     if ($value$plusargs("seed=%d", seed)) begin end
@@ -2405,6 +2571,8 @@ module sde_tb;
     if ($value$plusargs("reg_ns=%f", period)) reg_period = period;
     lock_allowed = $test$plusargs("lock_clocks");
     if ($value$plusargs("frames=%d", crossing_frames)) begin end
+    if ($value$plusargs("first_offset=%d", first_offset)) begin end
+    if ($value$plusargs("last_offset=%d", last_offset)) begin end
     // each run draws its own numbers, and the seed and test name repeat them
     for (int i = 0; i < test_name.len(); i++) name_hash = name_hash * 32'd31 + 32'(test_name[i]);
     rng = rng ^ {32'(seed) * 32'h9E37_79B9, 32'(seed) ^ name_hash};
@@ -2434,13 +2602,24 @@ module sde_tb;
 
     // power-up reset, every pin low, released in random order
     clocks_on = 1'b1;
-    #(60.0);
-    // Scheduled releases, not a fork: the sign-off tool's split of this
-    // initial block loses a fork's join state in the generated C++.
-    rst_core_n <= #(phase(20.0)) 1'b1;
-    rst_stream_n <= #(phase(20.0)) 1'b1;
-    rst_reg_n <= #(phase(20.0)) 1'b1;
-    #(20.0);
+    if (test_name == "done_reset") begin
+      // all three low together for 40 ns once every clock runs
+      first_edge = clock_phase_ps[0];
+      for (int c = 1; c < 3; c++) if (clock_phase_ps[c] > first_edge) first_edge = clock_phase_ps[c];
+      #(real'(first_edge) / 1000.0 + 40.0);
+      while (near_edge()) #(0.003);
+      rst_core_n = 1'b1;
+      rst_stream_n = 1'b1;
+      rst_reg_n = 1'b1;
+    end else begin
+      #(60.0);
+      // Scheduled releases, not a fork: the sign-off tool's split of this
+      // initial block loses a fork's join state in the generated C++.
+      rst_core_n <= #(phase(20.0)) 1'b1;
+      rst_stream_n <= #(phase(20.0)) 1'b1;
+      rst_reg_n <= #(phase(20.0)) 1'b1;
+      #(20.0);
+    end
     repeat (4) @(posedge clk_reg);
     armed = 1'b1;
     last_progress = $realtime;
@@ -2455,6 +2634,7 @@ module sde_tb;
       "frame_resets": test_frame_resets();
       "crossings": test_crossings();
       "frame_crossings": test_frame_crossings();
+      "done_reset": test_done_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2467,11 +2647,10 @@ module sde_tb;
     logic [31:0] data;
     real_clocks();
     if (reopen_count > 0) $display("in_ready reopened on time after %0d releases of the stream side", reopen_count);
-    if (misses > 0) $display("%0d checks failed that are listed misses", misses);
     reg_read(STATUS, data);
     if ((data & COLLISION) != 0) fail("STATUS.COLLISION set");
     if (errors == 0 && frames_in != frames_out) fail("frames loaded but never read out");
-    if (done_due.size() != 0) fail("done pulse still due at the end of the run");
+    if (pulses_due.size() != 0) fail("done pulse still due at the end of the run");
   endtask
 
 endmodule

@@ -3,7 +3,7 @@
 xcheck:
 	python3 flow/checks/xcheck.py --out $(BUILD_ROOT)/xcheck/rtl
 
-# The copy without the reset of the done toggle must fail, and on done.
+# The copy without the clear of the done request must fail, and on done.
 xcheck-planted:
-	! python3 flow/checks/xcheck.py --plant done_toggle_reset --out $(BUILD_ROOT)/xcheck/planted
+	! python3 flow/checks/xcheck.py --plant done_request_reset --out $(BUILD_ROOT)/xcheck/planted
 	grep -q '^X done ' $(BUILD_ROOT)/xcheck/planted/sim.log

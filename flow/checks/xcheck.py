@@ -16,7 +16,7 @@ TIMEOUT_S = 600
 # Each removes one reset in a copy of the RTL and names the output on which
 # the check must then see an unknown value.
 PLANTS = {
-    "done_toggle_reset": ("rtl/sde_done.sv", "if (stream_rst) begin", "if (1'b0) begin", "done"),
+    "done_request_reset": ("rtl/sde_done.sv", "if (full_rst_stream) begin", "if (1'b0) begin", "done"),
 }
 
 

@@ -117,9 +117,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_regs.u_ack_syn
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells port_rdata*]
 set_false_path -hold -from [get_clocks clk_core] -to [get_cells port_rdata*]
 
-# done toggle into the register synchronizer
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_stream] -to [get_cells u_done.u_toggle_sync.meta*]
-set_false_path -hold -from [get_clocks clk_stream] -to [get_cells u_done.u_toggle_sync.meta*]
+# done request level into the register synchronizer
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_stream] -to [get_cells u_done.u_req_sync.meta*]
+set_false_path -hold -from [get_clocks clk_stream] -to [get_cells u_done.u_req_sync.meta*]
+
+# done acknowledge level back into the stream synchronizer
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_cells u_done.u_ack_sync.meta*]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_cells u_done.u_ack_sync.meta*]
 
 # ASYNCHRONOUS RESETS
 # Each reset pin only clears the first two flops of its synchronizers, which

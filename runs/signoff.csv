@@ -21,7 +21,7 @@ sde_part,excepted_endpoints,0
 sde_part,exceptions,4
 sde_part,hold_slack_ns,0.004361
 sde_part,period_ns,0.909
-sde_part,power_mw,33.0326
+sde_part,power_mw,31.1251
 sde_part,setup_slack_ns,0.008108
 sde_part,synth_cells,46698
 sde_part,timed_endpoints,42718

@@ -24,7 +24,7 @@ Sign-off
 
 ``signoff run signoff/sde_part.toml --record -j 8`` in the project folder,
 with the testbench of commit 29f96b2 (twelve runs, the new register-reset
-sweep among them): **SIGNOFF PASS, 28 checks** (64 minutes beside the
+sweep among them): **SIGNOFF PASS, 28 checks** (about an hour beside the
 top's global route).
 
 ::

@@ -81,6 +81,10 @@ T16    sde         route     -104.2     -3.50      -40.0     0         0      no
 T16    sde         eco       not read   not read   not read  0         2      not read   top_route_12.rst
 T16    sde         eco_fix   -82.3      -0.89      +5.7      0         0      not read   top_route_12.rst
 T16    sde         signoff   -29.7      -0.46      -0.2      0         0      52,229     top_route_12.rst
+P17    sde_part    signoff   +8.1       0          +4.4      0         0      50,353     part_route_7.rst
+T17    sde         place     -250.3     not read   not run   not run   not    44,438     top_route_13.rst
+T17    sde         cts       +3.8       0          +2.2      not run   not    59,107     top_route_13.rst
+T17    sde         grt       -7.9       -0.02      +6.9      0         not    60,762     top_route_13.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -198,3 +202,11 @@ whole global route, left 2 shorts that the new marker repair stage
 removed; the eco_fix row is on that stage's extraction before the
 flavour swaps (28 cells), and the sign-off row has shift-mode hold at SS
 in the hold column (func hold met): ``top_route_12.rst``.
+
+P17 is P16's flow built again from an empty build folder, the first
+partition sign-off with the drop and power at SS: ``part_route_7.rst``.
+T17 is the top with the four-phase done crossing, the reset
+synchronizers' retiming flops on the chains, the column-sum SRAMs' M5
+pairs every 0.54 um and a 25 ps shift-mode hold margin, built from an
+empty build folder on P17's views; its grt row is after the stage's third
+repair, hold at FF: ``top_route_13.rst``.

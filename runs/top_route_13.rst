@@ -1,0 +1,61 @@
+T17: the top with the new done crossing, the retiming flops on the chains and a denser column-sum grid
+======================================================================================================
+
+T17 is the first top built from an empty build folder, on P17's views,
+with ``make final-sde`` at the pinned thread counts (four, the detailed
+route and ECO twelve). Against T16 it carries every change of this round
+to RTL, constraints and flow:
+
+- the done crossing as a four-phase handshake that the register reset
+  does not clear (commit 29f96b2), with its two synchronizers in the
+  constraints and the sign-off configuration;
+- the seven retiming flops of the reset synchronizers on the scan chains
+  (commit 70a8a01);
+- the column-sum SRAMs' own M5 pairs every 0.54 um in place of 1.08 um
+  (commit 9a684c6);
+- the shift-mode hold session repairing to a 25 ps margin in place of
+  10 ps (commit 5aba0b4).
+
+Column-sum grid
+---------------
+
+T16's worst VSS node was at the column-sum SRAMs' pins, 10.4 mV at the
+typical corner, where the top's share at 0.63 V is 9.45 mV. The SRAM is
+14.63 x 6.00 um with eight 96 nm M4 supply lines a net, each crossed by
+the M5 pairs of its own grid. A probe with OpenROAD's drop analysis on
+T17's unplaced grid (sign-off's 288 feed points a rail, 1 mW a column-sum
+SRAM, 4 mW a bank and 33 mW a copy) did not reproduce sign-off's figure
+at those pins: it read 335 mV there, with the copies at 5.3 to 9.6 mV, close
+to T16's sign-off, so it maps an SRAM's current differently. It responded
+to the grid (335 mV; 305 mV with M5 pairs every 0.54 um; 274 mV with M6
+groups on every free period over the SRAMs, which would put groups of
+both nets on neighbouring periods). The M5 change was taken, the lower
+risk of the two; its effect is known only from T17's sign-off.
+
+Stages
+------
+
+::
+
+    stitch: 9424 flops in 2 chains of at most 4712
+    stitch: 2 lockup latches
+    timing global route SS: setup -233.0 ps, tns -6332.6 ps, hold 5.6 ps, hold tns 0.0 ps
+    timing after first repair SS: setup -76.6 ps, tns -647.5 ps, hold 6.1 ps, hold tns 0.0 ps
+    timing after whole route SS: setup -69.6 ps, tns -234.7 ps, hold 21.0 ps, hold tns 0.0 ps
+    timing after repair SS: setup -7.9 ps, tns -24.1 ps, hold 21.0 ps, hold tns 0.0 ps
+    timing after repair FF: setup 214.5 ps, tns 0.0 ps, hold 6.9 ps, hold tns 0.0 ps
+
+=======================  ==========  ==========  ===========
+Stage                    T16         T17         T17 time
+=======================  ==========  ==========  ===========
+Placement (ideal)        not read    -250.3 ps   15 min
+Tree, after repair       +7.6 ps     +3.8 ps     10 min
+Global route, final      -47.1 ps    -7.9 ps     50 min
+=======================  ==========  ==========  ===========
+
+The chains 8 and 9 hold 4,712 flops each, the seven retiming flops
+included (T16 left them off). The global route ended with no overflow
+(15.81% used) and 60,762 cells. Its stage took 50 minutes beside the
+partition's sign-off and CI (T16 29 minutes alone). Why the third repair
+ended 39 ps better than T16's was not traced; the netlist, the chains
+and the placement all differ.

@@ -13,57 +13,41 @@ The picture is the routed top of run T16 after its ECO, marker repair and flavou
 
 ## Status
 
-The partition is signed off (run P16) and the top is not (run T16, SIGNOFF
-FAIL with 26 checks passing: setup -29.7 ps at SS, shift hold -0.21 ps
-at SS, one pin over the slew limit). The figures below come from the
-commit that adds T16's sign-off to `runs/top_route_12.rst` (top, run T16;
-partition, run P16 in `runs/part_route_6.rst`) and from the runs each row
-names. T16 was built with the flow of commit a8bde4f; commit 2713512,
-which sets the cell padding in the shift-mode hold session, has not run.
+The partition is signed off (run P17, at SS) and the top is not. The
+top's last sign-off is run T16 (SIGNOFF FAIL with 26 checks passing),
+made on the RTL and flow before the changes of this round; its databases
+are gone with the build folder. Run T17, the top with the new done
+crossing, the reset synchronizers' retiming flops on the chains and the
+denser column-sum grid, has been built from an empty build folder on
+P17's views and has not yet reached sign-off (`runs/top_route_13.rst`
+says how far it got). The figures below come from the commit that adds
+that record and from the runs each row names.
 
-Partition, run P16 (`runs/part_route_6.rst`): the tree stage balances
-the clock gates' branches with pad buffers (since P15), the ECO keeps
-the clock's wires, and hold is repaired with the kit's hold buffers
-HB1xp67 and HB2xp67, without margin at the tree stage.
+Partition, run P17 (`runs/part_route_7.rst`): P16's flow built again
+from an empty build folder, with every stage repeating P16's figures.
 `signoff run signoff/sde_part.toml --record` ends SIGNOFF PASS with 28
-checks passing in the project folder, with the bench of commit dbe5992: setup +8.1 ps at SS, hold +4.4 ps at FF, clock skew
-52.9 ps (P15 73.7 ps, same tree; the difference arose in routing and is
-not traced), static drop 0.643% and 33.03 mW (estimates on the SRAMs'
-locked powers). Its padded utilization is 55.8% by the own script
-(P15 56.3%), inside the band, with 1,441 hold instances (P15 2,498). Its
-rule report has 340 clock-layer violations.
+checks passing in the project folder, with the testbench of commit
+29f96b2: setup +8.1 ps at SS, hold +4.4 ps at FF, clock skew 52.9 ps
+(P16's sign-off), static drop at SS 0.641% on VDD and 0.635% on VSS
+(4.04 and 4.00 mV against the partition's 6.3 mV) and 31.13 mW at SS
+(estimates on the SRAMs' locked powers). Its padded utilization is 55.8%
+by the own script, inside the band. Its rule report has 340 clock-layer
+violations.
 
-Top, run T16 (`runs/top_route_12.rst`), on P16's views: the tree
-balances the copies on their measured mean latency (311.5 ps) and puts a
-BUFx12f beside each copy's clock pin, and the global-route stage ends with
-a third repair on the whole route's wires (-47.1 ps, no overflow, 29
-minutes). The detailed route ended with no violation (59 minutes). The
-shift-mode hold session took shift hold from -85.9 to +12.0 ps at SS
-(204 cells). The ECO now repairs before its whole global route (its
-first T16 attempt, with the route before the repair, timed hold on the
-global route's estimates and stopped with RSZ-0060): +30.2 ps setup at
-SS and +10.0 ps hold at FF on the routed wires; its reroute of every
-signal net took setup to -82.3 ps and left 2 shorts beside bank 0 (103
-minutes). The new marker repair stage routed the three signal nets of
-those shorts again among every other net's wires (19 minutes, 0 left),
-and 28 RVT-to-LVT swaps brought setup to -29.7 ps.
-`signoff run signoff/sde.toml --record` ends SIGNOFF FAIL with 26 checks
-passing (routing, lvs, drc, gatesim 16 of 16, crossings, ir, power,
-clocks and equiv among them). Open: slack (setup -29.7 ps at SS on 24
-crossbar return endpoints whose capture flop clocks 111.5 ps ahead of
-its launch flop; shift hold -0.21 ps at SS and -0.08 ps at FF, one
-endpoint each; func hold met) and electrical (one pin, 358.1 ps of slew
-at SS). Own checks on T16: skew 113.2 ps at SS and 62.9 ps at FF (T15
-130.2 and 81.0 ps), flat func hold -0.5 ps at FF across the copies'
-boundary (T15 -7.9 ps inside u_part0), 1,265 clock-layer and 20 padding
-violations in the rule report.
+Top, run T16 (`runs/top_route_12.rst`), the last top sign-off: SIGNOFF
+FAIL with 26 checks passing (routing, lvs, drc, gatesim, crossings, ir,
+power, clocks and equiv among them). Open there: slack (setup -29.7 ps
+at SS on 24 crossbar return endpoints whose capture flop clocks 111.5 ps
+ahead of its launch flop, after the ECO's reroute took its repaired
++30.2 ps to -82.3 ps and 28 RVT-to-LVT swaps; shift hold -0.21 ps at SS
+and -0.08 ps at FF, one endpoint each) and electrical (one pin, 358.1 ps
+of slew at SS). Its static drop, 1.37% VDD and 1.48% VSS, was judged at
+the typical corner (0.7 V), not at SS. Own checks on T16: skew 113.2 ps
+at SS and 62.9 ps at FF, flat func hold -0.5 ps at FF across the copies'
+boundary, 1,265 clock-layer and 20 padding violations in the rule report.
 
-Top, run T15 (`runs/top_route_11.rst`), the run before: SIGNOFF FAIL with
-23 checks passing, setup -6.0 ps at SS after 19 swaps, shift hold -93.0
-ps at SS, one M5 short beside bank 0 (routing and lvs), two slew pins.
-
-The RTL is frozen as of commit 872a189. Coverage of lines and branches is
-100% at both levels and runs in CI. Paths through the SRAMs rest on their
+The RTL is frozen as of commit 29f96b2 (the done crossing). Coverage of lines and branches is
+100% at the partition and 99.8% and 99.7% at the top, and runs in CI. Paths through the SRAMs rest on their
 typical-only timing views and the IR drop and power on their locked
 powers, so every figure that includes them is an estimate. Each level's
 sign-off report is under `build/signoff/LEVEL/` after
@@ -72,8 +56,8 @@ sign-off report is under `build/signoff/LEVEL/` after
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P16 | met |
-| Partition hold at FF | >= 0 | +4.4 ps in sign-off | P16 | met |
+| Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P17 | met |
+| Partition hold at FF | >= 0 | +4.4 ps in sign-off | P17 | met |
 | Top setup at SS | WNS >= 0 at 909 ps | -29.7 ps in sign-off on 24 endpoints after 28 RVT-to-LVT swaps (-82.3 ps after the ECO's reroute, +30.2 ps repaired before it); T15 -6.0 ps; T14 with E4 and E5 met it in sign-off with a hand-made list that opened one net | T16 | open |
 | Top hold at FF | >= 0 | func mode met in sign-off (+5.7 ps at FF); shift mode -0.21 ps at SS and -0.08 ps at FF, one endpoint each (T15 -93.0 ps, T14 -248.1 ps, T11 -787.5 ps) | T16 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
@@ -86,13 +70,13 @@ sign-off report is under `build/signoff/LEVEL/` after
 | SLVT share | <= 35% per level | 0% at both levels, routed (top 13,832 LVT of 52,229 cells) | P16, T16 | met |
 | Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T16 | met |
 | Core clock skew across levels | <= 100 ps | 113.2 ps at SS, 62.9 ps at FF (own check, T16 on P16's copies; T15 130.2 and 81.0 ps); the top's own registers span 713.9 to 809.5 ps at SS; the partition alone 52.9 ps in P16's sign-off against its 60 ps budget | T16, P16 | open |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.643%; top 1.37% VDD, 1.48% VSS in sign-off (T15 the same), estimates; VSS within 0.1 points of the limit | P16, T16 | met, thin |
+| Static IR drop at SS | 1.0% partition (6.3 mV), 1.5% top (9.45 mV) | partition 0.641% VDD, 0.635% VSS (4.04 and 4.00 mV) in sign-off at SS; top not yet judged at SS (T16 read 9.6 mV VDD and 10.4 mV VSS at the typical corner, 0.7 V); estimates | P17, T16 | met at partition, open at top |
 | Top router violations | zero | 0 in sign-off after the marker repair stage (the ECO's reroute left 2 shorts; T15 1) | T16 | met |
 | Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,265 clock-layer, 20 padding (hold buffers of the shift-mode session, fixed in the flow, not yet run), 0 reserved-track (T15 1,395, 0, 0) | P16, T16 | open |
-| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, top 10 chains, PASS | P16, T16 | met |
+| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, PASS (P17); top 10 chains PASS on T16, whose chains left out the seven retiming flops of the reset synchronizers; T17 (chains 8 and 9 of 4,712 flops each, those flops included) not yet run | P17, T16 | open at top |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 26 checks pass, failed electrical (one slew pin), open slack | P16, T16 | met at partition, open at top |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.7% (the done crossing's pending flag not reached) | CI on cffede4 | met |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF FAIL on T16, 26 checks pass, failed electrical (one slew pin), open slack; T17 not yet signed off | P17, T16 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -196,20 +180,24 @@ Each sign-off miss has a row in `signoff/pending`.
   111.5 ps ahead of the launch flop.
 - Shift-mode hold: the session before the ECO left +12.0 ps at SS, and
   the ECO's reroute took it to -0.21 ps at SS and -0.08 ps at FF on one
-  endpoint each (T16). No shift-mode hold check follows the reroute yet.
+  endpoint each (T16). The session now repairs to a 25 ps margin
+  (commit 5aba0b4, first used by T17); no shift-mode hold check follows
+  the reroute yet.
 - The ECO's reroute ends with a few shorts beside bank 0's pins, where
   signal pins crowd under a clock trunk whose wires it keeps (T15 1, T16
   2). The marker repair stage (`flow/sde/eco_fix.tcl`) removed T16's two
   in 19 minutes; its first iteration still walks the whole die.
 - Slew at `_53148_/A2` (358.1 ps at SS in T16), which the swap stage
   cannot mend by flavour.
-- Static drop at the top: VSS reads 1.48% in T15 and T16 against 1.5% (VDD
-  1.37%), within 0.1 points of the limit. The worst VSS nodes are the
-  two column-sum SRAMs' pins (10.4 and 9.9 mV at (162.8, 20.0) and
-  (162.8, 28.2) um), which already have M5 pairs every 1.08 um and M6
-  groups of their own; the grid there has not been strengthened further.
-  The SRAMs' currents rest on their locked powers, so these are
-  estimates.
+- Static drop at the top at SS. The limits now judge the drop at SS, 0.63
+  V, where the top's share is 9.45 mV. T16, judged at 0.7 V, read 10.4 mV
+  at the column-sum SRAMs' VSS pins (162.8, 20.0 um) and 9.6 mV on VDD at
+  u_part3, so at least VSS would miss at SS. T17's grid gives those SRAMs
+  M5 pairs every 0.54 um in place of 1.08 um (commit 9a684c6); a probe
+  with OpenROAD's own drop analysis on the unplaced grid did not
+  reproduce sign-off's figure at those pins, so the change is unmeasured
+  until T17's sign-off. The SRAMs' currents rest on their locked powers,
+  so these are estimates.
 - Core clock skew across the hierarchy: 113.2 ps at SS and 62.9 ps at FF
   (T16; T15 130.2 and 81.0 ps) against 100 ps. With the copies balanced
   on their mean and a buffer at each copy's pin, the copies' register
@@ -230,13 +218,14 @@ Each sign-off miss has a row in `signoff/pending`.
   on 905 trunk nets: 553 vias from M5 to M6 and 492 M5 wires (1,455 um,
   most of them jogs under 10 um), and the rest M2 to M4 pieces; the
   detailed router takes M5 for short jogs of M6-M7 trunks.
-- `make signoff` has not been run from a clean checkout. The top's
-  stages took about 8 (tree), 29 (global route), 59 (detailed route),
-  103 (ECO), 19 (marker repair), 2 (swaps) and 3 minutes (final and GDS)
-  in T16, and its sign-off 47 minutes at eleven jobs.
-  With synthesis and the partition's stages ahead of the top's tree it
-  would still take over five hours by those times, against the six that
-  a release build must fit in.
+- `make signoff` has not been run end to end. P17 and T17 were built
+  from an empty build folder with `make final-sde_part abstract-sde_part`
+  and `make final-sde`: the partition took 70 minutes to its views, and
+  the top's placement, tree and global route 15, 10 and 50 minutes
+  beside the partition's sign-off (T16: 8 and 29 minutes for the last
+  two). With T16's route and ECO times (59 and 103 minutes) and a top
+  sign-off of about 47 minutes, a full build still takes over five
+  hours, against the six that a release build must fit in.
 - The partition is 1.8 times its cell estimate and the top 2.4 times
   (LANES = 5, the nearest to the estimate of LANES 5 to 8: 41,012 cells
   at 5, 46,021 at 6, 51,469 at 7 at first synthesis). Nothing was padded
@@ -244,19 +233,27 @@ Each sign-off miss has a row in `signoff/pending`.
 - The planted-fault targets of skew and flat timing fail as they must,
   but so do the clean top's checks, so at the top they show only that
   the checks can fail.
-- The bench's reset runs now meet real crossings at the clocks' own
-  periods (`runs/bench_resets_1.rst`) and found two behaviours that the
-  Interface does not allow, kept as listed misses in `signoff/pending`:
-  the input port takes 9 beats with ENABLE at 0 after a core reset, and
-  a register reset shortly after an out_eof transfer drops that frame's
-  done pulse. The RTL is frozen. Two runs with no clock locking now
-  apply each reset, each pair and all three in every cycle of a register
-  write and an input-FIFO transfer (`crossings`), and a core reset while
-  done crosses (`frame_crossings`); resets are still not applied in every
-  cycle of the output FIFO's and the done crossing, one drawn cycle a
-  frame, and register reads are not swept under resets. The eight runs
-  took 32.0 to 37.2 s against the 40 s budget (the six older ones 27.8 s,
-  were 40.5 to 47.8 s).
+- Testbench. Two runs with no clock locking apply each reset, each pair
+  and all three in every cycle of a register write and an input-FIFO
+  transfer (`crossings`), and a core reset while done crosses
+  (`frame_crossings`). Four `done_reset` runs, also unlocked, let rst_reg_n
+  fall 0 to 20 ns after each frame's out_eof transfer in 1 ns steps and
+  require exactly one done pulse; they fail on the RTL before commit
+  29f96b2 (offsets 0 to 17 ns lose the pulse) and pass on it. Still not
+  swept: resets in every cycle of the output FIFO's crossing, register
+  reads under resets, and an out_eof transfer during a register reset
+  (the done crossing's pending flag, the only RTL not covered at the top:
+  99.8% of lines and 99.7% of branches in CI). In the zero-delay
+  simulation a done pulse always comes at the earlier of its two allowed
+  edges, so a design one edge late would pass. The twelve runs take about
+  165 s in all (the first `done_reset` run 33 to 40 s under load), and
+  sign-off notes that over 40 s makes gatesim and mutants slow: CI took
+  38 minutes on commit cffede4, against the 20 minutes it aims at.
+- The done crossing keeps at most the first pulse of the frames that end
+  during one register reset, and a register reset that begins less than
+  four clk_reg cycles after a pulse delays the next pulse by up to three
+  edges (Interface, section 7). Both need a register reset longer than a
+  frame, which no run applies.
 - The hand-off views (`make handoff`, `make handoff-planted`) were built
   and read back on T11 and P13 only; they need final databases and are
   not part of CI.

@@ -32,11 +32,8 @@ read_spef -corner slow $::build/route.spef
 read_spef -corner fast $::build/route.spef
 corner_figures "shift start"
 
-# The margin covers what the functional ECO's reroute of every signal net
-# takes back afterwards: on T16 it took shift hold from +12.0 to -0.21 ps
-# at SS after a 10 ps repair.
 set before [cell_masters]
-repair_hold 25 5
+repair_hold 10 5
 set added [changed_cells $before]
 corner_figures "shift repaired"
 puts "eco shift: [llength $added] cells added or resized"

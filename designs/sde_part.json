@@ -62,7 +62,7 @@
    "+test=done_reset +seed=1 +first_offset=0 +last_offset=5",
    "+test=done_reset +seed=2 +first_offset=6 +last_offset=10",
    "+test=done_reset +seed=3 +first_offset=11 +last_offset=15",
-   "+test=done_reset +seed=4 +first_offset=16 +last_offset=20"
+   "+test=done_reset +seed=4 +first_offset=16 +last_offset=20 +busy_frame"
   ],
   "instance": "dut.u_part0",
   "timescale": "1ns/1ps"

@@ -292,7 +292,8 @@ during the reset, for a frame whose ``out_eof`` was transferred before or
 during it, comes at the 4th rising ``clk_reg`` edge after ``rst_reg_n`` rises,
 or the 5th where the synchronizer misses the rise. Where the reset began less
 than four ``clk_reg`` cycles after an earlier pulse, it comes up to three
-edges later. If two or more frames end during one register reset, which then
+edges later, and so may the pulse of a frame whose ``out_eof`` is
+transferred less than five ``clk_reg`` cycles after ``rst_reg_n`` rises. If two or more frames end during one register reset, which then
 lasts longer than a frame, pulses after the first may be lost.
 
 Apart from that, a pulse is lost only for a frame whose ``out_eof`` is

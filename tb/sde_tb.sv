@@ -994,9 +994,13 @@ module sde_tb;
   // transfer with out_eof (Interface, section 7). Once the register domain
   // enters reset with a pulse still due, the pulse comes at the fourth or
   // fifth edge after rst_reg_n rises instead, and a transfer in the three
-  // edges after the rise waits for that edge too. Only the three resets low
-  // together may clear a pulse still due. Windows are given as the numbers of
-  // the rising clk_reg edges at which done may rise.
+  // edges after the rise waits for that edge too. A reset that falls less
+  // than four cycles after a pulse can hold the acknowledge high, and the
+  // held pulse may then come as late as the eighth edge. Of the frames held
+  // by one reset only the first is sure of its pulse, and each later one
+  // either gives it within ten edges of the first or none. Only the three
+  // resets low together may clear a pulse still due. Windows are given as the
+  // numbers of the rising clk_reg edges at which done may rise.
   localparam longint NEVER = 64'sh7FFF_FFFF_FFFF_FFFF;
 
   typedef struct {
@@ -1007,6 +1011,7 @@ module sde_tb;
     longint last;
     bit held;               // a register reset came before the pulse
     bit may_drop;
+    bit may_lose;           // not the first pulse held by one register reset
     realtime eof_time;
     realtime reset_time;
   } pulse_t;
@@ -1014,6 +1019,7 @@ module sde_tb;
   pulse_t pulses_due[$];
   longint reg_rise_edge = -100;
   longint last_pulse_edge = -1;
+  bit ack_held = 1'b0;      // the last register reset fell soon after a pulse
   int done_count = 0;
   int eof_count = 0;
   logic done_seen = 1'b0;
@@ -1033,6 +1039,7 @@ module sde_tb;
       pulse.before_last = -1;
       pulse.held = !rst_reg_n;
       pulse.may_drop = 1'b0;
+      pulse.may_lose = 1'b0;
       pulse.eof_time = $realtime;
       pulse.reset_time = rst_reg_n ? $realtime : -1.0;
       if (rst_reg_n) begin
@@ -1050,6 +1057,7 @@ module sde_tb;
   // and done may still rise at that edge.
   function automatic void done_reg_fall();
     pulse_t pulse;
+    ack_held = last_pulse_edge >= 0 && reg_rises - last_pulse_edge <= 3;
     foreach (pulses_due[i]) begin
       pulse = pulses_due[i];
       if (pulse.last >= reg_rises + 1) begin
@@ -1068,12 +1076,25 @@ module sde_tb;
 
   function automatic void done_reg_rise();
     pulse_t pulse;
+    int held;
+    longint held_first;
+    longint held_last;
     reg_rise_edge = reg_rises;
+    held = 0;
     foreach (pulses_due[i]) begin
       pulse = pulses_due[i];
       if (pulse.last == NEVER) begin
-        pulse.first = later(pulse.eof_edge + 3, reg_rises + 4);
-        pulse.last = later(pulse.eof_edge + 4, reg_rises + 5);
+        if (held == 0) begin
+          pulse.first = later(pulse.eof_edge + 3, reg_rises + 4);
+          pulse.last = later(pulse.eof_edge + 4, reg_rises + (ack_held ? 8 : 5));
+          held_first = pulse.first;
+          held_last = pulse.last;
+        end else begin
+          pulse.may_lose = 1'b1;
+          pulse.first = held_first + 1;
+          pulse.last = held_last + 10 * held;
+        end
+        held++;
       end
       pulses_due[i] = pulse;
     end
@@ -1112,6 +1133,8 @@ module sde_tb;
         pulse = pulses_due.pop_front();
         if (pulse.may_drop) begin
           $display("no done pulse for the out_eof at %0.3f ns, cleared with the three resets low together", pulse.eof_time);
+        end else if (pulse.may_lose) begin
+          $display("no done pulse for the out_eof at %0.3f ns, a later frame held by one register reset", pulse.eof_time);
         end else if (pulse.held && pulse.reset_time < 0.0) begin
           fail($sformatf("no done pulse by clk_reg edge %0d after rst_reg_n rose, for an out_eof during the register reset", edge_number - reg_rise_edge));
         end else if (pulse.held) begin
@@ -2504,11 +2527,13 @@ module sde_tb;
   // that transfers each frame's out_eof, rst_reg_n falls a whole number of
   // nanoseconds later, one offset per frame from +first_offset to
   // +last_offset, and is held for its minimum length. Exactly one done pulse
-  // must follow within 500 ns.
+  // must follow within 500 ns. With +busy_frame the first of these frames is
+  // followed by one more, whose out_eof falls in a long register reset.
   int first_offset = 0;
   int last_offset = 20;
+  bit busy_frame = 1'b0;
 
-  task automatic reset_after_eof(int offset);
+  task automatic reset_after_eof(int offset, bit hold_next);
     int count;
     int pulses;
     realtime eof_time;
@@ -2530,7 +2555,11 @@ module sde_tb;
     set_pin(REG_PIN, 1'b1);
     rise_time = $realtime;
     rise_edge = reg_rises;
-    #(eof_time + 500.0 - $realtime);
+    if (hold_next) begin
+      wait (done_count != pulses);
+    end else begin
+      #(eof_time + 500.0 - $realtime);
+    end
     pulses = done_count - pulses;
     if (pulses != 1) begin
       fail($sformatf("offset %0d ns: %0d done pulses within 500 ns of out_eof, rst_reg_n low from %0.3f to %0.3f ns after it, expected exactly 1",
@@ -2542,6 +2571,52 @@ module sde_tb;
       $display("offset %0d ns: rst_reg_n low from %0.3f to %0.3f ns after out_eof, done at clk_reg edge %0d after out_eof",
                offset, fall_time - eof_time, rise_time - eof_time, last_pulse_edge - eof_edge);
     end
+    if (hold_next) reset_while_busy();
+  endtask
+
+  // Entered at the falling clk_reg edge that shows a pulse. rst_reg_n falls
+  // between the next two rising edges, before the acknowledge can drop, and
+  // stays low until just after the next frame's out_eof. That out_eof then
+  // finds the handshake busy and must still give exactly one pulse, at the
+  // 4th to 8th rising edge after the rise.
+  task automatic reset_while_busy();
+    int count;
+    int pulses;
+    realtime pulse_time;
+    realtime fall_time;
+    realtime eof_time;
+    realtime rise_time;
+    longint rise_edge;
+    if (reg_rises != last_pulse_edge) fail("bench error: no done pulse at the last clk_reg edge before the busy reset");
+    pulse_time = $realtime - reg_period / 2.0;
+    @(posedge clk_reg);
+    #(fraction_between(0.1, 0.9) * reg_period);
+    if (reg_lock) fail("bench error: register access in flight at a register reset");
+    hits++;
+    count = eof_count;
+    pulses = done_count;
+    set_pin(REG_PIN, 1'b0);
+    fall_time = $realtime;
+
+    wait (eof_count != count);
+    eof_time = $realtime;
+    #(real'(2 + below(3)) * reg_period + phase(reg_period));
+    set_pin(REG_PIN, 1'b1);
+    rise_time = $realtime;
+    rise_edge = reg_rises;
+
+    #(20.0 * reg_period);
+    pulses = done_count - pulses;
+    if (pulses != 1) begin
+      fail($sformatf("%0d done pulses for an out_eof %0.3f ns into a register reset that fell %0.3f ns after a pulse, expected exactly 1",
+                     pulses, eof_time - fall_time, fall_time - pulse_time));
+    end else if (last_pulse_edge - rise_edge < 4 || last_pulse_edge - rise_edge > 8) begin
+      fail($sformatf("done pulse at clk_reg edge %0d after rst_reg_n rose, for an out_eof while the handshake was busy, expected 4 to 8",
+                     last_pulse_edge - rise_edge));
+    end else begin
+      $display("busy handshake: rst_reg_n low from %0.3f ns after a pulse to %0.3f ns after out_eof, done at clk_reg edge %0d after rst_reg_n rose",
+               fall_time - pulse_time, rise_time - eof_time, last_pulse_edge - rise_edge);
+    end
   endtask
 
   task automatic test_done_reset();
@@ -2549,10 +2624,10 @@ module sde_tb;
     int frames;
     random_kernel(coef, 20000, 1'b1, 1'b1);
     setup(coef, 2);
-    frames = last_offset - first_offset + 1;
+    frames = last_offset - first_offset + 1 + int'(busy_frame);
     fork
       for (int frame = 0; frame < frames; frame++) send_frame(rand32(), PATTERN_RANDOM, -1);
-      for (int offset = first_offset; offset <= last_offset; offset++) reset_after_eof(offset);
+      for (int offset = first_offset; offset <= last_offset; offset++) reset_after_eof(offset, busy_frame && offset == first_offset);
     join
     wait_outputs();
     check_registers("after register resets behind out_eof");
@@ -2573,6 +2648,7 @@ module sde_tb;
     if ($value$plusargs("frames=%d", crossing_frames)) begin end
     if ($value$plusargs("first_offset=%d", first_offset)) begin end
     if ($value$plusargs("last_offset=%d", last_offset)) begin end
+    busy_frame = $test$plusargs("busy_frame");
     // each run draws its own numbers, and the seed and test name repeat them
     for (int i = 0; i < test_name.len(); i++) name_hash = name_hash * 32'd31 + 32'(test_name[i]);
     rng = rng ^ {32'(seed) * 32'h9E37_79B9, 32'(seed) ^ name_hash};

@@ -59,3 +59,28 @@ included (T16 left them off). The global route ended with no overflow
 partition's sign-off and CI (T16 29 minutes alone). Why the third repair
 ended 39 ps better than T16's was not traced; the netlist, the chains
 and the placement all differ.
+
+Detailed route: 0 violations after 71 minutes at twelve threads (T16 59
+minutes alone; here beside CI), 26.4 GB.
+
+Shift-mode hold session
+-----------------------
+
+The session first ran with a 25 ps margin (commit 5aba0b4), meant to
+cover the 12 ps that T16's ECO reroute took back. It added 2,902 cells,
+hit the resizer's buffer cap and left +24.4 ps at SS but only +6.7 ps at
+FF. A probe on the same route (shift constraints, route SPEF) counts 33
+shift hold endpoints below 0 at SS and 76 below 30 ps; at FF 53 below 0
+and 3,453 below 30 ps, nearly all scan-in hops, which a margin above
+about 10 ps buffers. (The message of commit 39a310c reads the probe's
+bins wrongly as 3,453 endpoints between 0 and 5 ps at FF; they lie below
+30 ps.) The session and the ECO were stopped and restarted from the
+routed database with T16's 10 ps margin:
+
+::
+
+    timing shift start SS: setup 2096.2 ps, tns 0.0 ps, hold -82.9 ps, hold tns -985.9 ps
+    timing shift start FF: setup 2349.8 ps, tns 0.0 ps, hold -71.8 ps, hold tns -861.1 ps
+    timing shift repaired SS: setup 2096.2 ps, tns 0.0 ps, hold 10.9 ps, hold tns 0.0 ps
+    timing shift repaired FF: setup 2349.8 ps, tns 0.0 ps, hold 10.0 ps, hold tns 0.0 ps
+    eco shift: 138 cells added or resized

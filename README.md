@@ -7,9 +7,10 @@ runs two to six passes of S(k+1) = K * (M - S(k)) with a rank-two separable
 ISP can subtract it. The design is closed on ASAP7 at 1.1 GHz as four copies
 of one hardened partition `sde_part` under a top `sde`.
 
-<img src="runs/sde_final.png" width="520" alt="Routed top T16 after its ECO, marker repair and flavour swaps: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
+<img src="runs/sde_route.png" width="520" alt="Routed top T17 before its ECO: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
 
-The picture is the routed top of run T16 after its ECO, marker repair and flavour swaps, on the partition of run P16.
+The picture is the routed top of run T17 before its ECO, on the partition
+of run P17; `runs/sde_final.png` is T16 after its ECO.
 
 ## Status
 
@@ -180,9 +181,10 @@ Each sign-off miss has a row in `signoff/pending`.
   111.5 ps ahead of the launch flop.
 - Shift-mode hold: the session before the ECO left +12.0 ps at SS, and
   the ECO's reroute took it to -0.21 ps at SS and -0.08 ps at FF on one
-  endpoint each (T16). The session now repairs to a 25 ps margin
-  (commit 5aba0b4, first used by T17); no shift-mode hold check follows
-  the reroute yet.
+  endpoint each (T16). No shift-mode hold check follows the reroute
+  yet. A 25 ps margin in the session added 2,902 cells on T17 and hit
+  the buffer cap, since most scan-in hops lie 10 to 30 ps above zero at
+  FF, so the session keeps 10 ps (138 cells on T17).
 - The ECO's reroute ends with a few shorts beside bank 0's pins, where
   signal pins crowd under a clock trunk whose wires it keeps (T15 1, T16
   2). The marker repair stage (`flow/sde/eco_fix.tcl`) removed T16's two

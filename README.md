@@ -48,7 +48,7 @@ at SS and 62.9 ps at FF, flat func hold -0.5 ps at FF across the copies'
 boundary, 1,265 clock-layer and 20 padding violations in the rule report.
 
 The RTL is frozen as of commit 29f96b2 (the done crossing). Coverage of lines and branches is
-100% at the partition and 99.8% and 99.7% at the top, and runs in CI. Paths through the SRAMs rest on their
+100% at both levels and runs in CI. Paths through the SRAMs rest on their
 typical-only timing views and the IR drop and power on their locked
 powers, so every figure that includes them is an estimate. Each level's
 sign-off report is under `build/signoff/LEVEL/` after
@@ -76,7 +76,7 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,265 clock-layer, 20 padding (hold buffers of the shift-mode session, fixed in the flow, not yet run), 0 reserved-track (T15 1,395, 0, 0) | P16, T16 | open |
 | Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, PASS (P17); top 10 chains PASS on T16, whose chains left out the seven retiming flops of the reset synchronizers; T17 (chains 8 and 9 of 4,712 flops each, those flops included) not yet run | P17, T16 | open at top |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.7% (the done crossing's pending flag not reached) | CI on cffede4 | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (sign-off's coverage check on commit 98b32b8; CI on cffede4 read 99.8% and 99.7% at the top before the busy-frame case) | CI | met |
 | Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF FAIL on T16, 26 checks pass, failed electrical (one slew pin), open slack; T17 not yet signed off | P17, T16 | met at partition, open at top |
 
 ## Layout of the repository
@@ -242,13 +242,16 @@ Each sign-off miss has a row in `signoff/pending`.
   fall 0 to 20 ns after each frame's out_eof transfer in 1 ns steps and
   require exactly one done pulse; they fail on the RTL before commit
   29f96b2 (offsets 0 to 17 ns lose the pulse) and pass on it. Still not
-  swept: resets in every cycle of the output FIFO's crossing, register
-  reads under resets, and an out_eof transfer during a register reset
-  (the done crossing's pending flag, the only RTL not covered at the top:
-  99.8% of lines and 99.7% of branches in CI). In the zero-delay
-  simulation a done pulse always comes at the earlier of its two allowed
-  edges, so a design one edge late would pass. The twelve runs take about
-  165 s in all (the first `done_reset` run 33 to 40 s under load), and
+  swept: resets in every cycle of the output FIFO's crossing, and
+  register reads under resets. The last `done_reset` run also ends a
+  frame while the done handshake is still busy after a register reset
+  that fell just after a pulse, which reaches the handshake's pending
+  flag. The checker still allows only the 4th or 5th edge after
+  rst_reg_n rises for an out_eof just after the rise, where Interface,
+  section 7 allows three edges more, and no run ends two frames in one
+  register reset. In the zero-delay simulation a done pulse always comes
+  at the earlier of its two allowed edges, so a design one edge late
+  would pass. The twelve runs take about 168 s in all (the first `done_reset` run 33 to 40 s under load), and
   sign-off notes that over 40 s makes gatesim and mutants slow: CI took
   38 minutes on commit cffede4, against the 20 minutes it aims at.
 - The done crossing keeps at most the first pulse of the frames that end

@@ -76,7 +76,7 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,265 clock-layer, 20 padding (hold buffers of the shift-mode session, fixed in the flow, not yet run), 0 reserved-track (T15 1,395, 0, 0) | P16, T16 | open |
 | Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, PASS (P17); top 10 chains PASS on T16, whose chains left out the seven retiming flops of the reset synchronizers; T17 (chains 8 and 9 of 4,712 flops each, those flops included) not yet run | P17, T16 | open at top |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (sign-off's coverage check on commit 98b32b8; CI on cffede4 read 99.8% and 99.7% at the top before the busy-frame case) | CI | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI on 3132dc9 | met |
 | Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF FAIL on T16, 26 checks pass, failed electrical (one slew pin), open slack; T17 not yet signed off | P17, T16 | met at partition, open at top |
 
 ## Layout of the repository
@@ -253,7 +253,7 @@ Each sign-off miss has a row in `signoff/pending`.
   at the earlier of its two allowed edges, so a design one edge late
   would pass. The twelve runs take about 168 s in all (the first `done_reset` run 33 to 40 s under load), and
   sign-off notes that over 40 s makes gatesim and mutants slow: CI took
-  38 minutes on commit cffede4, against the 20 minutes it aims at.
+  39 minutes on commit 3132dc9, against the 20 minutes it aims at.
 - The done crossing keeps at most the first pulse of the frames that end
   during one register reset, and a register reset that begins less than
   four clk_reg cycles after a pulse delays the next pulse by up to three

@@ -85,6 +85,9 @@ P17    sde_part    signoff   +8.1       0          +4.4      0         0      50
 T17    sde         place     -250.3     not read   not run   not run   not    44,438     top_route_13.rst
 T17    sde         cts       +3.8       0          +2.2      not run   not    59,107     top_route_13.rst
 T17    sde         grt       -7.9       -0.02      +6.9      0         not    60,762     top_route_13.rst
+T17    sde         route     not read   not read   not read  0         0      not read   top_route_13.rst
+T17    sde         eco       -39.3      -0.10      +7.2      0         0      not read   top_route_13.rst
+T17    sde         final     -10.9      -0.03      +7.2      0         0      not read   top_route_13.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -209,4 +212,6 @@ T17 is the top with the four-phase done crossing, the reset
 synchronizers' retiming flops on the chains, the column-sum SRAMs' M5
 pairs every 0.54 um and a 25 ps shift-mode hold margin, built from an
 empty build folder on P17's views; its grt row is after the stage's third
-repair, hold at FF: ``top_route_13.rst``.
+repair, hold at FF; its eco row is the swap stage's start on the ECO's
+extraction, and its final row the flow's final report after two swaps:
+``top_route_13.rst``.

@@ -84,3 +84,43 @@ routed database with T16's 10 ps margin:
     timing shift repaired SS: setup 2096.2 ps, tns 0.0 ps, hold 10.9 ps, hold tns 0.0 ps
     timing shift repaired FF: setup 2349.8 ps, tns 0.0 ps, hold 10.0 ps, hold tns 0.0 ps
     eco shift: 138 cells added or resized
+
+ECO, marker repair, swaps and GDS
+---------------------------------
+
+The functional ECO (77 minutes at twelve threads, 28.7 GB) repaired
+setup from -44.2 to +2.3 ps at SS and hold to +10.0 ps at FF with 569
+cells new, moved or resized, short of its 30 ps setup margin. Its reroute
+of every signal net ended with 0 violations after 19 iterations (T16
+held 2 shorts), so the marker repair stage had nothing to do. The
+reroute took setup to -39.3 ps (T16: +30.2 to -82.3 ps). The swap stage
+made one RVT-to-LVT swap on the worst path and one for the only slew pin
+over the limit; after fill the final report reads:
+
+::
+
+    timing swaps start SS: setup -39.3 ps, tns -96.1 ps, hold 18.9 ps, hold tns 0.0 ps
+    swaps: u_xbar.field_bank[18]_reg to SDFHx4_ASAP7_75t_L, worst setup -16.9 ps
+    swaps: nothing gains on scan_out[3] at -16.9 ps
+    swaps: _70844_ to AND2x2_ASAP7_75t_L for the slew at _70846_/B
+    swaps: 0 pins over the slew limit at SS left
+    timing final SS: setup -10.9 ps, tns -26.4 ps, hold 18.9 ps, hold tns 0.0 ps
+    timing final FF: setup 184.2 ps, tns 0.0 ps, hold 7.2 ps, hold tns 0.0 ps
+
+The worst paths are again crossbar return paths:
+``u_xbar.field_bank[19]_reg`` to ``u_xbar.return_data[90]_reg`` (-10.9
+ps) and bank 4's SRAM read into ``u_xbar.return_data[203]_reg`` (-10.3
+ps). ``make final-sde`` took 4 hours 6 minutes from the top's placement to
+its GDS, the stopped first ECO attempt (about 8 minutes) included.
+
+=======================  ==========  ==========
+Figure                   T16         T17
+=======================  ==========  ==========
+ECO repaired (SS)        +30.2 ps    +2.3 ps
+After the reroute (SS)   -82.3 ps    -39.3 ps
+Router violations        2, then 0   0
+Swaps                    28          2
+Final report setup (SS)  -29.7 ps    -10.9 ps
+Hold at FF (func)        +5.7 ps     +7.2 ps
+Slew pins over limit     1           0
+=======================  ==========  ==========

@@ -7,22 +7,25 @@ runs two to six passes of S(k+1) = K * (M - S(k)) with a rank-two separable
 ISP can subtract it. The design is closed on ASAP7 at 1.1 GHz as four copies
 of one hardened partition `sde_part` under a top `sde`.
 
-<img src="runs/sde_route.png" width="520" alt="Routed top T17 before its ECO: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
+<img src="runs/sde_final.png" width="520" alt="Routed top T17 after its ECO and flavour swaps: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
 
-The picture is the routed top of run T17 before its ECO, on the partition
-of run P17; `runs/sde_final.png` is T16 after its ECO.
+The picture is the routed top of run T17 after its ECO and flavour swaps,
+on the partition of run P17 (`runs/sde_route.png` is T17 before its ECO).
 
 ## Status
 
-The partition is signed off (run P17, at SS) and the top is not. The
-top's last sign-off is run T16 (SIGNOFF FAIL with 26 checks passing),
-made on the RTL and flow before the changes of this round; its databases
-are gone with the build folder. Run T17, the top with the new done
-crossing, the reset synchronizers' retiming flops on the chains and the
-denser column-sum grid, has been built from an empty build folder on
-P17's views and has not yet reached sign-off (`runs/top_route_13.rst`
-says how far it got). The figures below come from the commit that adds
-that record and from the runs each row names.
+The partition is signed off (run P17, at SS) and the top is not. Run
+T17, the top with the new done crossing, the reset synchronizers'
+retiming flops on the chains and the denser column-sum grid, was built
+from an empty build folder on P17's views through ECO, swaps and GDS
+(`runs/top_route_13.rst`): the ECO's reroute left 0 router violations,
+and the flow's final report reads setup -10.9 ps at SS on crossbar
+return paths, hold +7.2 ps at FF and no slew pin over the limit. T17 has
+not had a full sign-off run; the last one at the top is T16's (SIGNOFF
+FAIL with 26 checks passing), on the RTL and flow before this round, and
+its databases are gone with the old build folder. The figures below come
+from the commit that adds T17's ECO to its record and from the runs each
+row names.
 
 Partition, run P17 (`runs/part_route_7.rst`): P16's flow built again
 from an empty build folder, with every stage repeating P16's figures.
@@ -59,8 +62,8 @@ sign-off report is under `build/signoff/LEVEL/` after
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P17 | met |
 | Partition hold at FF | >= 0 | +4.4 ps in sign-off | P17 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | -29.7 ps in sign-off on 24 endpoints after 28 RVT-to-LVT swaps (-82.3 ps after the ECO's reroute, +30.2 ps repaired before it); T15 -6.0 ps; T14 with E4 and E5 met it in sign-off with a hand-made list that opened one net | T16 | open |
-| Top hold at FF | >= 0 | func mode met in sign-off (+5.7 ps at FF); shift mode -0.21 ps at SS and -0.08 ps at FF, one endpoint each (T15 -93.0 ps, T14 -248.1 ps, T11 -787.5 ps) | T16 | open |
+| Top setup at SS | WNS >= 0 at 909 ps | T17: -10.9 ps in the flow's final report after 2 swaps (-39.3 ps after the ECO's reroute, +2.3 ps repaired before it), no sign-off yet; T16: -29.7 ps in sign-off | T17, T16 | open |
+| Top hold at FF | >= 0 | T17: func +7.2 ps at FF in the flow's final report, shift mode not read after the reroute; T16 in sign-off: func +5.7 ps, shift -0.21 ps at SS and -0.08 ps at FF | T17, T16 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54%, band 52 to 56% | 55.8% routed (P15 56.3%) | P16 | met |

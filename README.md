@@ -73,7 +73,7 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Top size | about 18,000 cells, 36,000 ceiling | 42,869 synthesized | T14 | above the ceiling |
 | SLVT share | <= 35% per level | 0% at both levels, routed (top 13,832 LVT of 52,229 cells) | P16, T16 | met |
 | Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T16 | met |
-| Core clock skew across levels | <= 100 ps | 113.2 ps at SS, 62.9 ps at FF (own check, T16 on P16's copies; T15 130.2 and 81.0 ps); the top's own registers span 713.9 to 809.5 ps at SS; the partition alone 52.9 ps in P16's sign-off against its 60 ps budget | T16, P16 | open |
+| Core clock skew across levels | <= 100 ps | 83.1 ps at SS, 51.9 ps at FF (own check, T17 on P17's copies; T16 113.2 and 62.9 ps); the partition alone 52.9 ps in sign-off against its 60 ps budget | T17, P17 | met |
 | Static IR drop at SS | 1.0% partition (6.3 mV), 1.5% top (9.45 mV) | partition 0.641% VDD, 0.635% VSS (4.04 and 4.00 mV) in sign-off at SS; top not yet judged at SS (T16 read 9.6 mV VDD and 10.4 mV VSS at the typical corner, 0.7 V); estimates | P17, T16 | met at partition, open at top |
 | Top router violations | zero | 0 in sign-off after the marker repair stage (the ECO's reroute left 2 shorts; T15 1) | T16 | met |
 | Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,265 clock-layer, 20 padding (hold buffers of the shift-mode session, fixed in the flow, not yet run), 0 reserved-track (T15 1,395, 0, 0) | P16, T16 | open |
@@ -174,26 +174,23 @@ rows whose key has no colon are the project's own checks.
 
 Each sign-off miss has a row in `signoff/pending`.
 
-- The top is not signed off (T16). Its ECO repairs to a 30 ps margin,
-  but the nets that its own buffers create are timed with no wire, since
-  the resizer holds no estimated parasitics after reading the SPEF, and
-  the reroute of every signal net takes back more than the margin (T16:
-  +30.2 to -82.3 ps; T15: +30.1 to -58.8 ps). The flavour swaps recover
-  part of it on the same wires (T16: -29.7 ps, T15: -6.0 ps). The worst
-  paths are crossbar return paths whose capture flop the tree clocks
-  111.5 ps ahead of the launch flop.
-- Shift-mode hold: the session before the ECO left +12.0 ps at SS, and
-  the ECO's reroute took it to -0.21 ps at SS and -0.08 ps at FF on one
-  endpoint each (T16). No shift-mode hold check follows the reroute
-  yet. A 25 ps margin in the session added 2,902 cells on T17 and hit
-  the buffer cap, since most scan-in hops lie 10 to 30 ps above zero at
-  FF, so the session keeps 10 ps (138 cells on T17).
-- The ECO's reroute ends with a few shorts beside bank 0's pins, where
-  signal pins crowd under a clock trunk whose wires it keeps (T15 1, T16
-  2). The marker repair stage (`flow/sde/eco_fix.tcl`) removed T16's two
-  in 19 minutes; its first iteration still walks the whole die.
-- Slew at `_53148_/A2` (358.1 ps at SS in T16), which the swap stage
-  cannot mend by flavour.
+- The top is not signed off. T17's sign-off has run only for power, ir,
+  slack, electrical, clocks and routing. Its ECO repairs to a 30 ps
+  margin, but the nets that its own buffers create are timed with no wire,
+  since the resizer holds no estimated parasitics after reading the SPEF,
+  and the reroute of every signal net takes back more than the margin
+  (T17: +2.3 to -39.3 ps; T16: +30.2 to -82.3 ps). Two flavour swaps
+  brought T17 to -10.9 ps at SS on 3 crossbar return endpoints.
+- Shift-mode hold: the session before the ECO leaves +10.9 ps at SS, and
+  the ECO's reroute takes it to -22.1 ps at SS and -3.3 ps at FF on
+  scan_in[8] into u_xbar.rdata[4]_reg/SI (T17; T16 -0.21 ps). No
+  shift-mode hold check follows the reroute yet. A 25 ps margin in the
+  session added 2,902 cells on T17 and hit the buffer cap, since most
+  scan-in hops lie 10 to 30 ps above zero at FF, so the session keeps
+  10 ps (138 cells on T17).
+- The ECO's reroute ended with 0 violations on T17; T15 and T16 left 1
+  and 2 shorts beside bank 0's pins, which the marker repair stage
+  (`flow/sde/eco_fix.tcl`) removes.
 - Static drop at the top at SS. The limits now judge the drop at SS, 0.63
   V, where the top's share is 9.45 mV. T16, judged at 0.7 V, read 10.4 mV
   at the column-sum SRAMs' VSS pins (162.8, 20.0 um) and 9.6 mV on VDD at
@@ -203,18 +200,9 @@ Each sign-off miss has a row in `signoff/pending`.
   reproduce sign-off's figure at those pins, so the change is unmeasured
   until T17's sign-off. The SRAMs' currents rest on their locked powers,
   so these are estimates.
-- Core clock skew across the hierarchy: 113.2 ps at SS and 62.9 ps at FF
-  (T16; T15 130.2 and 81.0 ps) against 100 ps. With the copies balanced
-  on their mean and a buffer at each copy's pin, the copies' register
-  means lie 729.3 to 762.5 ps and the top's own registers span 713.9 to
-  809.5 ps, with crossbar bank write-data registers early and grants,
-  register file and frame control late; that spread now sets the skew.
-  The specification's budget (section 11.1) gives the partition 60 ps;
-  P16 reads 52.9 ps in sign-off, P15 73.7 ps with the same tree.
-- Flat timing (own check, T16): func hold -0.5 ps at FF across the
-  copies' boundary (u_part3 into the crossbar's request stage), where
-  sign-off with the copies' Liberty views passes (+5.7 ps); the misses
-  inside u_part0 and u_part3 of T15 are gone.
+- Flat timing (own check, T17, func mode at SS only so far): setup -10.9
+  ps as in sign-off, and hold -0.1 ps across the copies' boundary, which
+  sign-off with the copies' Liberty views does not see.
 - Clock-layer violations: 340 in P16, from the detailed router's jogs on
   M2 to M4 outside the guides, which it does not hold to the clock layer
   range; 1,265 at the top (T16; T15 1,395). T16 also has 20 padding

@@ -124,3 +124,41 @@ Final report setup (SS)  -29.7 ps    -10.9 ps
 Hold at FF (func)        +5.7 ps     +7.2 ps
 Slew pins over limit     1           0
 =======================  ==========  ==========
+
+Sign-off, in part, and own checks
+---------------------------------
+
+``signoff run signoff/sde.toml --only power,ir,slack,electrical,clocks,routing``
+on T17, in its own output folder, beside the own checks:
+
+::
+
+    PASS  power        5 of 5 items passed, 661 s
+    PASS  clocks       16 of 16 items passed, 794 s
+    FAIL  electrical   13 of 14 items passed, 493 s
+            fail pending/*: nothing fails under the pending row sde:electrical: remove the row
+    OPEN  slack        35 of 39 items passed, 494 s
+            fail setup/func/SS: -0.010932 ns (at least 0), u_xbar.field_bank[19]_reg/QN to u_xbar.return_data[90]_reg/D; 3 of 21083 endpoints miss
+            fail hold/shift/SS: -0.022059 ns (at least 0), scan_in[8] to u_xbar.rdata[4]_reg/SI; 1 of 21089 endpoints miss
+            fail hold/shift/FF: -0.00331 ns (at least 0), scan_in[8] to u_xbar.rdata[4]_reg/SI; 3 of 21089 endpoints miss
+
+Electrical passes, so its pending row is removed. Func hold is met. The
+shift-mode miss is on a scan input port into a crossbar flop's scan pin:
+the session before the ECO left +10.9 ps at SS, and the reroute took 33
+ps of it (T16 12 ps).
+
+Own checks on T17:
+
+- targets: PASS (SLVT 0%, 13,787 LVT of 52,260 cells, channels 10.080 and
+  10.008 um);
+- scan shift: PASS, 10 chains; the top's two hold 4,712 flops each, and
+  the netlist has 14 flops without scan, the first two stages of the seven
+  reset synchronizers;
+- skew across the hierarchy: 83.1 ps at SS and 51.9 ps at FF, PASS (T16
+  113.2 and 62.9 ps); not traced to one change;
+- flat timing, func at SS: setup -10.9 ps, hold -0.1 ps across the copies'
+  boundary.
+
+Not run on T17: the rest of sign-off (drc, lvs, gatesim, equiv,
+crossings and the others), the rule report, flat timing at FF and in
+shift mode.

@@ -77,7 +77,7 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Static IR drop at SS | 1.0% partition (6.3 mV), 1.5% top (9.45 mV) | partition 0.641% VDD, 0.635% VSS (4.04 and 4.00 mV) in sign-off at SS; top not yet judged at SS (T16 read 9.6 mV VDD and 10.4 mV VSS at the typical corner, 0.7 V); estimates | P17, T16 | met at partition, open at top |
 | Top router violations | zero | 0 in sign-off after the marker repair stage (the ECO's reroute left 2 shorts; T15 1) | T16 | met |
 | Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,265 clock-layer, 20 padding (hold buffers of the shift-mode session, fixed in the flow, not yet run), 0 reserved-track (T15 1,395, 0, 0) | P16, T16 | open |
-| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125, PASS (P17); top 10 chains PASS on T16, whose chains left out the seven retiming flops of the reset synchronizers; T17 (chains 8 and 9 of 4,712 flops each, those flops included) not yet run | P17, T16 | open at top |
+| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125 (P17); top 10 chains, chains 8 and 9 of 4,712 flops each with the reset synchronizers' retiming flops, PASS (T17) | P17, T17 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI on 3132dc9 | met |
 | Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF FAIL on T16, 26 checks pass, failed electrical (one slew pin), open slack; T17 not yet signed off | P17, T16 | met at partition, open at top |

@@ -159,6 +159,20 @@ Own checks on T17:
 - flat timing, func at SS: setup -10.9 ps, hold -0.1 ps across the copies'
   boundary.
 
-Not run on T17: the rest of sign-off (drc, lvs, gatesim, equiv,
+Not run on T17 (before this addition): the rest of sign-off (drc, lvs, gatesim, equiv,
 crossings and the others), the rule report, flat timing at FF and in
 shift mode.
+
+The ir check at SS, the first at the top at 0.63 V, fails:
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1550 s
+            fail drop/VDD: 1.5959 % (at most 1.5), 10.1 mV at u_part3 (448.908, 87.448)
+            fail drop/VSS: 1.6543 % (at most 1.5), 10.4 mV at u_decim.u_colsum_i.u_macro (162.781, 20.016)
+
+The VSS node at the column-sum SRAM reads the same 10.4 mV that T16 read
+at 0.7 V with M5 pairs every 1.08 um, so the denser pairs did not lower
+it, and the drop there comes from another part of the path. VDD at
+u_part3 rose from T16's 9.6 mV. Both miss the top's 9.45 mV share and
+stand in signoff/pending as sde:ir.

@@ -74,7 +74,7 @@ sign-off report is under `build/signoff/LEVEL/` after
 | SLVT share | <= 35% per level | 0% at both levels, routed (top 13,832 LVT of 52,229 cells) | P16, T16 | met |
 | Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T16 | met |
 | Core clock skew across levels | <= 100 ps | 83.1 ps at SS, 51.9 ps at FF (own check, T17 on P17's copies; T16 113.2 and 62.9 ps); the partition alone 52.9 ps in sign-off against its 60 ps budget | T17, P17 | met |
-| Static IR drop at SS | 1.0% partition (6.3 mV), 1.5% top (9.45 mV) | partition 0.641% VDD, 0.635% VSS (4.04 and 4.00 mV) in sign-off at SS; top not yet judged at SS (T16 read 9.6 mV VDD and 10.4 mV VSS at the typical corner, 0.7 V); estimates | P17, T16 | met at partition, open at top |
+| Static IR drop at SS | 1.0% partition (6.3 mV), 1.5% top (9.45 mV) | partition 0.641% VDD, 0.635% VSS (4.04 and 4.00 mV); top 1.596% VDD (10.1 mV at u_part3) and 1.654% VSS (10.4 mV at a column-sum SRAM); estimates | P17, T17 | met at partition, missed at top |
 | Top router violations | zero | 0 in sign-off after the marker repair stage (the ECO's reroute left 2 shorts; T15 1) | T16 | met |
 | Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,265 clock-layer, 20 padding (hold buffers of the shift-mode session, fixed in the flow, not yet run), 0 reserved-track (T15 1,395, 0, 0) | P16, T16 | open |
 | Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125 (P17); top 10 chains, chains 8 and 9 of 4,712 flops each with the reset synchronizers' retiming flops, PASS (T17) | P17, T17 | met |
@@ -191,15 +191,15 @@ Each sign-off miss has a row in `signoff/pending`.
 - The ECO's reroute ended with 0 violations on T17; T15 and T16 left 1
   and 2 shorts beside bank 0's pins, which the marker repair stage
   (`flow/sde/eco_fix.tcl`) removes.
-- Static drop at the top at SS. The limits now judge the drop at SS, 0.63
-  V, where the top's share is 9.45 mV. T16, judged at 0.7 V, read 10.4 mV
-  at the column-sum SRAMs' VSS pins (162.8, 20.0 um) and 9.6 mV on VDD at
-  u_part3, so at least VSS would miss at SS. T17's grid gives those SRAMs
-  M5 pairs every 0.54 um in place of 1.08 um (commit 9a684c6); a probe
-  with OpenROAD's own drop analysis on the unplaced grid did not
-  reproduce sign-off's figure at those pins, so the change is unmeasured
-  until T17's sign-off. The SRAMs' currents rest on their locked powers,
-  so these are estimates.
+- Static drop at the top at SS misses the top's 9.45 mV share: 1.596%
+  on VDD (10.1 mV at u_part3) and 1.654% on VSS (10.4 mV at the column-sum
+  SRAM u_decim.u_colsum_i) in T17's sign-off. T17 gave those SRAMs M5
+  pairs every 0.54 um in place of 1.08 um (commit 9a684c6), and the VSS
+  node read the same 10.4 mV as T16 at 0.7 V, so the M5 pairs do not set
+  the drop there; a probe with OpenROAD's own drop analysis did not
+  reproduce sign-off's figure at those pins, so the path that does is not
+  known yet. The SRAMs' currents rest on their locked powers, so these
+  are estimates.
 - Flat timing (own check, T17, func mode at SS only so far): setup -10.9
   ps as in sign-off, and hold -0.1 ps across the copies' boundary, which
   sign-off with the copies' Liberty views does not see.

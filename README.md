@@ -21,11 +21,14 @@ from an empty build folder on P17's views through ECO, swaps and GDS
 (`runs/top_route_13.rst`): the ECO's reroute left 0 router violations,
 and the flow's final report reads setup -10.9 ps at SS on crossbar
 return paths, hold +7.2 ps at FF and no slew pin over the limit. T17 has
-not had a full sign-off run; the last one at the top is T16's (SIGNOFF
-FAIL with 26 checks passing), on the RTL and flow before this round, and
-its databases are gone with the old build folder. The figures below come
-from the commit that adds T17's ECO to its record and from the runs each
-row names.
+had sign-off run only for power, ir, slack, electrical, clocks and
+routing: electrical, clocks and power pass, slack is open (setup -10.9
+ps at SS, shift hold -22.1 ps at SS) and ir fails at SS (1.596% VDD,
+1.654% VSS against 1.5%). The last full sign-off at the top is T16's
+(SIGNOFF FAIL with 26 checks passing), on the RTL and flow before this
+round; its databases are gone with the old build folder. The figures
+below come from the commit that adds T17's ir result to its record and
+from the runs each row names.
 
 Partition, run P17 (`runs/part_route_7.rst`): P16's flow built again
 from an empty build folder, with every stage repeating P16's figures.

@@ -23,8 +23,8 @@ and the flow's final report reads setup -10.9 ps at SS on crossbar
 return paths, hold +7.2 ps at FF and no slew pin over the limit. T17 has
 had sign-off run only for power, ir, slack, electrical, clocks and
 routing: electrical, clocks and power pass, slack is open (setup -10.9
-ps at SS, shift hold -22.1 ps at SS) and ir fails at SS (1.596% VDD,
-1.654% VSS against 1.5%). The last full sign-off at the top is T16's
+ps at SS, shift hold -22.1 ps at SS), ir fails at SS (1.596% VDD,
+1.654% VSS against 1.5%) and routing had not finished at this commit. The last full sign-off at the top is T16's
 (SIGNOFF FAIL with 26 checks passing), on the RTL and flow before this
 round; its databases are gone with the old build folder. The figures
 below come from the commit that adds T17's ir result to its record and

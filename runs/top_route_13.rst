@@ -159,9 +159,7 @@ Own checks on T17:
 - flat timing, func at SS: setup -10.9 ps, hold -0.1 ps across the copies'
   boundary.
 
-Not run on T17 (before this addition): the rest of sign-off (drc, lvs, gatesim, equiv,
-crossings and the others), the rule report, flat timing at FF and in
-shift mode.
+Not run on T17: the rule report, flat timing at FF and in shift mode.
 
 The ir check at SS, the first at the top at 0.63 V, fails:
 
@@ -176,3 +174,28 @@ at 0.7 V with M5 pairs every 1.08 um, so the denser pairs did not lower
 it, and the drop there comes from another part of the path. VDD at
 u_part3 rose from T16's 9.6 mV. Both miss the top's 9.45 mV share and
 stand in signoff/pending as sde:ir.
+
+Full sign-off
+-------------
+
+``signoff run signoff/sde.toml -j 11 --record`` on T17, 67 minutes
+(figures in ``runs/signoff.csv``)::
+
+    FAIL  crossings    11 of 12 items passed, 158 s
+            fail synchroniser/u_done.req_reg: u_done.ack_reg to u_done.u_ack_sync.meta_reg: stage 1 of 2
+            (u_done.u_ack_sync.meta_reg) must feed one flip-flop of its own clock and nothing else, and
+            feeds scan_lockup_9_4638, u_done.ack_seen_reg
+    OPEN  slack        35 of 39 items passed, 1434 s   (the misses above)
+    OPEN  ir           0 of 2 items passed, 2394 s     (the misses above)
+    PASS  lvs, drc, routing, gatesim (24 of 24), equiv, mutants, rtl, bench, coverage,
+          electrical, power, clocks, constrained, exceptions, sdc, grid, placement, macros,
+          levels and the rest
+    SIGNOFF FAIL sde (not signed off): 26 passed; failed: crossings; open: ir, slack
+
+The crossings failure is a layout fault of the stitch: chain 9 runs
+``u_done.pending_reg``, ``u_done.u_ack_sync.meta_reg`` and then the lockup
+latch where the chain changes clock tree, so the first stage of the new
+ack synchronizer feeds a latch besides its second stage. The stitch keeps
+a first stage from ending a chain but not from ending a clock tree's run
+inside one. T16 had no ack synchronizer; this is the first sign-off of
+the repaired done crossing in a layout.

@@ -199,3 +199,31 @@ ack synchronizer feeds a latch besides its second stage. The stitch keeps
 a first stage from ending a chain but not from ending a clock tree's run
 inside one. T16 had no ack synchronizer; this is the first sign-off of
 the repaired done crossing in a layout.
+
+Where the top's drop lies
+-------------------------
+
+Read from T17's ir reports (``ir/VDD.current.csv``, ``ir/VSS.current.csv``
+and the voltage files; no new run):
+
+- VDD, 10.1 mV at u_part3 (448.908, 87.448): that point is the centre of
+  the copy, and of each of its 156 M6 VDD pin lines (32 nm wide, 0.54 to
+  135.324 um across the copy). The current file shows each pin line
+  carrying 0.15 to 0.19 mA each way from x = 448.908 along M6 to the
+  top's nearest V6, at 451.26 um to the east and 445.90 to 446.29 um to
+  the west. So the check
+  takes each copy's current (31.1 mW at SS) into the centre of each pin
+  line, and 2.4 to 3.0 um of 32 nm M6 (about 28 ohm for 2.36 um at the extraction's 0.38
+  ohm a square) lies between that point and the top's grid on either
+  side: about 5 mV of the 10.1 mV by that estimate.
+- VSS, 10.4 mV at the column-sum SRAM u_decim.u_colsum_i (162.781,
+  20.016): the SRAM's eight M4 VSS lines take its current at their
+  centre, x = 162.781. Standard cells around the SRAM read at most 5.5
+  mV, so about 5 mV lies between the SRAM's pin centres and the grid
+  around it. The V4 cut at the centre of one line carries 0.18 mA (2.2
+  mV at 11.8 ohm a cut); the rest was not resolved (an export
+  of the grid as a SPICE netlist stopped with an error).
+
+A grid that takes the copies' pin lines at their centre, an M7 strap pair
+on each copy's centre line, is the next attempt for VDD; it needs a new
+layout of the top from its power grid on.

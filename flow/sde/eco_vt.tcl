@@ -16,28 +16,45 @@ set_thread_count $::env(THREADS)
 # further in: one routed via then missed its pin and LVS found the net
 # open. This stage changes only the flavour, and checks that the two
 # masters' pin shapes are the same before it swaps. It starts from the
-# ECO's route with its last markers repaired (flow/sde/eco_fix.tcl).
-load_stage eco_fix {SS FF}
+# ECO's route with its last markers repaired (flow/sde/eco_fix.tcl) and
+# shift-mode hold repaired again (flow/sde/eco_hold.tcl).
+load_stage eco_hold {SS FF}
 read_liberty -corner slow $::env(PART_LIB_SS)
 read_liberty -corner fast $::env(PART_LIB_FF)
 set ::clock_tree_built 1
+read_spef -corner slow $::build/eco_hold.spef
+read_spef -corner fast $::build/eco_hold.spef
+# The SDC is read once the wires are, as sign-off reads it, so that its
+# port budgets are set against the clock arrival on the extracted wires.
 read_sdc $::flow/sdc/sde.func.sdc
-read_spef -corner slow $::build/eco_fix.spef
-read_spef -corner fast $::build/eco_fix.spef
 corner_figures "swaps start"
 
 proc path_slack_ps {path_end} {
   return [expr {[$path_end slack] * 1e12}]
 }
 
-# A swap is kept when it gains the most on the worst path without making
-# the design's worst setup worse, and never takes hold at FF below zero
-# or below where it stood.
+# A swap is kept when it gains the most on the worst path left without
+# making the design's worst setup or its total negative setup slack worse,
+# and never takes hold at FF below zero or below where it stood. An endpoint
+# on which no swap gains is set aside and the next worst is taken: on T17
+# the stage stopped at its first endpoint, scan_out[3] at -16.9 ps on the
+# flow's extraction (+0.3 ps in sign-off), and left the three crossbar
+# endpoints that sign-off failed at -10.9 ps with RVT cells on their paths.
 set margin_ps 20.0
 set hold_floor [expr {min(0.0, [sta::worst_slack -corner fast -min])}]
 set swaps {}
-for {set step 0} {$step < 100} {incr step} {
-  set worst_path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+set set_aside [dict create]
+for {set step 0} {$step < 200} {incr step} {
+  set worst_path {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -sort_by_slack -slack_max $margin_ps] {
+    if {![dict exists $set_aside [get_full_name [$path_end pin]]]} {
+      set worst_path $path_end
+      break
+    }
+  }
+  if {$worst_path eq ""} {
+    break
+  }
   set slack [path_slack_ps $worst_path]
   if {$slack >= $margin_ps} {
     break
@@ -47,6 +64,8 @@ for {set step 0} {$step < 100} {incr step} {
   foreach pin [[$worst_path path] pins] {
     lappend pin_names [get_full_name $pin]
   }
+  set worst_before [sta::worst_slack -corner slow -max]
+  set tns_before [sta::total_negative_slack -corner slow -max]
 
   set best {}
   set best_gain 0.0
@@ -81,24 +100,27 @@ for {set step 0} {$step < 100} {incr step} {
       continue
     }
     replace_cell [get_cells $inst_name] $candidate
-    set gain [expr {min([path_slack_ps [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]] - $slack,
-                        [sta::worst_slack -corner slow -max] - $slack)}]
+    set gain [expr {[path_slack_ps [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]] - $slack}]
+    set worst [sta::worst_slack -corner slow -max]
+    set tns [sta::total_negative_slack -corner slow -max]
     set hold [sta::worst_slack -corner fast -min]
     replace_cell [get_cells $inst_name] $cell
-    if {$gain > $best_gain && $hold >= $hold_floor} {
+    if {$gain > $best_gain && $worst >= $worst_before - 0.01 && $tns >= $tns_before - 0.01 && $hold >= $hold_floor} {
       set best_gain $gain
       set best [list $inst_name $candidate]
     }
   }
   if {$best eq ""} {
-    puts [format "swaps: nothing gains on %s at %.1f ps" $endpoint $slack]
-    break
+    puts [format "swaps: nothing gains on %s at %.1f ps, set aside" $endpoint $slack]
+    dict set set_aside $endpoint 1
+    continue
   }
   lassign $best inst_name candidate
   replace_cell [get_cells $inst_name] $candidate
   lappend swaps "$inst_name $candidate"
-  puts [format "swaps: %s to %s, worst setup %.1f ps" $inst_name $candidate [sta::worst_slack -corner slow -max]]
+  puts [format "swaps: %s to %s for %s, %.1f ps gained, worst setup %.1f ps" $inst_name $candidate $endpoint $best_gain [sta::worst_slack -corner slow -max]]
 }
+puts "swaps: [dict size $set_aside] endpoints set aside: [dict keys $set_aside]"
 corner_figures "swaps end"
 
 # SLEW

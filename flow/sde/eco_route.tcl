@@ -1,0 +1,36 @@
+# ROUTING OF THE NETS WITHOUT WIRES AMONG THE ROUTED ONES
+# Used by the ECO stages that change a few cells on the routed top. The
+# callers destroy the wires of the nets to route again; those nets alone keep
+# guides from a fresh global route, and the detailed router routes them
+# among the wires of every other net, which stay as they are. Layers and
+# adjustments are the ECO's (flow/sde/eco.tcl). Returns the number of
+# violations that the router leaves; a router error is raised again once
+# the edge drops are released.
+proc route_nets_without_wires {drc_report} {
+  set ::signal_layers M2-M7
+  set ::clock_trunk_layers M6-M7
+  set_clock_trunk_layers M6
+  mark_clock_trunk_nets
+  set_global_routing_layer_adjustment M2 0.10
+  set_global_routing_layer_adjustment M3 0.0
+  set_global_routing_layer_adjustment M4 0.10
+  set_global_routing_layer_adjustment M5-M7 0.0
+  global_route -congestion_iterations 50 -allow_congestion
+  global_connect
+  keep_guides_of_unrouted_nets
+
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set strips [block_edge_drops]
+  set failed [catch {
+    detailed_route \
+      -output_drc $drc_report \
+      -droute_end_iter 40 \
+      -drc_report_iter_step 4 \
+      -verbose 1
+  } message]
+  release_edge_drops $strips
+  if {$failed} {
+    error $message
+  }
+  return [detailed_route_num_drvs]
+}

@@ -17,18 +17,19 @@ on the partition of run P17 (`runs/sde_route.png` is T17 before its ECO).
 The partition is signed off (run P17, at SS) and the top is not. Run
 T17, the top with the new done crossing, the reset synchronizers'
 retiming flops on the chains and the denser column-sum grid, was built
-from an empty build folder on P17's views through ECO, swaps and GDS
-(`runs/top_route_13.rst`): the ECO's reroute left 0 router violations,
-and the flow's final report reads setup -10.9 ps at SS on crossbar
-return paths, hold +7.2 ps at FF and no slew pin over the limit. T17 has
-had sign-off run only for power, ir, slack, electrical, clocks and
-routing: electrical, clocks and power pass, slack is open (setup -10.9
-ps at SS, shift hold -22.1 ps at SS), ir fails at SS (1.596% VDD,
-1.654% VSS against 1.5%) and routing had not finished at this commit. The last full sign-off at the top is T16's
-(SIGNOFF FAIL with 26 checks passing), on the RTL and flow before this
-round; its databases are gone with the old build folder. The figures
-below come from the commit that adds T17's ir result to its record and
-from the runs each row names.
+from an empty build folder on P17's views through ECO, swaps and GDS and
+signed off in full (`runs/top_route_13.rst`): SIGNOFF FAIL with 26
+checks passing, lvs, drc, routing, gatesim, equiv, mutants, electrical,
+clocks and power among them. It fails crossings: the first stage of the
+done crossing's ack synchronizer stands ahead of a lockup latch in chain
+9. Slack is open (setup -10.9 ps at SS on 3 crossbar return endpoints,
+shift hold -22.1 ps at SS on scan_in[8]) and ir is open (1.596% VDD,
+1.654% VSS at SS against 1.5%). A post-route stage that moves such a
+first stage in its chain and repairs shift-mode hold on the routed wires
+(`flow/sde/eco_hold.tcl`, `flow/sde/eco_hold_route.tcl`) and a wider
+swap search (`flow/sde/eco_vt.tcl`) are in the flow and not yet signed
+off on a result. The figures below come from the commit that records
+T17's full sign-off and from the runs each row names.
 
 Partition, run P17 (`runs/part_route_7.rst`): P16's flow built again
 from an empty build folder, with every stage repeating P16's figures.
@@ -65,8 +66,8 @@ sign-off report is under `build/signoff/LEVEL/` after
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P17 | met |
 | Partition hold at FF | >= 0 | +4.4 ps in sign-off | P17 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | T17: -10.9 ps in the flow's final report after 2 swaps (-39.3 ps after the ECO's reroute, +2.3 ps repaired before it), no sign-off yet; T16: -29.7 ps in sign-off | T17, T16 | open |
-| Top hold at FF | >= 0 | T17: func +7.2 ps at FF in the flow's final report, shift mode not read after the reroute; T16 in sign-off: func +5.7 ps, shift -0.21 ps at SS and -0.08 ps at FF | T17, T16 | open |
+| Top setup at SS | WNS >= 0 at 909 ps | -10.9 ps in sign-off on 3 endpoints, after 2 swaps (-39.3 ps after the ECO's reroute, +2.3 ps repaired before it) | T17 | open |
+| Top hold at FF | >= 0 | func met in sign-off (+7.2 ps at FF in the final report); shift -22.1 ps at SS, -11.0 ps at TT, -3.3 ps at FF in sign-off | T17 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54%, band 52 to 56% | 55.8% routed (P15 56.3%) | P16 | met |
@@ -82,8 +83,8 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,265 clock-layer, 20 padding (hold buffers of the shift-mode session, fixed in the flow, not yet run), 0 reserved-track (T15 1,395, 0, 0) | P16, T16 | open |
 | Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125 (P17); top 10 chains, chains 8 and 9 of 4,712 flops each with the reset synchronizers' retiming flops, PASS (T17) | P17, T17 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI on 3132dc9 | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF FAIL on T16, 26 checks pass, failed electrical (one slew pin), open slack; T17 not yet signed off | P17, T16 | met at partition, open at top |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI on ece2024 | met |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF FAIL on T17, 26 checks pass, failed crossings, open slack and ir | P17, T17 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -177,20 +178,29 @@ rows whose key has no colon are the project's own checks.
 
 Each sign-off miss has a row in `signoff/pending`.
 
-- The top is not signed off. T17's sign-off has run only for power, ir,
-  slack, electrical, clocks and routing. Its ECO repairs to a 30 ps
-  margin, but the nets that its own buffers create are timed with no wire,
-  since the resizer holds no estimated parasitics after reading the SPEF,
-  and the reroute of every signal net takes back more than the margin
-  (T17: +2.3 to -39.3 ps; T16: +30.2 to -82.3 ps). Two flavour swaps
-  brought T17 to -10.9 ps at SS on 3 crossbar return endpoints.
-- Shift-mode hold: the session before the ECO leaves +10.9 ps at SS, and
-  the ECO's reroute takes it to -22.1 ps at SS and -3.3 ps at FF on
-  scan_in[8] into u_xbar.rdata[4]_reg/SI (T17; T16 -0.21 ps). No
-  shift-mode hold check follows the reroute yet. A 25 ps margin in the
-  session added 2,902 cells on T17 and hit the buffer cap, since most
-  scan-in hops lie 10 to 30 ps above zero at FF, so the session keeps
-  10 ps (138 cells on T17).
+- The top is not signed off (T17: crossings fails, slack and ir open).
+  Its ECO repairs to a 30 ps margin, but the nets that its own buffers
+  create are timed with no wire, since the resizer holds no estimated
+  parasitics after reading the SPEF, and the reroute of every signal net
+  takes back more than the margin (T17: +2.3 to -39.3 ps; T16: +30.2 to
+  -82.3 ps). Two flavour swaps brought T17 to -10.9 ps at SS on 3
+  crossbar return endpoints; the swap stage stopped at scan_out[3], which
+  the flow's extraction reads at -16.9 ps and sign-off at +0.3 ps, and
+  now sets such an endpoint aside (not yet run on a signed-off result).
+- Crossings (T17): the stitch keeps a synchronizer's first stage from
+  ending a chain but not from ending a clock tree's run inside one, where
+  a lockup latch follows it: u_done.u_ack_sync.meta_reg feeds
+  scan_lockup_9_4638. The stitch itself is unchanged; the post-route
+  stage `flow/sde/eco_hold.tcl` moves such a stage one place up its
+  chain on the routed database.
+- Shift-mode hold: the flow's shift-mode sessions read the kit's Liberty,
+  whose clock gates pass no clock edge in OpenSTA when SE is held at 1,
+  so every register behind a clock gate was untimed there, while
+  sign-off times them. On T17 this hid scan_in[8] into
+  u_xbar.rdata[4]_reg/SI (-22.1 ps at SS in sign-off). The post-route
+  stage reads the sequential libraries with that condition blanked and
+  saw -21.5 ps at SS and -3.7 ps at FF on T17's wires; the session before
+  the ECO (`flow/sde/eco_shift.tcl`) still reads the kit's Liberty.
 - The ECO's reroute ended with 0 violations on T17; T15 and T16 left 1
   and 2 shorts beside bank 0's pins, which the marker repair stage
   (`flow/sde/eco_fix.tcl`) removes.
@@ -199,10 +209,16 @@ Each sign-off miss has a row in `signoff/pending`.
   SRAM u_decim.u_colsum_i) in T17's sign-off. T17 gave those SRAMs M5
   pairs every 0.54 um in place of 1.08 um (commit 9a684c6), and the VSS
   node read the same 10.4 mV as T16 at 0.7 V, so the M5 pairs do not set
-  the drop there; a probe with OpenROAD's own drop analysis did not
-  reproduce sign-off's figure at those pins, so the path that does is not
-  known yet. The SRAMs' currents rest on their locked powers, so these
-  are estimates.
+  the drop there. T17's current files show where the drop lies: the
+  check takes each copy's current into the centre of each of its 156 M6
+  VDD pin lines, 2.4 to 3.0 um of 32 nm M6 from the top's nearest V6
+  (about 5 mV of the 10.1 mV by estimate), and each column-sum SRAM's
+  current into the centre of its M4 supply lines, about 5 mV above the
+  cells around it, of which the V4 cut at a line's centre takes 2.2 mV.
+  An M7 strap pair on each copy's centre line is the next attempt for
+  VDD and needs a new layout from the power grid on
+  (`runs/top_route_13.rst`). The SRAMs' currents rest on their locked
+  powers, so these are estimates.
 - Flat timing (own check, T17, func mode at SS only so far): setup -10.9
   ps as in sign-off, and hold -0.1 ps across the copies' boundary, which
   sign-off with the copies' Liberty views does not see.
@@ -247,7 +263,7 @@ Each sign-off miss has a row in `signoff/pending`.
   at the earlier of its two allowed edges, so a design one edge late
   would pass. The twelve runs take about 168 s in all (the first `done_reset` run 33 to 40 s under load), and
   sign-off notes that over 40 s makes gatesim and mutants slow: CI took
-  39 minutes on commit 3132dc9, against the 20 minutes it aims at.
+  36 minutes on commit ece2024, against the 20 minutes it aims at.
 - The done crossing keeps at most the first pulse of the frames that end
   during one register reset, and a register reset that begins less than
   four clk_reg cycles after a pulse delays the next pulse by up to three

@@ -163,13 +163,17 @@ $(TOP_BUILD)/eco_fix.odb: $(TOP_BUILD)/eco_fix.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) openroad -threads $(TOP_ROUTE_THREADS) -no_init -no_splash -exit \
 	  -log $(@D)/eco_fix.log flow/sde/eco_fix.tcl
 
-# SCAN ORDER AND SHIFT-MODE HOLD AFTER THE ECO'S ROUTE
-# The repaired ECO's result is extracted in a session of its own; a
-# synchronizer's first stage ahead of a lockup latch changes places with
-# the flop before it, shift-mode hold is repaired on the extracted wires
-# with the clock gates timed as in sign-off (flow/sde/eco_hold.tcl, eight
-# threads), and the changed nets alone are routed again among the others'
-# wires (flow/sde/eco_hold_route.tcl, twelve threads, as the route).
+# SCAN ORDER AND SHIFT-MODE HOLD AFTER THE ECO'S ROUTE (OUTSIDE THE BUILD)
+# Not part of make final-sde: make eco-hold-sde runs it on the marker
+# repair's result and nothing reads its database. A synchronizer's first
+# stage ahead of a lockup latch changes places with the flop before it,
+# shift-mode hold is repaired on the extracted wires with the clock gates
+# timed as in sign-off (flow/sde/eco_hold.tcl, eight threads), and the
+# changed nets alone are routed again among the others' wires
+# (flow/sde/eco_hold_route.tcl, twelve threads). On T17 (commit 54d9dd7)
+# the route held 90 markers through 40 iterations and a round of marker
+# repair, so the stage is kept out of the build until its route is clean
+# (runs/top_route_14.rst).
 TOP_HOLD_THREADS := 8
 $(TOP_BUILD)/eco_hold.stamp: $(TOP_BUILD)/eco_fix.odb FORCE
 	$(call refresh_stamp,$(TOP_BUILD)/eco_fix.stamp $(TOP_PART_LIBS) flow/sde/eco_hold.tcl flow/sde/extract.tcl flow/sde/timing.tcl flow/common/eco.tcl flow/common/hold.tcl $(COMMON_TCL) flow/sdc/$(TOP).shift.sdc)
@@ -187,14 +191,14 @@ $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_hold_route.stamp
 	  -log $(@D)/eco_hold_route.log flow/sde/eco_hold_route.tcl
 
 # FLAVOUR SWAPS
-# The result is extracted again, and cells on the worst setup paths go
-# from RVT to LVT on those wires, with no new placement or routing
-# (flow/sde/eco_vt.tcl).
-$(TOP_BUILD)/eco_vt.stamp: $(TOP_BUILD)/eco_hold.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/eco_hold_route.stamp $(TOP_PART_LIBS) flow/sde/eco_vt.tcl flow/common/pins.tcl flow/sde/extract.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+# The repaired ECO's result is extracted in a session of its own, and
+# cells on the worst setup paths go from RVT to LVT on those wires, with
+# no new placement or routing (flow/sde/eco_vt.tcl).
+$(TOP_BUILD)/eco_vt.stamp: $(TOP_BUILD)/eco_fix.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/eco_fix.stamp $(TOP_PART_LIBS) flow/sde/eco_vt.tcl flow/common/pins.tcl flow/sde/extract.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
 
 $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco_vt.stamp
-	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) STAGE=eco_hold $(OPENROAD) -log $(@D)/extract_eco_hold.log flow/sde/extract.tcl
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) STAGE=eco_fix $(OPENROAD) -log $(@D)/extract_eco_fix.log flow/sde/extract.tcl
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/eco_vt.log flow/sde/eco_vt.tcl
 
 # FILL, VIEWS AND PARASITICS

@@ -8,8 +8,8 @@ sde,exceptions,34
 sde,hold_slack_ns,-0.022059
 sde,max_delays_ns,0.9
 sde,period_ns,0.909
-sde,power_mw,201.389
-sde,setup_slack_ns,-0.010932
+sde,power_mw,201.39
+sde,setup_slack_ns,0.000313
 sde,synth_cells,42884
 sde,timed_endpoints,42308
 sde,wire_length_um,844957

@@ -16,14 +16,13 @@ set_thread_count $::env(THREADS)
 # further in: one routed via then missed its pin and LVS found the net
 # open. This stage changes only the flavour, and checks that the two
 # masters' pin shapes are the same before it swaps. It starts from the
-# ECO's route with its last markers repaired (flow/sde/eco_fix.tcl) and
-# shift-mode hold repaired again (flow/sde/eco_hold.tcl).
-load_stage eco_hold {SS FF}
+# ECO's route with its last markers repaired (flow/sde/eco_fix.tcl).
+load_stage eco_fix {SS FF}
 read_liberty -corner slow $::env(PART_LIB_SS)
 read_liberty -corner fast $::env(PART_LIB_FF)
 set ::clock_tree_built 1
-read_spef -corner slow $::build/eco_hold.spef
-read_spef -corner fast $::build/eco_hold.spef
+read_spef -corner slow $::build/eco_fix.spef
+read_spef -corner fast $::build/eco_fix.spef
 # The SDC is read once the wires are, as sign-off reads it, so that its
 # port budgets are set against the clock arrival on the extracted wires.
 read_sdc $::flow/sdc/sde.func.sdc

@@ -7,29 +7,33 @@ runs two to six passes of S(k+1) = K * (M - S(k)) with a rank-two separable
 ISP can subtract it. The design is closed on ASAP7 at 1.1 GHz as four copies
 of one hardened partition `sde_part` under a top `sde`.
 
-<img src="runs/sde_final.png" width="520" alt="Routed top T17 after its ECO and flavour swaps: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
+<img src="runs/sde_final.png" width="520" alt="Routed top T18, T17 after its ECO and flavour swaps: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
 
-The picture is the routed top of run T17 after its ECO and flavour swaps,
-on the partition of run P17 (`runs/sde_route.png` is T17 before its ECO).
+The picture is the routed top of run T18, T17 after its ECO and flavour
+swaps, on the partition of run P17 (`runs/sde_route.png` is T17 before its
+ECO); T18 differs from T17 only in cell flavours, which the picture does
+not show.
 
 ## Status
 
 The partition is signed off (run P17, at SS) and the top is not. Run
-T17, the top with the new done crossing, the reset synchronizers'
-retiming flops on the chains and the denser column-sum grid, was built
-from an empty build folder on P17's views through ECO, swaps and GDS and
-signed off in full (`runs/top_route_13.rst`): SIGNOFF FAIL with 26
-checks passing, lvs, drc, routing, gatesim, equiv, mutants, electrical,
-clocks and power among them. It fails crossings: the first stage of the
-done crossing's ack synchronizer stands ahead of a lockup latch in chain
-9. Slack is open (setup -10.9 ps at SS on 3 crossbar return endpoints,
-shift hold -22.1 ps at SS on scan_in[8]) and ir is open (1.596% VDD,
-1.654% VSS at SS against 1.5%). A post-route stage that moves such a
-first stage in its chain and repairs shift-mode hold on the routed wires
-(`flow/sde/eco_hold.tcl`, `flow/sde/eco_hold_route.tcl`) and a wider
-swap search (`flow/sde/eco_vt.tcl`) are in the flow and not yet signed
-off on a result. The figures below come from the commit that records
-T17's full sign-off and from the runs each row names.
+T18 (`runs/top_route_14.rst`) is T17's routed top (`runs/top_route_13.rst`:
+the new done crossing, the reset synchronizers' retiming flops on the
+chains, the denser column-sum grid, built from an empty build folder on
+P17's views) with a wider flavour-swap search after its ECO. Its full
+sign-off ends SIGNOFF OPEN with 26 checks passing, lvs, drc,
+routing, gatesim, equiv, mutants, electrical, clocks and power among
+them. Func setup and hold are met (+0.3 ps at SS on scan_out[3], +20.9
+ps on the crossbar; T17 -10.9 ps). Three misses stay, each listed in
+`signoff/pending`: crossings (the first stage of the done crossing's ack
+synchronizer stands ahead of a lockup latch in chain 9), shift hold
+(-22.1 ps at SS on scan_in[8], a register behind a clock gate that the
+flow's shift-mode sessions do not time) and the top's static drop at SS
+(1.596% VDD, 1.654% VSS against 1.5%). A post-route stage that repairs
+the first two (`flow/sde/eco_hold.tcl`, `flow/sde/eco_hold_route.tcl`,
+run at commit 54d9dd7) left 90 router markers and is kept out of the
+build. The figures below come from the commit that records T18's
+sign-off and from the runs each row names.
 
 Partition, run P17 (`runs/part_route_7.rst`): P16's flow built again
 from an empty build folder, with every stage repeating P16's figures.
@@ -66,8 +70,8 @@ sign-off report is under `build/signoff/LEVEL/` after
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P17 | met |
 | Partition hold at FF | >= 0 | +4.4 ps in sign-off | P17 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | -10.9 ps in sign-off on 3 endpoints, after 2 swaps (-39.3 ps after the ECO's reroute, +2.3 ps repaired before it) | T17 | open |
-| Top hold at FF | >= 0 | func met in sign-off (+7.2 ps at FF in the final report); shift -22.1 ps at SS, -11.0 ps at TT, -3.3 ps at FF in sign-off | T17 | open |
+| Top setup at SS | WNS >= 0 at 909 ps | +0.3 ps in sign-off (scan_out[3]; crossbar +20.9 ps) after 19 swaps (-39.3 ps after the ECO's reroute; T17 -10.9 ps after 2 swaps) | T18 | met |
+| Top hold at FF | >= 0 | func met in sign-off (+7.2 ps at FF in the final report); shift -22.1 ps at SS, -11.0 ps at TT, -3.3 ps at FF in sign-off | T18 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54%, band 52 to 56% | 55.8% routed (P15 56.3%) | P16 | met |
@@ -84,7 +88,7 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125 (P17); top 10 chains, chains 8 and 9 of 4,712 flops each with the reset synchronizers' retiming flops, PASS (T17) | P17, T17 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI on ece2024 | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF FAIL on T17, 26 checks pass, failed crossings, open slack and ir | P17, T17 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF OPEN on T18, 26 checks pass, open crossings, slack (shift hold) and ir (T17: SIGNOFF FAIL, failed crossings) | P17, T18 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -178,29 +182,37 @@ rows whose key has no colon are the project's own checks.
 
 Each sign-off miss has a row in `signoff/pending`.
 
-- The top is not signed off (T17: crossings fails, slack and ir open).
-  Its ECO repairs to a 30 ps margin, but the nets that its own buffers
-  create are timed with no wire, since the resizer holds no estimated
-  parasitics after reading the SPEF, and the reroute of every signal net
-  takes back more than the margin (T17: +2.3 to -39.3 ps; T16: +30.2 to
-  -82.3 ps). Two flavour swaps brought T17 to -10.9 ps at SS on 3
-  crossbar return endpoints; the swap stage stopped at scan_out[3], which
-  the flow's extraction reads at -16.9 ps and sign-off at +0.3 ps, and
-  now sets such an endpoint aside (not yet run on a signed-off result).
-- Crossings (T17): the stitch keeps a synchronizer's first stage from
-  ending a chain but not from ending a clock tree's run inside one, where
-  a lockup latch follows it: u_done.u_ack_sync.meta_reg feeds
-  scan_lockup_9_4638. The stitch itself is unchanged; the post-route
-  stage `flow/sde/eco_hold.tcl` moves such a stage one place up its
-  chain on the routed database.
-- Shift-mode hold: the flow's shift-mode sessions read the kit's Liberty,
-  whose clock gates pass no clock edge in OpenSTA when SE is held at 1,
-  so every register behind a clock gate was untimed there, while
-  sign-off times them. On T17 this hid scan_in[8] into
+- The top is not signed off (T18: crossings, slack and ir open). Its ECO
+  repairs to a 30 ps margin, but the nets that its own buffers create are
+  timed with no wire, since the resizer holds no estimated parasitics
+  after reading the SPEF, and the reroute of every signal net takes back
+  more than the margin (T17: +2.3 to -39.3 ps; T16: +30.2 to -82.3 ps).
+  The swap stage recovers it by RVT-to-LVT swaps on the routed wires
+  (T18: 19 swaps, +0.3 ps in sign-off); it sets aside scan_out[3], which
+  the flow's extraction reads 2.6 ps lower than sign-off (T17: -16.9
+  against +0.3 ps).
+- Crossings (T17, T18): the stitch keeps a synchronizer's first stage
+  from ending a chain but not from ending a clock tree's run inside one,
+  where a lockup latch follows it: u_done.u_ack_sync.meta_reg feeds
+  scan_lockup_9_4638. The stitch itself is unchanged. The post-route
+  stage `flow/sde/eco_hold.tcl` moves such a stage one place up its chain,
+  but its route is not clean (below), so it is not in the build.
+- Shift-mode hold (T17, T18): the flow's shift-mode sessions read the
+  kit's Liberty, whose clock gates pass no clock edge in OpenSTA when SE
+  is held at 1, so every register behind a clock gate is untimed there,
+  while sign-off times them. On T17 this hid scan_in[8] into
   u_xbar.rdata[4]_reg/SI (-22.1 ps at SS in sign-off). The post-route
-  stage reads the sequential libraries with that condition blanked and
-  saw -21.5 ps at SS and -3.7 ps at FF on T17's wires; the session before
-  the ECO (`flow/sde/eco_shift.tcl`) still reads the kit's Liberty.
+  stage reads the sequential libraries with that condition blanked, saw
+  -21.5 ps at SS and -3.7 ps at FF on T17's wires and repaired them with
+  75 hold buffers to +18.9 and +10.0 ps. Routing the 153 changed nets
+  among the others' wires (`flow/sde/eco_hold_route.tcl`) first stopped
+  on a scan enable pin without access point (DRT-1231), then held 90
+  markers from the third iteration to the fortieth and through a round
+  that routed the 63 named signal nets again; it was stopped and kept out
+  of the build (`make eco-hold-sde`, commit 54d9dd7). The ECO's own
+  method, every signal wire routed again, is the next attempt. The
+  session before the ECO (`flow/sde/eco_shift.tcl`) still reads the kit's
+  Liberty.
 - The ECO's reroute ended with 0 violations on T17; T15 and T16 left 1
   and 2 shorts beside bank 0's pins, which the marker repair stage
   (`flow/sde/eco_fix.tcl`) removes.

@@ -109,7 +109,7 @@ BACK_OPENROAD := openroad -threads $(BACK_THREADS) -no_init -no_splash -exit
 PART_SCAN_ORDER := branches
 
 $(PART_BUILD)/stitch.stamp: $(PART_BUILD)/place.odb FORCE
-	$(call refresh_stamp,$(PART_BUILD)/place.stamp flow/common/stitch.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc,$(PART_SCAN_ORDER))
+	$(call refresh_stamp,$(PART_BUILD)/place.stamp flow/common/stitch.tcl flow/common/first_stages.tcl $(COMMON_TCL) flow/sdc/$(PART).func.sdc,$(PART_SCAN_ORDER))
 
 $(PART_BUILD)/stitch.odb: $(PART_BUILD)/stitch.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(BACK_THREADS) SDC=flow/sdc/$(PART).func.sdc SCAN_ORDER=$(PART_SCAN_ORDER) \

@@ -63,7 +63,7 @@ TOP_FIRST_CHAIN := 8
 TOP_SCAN_ORDER := branches
 
 $(TOP_BUILD)/stitch.stamp: $(TOP_BUILD)/place.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/place.stamp flow/common/stitch.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc,$(TOP_FIRST_CHAIN) $(TOP_SCAN_ORDER))
+	$(call refresh_stamp,$(TOP_BUILD)/place.stamp flow/common/stitch.tcl flow/common/first_stages.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc,$(TOP_FIRST_CHAIN) $(TOP_SCAN_ORDER))
 
 $(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/stitch.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) SDC=flow/sdc/$(TOP).func.sdc FIRST_CHAIN=$(TOP_FIRST_CHAIN) SCAN_ORDER=$(TOP_SCAN_ORDER) \
@@ -140,7 +140,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 # functional mode on a SPEF extracted in a session of its own, and every
 # signal net is routed again with the clock's wires kept (flow/sde/eco.tcl).
 # Twelve threads, alone, as the route.
-TOP_ECO_TCL := flow/sde/eco.tcl flow/sde/eco_shift.tcl flow/sde/edges.tcl flow/sde/extract.tcl flow/sde/timing.tcl flow/common/eco.tcl flow/common/trunks.tcl flow/common/hold.tcl
+TOP_ECO_TCL := flow/sde/eco.tcl flow/sde/eco_shift.tcl flow/sde/shift_libs.tcl flow/sde/edges.tcl flow/sde/extract.tcl flow/sde/timing.tcl flow/common/eco.tcl flow/common/trunks.tcl flow/common/hold.tcl
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb FORCE
 	$(call refresh_stamp,$(TOP_BUILD)/route.stamp $(TOP_PART_LIBS) $(TOP_ECO_TCL) $(COMMON_TCL) flow/sdc/$(TOP).func.sdc flow/sdc/$(TOP).shift.sdc)
 

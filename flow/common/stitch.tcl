@@ -1,5 +1,6 @@
 source [file dirname [info script]]/kit.tcl
 source $::flow/common/rules.tcl
+source $::flow/common/first_stages.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -201,6 +202,43 @@ if {$::env(SCAN_ORDER) eq "strips"} {
   error "stitch: unknown SCAN_ORDER $::env(SCAN_ORDER)"
 }
 
+# SYNCHRONIZER PAIRS
+# Each first stage is taken out of the order with its second stage and put
+# back as a pair where the first stage stood, so that no lockup latch,
+# chain end or other flop ever follows a first stage.
+set member_of [dict create]
+foreach member $flops {
+  dict set member_of [lindex $member 3] $member
+}
+set second_of [dict create]
+dict for {name member} $member_of {
+  if {![is_first_stage $name]} {
+    continue
+  }
+  set second [[second_stage_of [$block findInst $name]] getName]
+  if {![dict exists $member_of $second]} {
+    error "stitch: second stage $second of $name is on no chain"
+  }
+  if {[lindex [dict get $member_of $second] 0] != [lindex $member 0]} {
+    error "stitch: $name and its second stage $second have different clocks"
+  }
+  dict set second_of $name $second
+}
+set seconds [dict values $second_of]
+set paired {}
+foreach member $flops {
+  set name [lindex $member 3]
+  if {$name in $seconds} {
+    continue
+  }
+  lappend paired $member
+  if {[dict exists $second_of $name]} {
+    lappend paired [dict get $member_of [dict get $second_of $name]]
+  }
+}
+set flops $paired
+puts "stitch: [dict size $second_of] synchronizer first stages paired with their second stage"
+
 set wire 0.0
 set previous {}
 foreach member $flops {
@@ -223,7 +261,6 @@ set first_chain [expr {[info exists ::env(FIRST_CHAIN)] ? $::env(FIRST_CHAIN) : 
 set chains [expr {$chain_count - $first_chain}]
 set total [llength $flops]
 set per_chain [expr {($total + $chains - 1) / $chains}]
-puts "stitch: $total flops in $chains chains of at most $per_chain"
 
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
@@ -264,19 +301,26 @@ proc port_driver_net {block port_name} {
   return $net
 }
 
-# A sync flop's first stage must not end a chain.
-proc is_first_stage {name} {
-  return [regexp {sync\.(meta|d)(\[\d+\])?_reg$} $name]
+# A first stage opens the next chain rather than end one.
+set bounds [list 0]
+for {set chain 1} {$chain < $chains} {incr chain} {
+  set split [expr {$chain * $per_chain}]
+  if {[is_first_stage [lindex $flops [expr {$split - 1}] 3]]} {
+    incr split -1
+  }
+  lappend bounds $split
 }
+lappend bounds $total
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend lengths [expr {[lindex $bounds [expr {$chain + 1}]] - [lindex $bounds $chain]}]
+}
+puts "stitch: $total flops in $chains chains of [join $lengths {, }]"
 
 set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port_index [expr {$first_chain + $chain}]
-  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  if {[is_first_stage [lindex $members end 3]]} {
-    set last [lindex $members end]
-    set members [linsert [lrange $members 0 end-1] 0 $last]
-  }
+  set members [lrange $flops [lindex $bounds $chain] [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]]
 
   # Scan input buffer
   set in_bterm [$block findBTerm "scan_in\[$port_index\]"]
@@ -329,6 +373,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 puts "stitch: $latches lockup latches"
+puts "stitch: [check_first_stages $block] first stages drive their own second stage's scan input"
 
 # LEGALIZATION
 global_connect

@@ -3,6 +3,7 @@ source $::flow/common/rules.tcl
 source $::flow/sde/timing.tcl
 source $::flow/common/eco.tcl
 source $::flow/common/hold.tcl
+source $::flow/sde/shift_libs.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -10,17 +11,21 @@ set_thread_count $::env(THREADS)
 # The ECO (flow/sde/eco.tcl) repairs in the functional mode only. In shift
 # mode the test clock muxes clock the stream and register domains from the
 # core tree, and their crossings with the core become timed paths in both
-# directions: T15's sign-off missed hold in shift mode by 93.0 ps at SS on
-# 36 endpoints, core registers into the register domain's synchronizers
-# (u_done.u_toggle_sync, u_regs.u_ack_sync) and port_rdata, with the domain
-# hung 130 ps after the core mean for the paths the other way (T14 -248.1
-# ps on hold_addr into u_regfile.access_addr). No one offset serves both
-# directions, so hold is repaired here, in a session with the shift-mode
-# constraints on the routed wires, before the functional ECO. On T15's
-# route this took shift hold from -95.4 to +22.4 ps at SS and from -65.0 to
-# +10.0 ps at FF with 186 hold buffers (probe). The new cells are legalized
-# here; the ECO routes every signal net again.
-load_stage route {SS FF}
+# directions. No one offset of the domains serves both, so hold is repaired
+# here, in a session with the shift-mode constraints on the routed wires,
+# before the functional ECO. The new cells are legalized here; the ECO routes
+# every signal net again.
+#
+# The registers behind clock gates are timed as sign-off times them
+# (flow/sde/shift_libs.tcl). Until T18 this session read the kit's
+# libraries, left them untimed, and sign-off read shift hold -22.1 ps at SS
+# on u_xbar.rdata[4]_reg/SI. The ECO's reroute also takes margin from the
+# registers that were timed (T17: beat_data[49]_reg from +10.0 to -1.4 ps at
+# FF), so the margin here is 20 ps.
+read_db $::build/route.odb
+read_shift_corners
+read_rc
+set_kit_dont_use
 read_liberty -corner slow $::env(PART_LIB_SS)
 read_liberty -corner fast $::env(PART_LIB_FF)
 set ::clock_tree_built 1
@@ -33,7 +38,7 @@ read_spef -corner fast $::build/route.spef
 corner_figures "shift start"
 
 set before [cell_masters]
-repair_hold 10 5
+repair_hold 20 5
 set added [changed_cells $before]
 corner_figures "shift repaired"
 puts "eco shift: [llength $added] cells added or resized"

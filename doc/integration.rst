@@ -290,8 +290,7 @@ edge than its budget alone says (T11).
   chain. Chain 9 passes from one functional clock to the next through two
   lockup latches.
 - The scan shift simulation of the routed netlists flushes all ten chains
-  (T16, with the seven retiming flops of the reset synchronizers still off
-  the chains; not yet run on T17).
+  (T18).
 
 7. Power
 ========

@@ -287,7 +287,9 @@ with ``out_eof`` has been transferred. It rises at the 3rd or 4th rising
 dropped by a core or stream reset gives no pulse, and those resets alone do not
 touch the crossing.
 
-A register reset holds ``done`` low and gives no pulse itself. A pulse due
+A register reset holds ``done`` low and gives no pulse itself. ``done`` may
+still rise at the first rising ``clk_reg`` edge after ``rst_reg_n`` falls,
+and is held low from the second. A pulse due
 during the reset, for a frame whose ``out_eof`` was transferred before or
 during it, comes at the 4th rising ``clk_reg`` edge after ``rst_reg_n`` rises,
 or the 5th where the synchronizer misses the rise. Where the reset began less
@@ -352,8 +354,9 @@ No port accepts a transfer while the logic behind it is in reset.
        comes
      - no pulse for the dropped frame, a pulse due for an earlier frame still
        comes
-     - held low. A pulse due during the reset comes after it (section 7). No
-       pulse from the reset itself.
+     - held low from the second rising ``clk_reg`` edge after the fall. A
+       pulse due during the reset comes after it (section 7). No pulse from
+       the reset itself.
 
 8.2 Cases
 ---------

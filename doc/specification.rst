@@ -620,7 +620,8 @@ There are two modes, ``func`` and ``shift``.
   200 MHz. ``sde_clock_mux`` instances drive the stream and register domains
   from ``clk_core``, so every chain shifts on one clock.
 - Every flop except the first two stages of the reset synchronizers is on a
-  chain. No chain ends on a synchronizer's first stage.
+  chain. A synchronizer's first stage is followed in its chain by its own
+  second stage.
 - Each partition has two chains and the top has two of its own, ten in all
   (Interface, section 2). Chains are stitched in the flow after placement.
 - Clock gates are the kit's ICGx1 behind ``sde_clock_gate``, with SE on

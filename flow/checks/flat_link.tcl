@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/kit.tcl
+source $::flow/sde/shift_libs.tcl
 
 proc require {path} {
   if {![file readable $path]} {
@@ -16,8 +17,15 @@ proc link_flat {corner} {
   }
   set ::flavours {L R SL}
   suppress_msg 1212
+  # In shift mode the registers behind clock gates are timed as sign-off
+  # times them (flow/sde/shift_libs.tcl).
+  set shift [expr {[info exists ::env(MODE)] && $::env(MODE) eq "shift"}]
   foreach lib [kit_libs $corner] {
-    read_liberty [require $lib]
+    set lib [require $lib]
+    if {$shift && [string match *_SEQ_* [file tail $lib]]} {
+      set lib [ungated_copy $lib]
+    }
+    read_liberty $lib
   }
   read_verilog [require $::env(PART_NETLIST)]
   read_verilog [require $::env(TOP_NETLIST)]

@@ -29,12 +29,15 @@ set_kit_dont_use
 read_liberty -corner slow $::env(PART_LIB_SS)
 read_liberty -corner fast $::env(PART_LIB_FF)
 set ::clock_tree_built 1
-read_sdc $::flow/sdc/sde.shift.sdc
 # Padding as in the ECO: T16's session legalized its hold buffers without
 # it and left 20 flops abutting them (rule report).
 set_cell_padding
 read_spef -corner slow $::build/route.spef
 read_spef -corner fast $::build/route.spef
+# The SDC is read once the wires are, as sign-off reads it, so that the
+# scan ports' budgets are set against the clock arrival on the extracted
+# wires of every register, those behind clock gates included.
+read_sdc $::flow/sdc/sde.shift.sdc
 corner_figures "shift start"
 
 set before [cell_masters]

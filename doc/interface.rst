@@ -289,14 +289,22 @@ touch the crossing.
 
 A register reset holds ``done`` low and gives no pulse itself. ``done`` may
 still rise at the first rising ``clk_reg`` edge after ``rst_reg_n`` falls,
-and is held low from the second. A pulse due
-during the reset, for a frame whose ``out_eof`` was transferred before or
-during it, comes at the 4th rising ``clk_reg`` edge after ``rst_reg_n`` rises,
-or the 5th where the synchronizer misses the rise. Where the reset began less
-than four ``clk_reg`` cycles after an earlier pulse, it comes up to three
-edges later, and so may the pulse of a frame whose ``out_eof`` is
-transferred less than five ``clk_reg`` cycles after ``rst_reg_n`` rises. If two or more frames end during one register reset, which then
-lasts longer than a frame, pulses after the first may be lost.
+and is held low from the second. The first pulse due during the reset, for a
+frame whose ``out_eof`` was transferred before or during it, comes at the 4th
+rising ``clk_reg`` edge after ``rst_reg_n`` rises, or the 5th where the
+synchronizer misses the rise. Where the reset began less than four
+``clk_reg`` cycles after an earlier pulse, it comes up to three edges later,
+and so may the pulse of a frame whose ``out_eof`` is transferred less than
+five ``clk_reg`` cycles after ``rst_reg_n`` rises.
+
+A register reset longer than a frame holds at most two pulses. The second
+comes by the 11th rising ``clk_reg`` edge after ``rst_reg_n`` rises, and
+further frames that end during the reset give no pulse of their own. After
+a register reset during which a frame ended, the pulse of a frame whose
+``out_eof`` is transferred less than 8 ``clk_reg`` cycles after
+``rst_reg_n`` rises may be lost, and one transferred less than 12 cycles
+after it may come as late as the 11th rising ``clk_reg`` edge after its
+transfer.
 
 Apart from that, a pulse is lost only for a frame whose ``out_eof`` is
 transferred before its pulse has risen and while, or just before, all three

@@ -19,9 +19,10 @@ set_thread_count $::env(THREADS)
 # The registers behind clock gates are timed as sign-off times them
 # (flow/sde/shift_libs.tcl). Until T18 this session read the kit's
 # libraries, left them untimed, and sign-off read shift hold -22.1 ps at SS
-# on u_xbar.rdata[4]_reg/SI. The ECO's reroute also takes margin from the
-# registers that were timed (T17: beat_data[49]_reg from +10.0 to -1.4 ps at
-# FF), so the margin here is 20 ps.
+# on u_xbar.rdata[4]_reg/SI. The margin stays at 10 ps, although the ECO's
+# reroute took up to 11.4 ps from it on T17 (beat_data[49]_reg at FF): at
+# 20 ps the repair on T17's route took in 6,862 endpoints, changed 6,126
+# cells and still left -2.0 ps at FF.
 read_db $::build/route.odb
 read_shift_corners
 read_rc
@@ -41,7 +42,7 @@ read_sdc $::flow/sdc/sde.shift.sdc
 corner_figures "shift start"
 
 set before [cell_masters]
-repair_hold 20 5
+repair_hold 10 5
 set added [changed_cells $before]
 corner_figures "shift repaired"
 puts "eco shift: [llength $added] cells added or resized"

@@ -129,7 +129,10 @@ corner_figures "swaps end"
 # driver of each pin over the limit at SS goes to LVT, whose stronger drive
 # gives a sharper edge on the same wire (E5's swaps cleared five slew
 # misses), when the two masters' pins match and neither hold at FF nor the
-# worst setup at SS gets worse than before.
+# worst setup at SS gets worse than before. A swap that leaves the worst
+# setup within 0.01 ps passes: T19's AND2x2 on the stream clock's test mux
+# left it unchanged in the report and was refused by the strict comparison,
+# so 349.8 ps of slew stayed at _70846_/B.
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -corner slow
@@ -167,7 +170,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set setup_before [sta::worst_slack -corner slow -max]
     replace_cell [get_cells $inst_name] $candidate
-    if {[sta::worst_slack -corner fast -min] < $hold_floor || [sta::worst_slack -corner slow -max] < $setup_before} {
+    if {[sta::worst_slack -corner fast -min] < $hold_floor || [sta::worst_slack -corner slow -max] < $setup_before - 0.01} {
       replace_cell [get_cells $inst_name] $cell
       continue
     }

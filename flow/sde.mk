@@ -193,13 +193,18 @@ $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_hold_route.stamp
 # FLAVOUR SWAPS
 # The repaired ECO's result is extracted in a session of its own, and
 # cells on the worst setup paths go from RVT to LVT on those wires, with
-# no new placement or routing (flow/sde/eco_vt.tcl).
+# no new placement or routing (flow/sde/eco_vt.tcl). Cells on shift-mode
+# hold paths below 8 ps then go from LVT to RVT where the functional mode
+# loses nothing (flow/sde/eco_shift_vt.tcl: a shift session picks, a
+# functional one keeps).
 $(TOP_BUILD)/eco_vt.stamp: $(TOP_BUILD)/eco_fix.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/eco_fix.stamp $(TOP_PART_LIBS) flow/sde/eco_vt.tcl flow/common/pins.tcl flow/sde/extract.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+	$(call refresh_stamp,$(TOP_BUILD)/eco_fix.stamp $(TOP_PART_LIBS) flow/sde/eco_vt.tcl flow/sde/eco_shift_vt.tcl flow/sde/shift_libs.tcl flow/common/pins.tcl flow/sde/extract.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc flow/sdc/$(TOP).shift.sdc)
 
 $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco_vt.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) STAGE=eco_fix $(OPENROAD) -log $(@D)/extract_eco_fix.log flow/sde/extract.tcl
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/eco_vt.log flow/sde/eco_vt.tcl
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) PHASE=shift $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/eco_shift_vt.log flow/sde/eco_shift_vt.tcl
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) PHASE=func $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/eco_shift_vt_func.log flow/sde/eco_shift_vt.tcl
 
 # FILL, VIEWS AND PARASITICS
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco_vt.odb FORCE

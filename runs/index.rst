@@ -88,6 +88,11 @@ T17    sde         grt       -7.9       -0.02      +6.9      0         not    60
 T17    sde         route     not read   not read   not read  0         0      not read   top_route_13.rst
 T17    sde         eco       -39.3      -0.10      +7.2      0         0      not read   top_route_13.rst
 T17    sde         final     -10.9      -0.03      +7.2      0         0      not read   top_route_13.rst
+T19    sde         grt       -24.7      -0.03      -22.0     0         not    not read   top_route_15.rst
+T19    sde         route     not read   not read   not read  0         0      not read   top_route_15.rst
+T19    sde         eco       -39.4      -0.08      +5.5      0         0      not read   top_route_15.rst
+T19    sde         final     +12.3      0          +5.5      0         0      not read   top_route_15.rst
+T19    sde         signoff   +12.3      0          -4.0      0         0      52,184     top_route_15.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -215,3 +220,10 @@ empty build folder on P17's views; its grt row is after the stage's third
 repair, hold at FF; its eco row is the swap stage's start on the ECO's
 extraction, and its final row the flow's final report after two swaps:
 ``top_route_13.rst``.
+T19 is T17's placement stitched again with each synchronizer's first
+stage ahead of its own second stage, and the shift-mode hold session
+before the ECO timing the registers behind clock gates; its grt row is
+after the stage's third repair, hold at FF; its eco row is the swap
+stage's start on the ECO's extraction, its final row the flow's final
+report after 14 swaps, and its sign-off row has shift-mode hold at FF in
+the hold column (func hold met): ``top_route_15.rst``.

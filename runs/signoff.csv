@@ -1,18 +1,18 @@
 name,figure,value
 sde,bench_iteration_cycles,46009
-sde,cell_area_um2,7851.48
+sde,cell_area_um2,7832.96
 sde,core_area_um2,166756
 sde,die_area_um2,166960
 sde,excepted_endpoints,464
 sde,exceptions,34
-sde,hold_slack_ns,-0.022059
+sde,hold_slack_ns,-0.004002
 sde,max_delays_ns,0.9
 sde,period_ns,0.909
-sde,power_mw,201.39
-sde,setup_slack_ns,0.000313
+sde,power_mw,201.387
+sde,setup_slack_ns,0.012301
 sde,synth_cells,42884
 sde,timed_endpoints,42308
-sde,wire_length_um,844957
+sde,wire_length_um,846786
 sde_part,bench_iteration_cycles,46009
 sde_part,cell_area_um2,8185.12
 sde_part,core_area_um2,20233.8

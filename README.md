@@ -7,33 +7,28 @@ runs two to six passes of S(k+1) = K * (M - S(k)) with a rank-two separable
 ISP can subtract it. The design is closed on ASAP7 at 1.1 GHz as four copies
 of one hardened partition `sde_part` under a top `sde`.
 
-<img src="runs/sde_final.png" width="520" alt="Routed top T18, T17 after its ECO and flavour swaps: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
+<img src="runs/sde_final.png" width="520" alt="Routed top T19 after its ECO and flavour swaps: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
 
-The picture is the routed top of run T18, T17 after its ECO and flavour
-swaps, on the partition of run P17 (`runs/sde_route.png` is T17 before its
-ECO); T18 differs from T17 only in cell flavours, which the picture does
-not show.
+The picture is the routed top of run T19 on the partition of run P17
+(`runs/sde_route.png` is T17 before its ECO).
 
 ## Status
 
-The partition is signed off (run P17, at SS) and the top is not. Run
-T18 (`runs/top_route_14.rst`) is T17's routed top (`runs/top_route_13.rst`:
-the new done crossing, the reset synchronizers' retiming flops on the
-chains, the denser column-sum grid, built from an empty build folder on
-P17's views) with a wider flavour-swap search after its ECO. Its full
-sign-off ends SIGNOFF OPEN with 26 checks passing, lvs, drc,
-routing, gatesim, equiv, mutants, electrical, clocks and power among
-them. Func setup and hold are met (+0.3 ps at SS on scan_out[3], +20.9
-ps on the crossbar; T17 -10.9 ps). Three misses stay, each listed in
-`signoff/pending`: crossings (the first stage of the done crossing's ack
-synchronizer stands ahead of a lockup latch in chain 9), shift hold
-(-22.1 ps at SS on scan_in[8], a register behind a clock gate that the
-flow's shift-mode sessions do not time) and the top's static drop at SS
-(1.596% VDD, 1.654% VSS against 1.5%). A post-route stage that repairs
-the first two (`flow/sde/eco_hold.tcl`, `flow/sde/eco_hold_route.tcl`,
-run at commit 54d9dd7) left 90 router markers and is kept out of the
-build. The figures below come from the commit that records T18's
-sign-off and from the runs each row names.
+The partition is signed off (run P17, at SS) and the top is not. Run T19
+(`runs/top_route_15.rst`) is the top built again from T17's placement
+with the stitch that puts each synchronizer's first stage directly ahead
+of its own second stage, and with the shift-mode hold repair before the
+ECO timing the registers behind clock gates as sign-off does. Its full
+sign-off ends SIGNOFF FAIL with 26 checks passing. Crossings finds no miss on the layout; it reported
+FAIL only because the row for T18's miss still stood in `signoff/pending`
+when the run started (the row is removed). Func setup and hold are met
+(+12.3 ps at SS, +5.5 ps at FF). Shift hold is met at SS (+12.2 ps) and
+TT (+9.8 ps) and missed at FF by 4.0 ps on ten paths from the input
+FIFO's storage, after the swap stage's LVT swap of the stream clock's test
+mux gate, made for slew, brought the stream domain's shift clock earlier.
+The top's static drop at SS still misses (1.596% on VDD, 1.654% on VSS, as T17). Both are listed in
+`signoff/pending`. The figures below come from the commit that records
+T19's sign-off and from the runs each row names.
 
 Partition, run P17 (`runs/part_route_7.rst`): P16's flow built again
 from an empty build folder, with every stage repeating P16's figures.
@@ -46,7 +41,7 @@ checks passing in the project folder, with the testbench of commit
 by the own script, inside the band. Its rule report has 340 clock-layer
 violations.
 
-Top, run T16 (`runs/top_route_12.rst`), the last top sign-off: SIGNOFF
+Top, run T16 (`runs/top_route_12.rst`), an earlier top sign-off: SIGNOFF
 FAIL with 26 checks passing (routing, lvs, drc, gatesim, crossings, ir,
 power, clocks and equiv among them). Open there: slack (setup -29.7 ps
 at SS on 24 crossbar return endpoints whose capture flop clocks 111.5 ps
@@ -70,8 +65,8 @@ sign-off report is under `build/signoff/LEVEL/` after
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P17 | met |
 | Partition hold at FF | >= 0 | +4.4 ps in sign-off | P17 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | +0.3 ps in sign-off (scan_out[3]; crossbar +20.9 ps) after 19 swaps (-39.3 ps after the ECO's reroute; T17 -10.9 ps after 2 swaps) | T18 | met |
-| Top hold at FF | >= 0 | func met in sign-off (+7.2 ps at FF in the final report); shift -22.1 ps at SS, -11.0 ps at TT, -3.3 ps at FF in sign-off | T18 | open |
+| Top setup at SS | WNS >= 0 at 909 ps | +12.3 ps in sign-off (bank 4's read into u_xbar.return_data[222]_reg) after 14 swaps (-39.4 ps after the ECO's reroute; T18 +0.3 ps) | T19 | met |
+| Top hold at FF | >= 0 | func +5.5 ps at FF in sign-off; shift +12.2 ps at SS, +9.8 ps at TT, -4.0 ps at FF (10 endpoints) in sign-off (T18: -22.1, -11.0, -3.3 ps) | T19 | open |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54%, band 52 to 56% | 55.8% routed (P15 56.3%) | P16 | met |
@@ -81,14 +76,14 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Top size | about 18,000 cells, 36,000 ceiling | 42,869 synthesized | T14 | above the ceiling |
 | SLVT share | <= 35% per level | 0% at both levels, routed (top 13,832 LVT of 52,229 cells) | P16, T16 | met |
 | Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T16 | met |
-| Core clock skew across levels | <= 100 ps | 83.1 ps at SS, 51.9 ps at FF (own check, T17 on P17's copies; T16 113.2 and 62.9 ps); the partition alone 52.9 ps in sign-off against its 60 ps budget | T17, P17 | met |
-| Static IR drop at SS | 1.0% partition (6.3 mV), 1.5% top (9.45 mV) | partition 0.641% VDD, 0.635% VSS (4.04 and 4.00 mV); top 1.596% VDD (10.1 mV at u_part3) and 1.654% VSS (10.4 mV at a column-sum SRAM); estimates | P17, T17 | met at partition, missed at top |
+| Core clock skew across levels | <= 100 ps | 80.1 ps at SS, 51.0 ps at FF (own check, T19 on P17's copies; T17 83.1 and 51.9 ps); the partition alone 52.9 ps in sign-off against its 60 ps budget | T19, P17 | met |
+| Static IR drop at SS | 1.0% partition (6.3 mV), 1.5% top (9.45 mV) | partition 0.641% VDD, 0.635% VSS (4.04 and 4.00 mV); top 1.596% VDD (10.1 mV at u_part3) and 1.654% VSS (10.4 mV at a column-sum SRAM); estimates | P17, T19 | met at partition, missed at top |
 | Top router violations | zero | 0 in sign-off after the marker repair stage (the ECO's reroute left 2 shorts; T15 1) | T16 | met |
-| Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,265 clock-layer, 20 padding (hold buffers of the shift-mode session, fixed in the flow, not yet run), 0 reserved-track (T15 1,395, 0, 0) | P16, T16 | open |
-| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125 (P17); top 10 chains, chains 8 and 9 of 4,712 flops each with the reset synchronizers' retiming flops, PASS (T17) | P17, T17 | met |
+| Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,434 clock-layer, 0 padding, 0 reserved-track (T16 1,265, 20, 0) | P16, T19 | open |
+| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125 (P17); top 10 chains, chains 8 and 9 of 4,712 flops each with the reset synchronizers' retiming flops, PASS (T19) | P17, T19 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI on ece2024 | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF OPEN on T18, 26 checks pass, open crossings, slack (shift hold) and ir (T17: SIGNOFF FAIL, failed crossings) | P17, T18 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF FAIL on T19, 26 checks pass, crossings failing only on its stale pending row, open slack (shift hold at FF) and ir (T18: SIGNOFF OPEN, open crossings, slack and ir) | P17, T19 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -182,37 +177,30 @@ rows whose key has no colon are the project's own checks.
 
 Each sign-off miss has a row in `signoff/pending`.
 
-- The top is not signed off (T18: crossings, slack and ir open). Its ECO
-  repairs to a 30 ps margin, but the nets that its own buffers create are
-  timed with no wire, since the resizer holds no estimated parasitics
-  after reading the SPEF, and the reroute of every signal net takes back
-  more than the margin (T17: +2.3 to -39.3 ps; T16: +30.2 to -82.3 ps).
-  The swap stage recovers it by RVT-to-LVT swaps on the routed wires
-  (T18: 19 swaps, +0.3 ps in sign-off); it sets aside scan_out[3], which
-  the flow's extraction reads 2.6 ps lower than sign-off (T17: -16.9
-  against +0.3 ps).
-- Crossings (T17, T18): the stitch keeps a synchronizer's first stage
-  from ending a chain but not from ending a clock tree's run inside one,
-  where a lockup latch follows it: u_done.u_ack_sync.meta_reg feeds
-  scan_lockup_9_4638. The stitch itself is unchanged. The post-route
-  stage `flow/sde/eco_hold.tcl` moves such a stage one place up its chain,
-  but its route is not clean (below), so it is not in the build.
-- Shift-mode hold (T17, T18): the flow's shift-mode sessions read the
-  kit's Liberty, whose clock gates pass no clock edge in OpenSTA when SE
-  is held at 1, so every register behind a clock gate is untimed there,
-  while sign-off times them. On T17 this hid scan_in[8] into
-  u_xbar.rdata[4]_reg/SI (-22.1 ps at SS in sign-off). The post-route
-  stage reads the sequential libraries with that condition blanked, saw
-  -21.5 ps at SS and -3.7 ps at FF on T17's wires and repaired them with
-  75 hold buffers to +18.9 and +10.0 ps. Routing the 153 changed nets
-  among the others' wires (`flow/sde/eco_hold_route.tcl`) first stopped
-  on a scan enable pin without access point (DRT-1231), then held 90
-  markers from the third iteration to the fortieth and through a round
-  that routed the 63 named signal nets again; it was stopped and kept out
-  of the build (`make eco-hold-sde`, commit 54d9dd7). The ECO's own
-  method, every signal wire routed again, is the next attempt. The
-  session before the ECO (`flow/sde/eco_shift.tcl`) still reads the kit's
-  Liberty.
+- The top is not signed off (T19: slack and ir open). Its ECO repairs to
+  a 30 ps margin, but the nets that its own buffers create are timed with
+  no wire, since the resizer holds no estimated parasitics after reading
+  the SPEF, and the reroute of every signal net takes back more than the
+  margin (T19: +17.3 to -39.4 ps; T17: +2.3 to -39.3 ps). The swap stage
+  recovers it by RVT-to-LVT swaps on the routed wires (T19: 13 swaps,
+  +12.3 ps in sign-off).
+- Shift-mode hold (T19): -4.0 ps at FF on ten paths from the input FIFO's
+  storage into beat_data, 23.6 ps in all. The swap stage's one slew swap,
+  the stream clock's test mux gate `_70844_` to LVT for 349.8 ps of slew
+  at `_70846_/B`, brought the stream domain's shift clock earlier and took
+  these paths from +3.1 to -4.0 ps in the flow's shift view, as in
+  sign-off. The stage checked functional hold only. A shift-mode step now
+  follows it (`flow/sde/eco_shift_vt.tcl`, commit d833bcb): on T19's
+  result it swapped 28 launch flops to RVT and read +3.6 ps at FF, with
+  func setup unchanged. It has not been signed off.
+- The repair before the ECO stops short of its 10 ps margin at FF (T19:
+  +4.8 ps, RSZ-0064, 490 endpoints with the gated registers timed); at
+  20 ps it changed over 6,000 cells on T17's route and still missed.
+- The post-route scan-order and shift-hold stage (`flow/sde/eco_hold.tcl`,
+  `flow/sde/eco_hold_route.tcl`, `make eco-hold-sde`) is no longer needed:
+  the stitch orders first stages and the session before the ECO times the
+  gated registers. It stays in the tree outside the build and CI, and runs
+  as at commit 54d9dd7 on T17's database, where its route held 90 markers.
 - The ECO's reroute ended with 0 violations on T17; T15 and T16 left 1
   and 2 shorts beside bank 0's pins, which the marker repair stage
   (`flow/sde/eco_fix.tcl`) removes.
@@ -231,14 +219,15 @@ Each sign-off miss has a row in `signoff/pending`.
   VDD and needs a new layout from the power grid on
   (`runs/top_route_13.rst`). The SRAMs' currents rest on their locked
   powers, so these are estimates.
-- Flat timing (own check, T17, func mode at SS only so far): setup -10.9
-  ps as in sign-off, and hold -0.1 ps across the copies' boundary, which
-  sign-off with the copies' Liberty views does not see.
+- Flat timing (own check, T19, both modes at SS and FF): func setup +8.2
+  ps at SS; hold -0.9 ps at SS in both modes on one path from u_part3
+  into the crossbar's request stage, across the copies' boundary, which
+  sign-off with the copies' Liberty views reads as met; shift hold -4.0
+  ps at FF as in sign-off.
 - Clock-layer violations: 340 in P16, from the detailed router's jogs on
   M2 to M4 outside the guides, which it does not hold to the clock layer
-  range; 1,265 at the top (T16; T15 1,395). T16 also has 20 padding
-  violations from the shift-mode session's hold buffers, fixed in the
-  flow since (commit 2713512) and not yet run. On T15's route 1,389 shapes
+  range; 1,434 at the top (T19; T16 1,265). T19 has no padding
+  violations (T16 20, from the shift-mode session's hold buffers). On T15's route 1,389 shapes
   on 905 trunk nets: 553 vias from M5 to M6 and 492 M5 wires (1,455 um,
   most of them jogs under 10 um), and the rest M2 to M4 pieces; the
   detailed router takes M5 for short jogs of M6-M7 trunks.

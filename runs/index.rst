@@ -93,6 +93,8 @@ T19    sde         route     not read   not read   not read  0         0      no
 T19    sde         eco       -39.4      -0.08      +5.5      0         0      not read   top_route_15.rst
 T19    sde         final     +12.3      0          +5.5      0         0      not read   top_route_15.rst
 T19    sde         signoff   +12.3      0          -4.0      0         0      52,184     top_route_15.rst
+T20    sde         final     +12.3      0          +8.1      0         0      not read   top_route_15.rst
+T20    sde         signoff   +12.3      0          +3.6      0         0      52,184     top_route_15.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -227,3 +229,6 @@ after the stage's third repair, hold at FF; its eco row is the swap
 stage's start on the ECO's extraction, its final row the flow's final
 report after 14 swaps, and its sign-off row has shift-mode hold at FF in
 the hold column (func hold met): ``top_route_15.rst``.
+T20 is T19 with the swap stage's new shift-mode step, 28 LVT-to-RVT swaps
+on shift hold paths; its sign-off row has shift-mode hold at FF in the
+hold column: ``top_route_15.rst``.

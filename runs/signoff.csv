@@ -5,10 +5,10 @@ sde,core_area_um2,166756
 sde,die_area_um2,166960
 sde,excepted_endpoints,464
 sde,exceptions,34
-sde,hold_slack_ns,-0.004002
+sde,hold_slack_ns,0.003606
 sde,max_delays_ns,0.9
 sde,period_ns,0.909
-sde,power_mw,201.387
+sde,power_mw,201.385
 sde,setup_slack_ns,0.012301
 sde,synth_cells,42884
 sde,timed_endpoints,42308

@@ -1,5 +1,5 @@
-T19: the stitch pairs each first stage with its second, and shift hold is repaired behind the clock gates
-========================================================================================================
+T19 and T20: first stages paired with their second stage, and shift hold timed and met behind the clock gates
+=============================================================================================================
 
 T19 is the top built again from T17's placement (the stitch's inputs
 changed, so every stage from the stitch on ran) with ``make final-sde``
@@ -181,3 +181,68 @@ Own checks
   at SS read -32.2 ps on ``scan_in[8]`` to ``u_xbar.rdata[4]_reg``.
 - Rule report: 1,434 clock-layer violations (T16 1,265), 0 padding (T16
   20), 0 reserved-track. FAIL, as listed.
+
+T20: shift-mode hold by swaps
+-----------------------------
+
+T20 is T19's marker repair result taken on by ``make final-sde`` with the
+swap stage's new shift-mode step (``flow/sde/eco_shift_vt.tcl``, commit
+d833bcb): a shift session on the ECO result's extraction, with the clock
+gates timed as in sign-off, swaps LVT cells on the worst shift hold paths
+below 8 ps to their RVT twins, and a functional session keeps each swap
+only where setup and hold stay met and the total negative setup slack
+gets no worse::
+
+    timing shift swaps shift start FF: setup 2353.0 ps, tns 0.0 ps, hold -4.0 ps, hold tns -23.6 ps
+    shift swaps: u_in_fifo.storage[0][40]_reg to SDFHx1_ASAP7_75t_R for beat_data[40]_reg/D, 7.7 ps gained (fast)
+    ... 27 more, launch flops of the input FIFO's storage, core_rdata, coef and crossbar stages
+    timing shift swaps shift end FF: setup 2353.0 ps, tns 0.0 ps, hold 3.6 ps, hold tns 0.0 ps
+    shift swaps: 28 picked, 10 endpoints set aside
+    timing shift swaps func end SS: setup 12.3 ps, tns 0.0 ps, hold 12.2 ps, hold tns 0.0 ps
+    timing shift swaps func end FF: setup 207.9 ps, tns 0.0 ps, hold 8.1 ps, hold tns 0.0 ps
+    shift swaps: 28 of 28 kept
+
+The ten endpoints set aside are the ones whose launch flop was already
+swapped; they ended between +3.6 and +7.0 ps at FF. Swaps, fill and GDS
+took about 7 minutes.
+
+``signoff run signoff/sde.toml -j 11 --record`` on T20 passed crossings
+(12 of 12) and timing at every mode and corner; slack reported FAIL only
+because T19's row ``sde:slack`` still stood, and the row was removed. The
+worst paths, from sign-off's timing tables:
+
+=====  ======  ================  ================================================
+Mode   Corner  Setup             Hold
+=====  ======  ================  ================================================
+func   SS      +12.3 ps          +12.2 ps
+func   TT      +140.3 ps         +15.6 ps
+func   FF      +208.5 ps         +8.1 ps
+shift  SS      met               +12.2 ps
+shift  TT      met               +15.6 ps
+shift  FF      met               +3.6 ps, storage[0][40] to beat_data[40]
+=====  ======  ================  ================================================
+
+::
+
+    PASS  crossings    12 of 12 items passed, 118 s
+    FAIL  slack        39 of 40 items passed, 1599 s
+            fail pending/*: nothing fails under the pending row sde:slack: remove the row
+    OPEN  ir           0 of 2 items passed, 1835 s
+            fail drop/VDD: 1.5959 % (at most 1.5), 10.1 mV at u_part3 (448.908, 87.448)
+            fail drop/VSS: 1.6541 % (at most 1.5), 10.4 mV at u_decim.u_colsum_i.u_macro (162.781, 20.016)
+    PASS  lvs, drc, routing, gatesim (24 of 24), equiv, mutants, rtl, electrical, power,
+          clocks, constrained, exceptions, sdc, grid, placement, macros, levels and the rest
+    SIGNOFF FAIL sde (not signed off): 27 passed; failed: slack; open: ir
+
+With the row removed, ``signoff run signoff/sde.toml --only slack -j 4
+--out build/signoff/sde_slack`` on T20::
+
+    PASS  slack        39 of 39 items passed, 497 s
+
+The full run took 63 minutes; the slack run ran beside its last half.
+
+Own checks on T20: targets PASS; scan shift PASS on 10 chains; skew 80.1
+ps at SS and 51.0 ps at FF, PASS; flat timing func setup +8.2 ps at SS,
+hold -0.9 ps at SS in both modes on the boundary path of T19, shift hold
++1.0 ps at FF (T19 -4.0 ps); rule report 1,434 clock-layer, 0 padding
+and 0 reserved-track violations, as T19.

@@ -7,10 +7,11 @@ runs two to six passes of S(k+1) = K * (M - S(k)) with a rank-two separable
 ISP can subtract it. The design is closed on ASAP7 at 1.1 GHz as four copies
 of one hardened partition `sde_part` under a top `sde`.
 
-<img src="runs/sde_final.png" width="520" alt="Routed top T19 after its ECO and flavour swaps: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
+<img src="runs/sde_final.png" width="520" alt="Routed top T20 after its ECO and flavour swaps: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
 
-The picture is the routed top of run T19 on the partition of run P17
-(`runs/sde_route.png` is T17 before its ECO).
+The picture is the routed top of run T20 on the partition of run P17
+(`runs/sde_route.png` is T17 before its ECO). T20 differs from T19 only
+in cell flavours, which the picture does not show.
 
 ## Status
 
@@ -18,17 +19,18 @@ The partition is signed off (run P17, at SS) and the top is not. Run T19
 (`runs/top_route_15.rst`) is the top built again from T17's placement
 with the stitch that puts each synchronizer's first stage directly ahead
 of its own second stage, and with the shift-mode hold repair before the
-ECO timing the registers behind clock gates as sign-off does. Its full
-sign-off ends SIGNOFF FAIL with 26 checks passing. Crossings finds no miss on the layout; it reported
-FAIL only because the row for T18's miss still stood in `signoff/pending`
-when the run started (the row is removed). Func setup and hold are met
-(+12.3 ps at SS, +5.5 ps at FF). Shift hold is met at SS (+12.2 ps) and
-TT (+9.8 ps) and missed at FF by 4.0 ps on ten paths from the input
-FIFO's storage, after the swap stage's LVT swap of the stream clock's test
-mux gate, made for slew, brought the stream domain's shift clock earlier.
-The top's static drop at SS still misses (1.596% on VDD, 1.654% on VSS, as T17). Both are listed in
-`signoff/pending`. The figures below come from the commit that records
-T19's sign-off and from the runs each row names.
+ECO timing the registers behind clock gates as sign-off does. Run T20 is
+T19 with a shift-mode step after the flavour swaps that moves LVT cells on
+shift hold paths to RVT. T20's full sign-off ends SIGNOFF FAIL with 27 checks passing. Its one
+failed check, slack, failed only because T19's row for the shift miss
+still stood in `signoff/pending`; with the row removed,
+`signoff run --only slack` passes 39 of 39 items on T20.
+Crossings passes (12 of 12), and timing is met in both modes at SS, TT
+and FF: func setup +12.3 ps at SS, func hold +8.1 ps at FF, shift hold
++12.2, +15.6 and +3.6 ps at SS, TT and FF. The one miss left is the
+top's static drop at SS (1.596% on VDD, 1.654% on VSS against 1.5%),
+listed in `signoff/pending`. The figures below come from the commit that
+records T20's sign-off and from the runs each row names.
 
 Partition, run P17 (`runs/part_route_7.rst`): P16's flow built again
 from an empty build folder, with every stage repeating P16's figures.
@@ -65,8 +67,8 @@ sign-off report is under `build/signoff/LEVEL/` after
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P17 | met |
 | Partition hold at FF | >= 0 | +4.4 ps in sign-off | P17 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | +12.3 ps in sign-off (bank 4's read into u_xbar.return_data[222]_reg) after 14 swaps (-39.4 ps after the ECO's reroute; T18 +0.3 ps) | T19 | met |
-| Top hold at FF | >= 0 | func +5.5 ps at FF in sign-off; shift +12.2 ps at SS, +9.8 ps at TT, -4.0 ps at FF (10 endpoints) in sign-off (T18: -22.1, -11.0, -3.3 ps) | T19 | open |
+| Top setup at SS | WNS >= 0 at 909 ps | +12.3 ps in sign-off (bank 4's read into u_xbar.return_data[222]_reg) after 14 swaps (-39.4 ps after the ECO's reroute; T18 +0.3 ps) | T20 | met |
+| Top hold at FF | >= 0 | func +8.1 ps at FF in sign-off; shift +12.2 ps at SS, +15.6 ps at TT, +3.6 ps at FF in sign-off after 28 shift-mode swaps (T19: -4.0 ps at FF; T18: -22.1 ps at SS) | T20 | met |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54%, band 52 to 56% | 55.8% routed (P15 56.3%) | P16 | met |
@@ -76,14 +78,14 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Top size | about 18,000 cells, 36,000 ceiling | 42,869 synthesized | T14 | above the ceiling |
 | SLVT share | <= 35% per level | 0% at both levels, routed (top 13,832 LVT of 52,229 cells) | P16, T16 | met |
 | Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T16 | met |
-| Core clock skew across levels | <= 100 ps | 80.1 ps at SS, 51.0 ps at FF (own check, T19 on P17's copies; T17 83.1 and 51.9 ps); the partition alone 52.9 ps in sign-off against its 60 ps budget | T19, P17 | met |
-| Static IR drop at SS | 1.0% partition (6.3 mV), 1.5% top (9.45 mV) | partition 0.641% VDD, 0.635% VSS (4.04 and 4.00 mV); top 1.596% VDD (10.1 mV at u_part3) and 1.654% VSS (10.4 mV at a column-sum SRAM); estimates | P17, T19 | met at partition, missed at top |
+| Core clock skew across levels | <= 100 ps | 80.1 ps at SS, 51.0 ps at FF (own check, T20 on P17's copies; T17 83.1 and 51.9 ps); the partition alone 52.9 ps in sign-off against its 60 ps budget | T20, P17 | met |
+| Static IR drop at SS | 1.0% partition (6.3 mV), 1.5% top (9.45 mV) | partition 0.641% VDD, 0.635% VSS (4.04 and 4.00 mV); top 1.596% VDD (10.1 mV at u_part3) and 1.654% VSS (10.4 mV at a column-sum SRAM); estimates | P17, T20 | met at partition, missed at top |
 | Top router violations | zero | 0 in sign-off after the marker repair stage (the ECO's reroute left 2 shorts; T15 1) | T16 | met |
-| Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,434 clock-layer, 0 padding, 0 reserved-track (T16 1,265, 20, 0) | P16, T19 | open |
-| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125 (P17); top 10 chains, chains 8 and 9 of 4,712 flops each with the reset synchronizers' retiming flops, PASS (T19) | P17, T19 | met |
+| Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,434 clock-layer, 0 padding, 0 reserved-track on T20 (T16 1,265, 20, 0) | P16, T20 | open |
+| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125 (P17); top 10 chains, chains 8 and 9 of 4,712 flops each with the reset synchronizers' retiming flops, PASS (T20) | P17, T20 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI on ece2024 | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF FAIL on T19, 26 checks pass, crossings failing only on its stale pending row, open slack (shift hold at FF) and ir (T18: SIGNOFF OPEN, open crossings, slack and ir) | P17, T19 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF FAIL on T20, 27 checks pass, slack failing only on T19's stale pending row (passes alone after its removal, 39 of 39), open ir (T19: 26 pass; T18: SIGNOFF OPEN, open crossings, slack and ir) | P17, T20 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -177,22 +179,15 @@ rows whose key has no colon are the project's own checks.
 
 Each sign-off miss has a row in `signoff/pending`.
 
-- The top is not signed off (T19: slack and ir open). Its ECO repairs to
-  a 30 ps margin, but the nets that its own buffers create are timed with
-  no wire, since the resizer holds no estimated parasitics after reading
-  the SPEF, and the reroute of every signal net takes back more than the
+- The top is not signed off (T20: ir open). Its ECO repairs to a 30 ps
+  margin, but the nets that its own buffers create are timed with no
+  wire, since the resizer holds no estimated parasitics after reading the
+  SPEF, and the reroute of every signal net takes back more than the
   margin (T19: +17.3 to -39.4 ps; T17: +2.3 to -39.3 ps). The swap stage
   recovers it by RVT-to-LVT swaps on the routed wires (T19: 13 swaps,
-  +12.3 ps in sign-off).
-- Shift-mode hold (T19): -4.0 ps at FF on ten paths from the input FIFO's
-  storage into beat_data, 23.6 ps in all. The swap stage's one slew swap,
-  the stream clock's test mux gate `_70844_` to LVT for 349.8 ps of slew
-  at `_70846_/B`, brought the stream domain's shift clock earlier and took
-  these paths from +3.1 to -4.0 ps in the flow's shift view, as in
-  sign-off. The stage checked functional hold only. A shift-mode step now
-  follows it (`flow/sde/eco_shift_vt.tcl`, commit d833bcb): on T19's
-  result it swapped 28 launch flops to RVT and read +3.6 ps at FF, with
-  func setup unchanged. It has not been signed off.
+  +12.3 ps in sign-off), and then recovers shift hold by LVT-to-RVT swaps
+  (T20: 28 swaps, shift hold at FF from -4.0 to +3.6 ps). Shift hold at FF
+  has 3.6 ps of margin.
 - The repair before the ECO stops short of its 10 ps margin at FF (T19:
   +4.8 ps, RSZ-0064, 490 endpoints with the gated registers timed); at
   20 ps it changed over 6,000 cells on T17's route and still missed.
@@ -206,7 +201,8 @@ Each sign-off miss has a row in `signoff/pending`.
   (`flow/sde/eco_fix.tcl`) removes.
 - Static drop at the top at SS misses the top's 9.45 mV share: 1.596%
   on VDD (10.1 mV at u_part3) and 1.654% on VSS (10.4 mV at the column-sum
-  SRAM u_decim.u_colsum_i) in T17's sign-off. T17 gave those SRAMs M5
+  SRAM u_decim.u_colsum_i) in T17's sign-off, and the same in T18 to
+  T20, whose grid is T17's. T17 gave those SRAMs M5
   pairs every 0.54 um in place of 1.08 um (commit 9a684c6), and the VSS
   node read the same 10.4 mV as T16 at 0.7 V, so the M5 pairs do not set
   the drop there. T17's current files show where the drop lies: the
@@ -219,14 +215,14 @@ Each sign-off miss has a row in `signoff/pending`.
   VDD and needs a new layout from the power grid on
   (`runs/top_route_13.rst`). The SRAMs' currents rest on their locked
   powers, so these are estimates.
-- Flat timing (own check, T19, both modes at SS and FF): func setup +8.2
+- Flat timing (own check, T20, both modes at SS and FF): func setup +8.2
   ps at SS; hold -0.9 ps at SS in both modes on one path from u_part3
   into the crossbar's request stage, across the copies' boundary, which
-  sign-off with the copies' Liberty views reads as met; shift hold -4.0
-  ps at FF as in sign-off.
+  sign-off with the copies' Liberty views reads as met; shift hold +1.0
+  ps at FF.
 - Clock-layer violations: 340 in P16, from the detailed router's jogs on
   M2 to M4 outside the guides, which it does not hold to the clock layer
-  range; 1,434 at the top (T19; T16 1,265). T19 has no padding
+  range; 1,434 at the top (T19 and T20; T16 1,265). T20 has no padding
   violations (T16 20, from the shift-mode session's hold buffers). On T15's route 1,389 shapes
   on 905 trunk nets: 553 vias from M5 to M6 and 492 M5 wires (1,455 um,
   most of them jogs under 10 um), and the rest M2 to M4 pieces; the

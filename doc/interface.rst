@@ -300,7 +300,7 @@ five ``clk_reg`` cycles after ``rst_reg_n`` rises.
 A register reset longer than a frame holds at most two pulses. The second
 comes by the 11th rising ``clk_reg`` edge after ``rst_reg_n`` rises, and
 further frames that end during the reset give no pulse of their own. After
-a register reset during which a frame ended, the pulse of a frame whose
+a register reset during which a pulse was due, the pulse of a frame whose
 ``out_eof`` is transferred less than 8 ``clk_reg`` cycles after
 ``rst_reg_n`` rises may be lost, and one transferred less than 12 cycles
 after it may come as late as the 11th rising ``clk_reg`` edge after its

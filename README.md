@@ -262,10 +262,11 @@ Each sign-off miss has a row in `signoff/pending`.
   sign-off notes that over 40 s makes gatesim and mutants slow: CI took
   36 minutes on commit ece2024, against the 20 minutes it aims at.
 - A register reset longer than a frame holds at most two done pulses, the
-  second by the 11th rising clk_reg edge after rst_reg_n rises. After it, the
-  pulse of a frame whose out_eof is transferred less than 8 clk_reg cycles
-  after the rise may be lost, and one less than 12 cycles after it may come
-  as late as the 11th edge after its transfer. A register reset that begins
+  second by the 11th rising clk_reg edge after rst_reg_n rises. After a
+  register reset during which a pulse was due, the pulse of a frame whose
+  out_eof is transferred less than 8 clk_reg cycles after the rise may be
+  lost, and one less than 12 cycles after it may come as late as the 11th
+  edge after its transfer. A register reset that begins
   less than four clk_reg cycles after a pulse delays the next pulse by up to
   three edges (Interface, section 7). No testbench run applies a register
   reset longer than a frame.

@@ -206,9 +206,40 @@ $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco_vt.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) PHASE=shift $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/eco_shift_vt.log flow/sde/eco_shift_vt.tcl
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) PHASE=func $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/eco_shift_vt_func.log flow/sde/eco_shift_vt.tcl
 
+# HOLD ACROSS THE COPIES' BOUNDARY
+# The paths across the copies' boundary are timed flat, on the copies'
+# netlist and wires, in both modes at SS and FF (flow/sde/flat_hold.tcl),
+# and every top pin below the margin gets a buffer in front of it
+# (flow/sde/eco_flat_hold.tcl).
+FLAT_HOLD_MARGIN_PS := 5
+FLAT_HOLD_LISTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_BUILD)/flat_hold_$(mode)_$(corner).txt))
+
+$(TOP_BUILD)/flat_hold.stamp: $(TOP_BUILD)/eco_vt.odb $(PART_BUILD)/final.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/eco_vt.stamp $(PART_BUILD)/final.stamp flow/sde/flat_hold.tcl flow/checks/flat_link.tcl \
+	  flow/sde/shift_libs.tcl flow/handoff/netlist.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc flow/sdc/$(TOP).shift.sdc,$(FLAT_HOLD_MARGIN_PS))
+
+$(TOP_BUILD)/eco_vt.v: $(TOP_BUILD)/flat_hold.stamp
+	env BUILD=$(@D) DATABASE=$(@D)/eco_vt.odb OUT=$@ $(OPENROAD) -log $(@D)/eco_vt_netlist.log flow/handoff/netlist.tcl
+
+$(FLAT_HOLD_LISTS): $(TOP_BUILD)/flat_hold_%.txt: $(TOP_BUILD)/eco_vt.v
+	env BUILD=$(@D) MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  PART_NETLIST=$(PART_BUILD)/final.v TOP_NETLIST=$< PART_SPEF=$(PART_BUILD)/final.spef TOP_SPEF=$(@D)/eco_fix.spef \
+	  SDC=flow/sdc/$(TOP).$(firstword $(subst _, ,$*)).sdc MARGIN_PS=$(FLAT_HOLD_MARGIN_PS) OUT=$@.new \
+	  $(STA) flow/sde/flat_hold.tcl > $(@D)/flat_hold_$*.log 2>&1 || { tail -5 $(@D)/flat_hold_$*.log; exit 1; }
+	grep '^flat_hold:' $(@D)/flat_hold_$*.log | tail -1
+	mv $@.new $@
+
+$(TOP_BUILD)/eco_flat_hold.stamp: $(FLAT_HOLD_LISTS) FORCE
+	$(call refresh_stamp,$(FLAT_HOLD_LISTS) flow/sde/eco_flat_hold.tcl flow/sde/eco_route.tcl flow/common/eco.tcl \
+	  flow/common/trunks.tcl flow/sde/edges.tcl $(COMMON_TCL))
+
+$(TOP_BUILD)/flat_hold.odb: $(TOP_BUILD)/eco_flat_hold.stamp
+	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) FLAT_LISTS="$(FLAT_HOLD_LISTS)" openroad -threads $(TOP_ROUTE_THREADS) \
+	  -no_init -no_splash -exit -log $(@D)/eco_flat_hold.log flow/sde/eco_flat_hold.tcl
+
 # FILL, VIEWS AND PARASITICS
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco_vt.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/eco_vt.stamp flow/sde/final.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/flat_hold.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/eco_flat_hold.stamp flow/sde/final.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/final.log flow/sde/final.tcl
@@ -235,7 +266,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
 	! grep -q ERROR $(@D)/gds.log
 
-.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) eco-$(TOP) eco-fix-$(TOP) eco-hold-$(TOP) eco-vt-$(TOP) final-$(TOP)
+.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) eco-$(TOP) eco-fix-$(TOP) eco-hold-$(TOP) eco-vt-$(TOP) flat-hold-$(TOP) final-$(TOP)
 cts-$(TOP): $(TOP_BUILD)/cts.odb
 grt-$(TOP): $(TOP_BUILD)/grt.odb
 route-$(TOP): $(TOP_BUILD)/route.odb
@@ -243,6 +274,7 @@ eco-$(TOP): $(TOP_BUILD)/eco.odb
 eco-fix-$(TOP): $(TOP_BUILD)/eco_fix.odb
 eco-hold-$(TOP): $(TOP_BUILD)/eco_hold.odb
 eco-vt-$(TOP): $(TOP_BUILD)/eco_vt.odb
+flat-hold-$(TOP): $(TOP_BUILD)/flat_hold.odb
 final-$(TOP): $(TOP_BUILD)/final.gds
 
 # The feed points replace the sources lines of signoff/sde.toml.

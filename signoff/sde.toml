@@ -7,6 +7,14 @@ synth = "build/sde/synth.v"
 odb = "build/sde/final.odb"
 gds = "build/sde/final.gds"
 
+# The stages after the ECO's route lift clock trunks to M6 and M7, swap
+# cell flavours and put hold buffers in front of flops that the flat view
+# finds short. None of them moves a cell or changes the logic beyond that.
+[frozen]
+start = "build/sde/eco_fix.odb"
+keep = ["ports", "logic", "placement", "pins", "outline"]
+reason = "the top's layout is frozen at its ECO route; later stages change wires, flavours and hold buffers only"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/sde.func.sdc"]

@@ -34,3 +34,38 @@ proc route_nets_without_wires {drc_report} {
   }
   return [detailed_route_num_drvs]
 }
+
+# An ECO route among routed wires can stop with DRT-1231 on a pin of a net
+# that it was not given (T20: u_regfile.g_shadow[29].value[15]_reg/SE),
+# whose own wires cover the access points. Each such net loses its wires
+# and the route starts again, at most five times.
+proc route_with_access_retries {report label} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {route_nets_without_wires $report} left]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return $left
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins] || $attempt >= 5} {
+      error "$label: detailed route stopped in attempt $attempt: $left"
+    }
+    foreach {match pin_name} $pins {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "$label: no instance for pin $pin_name"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      if {[$net getSigType] ne "SIGNAL"} {
+        error "$label: pin $pin_name without access point is on [$net getSigType] net [$net getName]"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "$label: [$net getName] routed again, its pin $pin_name had no access point in attempt $attempt"
+    }
+  }
+}

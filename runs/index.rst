@@ -95,6 +95,8 @@ T19    sde         final     +12.3      0          +5.5      0         0      no
 T19    sde         signoff   +12.3      0          -4.0      0         0      52,184     top_route_15.rst
 T20    sde         final     +12.3      0          +8.1      0         0      not read   top_route_15.rst
 T20    sde         signoff   +12.3      0          +3.6      0         0      52,184     top_route_15.rst
+T21    sde         final     +12.3      0          +8.1      0         0      not read   top_route_16.rst
+T21    sde         signoff   +12.3      0          +3.6      0         0      52,187     top_route_16.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -232,3 +234,6 @@ the hold column (func hold met): ``top_route_15.rst``.
 T20 is T19 with the swap stage's new shift-mode step, 28 LVT-to-RVT swaps
 on shift hold paths; its sign-off row has shift-mode hold at FF in the
 hold column: ``top_route_15.rst``.
+T21 is T20 with three flat-view hold buffers in front of crossbar
+request-stage flops fed by u_part3; its sign-off row has shift-mode hold
+at FF in the hold column: ``top_route_16.rst``.

@@ -290,7 +290,7 @@ edge than its budget alone says (T11).
   chain. Chain 9 passes from one functional clock to the next through two
   lockup latches.
 - The scan shift simulation of the routed netlists flushes all ten chains
-  (T20).
+  (T21).
 
 7. Power
 ========

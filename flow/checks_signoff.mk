@@ -83,6 +83,19 @@ $(PLANTED)/rules_$(TOP).odb: tests/cases/plant_layout.tcl $(RULE_BASE_$(TOP))
 	@mkdir -p $(@D)
 	$(call plant,rules,$(RULE_BASE_$(TOP)),$@,$(CLOCK_LAYERS_$(TOP)))
 
+# The clock jogs' check of router markers (flow/sde/clock_jogs_check.tcl)
+# must fail on the jogs' result with a short planted on M7.
+$(PLANTED)/jogs_$(TOP).odb: tests/cases/plant_layout.tcl $(TOP_BUILD)/clock_jogs.odb
+	@mkdir -p $(@D)
+	$(call plant,jogs,$(TOP_BUILD)/clock_jogs.odb,$@,$(CLOCK_LAYERS_$(TOP)))
+
+.PHONY: clock-jogs-planted
+clock-jogs-planted: $(PLANTED)/jogs_$(TOP).odb
+	env BUILD=$(PLANTED) THREADS=$(THREADS) DATABASE=$< REPORT=$(PLANTED)/jogs_$(TOP)_drc.rpt \
+	  REFERENCE=$(TOP_BUILD)/clock_jogs_before_drc.rpt $(OPENROAD) -log $(PLANTED)/jogs_$(TOP)_check.log \
+	  flow/sde/clock_jogs_check.tcl > /dev/null 2>&1; test $$? -ne 0
+	grep 'clock jogs check: added' $(PLANTED)/jogs_$(TOP)_check.log | head -3
+
 .PHONY: rules-planted-$(PART) rules-planted-$(TOP)
 # Each count must rise above the clean database's.
 rules-planted-$(PART) rules-planted-$(TOP): rules-planted-%: $(PLANTED)/rules_%.odb

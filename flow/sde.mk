@@ -237,9 +237,26 @@ $(TOP_BUILD)/flat_hold.odb: $(TOP_BUILD)/eco_flat_hold.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) FLAT_LISTS="$(FLAT_HOLD_LISTS)" openroad -threads $(TOP_ROUTE_THREADS) \
 	  -no_init -no_splash -exit -log $(@D)/eco_flat_hold.log flow/sde/eco_flat_hold.tcl
 
+# CLOCK TRUNK JOGS ON M7
+# The trunks' M5 jogs and the M5 pieces above their pins' access windows
+# move to M7 (flow/sde/clock_jogs.py), and the detailed router's checker
+# fails the stage on any marker that the edit adds (flow/sde/clock_jogs_check.tcl).
+$(TOP_BUILD)/clock_jogs.stamp: $(TOP_BUILD)/flat_hold.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/eco_flat_hold.stamp flow/sde/clock_jogs.py flow/sde/clock_jogs_check.tcl $(COMMON_TCL))
+
+$(TOP_BUILD)/clock_jogs.odb: $(TOP_BUILD)/clock_jogs.stamp
+	$(TIMED) openroad -python -exit -no_splash flow/sde/clock_jogs.py -- $(@D)/flat_hold.odb $(@D)/clock_jogs_edit.odb \
+	  $(@D)/clock_jogs.txt > $(@D)/clock_jogs.log 2>&1 || { tail -5 $(@D)/clock_jogs.log; exit 1; }
+	grep '^clock jogs:' $(@D)/clock_jogs.log
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) DATABASE=$(@D)/flat_hold.odb REPORT=$(@D)/clock_jogs_before_drc.rpt \
+	  $(OPENROAD) -log $(@D)/clock_jogs_before.log flow/sde/clock_jogs_check.tcl
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) DATABASE=$(@D)/clock_jogs_edit.odb REPORT=$(@D)/clock_jogs_drc.rpt \
+	  REFERENCE=$(@D)/clock_jogs_before_drc.rpt $(OPENROAD) -log $(@D)/clock_jogs_check.log flow/sde/clock_jogs_check.tcl
+	cp $(@D)/clock_jogs_edit.odb $@
+
 # FILL, VIEWS AND PARASITICS
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/flat_hold.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/eco_flat_hold.stamp flow/sde/final.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/clock_jogs.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/clock_jogs.stamp flow/sde/final.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/final.log flow/sde/final.tcl
@@ -266,7 +283,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
 	! grep -q ERROR $(@D)/gds.log
 
-.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) eco-$(TOP) eco-fix-$(TOP) eco-hold-$(TOP) eco-vt-$(TOP) flat-hold-$(TOP) final-$(TOP)
+.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) eco-$(TOP) eco-fix-$(TOP) eco-hold-$(TOP) eco-vt-$(TOP) flat-hold-$(TOP) clock-jogs-$(TOP) final-$(TOP)
 cts-$(TOP): $(TOP_BUILD)/cts.odb
 grt-$(TOP): $(TOP_BUILD)/grt.odb
 route-$(TOP): $(TOP_BUILD)/route.odb
@@ -275,6 +292,7 @@ eco-fix-$(TOP): $(TOP_BUILD)/eco_fix.odb
 eco-hold-$(TOP): $(TOP_BUILD)/eco_hold.odb
 eco-vt-$(TOP): $(TOP_BUILD)/eco_vt.odb
 flat-hold-$(TOP): $(TOP_BUILD)/flat_hold.odb
+clock-jogs-$(TOP): $(TOP_BUILD)/clock_jogs.odb
 final-$(TOP): $(TOP_BUILD)/final.gds
 
 # The feed points replace the sources lines of signoff/sde.toml.

@@ -159,6 +159,53 @@ switch $kind {
     puts "plant: u_part0 moved to y [expr {$y / double($dbu)}]"
   }
 
+  jogs {
+    # SHORT ON M7
+    # An M7 piece of a signal net laid along the first M7 wire of a clock
+    # net, which the router's checker must report as a marker that the
+    # database before the clock jogs did not have.
+    set target ""
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      $paths begin [$net getWire]
+      while {$target eq "" && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7" && [$shape yMax] - [$shape yMin] > 200} {
+            set target [list [$net getName] [expr {([$shape xMin] + [$shape xMax]) / 2}] [$shape yMin] [$shape yMax]]
+            break
+          }
+        }
+      }
+      if {$target ne ""} {
+        break
+      }
+    }
+    if {$target eq ""} {
+      error "no clock net with an M7 wire"
+    }
+    lassign $target clock x y0 y1
+    set victim ""
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set victim $net
+        break
+      }
+    }
+    set encoder [odb::new_dbWireEncoder]
+    $encoder append [$victim getWire]
+    $encoder newPath [$tech findLayer M7] ROUTED
+    $encoder addPoint $x [expr {$y0 + 50}]
+    $encoder addPoint $x [expr {$y1 - 50}]
+    $encoder end
+    puts "plant: M7 piece of [$victim getName] on $clock at x [expr {$x / double($dbu)}]"
+  }
+
   default {
     error "unknown KIND $kind"
   }

@@ -206,24 +206,48 @@ $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco_vt.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) PHASE=shift $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/eco_shift_vt.log flow/sde/eco_shift_vt.tcl
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) PHASE=func $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/eco_shift_vt_func.log flow/sde/eco_shift_vt.tcl
 
-# HOLD ACROSS THE COPIES' BOUNDARY
-# The paths across the copies' boundary are timed flat, on the copies'
-# netlist and wires, in both modes at SS and FF (flow/sde/flat_hold.tcl),
-# and every top pin below the margin gets a buffer in front of it
-# (flow/sde/eco_flat_hold.tcl).
+# CLOCK TRUNK JOGS ON M7
+# The trunks' M5 jogs and the M5 pieces above their pins' access windows
+# move to M7 (flow/sde/clock_jogs.py), and the detailed router's checker
+# fails the stage on any marker that the edit adds
+# (flow/sde/clock_jogs_check.tcl). The result is extracted in a session of
+# its own for the flat hold step, and the stage fails if an edited net's
+# parasitics fall into parts (flow/sde/clock_jogs_rc.py).
+$(TOP_BUILD)/clock_jogs.stamp: $(TOP_BUILD)/eco_vt.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/eco_vt.stamp flow/sde/clock_jogs.py flow/sde/clock_jogs_check.tcl flow/sde/clock_jogs_rc.py \
+	  flow/sde/extract.tcl $(COMMON_TCL))
+
+$(TOP_BUILD)/clock_jogs.odb: $(TOP_BUILD)/clock_jogs.stamp
+	$(TIMED) openroad -python -exit -no_splash flow/sde/clock_jogs.py -- $(@D)/eco_vt.odb $(@D)/clock_jogs_edit.odb \
+	  $(@D)/clock_jogs.txt > $(@D)/clock_jogs.log 2>&1 || { tail -5 $(@D)/clock_jogs.log; exit 1; }
+	grep '^clock jogs:' $(@D)/clock_jogs.log
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) DATABASE=$(@D)/eco_vt.odb REPORT=$(@D)/clock_jogs_before_drc.rpt \
+	  $(OPENROAD) -log $(@D)/clock_jogs_before.log flow/sde/clock_jogs_check.tcl
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) DATABASE=$(@D)/clock_jogs_edit.odb REPORT=$(@D)/clock_jogs_drc.rpt \
+	  REFERENCE=$(@D)/clock_jogs_before_drc.rpt $(OPENROAD) -log $(@D)/clock_jogs_check.log flow/sde/clock_jogs_check.tcl
+	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) STAGE=clock_jogs_edit $(OPENROAD) -log $(@D)/extract_clock_jogs.log flow/sde/extract.tcl
+	python3 flow/sde/clock_jogs_rc.py $(@D)/clock_jogs_edit.spef $(@D)/clock_jogs.txt
+	mv $(@D)/clock_jogs_edit.spef $(@D)/clock_jogs.spef
+	cp $(@D)/clock_jogs_edit.odb $@
+
+# HOLD IN THE FLAT VIEW
+# The paths across the copies' boundary and the top's own paths are timed
+# flat, on the copies' netlist and wires and the clock jogs' extraction,
+# in both modes at SS and FF (flow/sde/flat_hold.tcl), and every top pin
+# below the margin gets a buffer in front of it (flow/sde/eco_flat_hold.tcl).
 FLAT_HOLD_MARGIN_PS := 5
 FLAT_HOLD_LISTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_BUILD)/flat_hold_$(mode)_$(corner).txt))
 
-$(TOP_BUILD)/flat_hold.stamp: $(TOP_BUILD)/eco_vt.odb $(PART_BUILD)/final.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/eco_vt.stamp $(PART_BUILD)/final.stamp flow/sde/flat_hold.tcl flow/checks/flat_link.tcl \
+$(TOP_BUILD)/flat_hold.stamp: $(TOP_BUILD)/clock_jogs.odb $(PART_BUILD)/final.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/clock_jogs.stamp $(PART_BUILD)/final.stamp flow/sde/flat_hold.tcl flow/checks/flat_link.tcl \
 	  flow/sde/shift_libs.tcl flow/handoff/netlist.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc flow/sdc/$(TOP).shift.sdc,$(FLAT_HOLD_MARGIN_PS))
 
-$(TOP_BUILD)/eco_vt.v: $(TOP_BUILD)/flat_hold.stamp
-	env BUILD=$(@D) DATABASE=$(@D)/eco_vt.odb OUT=$@ $(OPENROAD) -log $(@D)/eco_vt_netlist.log flow/handoff/netlist.tcl
+$(TOP_BUILD)/clock_jogs.v: $(TOP_BUILD)/flat_hold.stamp
+	env BUILD=$(@D) DATABASE=$(@D)/clock_jogs.odb OUT=$@ $(OPENROAD) -log $(@D)/clock_jogs_netlist.log flow/handoff/netlist.tcl
 
-$(FLAT_HOLD_LISTS): $(TOP_BUILD)/flat_hold_%.txt: $(TOP_BUILD)/eco_vt.v
+$(FLAT_HOLD_LISTS): $(TOP_BUILD)/flat_hold_%.txt: $(TOP_BUILD)/clock_jogs.v
 	env BUILD=$(@D) MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
-	  PART_NETLIST=$(PART_BUILD)/final.v TOP_NETLIST=$< PART_SPEF=$(PART_BUILD)/final.spef TOP_SPEF=$(@D)/eco_fix.spef \
+	  PART_NETLIST=$(PART_BUILD)/final.v TOP_NETLIST=$< PART_SPEF=$(PART_BUILD)/final.spef TOP_SPEF=$(@D)/clock_jogs.spef \
 	  SDC=flow/sdc/$(TOP).$(firstword $(subst _, ,$*)).sdc MARGIN_PS=$(FLAT_HOLD_MARGIN_PS) OUT=$@.new \
 	  $(STA) flow/sde/flat_hold.tcl > $(@D)/flat_hold_$*.log 2>&1 || { tail -5 $(@D)/flat_hold_$*.log; exit 1; }
 	grep '^flat_hold:' $(@D)/flat_hold_$*.log | tail -1
@@ -234,29 +258,12 @@ $(TOP_BUILD)/eco_flat_hold.stamp: $(FLAT_HOLD_LISTS) FORCE
 	  flow/common/trunks.tcl flow/sde/edges.tcl $(COMMON_TCL))
 
 $(TOP_BUILD)/flat_hold.odb: $(TOP_BUILD)/eco_flat_hold.stamp
-	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) FLAT_LISTS="$(FLAT_HOLD_LISTS)" openroad -threads $(TOP_ROUTE_THREADS) \
+	$(TIMED) env BUILD=$(@D) THREADS=$(TOP_ROUTE_THREADS) FLAT_LISTS="$(FLAT_HOLD_LISTS)" MARGIN_PS=$(FLAT_HOLD_MARGIN_PS) openroad -threads $(TOP_ROUTE_THREADS) \
 	  -no_init -no_splash -exit -log $(@D)/eco_flat_hold.log flow/sde/eco_flat_hold.tcl
 
-# CLOCK TRUNK JOGS ON M7
-# The trunks' M5 jogs and the M5 pieces above their pins' access windows
-# move to M7 (flow/sde/clock_jogs.py), and the detailed router's checker
-# fails the stage on any marker that the edit adds (flow/sde/clock_jogs_check.tcl).
-$(TOP_BUILD)/clock_jogs.stamp: $(TOP_BUILD)/flat_hold.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/eco_flat_hold.stamp flow/sde/clock_jogs.py flow/sde/clock_jogs_check.tcl $(COMMON_TCL))
-
-$(TOP_BUILD)/clock_jogs.odb: $(TOP_BUILD)/clock_jogs.stamp
-	$(TIMED) openroad -python -exit -no_splash flow/sde/clock_jogs.py -- $(@D)/flat_hold.odb $(@D)/clock_jogs_edit.odb \
-	  $(@D)/clock_jogs.txt > $(@D)/clock_jogs.log 2>&1 || { tail -5 $(@D)/clock_jogs.log; exit 1; }
-	grep '^clock jogs:' $(@D)/clock_jogs.log
-	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) DATABASE=$(@D)/flat_hold.odb REPORT=$(@D)/clock_jogs_before_drc.rpt \
-	  $(OPENROAD) -log $(@D)/clock_jogs_before.log flow/sde/clock_jogs_check.tcl
-	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) DATABASE=$(@D)/clock_jogs_edit.odb REPORT=$(@D)/clock_jogs_drc.rpt \
-	  REFERENCE=$(@D)/clock_jogs_before_drc.rpt $(OPENROAD) -log $(@D)/clock_jogs_check.log flow/sde/clock_jogs_check.tcl
-	cp $(@D)/clock_jogs_edit.odb $@
-
 # FILL, VIEWS AND PARASITICS
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/clock_jogs.odb FORCE
-	$(call refresh_stamp,$(TOP_BUILD)/clock_jogs.stamp flow/sde/final.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/flat_hold.odb FORCE
+	$(call refresh_stamp,$(TOP_BUILD)/eco_flat_hold.stamp flow/sde/final.tcl flow/sde/timing.tcl $(COMMON_TCL) flow/sdc/$(TOP).func.sdc)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
 	$(TIMED) env BUILD=$(@D) THREADS=$(THREADS) $(TOP_PART_ENV) $(OPENROAD) -log $(@D)/final.log flow/sde/final.tcl

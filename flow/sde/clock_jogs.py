@@ -430,6 +430,45 @@ def encode(wire, items):
     encoder.end()
 
 
+def split_at_nodes(items, layer_name):
+    """The net's wires on one layer with every segment cut at each point
+    where another segment ends or a via lands inside it, and with
+    segments that repeat another one dropped. The extraction (OpenRCX)
+    joins a net's wires only at such points: on T22 an M6 piece laid over
+    part of an existing M6 segment, with the new VIA67 inside that segment,
+    left clknet_6_8_0_clk_core_regs in two parts in the SPEF. The metal
+    is the same."""
+    nodes = set()
+    for item in items:
+        if item[0] == "seg" and item[1].getName() == layer_name:
+            nodes.add(item[2])
+            nodes.add(item[3])
+        elif item[0] == "via" and layer_name in (item[3].getBottomLayer().getName(), item[3].getTopLayer().getName()):
+            nodes.add(item[2])
+    result = []
+    seen = set()
+    for item in items:
+        if item[0] != "seg" or item[1].getName() != layer_name:
+            result.append(item)
+            continue
+        _, layer, p, q, ext_p, ext_q, wire_type = item
+        axis = 0 if p[1] == q[1] else 1
+        low, high = sorted((p[axis], q[axis]))
+        inner = sorted(n for n in nodes if n[1 - axis] == p[1 - axis] and low < n[axis] < high)
+        if p[axis] > q[axis]:
+            inner.reverse()
+        points = [p] + inner + [q]
+        for k in range(len(points) - 1):
+            a, b = points[k], points[k + 1]
+            key = (layer_name,) + tuple(sorted((a, b)))
+            if key in seen:
+                continue
+            seen.add(key)
+            result.append(("seg", layer, a, b, ext_p if k == 0 else None,
+                           ext_q if k == len(points) - 2 else None, wire_type))
+    return result
+
+
 def signature(items):
     out = []
     for item in items:
@@ -649,7 +688,7 @@ for net in trunks:
             added.append(("seg", M6, (x, y_turn), (x_new, y_turn), ext, ext, wire_type))
             added.append(("via", M5, (x, y_turn), VIA56, True, wire_type))
             added.append(("seg", M5, bottom, (x, y_turn), None, None, wire_type))
-    new_items = [item for i, item in enumerate(items) if i not in drop] + added
+    new_items = split_at_nodes([item for i, item in enumerate(items) if i not in drop] + added, "M6")
     encode(wire, new_items)
     check = decode(wire)
     if check is None or signature(check) != signature(new_items):

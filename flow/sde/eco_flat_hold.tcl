@@ -9,14 +9,22 @@ set_thread_count $::env(THREADS)
 
 # HOLD BUFFERS FOR THE FLAT VIEW
 # Every top pin that flow/sde/flat_hold.tcl lists below the margin, in any
-# mode or corner, gets one buffer of its own in front of it. A buffer adds
-# about 15 ps at SS and 8 ps at FF, more than any listed pin lacked, and
-# the listed paths have over 600 ps of setup slack (T20). The buffers are
+# mode or corner, gets one cell of its own in front of it. A BUFx2 adds
+# about 15 ps at SS and 8 ps at FF, enough for the boundary pins of T20,
+# whose paths have over 600 ps of setup slack. A pin that lacks more than
+# 8 ps to the margin gets a hold buffer HB2xp67 instead, which adds about
+# 25 ps at FF (T22: u_in_fifo.u_wr_ptr_sync.meta[3]_reg/D, -8.3 ps in shift
+# at FF after the clock jogs). The buffers are
 # legalized with every other cell locked, and the two nets on each are
 # routed among the kept wires of all others.
-load_stage eco_vt
+load_stage clock_jogs
 set block [ord::get_db_block]
-set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set delay_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
+if {$buffer_master eq "NULL" || $delay_master eq "NULL"} {
+  error "eco flat hold: BUFx2_ASAP7_75t_R or HB2xp67_ASAP7_75t_R missing"
+}
+set margin $::env(MARGIN_PS)
 
 set worst [dict create]
 foreach list [split $::env(FLAT_LISTS)] {
@@ -65,6 +73,7 @@ foreach pin [lsort [dict keys $worst]] {
     error "eco flat hold: $pin is on [$net getSigType] net [$net getName]"
   }
   set new_net [odb::dbNet_create $block "flat_hold_net_$index"]
+  set master [expr {$margin - [dict get $worst $pin] > 8 ? $delay_master : $buffer_master}]
   set buffer [odb::dbInst_create $block $master "flat_hold_$index"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new_net
@@ -76,7 +85,7 @@ foreach pin [lsort [dict keys $worst]] {
   lappend added $buffer
   dict set nets [$net getName] $net
   dict set nets [$new_net getName] $new_net
-  puts [format "eco flat hold: flat_hold_%d in front of %s (%.1f ps)" $index $pin [dict get $worst $pin]]
+  puts [format "eco flat hold: flat_hold_%d (%s) in front of %s (%.1f ps)" $index [$master getName] $pin [dict get $worst $pin]]
   incr index
 }
 if {![llength $added]} {

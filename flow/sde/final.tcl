@@ -3,7 +3,7 @@ source $::flow/sde/timing.tcl
 
 set_thread_count $::env(THREADS)
 
-load_stage clock_jogs {SS FF}
+load_stage flat_hold {SS FF}
 read_liberty -corner slow $::env(PART_LIB_SS)
 read_liberty -corner fast $::env(PART_LIB_FF)
 

@@ -230,11 +230,11 @@ $(TOP_BUILD)/clock_jogs.odb: $(TOP_BUILD)/clock_jogs.stamp
 	mv $(@D)/clock_jogs_edit.spef $(@D)/clock_jogs.spef
 	cp $(@D)/clock_jogs_edit.odb $@
 
-# HOLD IN THE FLAT VIEW
-# The paths across the copies' boundary and the top's own paths are timed
-# flat, on the copies' netlist and wires and the clock jogs' extraction,
-# in both modes at SS and FF (flow/sde/flat_hold.tcl), and every top pin
-# below the margin gets a buffer in front of it (flow/sde/eco_flat_hold.tcl).
+# HOLD ACROSS THE COPIES' BOUNDARY
+# The paths across the copies' boundary are timed flat, on the copies'
+# netlist and wires and the clock jogs' extraction, in both modes at SS and
+# FF (flow/sde/flat_hold.tcl), and every top pin below the margin gets a
+# buffer in front of it (flow/sde/eco_flat_hold.tcl).
 FLAT_HOLD_MARGIN_PS := 5
 FLAT_HOLD_LISTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_BUILD)/flat_hold_$(mode)_$(corner).txt))
 

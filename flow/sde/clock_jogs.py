@@ -15,6 +15,9 @@
 #   VIA67, M7 down to an M6 track inside the window, VIA67, a short M6
 #   piece, VIA56 and what is left of the M5 piece.
 #
+# Only pieces of 2 um and less move (MAX_LIFT below): the stage runs
+# after the last timing repair, and longer ones change the trunks' delays.
+#
 # The window is the rule report's: 1 um around each pin of the net. The M7
 # piece takes the nearest M7 track, at most four pitches away, whose metal
 # and cuts keep their spacings to every shape of other nets, to the net's
@@ -78,6 +81,14 @@ CORNER_WINDOW = 60     # no neighbour's line end this close to a new end
 WIDE_SPACE = 72
 CUT_SPACE = 45
 REACH = 256            # farthest M7 track from the M5 jog, 4 pitches
+# Longest M5 piece moved. The stage runs after the last timing repair, and a
+# long piece on M7 changes its trunk's delay: on T22 the 104 um jog of
+# _37499_, on the test clock's way from the stream tree's gate, and 85
+# other pieces up to 23 um took shift hold at FF from +3.6 to -8.3 ps, and
+# the 39 hold cells that a flat step then put among the output beat's flops
+# left 32 router markers through two repair rounds. Pieces of 2 um and
+# less (171 of T22's 221) change the delay of a trunk by well under 1 ps.
+MAX_LIFT = 2000
 
 track_grid = block.findTrackGrid(M7)
 if track_grid is None:
@@ -534,6 +545,7 @@ for net in trunks:
             continue
         rect = seg_rect(M5, p, q, None, None)
         inside = near_pin(boxes, rect) and abs(p[1] - q[1]) <= STUB
+        long_piece = abs(p[1] - q[1]) > MAX_LIFT
         if v56_points[p] == 1 and v56_points[q] == 1:
             counts["M5 jogs"] += 1
             if m5_points[p] != 1 or m5_points[q] != 1 or p in v45_points or q in v45_points or \
@@ -542,6 +554,9 @@ for net in trunks:
                 continue
             if inside:
                 counts["M5 jogs within pin access"] += 1
+                continue
+            if long_piece:
+                counts["M5 jogs longer than 2 um left"] += 1
                 continue
             lifts.append((index, p, q, None))
         elif (v56_points[p] == 1 and q in v45_points and v56_points[q] == 0) or \
@@ -553,6 +568,9 @@ for net in trunks:
                 continue
             if m5_points[p] != 1 or m5_points[q] != 1 or top in v45_points or joined_between(p, q):
                 counts["M5 stack pieces that carry other wires of the net"] += 1
+                continue
+            if long_piece:
+                counts["M5 stack pieces longer than 2 um left"] += 1
                 continue
             lifts.append((index, top, bottom, "stack"))
     if not lifts:
@@ -702,9 +720,9 @@ for net in trunks:
             bottom[1] / dbu, x_new / dbu, top[1] / dbu, y_turn / dbu))
 
 for key in ("M5 jogs", "M5 jogs within pin access", "M5 jogs that carry other wires of the net",
-            "M5 jogs without a free M7 track", "M5 jogs moved to M7",
+            "M5 jogs longer than 2 um left", "M5 jogs without a free M7 track", "M5 jogs moved to M7",
             "M5 stack pieces", "M5 stack pieces within pin access",
-            "M5 stack pieces that carry other wires of the net",
+            "M5 stack pieces that carry other wires of the net", "M5 stack pieces longer than 2 um left",
             "M5 stack pieces without an M6 track in the pin's window",
             "M5 stack pieces without a free M7 track", "M5 stack pieces moved to M7",
             "nets edited", "nets with opcodes this script does not write"):

@@ -13,8 +13,7 @@ set_thread_count $::env(THREADS)
 # about 15 ps at SS and 8 ps at FF, enough for the boundary pins of T20,
 # whose paths have over 600 ps of setup slack. A pin that lacks more than
 # 8 ps to the margin gets a hold buffer HB2xp67 instead, which adds about
-# 25 ps at FF (T22: u_in_fifo.u_wr_ptr_sync.meta[3]_reg/D, -8.3 ps in shift
-# at FF after the clock jogs). The buffers are
+# 25 ps at FF. The buffers are
 # legalized with every other cell locked, and the two nets on each are
 # routed among the kept wires of all others.
 load_stage clock_jogs
@@ -100,8 +99,20 @@ dict for {name net} $nets {
   }
 }
 puts "eco flat hold: [dict size $nets] signal nets to route again"
-set left [route_with_access_retries $::build/flat_hold_drc.rpt "eco flat hold"]
+# In a trial on T23's database with 42 cells (the top's own hold endpoints
+# listed too), the route held 31 to 36 markers from its 3rd iteration to
+# its 25th, shorts on M2 among the new cells by the output beat's flops.
+# The first route stops after 12 iterations, and up to two rounds then
+# free every signal net that the last markers name and route again; in
+# that trial both rounds ended with the same 32 markers.
+set left [route_with_access_retries $::build/flat_hold_drc.rpt "eco flat hold" 12]
 puts "eco flat hold: $left router violations left"
+for {set round 1} {$left > 0 && $round <= 2} {incr round} {
+  file copy -force $::build/flat_hold_drc.rpt $::build/flat_hold_drc_$round.rpt
+  free_marker_nets $::build/flat_hold_drc_$round.rpt "eco flat hold repair $round"
+  set left [route_with_access_retries $::build/flat_hold_drc.rpt "eco flat hold repair $round"]
+  puts "eco flat hold: $left router violations left after repair round $round"
+}
 save_stage flat_hold
 if {$left > 0} {
   file rename -force $::build/flat_hold.odb $::build/flat_hold_failed.odb

@@ -1,7 +1,7 @@
 set check_name flat_hold
 source [file dirname [info script]]/../checks/flat_link.tcl
 
-# HOLD ENDPOINTS IN THE FLAT VIEW
+# BOUNDARY HOLD ENDPOINTS IN THE FLAT VIEW
 # The top's repairs time the copies through their Liberty views, which have
 # one delay table an arc and so cannot give both the early and the late
 # delay of a copy's clock and data paths. At SS on T20, u_part3/xb_wdata[20]
@@ -10,12 +10,6 @@ source [file dirname [info script]]/../checks/flat_link.tcl
 # in the top's sessions and -0.9 ps flat. Here the paths across the
 # copies' boundary are timed as the flat check times them, and each top pin
 # that ends one below the margin is listed with its slack.
-#
-# The step runs after the clock jogs (flow/sde/clock_jogs.py), which change
-# the trunks' wires after the last hold repair: on T22 they took shift hold
-# at FF from +3.6 to -8.3 ps on u_in_fifo.u_wr_ptr_sync.meta[3]_reg, a
-# path inside the top. So the top's own hold endpoints below the margin
-# are listed too, from the same flat session.
 set copies [link_flat $::env(CORNER)]
 read_mode $::env(SDC)
 set margin $::env(MARGIN_PS)
@@ -25,44 +19,17 @@ set ends [find_timing_paths -path_delay min -through $boundary -slack_max $margi
 
 # A path that ends inside a copy is delayed at the copy's input, which this
 # step does not do yet, so such a path stops it.
-set worst [dict create]
+set handle [open $::env(OUT) w]
 foreach end $ends {
   set pin [get_full_name [$end pin]]
   if {[regexp {^u_part\d+/} $pin]} {
+    close $handle
     puts "flat_hold: FAIL, $pin ends a boundary hold path inside a copy"
     exit 1
   }
-  dict set worst $pin [expr {[$end slack] * 1e12}]
-}
-set boundary_count [dict size $worst]
-
-# Every other endpoint below the margin: those inside a copy are the
-# partition's own paths, signed off with it, and are left out; a top port
-# cannot take a buffer here and stops the step.
-set all_ends [find_timing_paths -path_delay min -slack_max $margin \
-  -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-set inside 0
-foreach end $all_ends {
-  set pin [get_full_name [$end pin]]
-  if {[regexp {^u_part\d+/} $pin]} {
-    incr inside
-    continue
-  }
-  if {[string first / $pin] < 0} {
-    puts "flat_hold: FAIL, the top port $pin ends a hold path below $margin ps"
-    exit 1
-  }
   set slack [expr {[$end slack] * 1e12}]
-  if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
-    dict set worst $pin $slack
-  }
-}
-
-set handle [open $::env(OUT) w]
-dict for {pin slack} $worst {
   puts $handle [format "%s %.2f" $pin $slack]
   puts [format "flat_hold: %s %s %s %.1f ps" $::env(MODE) $::env(CORNER) $pin $slack]
 }
 close $handle
-puts "flat_hold: $::env(MODE) $::env(CORNER), [dict size $worst] top endpoints below $margin ps\
-  ($boundary_count across the copies' boundary), $inside inside the copies left out"
+puts "flat_hold: $::env(MODE) $::env(CORNER), [llength $ends] endpoints below $margin ps"

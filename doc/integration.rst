@@ -11,10 +11,11 @@ registers and protocols are given in Interface, and the design in
 Specification. These notes give what the SoC needs to place, connect, time
 and test the block.
 
-Every figure below names the run that made it. P13 is the signed-off
-partition, T11 the routed top that has been through sign-off once (SIGNOFF
-FAIL), and T12 the top with T11's fixes, which reached global route; its
-detailed route stalled at u_part2's port corner and was stopped.
+Every figure below names the run that made it. P13 and T11 are the
+partition and the routed top on which the hand-off views of section 9 were
+built and read back, and T12 the top with T11's fixes, which reached global
+route; its detailed route stalled at u_part2's port corner and was
+stopped. The latest sign-off runs are P17 and T23 (section 10).
 Figures that rest on the SRAMs' typical-only timing views or on their
 locked powers are marked as estimates. Lines marked **Open** list what the next
 routed top must supply before the block is released.
@@ -484,42 +485,17 @@ from those views.
 10. Misses that stand
 =====================
 
-The partition is signed off (P13). The top is not: T11's sign-off run ended
-SIGNOFF FAIL with 19 checks passing, and T12 carries fixes for most misses
-but has not been through sign-off.
+The partition is signed off: P17 ends SIGNOFF PASS with 28 checks at SS.
+The top is not: T23's sign-off ends SIGNOFF OPEN with 29 checks passing,
+timing met in both modes at SS, TT and FF, and the static drop open.
 
-- Setup at SS: -113.7 ps on 101 endpoints of the crossbar's return data
-  (T11). T12 copies the return select nine times a port and reads +1.4 ps
-  after global route, on the SRAMs' typical-only views (an estimate).
-- Hold: -15.8 ps at FF in func mode on 34 scan hops in the crossbar, and
-  -787.5 ps at SS in shift mode on the stream-domain synchronisers (T11).
-  T12 fixes the shift-mode clocking. The func-mode hold has no fix after
-  the detailed route yet.
-- Slew: 127 data pins over the 0.32 ns limit at SS (T11). The flow now
-  repairs at global route with a 30% margin and frees test_mode for design
-  repair, and the copies' timing views carry the 320 ps limit on their
-  inputs (up to 850 ps at T12's global route); none of it routed yet.
-- Clocks: 82.4 ps clock slew at TT on one crossbar register (limit 60 ps),
-  0.55 ns port skew in shift mode on the register behind ``scan_out[9]``
-  (T11). T12 splits wide leaf nets and fixes the shift clocking.
-- Core clock skew across both levels: 172.8 ps at SS and 109.5 ps at FF
-  against 100 ps (T11 on P13's copies).
-- Static IR drop: 7.38% VDD and 8.94% VSS against 1.5% (T11, an estimate).
-  T12's grid reads 1.38% and 1.48% by OpenROAD's estimate.
-- Routing and LVS: 5 router violations at ``u_part2``'s east edge, one of
-  them an M3 short that LVS reports (T11). T12's route stalled at the same
-  corner, where u_part2's ports face the sequencer strip; the floorplan now
-  keeps a 10 um channel free there, not yet routed.
-- DRC: 48 markers of M5.AUX.3 at the south edge (T11). T12's grid carries
-  the M5 straps down.
-- Scan hops between clock domains had no bound in func mode (T11). T12
-  bounds the lockup latches' paths.
-- Rule report: 1,236 clock-layer violations in the partition (P13) and
-  1,546 at the top (T11).
-- The partition's utilization is 60.2% routed against the 54% target (P13).
-- The partition's abstract left three unreserved M6 tracks open (the
-  hand-off read-back on P13, section 9). The abstract script now blocks
-  them; the next partition views will carry it.
-
-**Open:** the verdict and the figures of the next routed top's sign-off
-run, which replace the T11 items above that the flow now fixes.
+- Static IR drop at SS at the top: 1.596% on VDD (10.1 mV at u_part3) and
+  1.654% on VSS (10.4 mV at the column-sum SRAM ``u_decim.u_colsum_i``)
+  against the top's 1.5% (9.45 mV), estimates on the SRAMs' locked powers
+  (T17 to T23, on T17's grid).
+- Rule report: 340 clock-layer violations in the partition (P16) and
+  973 at the top (T23; T21 1,434), where the detailed router takes
+  M5 and lower for clock trunks' vertical runs and pin access. No padding
+  or reserved-track violations at either level.
+**Open:** the top's static drop and the clock-layer counts above, and the
+hand-off views of section 9 built again on a signed-off top.

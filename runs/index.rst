@@ -97,6 +97,9 @@ T20    sde         final     +12.3      0          +8.1      0         0      no
 T20    sde         signoff   +12.3      0          +3.6      0         0      52,184     top_route_15.rst
 T21    sde         final     +12.3      0          +8.1      0         0      not read   top_route_16.rst
 T21    sde         signoff   +12.3      0          +3.6      0         0      52,187     top_route_16.rst
+T22    sde         signoff   +12.6      0          -8.3      0         0      52,187     top_route_17.rst
+T23    sde         final     +12.2      0          +8.0      0         0      not read   top_route_17.rst
+T23    sde         signoff   +12.2      0          +3.0      0         0      52,187     top_route_17.rst
 =====  ==========  ========  =========  =========  ========  ========  =====  =========  ===========================
 
 From C2 on, clocks are propagated and hold is at FF. The cts rows time
@@ -237,3 +240,9 @@ hold column: ``top_route_15.rst``.
 T21 is T20 with three flat-view hold buffers in front of crossbar
 request-stage flops fed by u_part3; its sign-off row has shift-mode hold
 at FF in the hold column: ``top_route_16.rst``.
+T22 is T21 with the trunks' M5 jogs and M5 drops past a pin's window moved
+to M7 after the flat-view hold buffers; its sign-off failed shift hold at
+FF and the parasitics of two edited nets. T23 moves only pieces of 2 um
+and less, before the flat-view hold step, on T21's swapped database; its
+sign-off row has shift-mode hold at FF in the hold column:
+``top_route_17.rst``.

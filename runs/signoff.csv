@@ -5,14 +5,14 @@ sde,core_area_um2,166756
 sde,die_area_um2,166960
 sde,excepted_endpoints,464
 sde,exceptions,34
-sde,hold_slack_ns,0.003606
+sde,hold_slack_ns,0.003047
 sde,max_delays_ns,0.9
 sde,period_ns,0.909
-sde,power_mw,201.385
-sde,setup_slack_ns,0.0123
+sde,power_mw,201.386
+sde,setup_slack_ns,0.01215
 sde,synth_cells,42884
 sde,timed_endpoints,42308
-sde,wire_length_um,846790
+sde,wire_length_um,846800
 sde_part,bench_iteration_cycles,46009
 sde_part,cell_area_um2,8185.12
 sde_part,core_area_um2,20233.8

@@ -7,30 +7,34 @@ runs two to six passes of S(k+1) = K * (M - S(k)) with a rank-two separable
 ISP can subtract it. The design is closed on ASAP7 at 1.1 GHz as four copies
 of one hardened partition `sde_part` under a top `sde`.
 
-<img src="runs/sde_final.png" width="520" alt="Routed top T21 after its ECO, flavour swaps and flat-view hold buffers: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
+<img src="runs/sde_final.png" width="520" alt="Routed top T23 after its ECO, flavour swaps, clock jogs on M7 and flat-view hold buffers: the L-shaped die with the four partition copies, the eight crossbar banks in the hub, the two column-sum SRAMs at the south edge, the sequencer in the strip beside u_part2 and the empty notch at the northeast">
 
-The picture is the routed top of run T21 on the partition of run P17
+The picture is the routed top of run T23 on the partition of run P17
 (`runs/sde_route.png` is T17 before its ECO).
 
 ## Status
 
-The partition is signed off (run P17, at SS) and the top is not. Run T21
-(`runs/top_route_16.rst`) is T20's layout taken on by a new stage that
-times the paths across the copies' boundary flat, with the copies'
-netlist and extraction, and puts a buffer in front of each top flop that
-the flat view finds short (`flow/sde/flat_hold.tcl`,
-`flow/sde/eco_flat_hold.tcl`). T20 is T19's layout with the shift-mode
-swaps, and T19 the top built again from T17's placement with the stitch
-that keeps each synchronizer's first stage ahead of its own second stage
-(`runs/top_route_15.rst`). T21's full sign-off ends SIGNOFF OPEN with 29
-checks passing, frozen among them: timing is met in both modes at SS, TT
-and FF (func setup +12.3 ps at SS, func hold +8.1 ps at FF, shift hold
-+12.2, +15.6 and +3.6 ps at SS, TT and FF) and crossings passes. The one
-open check is the top's static drop at SS (1.596% on VDD, 1.654% on VSS
-against 1.5%), listed in `signoff/pending`. Flat timing, an own check,
-meets hold in both modes at SS and FF. The rule report finds 1,434
-clock-layer violations at the top. The figures below come from the
-commit that records T21's sign-off and from the runs each row names.
+The partition is signed off (run P17, at SS) and the top is not. Run T23
+(`runs/top_route_17.rst`) is T21's layout taken on from its flavour
+swaps by a new stage that moves the clock trunks' M5 jogs between M6
+tracks, and their M5 drops that run past a pin's access window, to M7
+where they are 2 um long or less (`flow/sde/clock_jogs.py`: 130 jogs and
+38 drops on 93 nets), followed by the flat-view hold step, which puts a
+buffer in front of each top flop that the flat view finds short across
+the copies' boundary (`flow/sde/flat_hold.tcl`,
+`flow/sde/eco_flat_hold.tcl`). T21 is T20's layout with that hold step
+(`runs/top_route_16.rst`), and T20 T19's with the shift-mode swaps
+(`runs/top_route_15.rst`). T23's full
+sign-off ends SIGNOFF OPEN with 29 checks passing, frozen, crossings,
+parasitics, drc and lvs among them: timing is met in both modes at SS, TT
+and FF (func setup +12.2 ps at SS, func hold +8.0 ps at FF, shift hold
++12.2, +15.6 and +3.0 ps at SS, TT and FF). The one open check is the
+top's static drop at SS (1.596% on VDD, 1.654% on VSS against 1.5%),
+listed in `signoff/pending`. Flat timing, an own check, meets hold in
+both modes at SS and FF. The rule report finds 973
+clock-layer violations at the top (T21 1,434). The figures below come
+from the commit that records T23's sign-off and from the runs each row
+names.
 
 Partition, run P17 (`runs/part_route_7.rst`): P16's flow built again
 from an empty build folder, with every stage repeating P16's figures.
@@ -67,9 +71,9 @@ sign-off report is under `build/signoff/LEVEL/` after
 |---|---|---|---|---|
 | Partition setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at 909 ps | +8.1 ps in sign-off | P17 | met |
 | Partition hold at FF | >= 0 | +4.4 ps in sign-off | P17 | met |
-| Top setup at SS | WNS >= 0 at 909 ps | +12.3 ps in sign-off (bank 4's read into u_xbar.return_data[222]_reg) after 14 swaps (-39.4 ps after the ECO's reroute; T18 +0.3 ps) | T21 | met |
-| Top hold at FF | >= 0 | func +8.1 ps at FF in sign-off; shift +12.2 ps at SS, +15.6 ps at TT, +3.6 ps at FF in sign-off after 28 shift-mode swaps (T19: -4.0 ps at FF; T18: -22.1 ps at SS) | T21 | met |
-| Flat timing across the hierarchy (own script) | setup and hold met at SS and FF in both modes | func setup +8.2 ps at SS; hold +8.4 ps at SS and +4.4 ps at FF in func, +8.4 and +3.6 ps in shift, after 3 flat-view hold buffers (T20: -0.9 ps at SS in both modes) | T21 | met |
+| Top setup at SS | WNS >= 0 at 909 ps | +12.2 ps in sign-off after 14 swaps (T21 +12.3 ps on bank 4's read into u_xbar.return_data[222]_reg; -39.4 ps after the ECO's reroute) | T23 | met |
+| Top hold at FF | >= 0 | func +8.0 ps at FF in sign-off; shift +12.2 ps at SS, +15.6 ps at TT, +3.0 ps at FF in sign-off after 28 shift-mode swaps (T22, with clock jogs of every length: -8.3 ps at FF; T21 +3.6 ps) | T23 | met |
+| Flat timing across the hierarchy (own script) | setup and hold met at SS and FF in both modes | func setup +8.2 ps at SS; hold +8.4 ps at SS and +4.4 ps at FF in func, +8.4 and +3.0 ps in shift, after 3 flat-view hold buffers (T20: -0.9 ps at SS in both modes) | T23 | met |
 | Four passes | <= 56,000 core cycles | 46,009 (iteration_cycles) | bench `+test=workload` | met |
 | One pass | <= 14,000 core cycles | 11,491 (LANES = 5) | bench, CYCLES register | met |
 | Partition utilization, padding counted | 54%, band 52 to 56% | 55.8% routed (P15 56.3%) | P16 | met |
@@ -77,16 +81,16 @@ sign-off report is under `build/signoff/LEVEL/` after
 | Top die area (bounding box) | <= 166,961 um2 | 166,960 um2 | T16 | met |
 | Partition size | about 26,000 cells | 46,698 synthesized | P14 | far above the estimate |
 | Top size | about 18,000 cells, 36,000 ceiling | 42,869 synthesized | T14 | above the ceiling |
-| SLVT share | <= 35% per level | 0% at both levels, routed (top 13,720 LVT of 52,187 cells) | P16, T21 | met |
+| SLVT share | <= 35% per level | 0% at both levels, routed (top 13,720 LVT of 52,187 cells) | P16, T23 | met |
 | Channels between partitions | <= 12 um | 10.080 and 10.008 um, routed | T16 | met |
-| Core clock skew across levels | <= 100 ps | 80.1 ps at SS, 51.0 ps at FF (own check, T21 on P17's copies; T17 83.1 and 51.9 ps); the partition alone 52.9 ps in sign-off against its 60 ps budget | T21, P17 | met |
-| Static IR drop at SS | 1.0% partition (6.3 mV), 1.5% top (9.45 mV) | partition 0.641% VDD, 0.635% VSS (4.04 and 4.00 mV); top 1.596% VDD (10.1 mV at u_part3) and 1.654% VSS (10.4 mV at a column-sum SRAM); estimates | P17, T21 | met at partition, missed at top |
-| Top router violations | zero | 0 in sign-off (T16's ECO reroute left 2 shorts, which the marker repair stage removes) | T21 | met |
-| Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 1,434 clock-layer, 0 padding, 0 reserved-track on T21 (T16 1,265, 20, 0) | P16, T21 | open |
-| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125 (P17); top 10 chains, chains 8 and 9 of 4,712 flops each with the reset synchronizers' retiming flops, PASS (T21) | P17, T21 | met |
+| Core clock skew across levels | <= 100 ps | 80.0 ps at SS, 51.0 ps at FF (own check, T23 on P17's copies; T21 80.1 and 51.0 ps); the partition alone 52.9 ps in sign-off against its 60 ps budget | T23, P17 | met |
+| Static IR drop at SS | 1.0% partition (6.3 mV), 1.5% top (9.45 mV) | partition 0.641% VDD, 0.635% VSS (4.04 and 4.00 mV); top 1.596% VDD (10.1 mV at u_part3) and 1.654% VSS (10.4 mV at a column-sum SRAM); estimates | P17, T23 | met at partition, missed at top |
+| Top router violations | zero | 0 in sign-off (T16's ECO reroute left 2 shorts, which the marker repair stage removes) | T23 | met |
+| Rule report (own script) | zero violations | partition 340 clock-layer, 0 padding, 0 reserved-track; top 973 clock-layer, 0 padding, 0 reserved-track on T23 (T21 1,434, 0, 0; T16 1,265, 20, 0) | P16, T23 | open |
+| Scan shift simulation (own script) | every chain flushes | partition 2 chains of 5,125 (P17); top 10 chains, chains 8 and 9 of 4,712 flops each with the reset synchronizers' retiming flops, PASS (T23) | P17, T23 | met |
 | Four-state simulation (own script) | no control output unknown after reset | PASS on the RTL | `make xcheck` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI on ece2024 | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF OPEN on T21, 29 checks pass, open ir (T20: SIGNOFF FAIL, 27 pass, slack failing only on a stale pending row) | P17, T21 | met at partition, open at top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) at SS; top SIGNOFF OPEN on T23, 29 checks pass, open ir (T22: SIGNOFF FAIL, 26 pass: slack and parasitics failed after clock jogs of every length, and mutants was stopped from outside) | P17, T23 | met at partition, open at top |
 
 ## Layout of the repository
 
@@ -116,7 +120,7 @@ of their inputs changes, never on a date alone.
     make check-sde_part       # placement gate, SLVT share, floorplan and scan targets
     make synth-sde            # top synthesis with the partition as a black box
     make place-sde            # top: floorplan, grid, placement
-    make final-sde            # top: scan stitch, clock tree, global route, detailed route, ECO, fill, GDS
+    make final-sde            # top: scan stitch, clock tree, global route, detailed route, ECO, clock jogs, fill, GDS
     make handoff              # hand-off views in build/handoff, read back; handoff-planted
     make scan-shift-sde_part  # own checks on routed results: scan-shift-sde, rules-LEVEL,
     make xcheck               # targets-LEVEL, skew, flat-timing and their planted targets
@@ -143,8 +147,21 @@ every other net (`flow/sde/eco_fix.tcl`). `make eco-vt-sde` then extracts that r
 swaps cells on the worst setup paths from RVT to LVT on those wires,
 which needs no new placement or route (`flow/sde/eco_vt.tcl`), and
 then swaps cells on shift-mode hold paths back to RVT
-(`flow/sde/eco_shift_vt.tcl`). `make flat-hold-sde` times the paths
-across the copies' boundary flat in both modes at SS and FF
+(`flow/sde/eco_shift_vt.tcl`). `make clock-jogs-sde` then moves the
+clock trunks' M5 jogs between M6 tracks, and their M5 drops that run past
+a pin's access window, to M7 by editing their wires where the spacings
+allow, if they are 2 um long or less (`flow/sde/clock_jogs.py`), fails on any marker that the edit adds
+to what the detailed router's checker finds before it
+(`flow/sde/clock_jogs_check.tcl`), extracts the result and fails if an
+edited net's parasitics fall into parts (`flow/sde/clock_jogs_rc.py`;
+11 minutes at four threads on T23, each checker run taking 26 GB). Both checks were seen to fail on bad
+inputs on T22's result: `make clock-jogs-planted` lays a signal net's M7
+piece over a trunk's M7 wire and the marker check fails on it (13
+markers added), and the parasitics check fails on T22's SPEF, where two
+edited nets were in two parts. Neither runs in CI, which has no routed
+database. `make flat-hold-sde` times the paths across the
+copies' boundary flat in both modes at SS and FF, on the clock jogs'
+extraction
 (`flow/sde/flat_hold.tcl`, about 3 minutes for the four runs side by
 side) and puts a buffer in front of each top pin below 5 ps, routing
 only the changed nets (`flow/sde/eco_flat_hold.tcl`, 18 minutes and 27 GB on T20
@@ -186,7 +203,7 @@ rows whose key has no colon are the project's own checks.
 
 Each sign-off miss has a row in `signoff/pending`.
 
-- The top is not signed off (T21: ir open). Its ECO repairs to a 30 ps
+- The top is not signed off (T23: ir open). Its ECO repairs to a 30 ps
   margin, but the nets that its own buffers create are timed with no
   wire, since the resizer holds no estimated parasitics after reading the
   SPEF, and the reroute of every signal net takes back more than the
@@ -209,7 +226,7 @@ Each sign-off miss has a row in `signoff/pending`.
 - Static drop at the top at SS misses the top's 9.45 mV share: 1.596%
   on VDD (10.1 mV at u_part3) and 1.654% on VSS (10.4 mV at the column-sum
   SRAM u_decim.u_colsum_i) in T17's sign-off, and the same in T18 to
-  T21, whose grid is T17's. T17 gave those SRAMs M5
+  T23, whose grid is T17's. T17 gave those SRAMs M5
   pairs every 0.54 um in place of 1.08 um (commit 9a684c6), and the VSS
   node read the same 10.4 mV as T16 at 0.7 V, so the M5 pairs do not set
   the drop there. T17's current files show where the drop lies: the
@@ -227,24 +244,26 @@ Each sign-off miss has a row in `signoff/pending`.
   other repairs read them through the copies' Liberty views, whose
   single delay per arc put u_part3/xb_wdata[20] 27 ps later than the
   copies' netlist does early at SS. Flat setup across the boundary is met
-  (T21: +18.7 ps at SS), but no stage repairs it flat.
+  (T23: +18.4 ps at SS), but no stage repairs it flat.
 - Clock-layer violations: 340 in P16, from the detailed router's jogs on
   M2 to M4 outside the guides, which it does not hold to the clock layer
-  range. At the top 1,434 on T19 to T21 (T18 1,484, T16 1,265, T15
-  1,395), on 255 of 925 trunk nets: 612 M5-M6 vias, 492 M5 pieces and
-  330 pieces and vias on M2 to M4. T16's database is no longer kept;
-  T18's violations lie in the same regions as T21's, with 225 of 255
-  nets in common, so the count follows the tree and placement of T17
-  on, not the later stages. Three attempts on T20 missed
-  (`runs/top_route_16.rst`). Routed alone on T20's global route, before
-  any other net, the trunks still broke the rule 1,432 times, and 1,238
-  times with every guide below M6 lifted to M6 or M7. Holding the
-  detailed route's clock range to M6-M7 changed nothing, and a signal
-  range of M6-M7 found no path to the tree cells' pins (DRT-0255).
-  Lifting the 255 nets' guides and routing them again among T20's
-  routed wires (`flow/sde/eco_clock_layers.tcl`, outside the build,
-  runs as at commit 71f0d4c) left 1,302 violations and 313 router
-  markers. No padding violations at the top on T18 to T21 (T16 20).
+  range. At the top 973 on T23 (T21 1,434, T16 1,265), on 219 of 925 trunk
+  nets: 324 M5 pieces, 319 M5-M6 and 105 M4-M5 vias, and 225 pieces and
+  vias on M2 to M4. The detailed
+  router keeps the trunks on M6 for horizontal runs and takes M5 for
+  vertical ones and M2 to M5 for pin access, whatever its guides or layer
+  ranges (three attempts on T20, `runs/top_route_16.rst`; the last,
+  `flow/sde/eco_clock_layers.tcl`, stays outside the build and runs as at
+  commit 71f0d4c). The clock-jog stage moves the short M5 pieces to M7
+  after the route. It leaves pieces longer than 2 um (84 on T23),
+  because it runs after the last timing repair and a long piece on M7
+  changes its trunk's delay (T22, which moved all 221: shift hold at FF
+  -8.3 ps); pieces that another wire of the net joins (133); pieces with
+  no free M7 track within four pitches or no free M6 track in the pin's
+  window (106); and pin access on M2 to M4 longer than the rule's 1 um.
+  Moving the long pieces belongs before the ECO's hold repair, which
+  means a new route of the top. No padding violations at the top on T18
+  to T23 (T16 20).
 - `make signoff` has not been run end to end. P17 and T17 were built
   from an empty build folder with `make final-sde_part abstract-sde_part`
   and `make final-sde`: the partition took 70 minutes to its views, and
